@@ -485,9 +485,9 @@ Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The configuration registers are kept on ``hclk`` and copied to the core
-register by register, each write sent as soon as it is made. Road parameters
-(``ROAD``, ``WIDTH``, ``CTRL``, ``TIMEOUT``) apply to candidates dispatched
-after the copy arrives. ``T0`` and calibration words apply to every bank read
+register by register, each write sent as soon as it is made. ``ROAD`` and
+``WIDTH`` apply to candidates that leave the candidate FIFO after the copy
+arrives, ``CTRL`` and ``TIMEOUT`` to candidates dispatched after it arrives. ``T0`` and calibration words apply to every bank read
 granted after they arrive, so one candidate in flight can see both the old
 and the new value. A calibration write takes one read slot of its bank: the
 scheduler withholds one grant of that bank, so reads granted before the write
