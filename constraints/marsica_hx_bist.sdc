@@ -1,0 +1,25 @@
+# core_clk
+set core_period 8.316
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# hclk
+set hclk_period 20.0
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 0.25 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# memory test runs at speed with scan off, so reset synchronizers and clock gates work as in functional mode
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# memory test mode: the collars drive the SRAM test pins and the functional side keeps every enable low
+set_case_analysis 1 [get_ports bist_mode]
+
+# edge budgets
+set link_delay 3.3
+set cand_delay 4.5
+set seg_delay 3.7
+set ahb_delay 10.0
+
+source [file join [file dirname [info script]] marsica_hx_ports.sdc]
