@@ -1,0 +1,192 @@
+Marsica-HX design review
+========================
+
+The plan was checked by working concrete cases through it. The table lists
+every fault shown that way, with the fix now in the specification or the
+interface and the test or run that covers it. Rows 1 to 11 come from the
+design review of the plan, and rows R1 to R6 from a second reading of the
+fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - In both SRAM LEFs every signal pin is on the bottom edge in R0. With
+       row A placed MX and row B R0, row A faced the north core edge, rows B
+       and C faced each other with no channel between them, and row D faced
+       the south edge.
+     - high
+     - Rows A and C are placed R0 and rows B and D MX, so every pin edge faces
+       a channel. The floorplan script reads each macro's pin side from its
+       LEF.
+     - floorplan check in CI (``make check-targets``), placed layout picture
+   * - 2
+     - With pre = post = 1 and link 0 at crossing 10, a candidate for
+       crossing 10 waits for crossing 12, while the link writer refuses to
+       open 11 because it lies in a queued window, so station 0 stops for
+       good. With a link five crossings behind, (10 - 18) mod 32 = 24 reads
+       as the past, and slots 15 to 17 still hold crossings 32 earlier.
+     - high
+     - Eight-bit crossing counts in the link writers, candidates extended
+       against each link over -16 to +15, a link held only while the crossing
+       that it would discard is still needed, and the stale test on the
+       window start.
+     - ``review``: a candidate one crossing before its window closes, link
+       lags of 1, W and 5 crossings
+   * - 3
+     - Link 2 stops after the marker for crossing 17. Station 2's lanes and
+       road queue fill, dispatch stops, ``cand_ready`` falls and the other
+       links stop on their own held crossings, while stations 0, 1 and 3 have
+       sent road ends that station 2 never matches.
+     - high
+     - A road not closed within ``TIMEOUT`` cycles is read as it stands and
+       ends with a time-out end word. The link's status bit is set, and its
+       late hits are dropped and counted in ``LATE``.
+     - ``stall``
+   * - 4
+     - A road at 40 hits per bank reads 80 words in 40 cycles, but its stream
+       carries one word a cycle. With more than 46 passing hits per road the
+       48-cycle rate fails, and a stalled stream keeps the virus from reading
+       every bank each cycle.
+     - high
+     - The rate is derived from both the read time and the stream time, and
+       the workloads state their passing fraction (about a quarter).
+     - ``virus``, figure ``cycles_per_candidate``
+   * - 5
+     - With all 48 output bits in use, a road marked its end on its last hit,
+       which a lane cannot know until both walks end. A single early hit then
+       left at about cycle 53.
+     - high
+     - Every road ends with its own end word, the walk starts at the
+       candidate's own crossing, and the 16-cycle case is defined with a
+       closed window, no other traffic and the first word of the walk
+       passing.
+     - ``latency``, figure ``first_hit_cycles``
+   * - 6
+     - The configuration returns 8 to 11 core cycles after ``core_rst_n``
+       rises, but a candidate accepted in the first cycle after the release is
+       dispatched 4 cycles later with reset values of t0 and the windows. A
+       calibration write waiting when the core enters reset leaves
+       ``hreadyout`` low, or is performed after the reset although it got
+       ERROR.
+     - medium
+     - Configuration crosses register by register and is resent after a core
+       reset, with ``linkS_ready`` and ``cand_ready`` low until the resend
+       ends. A waiting access ends with ERROR and the handshake realigns. A
+       lone ``hresetn`` leaves the core's copy alone.
+     - ``reset_core``, ``reset_hclk``
+   * - 7
+     - The spine gap through rows B and C is 180 x 440 um, while the
+       candidate FIFO, the last road stage and the road queues planned in it
+       are about 1,120 scan flip-flops (71,100 um2, 90% of the gap) before any
+       logic or the clock root.
+     - medium
+     - Logic blocks sit in the channels beside the spine, and the spine gaps
+       carry routing, repeaters and the clock root.
+     - floorplan check in CI (``make check-targets``), placed layout picture
+   * - 8
+     - With both rails' edge buses and straps on TopMetal1, the straps of one
+       rail cross the other rail's bus on the same layer, which is a short.
+     - medium
+     - The outer rail's straps pass under the inner bus on wide Metal5 with
+       full TopVia1 arrays. The jog costs about 2 mV of the 17.3 mV allowed
+       (estimate) and is counted in that rail's budget.
+     - ``signoff`` ir check and the IR map of the virus run, not yet run
+   * - 9
+     - A virus that complements whole words makes candidate n + 2 equal to
+       candidate n, so the duplicate filter drops nearly all of them, and a
+       complemented hit word has the marker flag set. The run would print a
+       good rate for a block that processes almost nothing.
+     - medium
+     - Only payload fields alternate, markers and crossing numbers stay in
+       sequence, and candidate positions step past the duplicate history.
+     - ``virus``, with ``DUP``, ``STALE`` and ``STATUS`` read at the end
+   * - 10
+     - Candidate A reads from cycle 101 to 220 and a new chamber t0 arrives in
+       cycle 150. One read shared by A and a later candidate B gets one t0 and
+       one radius, so a rule per candidate cannot hold.
+     - medium
+     - ``T0`` and calibration words apply to every read granted after they
+       arrive. ``ROAD`` and ``WIDTH`` apply to candidates that leave the
+       candidate FIFO after they arrive.
+     - ``review``: a t0 change and a calibration write during traffic
+   * - 11
+     - The requirement drops a candidate whose roads mostly repeat an earlier
+       candidate's hits, but the overlap was measured as a share of the
+       earlier road, so a wide earlier road swallowed narrow new ones.
+     - medium
+     - A candidate is a duplicate when, in at least 3 of 4 stations, more than
+       half of its own road (tube span by crossing window) lies inside the
+       earlier road.
+     - ``review``: duplicates and near-duplicates on both sides of the
+       threshold
+   * - R1
+     - With ``seg0_ready`` low for 90 cycles, markers every 3 cycles and
+       pre = 2, the candidate FIFO fills and a candidate waits at the port
+       while its links advance. Once they are 16 crossings past it, its
+       five-bit crossing extends to the crossing 32 later, and its roads read
+       the wrong hits.
+     - high
+     - The crossing is extended at acceptance and the absolute count is
+       carried with the candidate. While a waiting candidate's difference
+       against a link is -16, that link is held not ready.
+     - ``backpressure``
+   * - R2
+     - A road that times out and is read as it stands would read crossings
+       that its link has never opened, whose slots still hold hits 32
+       crossings old, and could read a crossing while its link writes it.
+     - high
+     - At a time-out the crossings after the link's newest are taken as empty
+       and not read, and the link's later hits up to the road's window end
+       are dropped as late.
+     - ``stall``
+   * - R3
+     - An asynchronous core reset changes SRAM enables and addresses between
+       clock edges, which can corrupt calibration words that software does not
+       rewrite after a core reset.
+     - high
+     - Reset assertion is synchronized in each domain, so no SRAM pin changes
+       between clock edges, and the calibration contents survive a core
+       reset.
+     - ``reset_core``: radii still right after the reset
+   * - R4
+     - ``hresetn`` asserted while the configuration is being resent after a
+       core reset stops the resend, so the core never receives the rest and
+       ``linkS_ready`` and ``cand_ready`` stay low for good.
+     - high
+     - The core holds a configuration-needed level until a complete resend
+       has arrived, and the ``hclk`` side restarts the resend whenever it sees
+       that level.
+     - ``reset_hclk``
+   * - R5
+     - Candidates A (tubes 0 to 20), B (8 to 28) and C (16 to 36) have equal
+       windows. B duplicates A, and C duplicates B but not A, so whether C is
+       kept depends on whether the dropped B entered the history, which the
+       plan did not state.
+     - medium
+     - Only dispatched candidates enter the history, so B is dropped and C is
+       kept.
+     - ``review``: the three-candidate chain
+   * - R6
+     - The idle run sent no crossing markers, although the links send one per
+       crossing when there is no beam, so the idle figure left out the link
+       writers and the fill counts that a marker clears.
+     - medium
+     - The idle run sends one marker per crossing on every link, and the fill
+       counts are clocked per entry.
+     - ``idle``, and the idle power check against the virus run
+
+The review also noted two risks that are not faults of the plan. SRAM input
+hold with the clock skew first planned left about 50 to 90 ps at the slow
+corner, so the SRAM clock pins are now about 1.1 ns early from their own
+buffers. Idle power with fewer clock gates was estimated at 12 to 16% of the
+virus run, so the arbiters, crossbar, BIST collars and register file are gated
+as well. BIST entry and exit against the SRAM datasheet's rule for the cycle
+before and after ``BIST_EN`` changes is now stated and is covered by the
+``bist`` run.
