@@ -249,19 +249,19 @@ closed at the slow and fast corners.
      - Kept over the reset
    * - ``core_rst_n``
      - ``core_clk``
-     - ``reset_sync``, assertion and release both synchronized
+     - ``reset_sync``, both edges
      - calibration RAM contents
    * - ``hresetn``
      - ``hclk``
-     - ``reset_sync``, assertion and release both synchronized
+     - ``reset_sync``, both edges
      - the core's copy of the configuration
 
-Both edges of a reset are synchronized, so no register and no SRAM pin changes
-between clock edges. An asynchronous assertion would move SRAM inputs inside
-their setup and hold window and could corrupt a calibration word, which must
-survive a core reset.
-``test_mode`` bypasses both synchronizers. What each reset does alone is
-given in the Marsica-HX interface, section Resets of one domain.
+The assertion of a reset is synchronized as well as its release, so no
+register and no SRAM pin changes between clock edges. An asynchronous
+assertion would move SRAM inputs inside their setup and hold window and could
+corrupt a calibration word, which must survive a core reset. ``test_mode``
+bypasses both synchronizers. What each reset does alone is given in the
+Marsica-HX interface, section Resets of one domain.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -333,9 +333,10 @@ corner, on about 3,000 pins. The SRAM clock pins are therefore clocked about
 1.1 ns before the registers around them at the slow corner, from their own
 buffers so that their slew stays low. This covers most of the hold, and hold
 repair covers the rest. The skew adds 1.1 ns to the read-data paths of C1 and
-C3. The grant path of C0 loses the same, and keeps about 7 ns (8.316 - 1.1 -
-0.25 ns) from the lane request registers to ``B_ADDR``. The BIST pins may be
-driven from falling-edge registers instead.
+C3, and the paths into the SRAMs in C0 and C2 lose the same. The grant path
+of C0 still keeps about 7 ns (8.316 - 1.1 - 0.25 ns) from the lane request
+registers to ``B_ADDR``. The BIST pins may be driven from falling-edge
+registers instead.
 
 Floorplan
 ---------
