@@ -113,9 +113,11 @@ Clocks
      - 25 MHz
      - driven by the tester with ``test_mode`` and ``scan_en`` high
 
-The block's timing allows 250 ps of setup and 50 ps of hold uncertainty. The
-chip's jitter and clock skew at the block's clock pins must fit within it. The
-insertion delay of each clock is given in the Liberty views.
+The block's timing allows 250 ps of setup and 50 ps of hold uncertainty,
+within which the chip's clock jitter must fit. The external delays count from
+the block's mean clock arrival, so the chip's skew between its own registers
+and that arrival is part of them. The insertion delay of each clock is given
+in the Liberty views.
 
 Resets
 ------

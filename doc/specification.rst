@@ -524,7 +524,7 @@ runs below, all together under 40 s on Verilator.
        after it, ``hresetn`` during the resend, and core reset released while
        ``hresetn`` is still low.
    * - ``review``
-     - The cases of the design review table: window edges and link lags,
+     - The cases of the Marsica-HX design review: window edges and link lags,
        duplicates on both sides of the threshold, the three-candidate chain,
        t0 and calibration changes in traffic, link errors, overflow, out of
        time hits.
