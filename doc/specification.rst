@@ -389,7 +389,8 @@ Sizes
 ~~~~~
 
 The banks are 685.49 x 219.77 um and the calibration RAMs 236.8 x 191.34 um.
-A row is 2 x (685.49 + 236.8) + 180 = 2,024.58 um wide. Four rows are
+A row is 2 x (685.49 + 236.8) + 180 = 2,024.58 um wide, and margins at the
+west and east ends bring the width to about 2,100 um. Four rows are
 4 x 219.77 = 879.08 um high, which leaves 1,320.92 um of a 2,200 um core
 height for the two channels and the north and south margins, about 640 um
 for each channel and 20 um at each edge (estimate).
@@ -397,8 +398,9 @@ for each channel and 20 um at each edge (estimate).
 The first estimate of the core is 2,100 x 2,200 um (4.62 mm2). The SRAMs take
 1.57 mm2 (34%), and at 52% utilization the standard cells get 0.83 mm2, about
 26 um2 per instance (estimate). Utilization is standard cells and macros over
-the core, measured on the routed design without fill. The outline is fixed at
-RTL freeze to meet 52%.
+the core, measured on the routed design without fill. The floorplan script
+repeats this derivation with the synthesized cell area, and the outline that
+it gives at RTL freeze replaces these estimates.
 
 The channels cover about 2.6 mm2, so the standard cells fill about a third of
 them (estimate). This leaves room for the straps added at hot spots, for
