@@ -400,7 +400,7 @@ The first estimate of the core is 2,100 x 2,200 um (4.62 mm2). The SRAMs take
 26 um2 per instance (estimate). Utilization is standard cells and macros over
 the core, measured on the routed design without fill. The floorplan script
 repeats this derivation with the synthesized cell area, and the outline that
-it gives at RTL freeze replaces these estimates.
+it gives at RTL freeze replaces these estimates and is fixed from then on.
 
 The channels cover about 2.6 mm2, so the standard cells fill about a third of
 them (estimate). This leaves room for the straps added at hot spots, for
