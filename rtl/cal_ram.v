@@ -1,0 +1,70 @@
+module cal_ram (
+    input         clk,
+    input         rst_n,
+    input         men,
+    input         wen,
+    input  [8:0]  addr,
+    input  [15:0] din,
+    output [15:0] dout,
+    input         bist_active,
+    input         bist_clear,
+    input         bist_en_a,
+    input         bist_en_b,
+    input         bist_men,
+    input         bist_wen,
+    input         bist_ren,
+    input  [8:0]  bist_addr,
+    input         bist_wdata,
+    input         bist_cmp,
+    input         bist_exp,
+    output        bist_ram_fail
+);
+
+    wire [15:0] pattern;
+    wire [15:0] mask;
+
+    mbist_collar #(
+        .WIDTH    (16),
+        .TWO_PORT (0)
+    ) u_collar (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .bist_active (bist_active),
+        .bist_clear  (bist_clear),
+        .bist_en_a   (bist_en_a),
+        .bist_en_b   (bist_en_b),
+        .bist_men    (bist_men),
+        .bist_wen    (bist_wen),
+        .bist_ren    (bist_ren),
+        .bist_addr   (bist_addr),
+        .bist_wdata  (bist_wdata),
+        .bist_cmp    (bist_cmp),
+        .bist_exp    (bist_exp),
+        .pattern     (pattern),
+        .mask        (mask),
+        .dout_a      (dout),
+        .dout_b      ({16{1'b0}}),
+        .fail        (bist_ram_fail)
+    );
+
+    RM_IHPSG13_1P_512x16_c2_bm_bist u_sram (
+        .A_CLK       (clk),
+        .A_MEN       (men & ~bist_active),
+        .A_WEN       (wen),
+        .A_REN       (~wen),
+        .A_ADDR      (addr),
+        .A_DIN       (din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        ({16{1'b1}}),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en_a),
+        .A_BIST_MEN  (bist_men & bist_en_a),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (bist_ren),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (pattern),
+        .A_BIST_BM   (mask)
+    );
+
+endmodule

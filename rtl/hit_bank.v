@@ -1,0 +1,90 @@
+module hit_bank (
+    input         clk,
+    input         rst_n,
+    input         a_men,
+    input  [8:0]  a_addr,
+    input  [31:0] a_din,
+    input         b_men,
+    input  [8:0]  b_addr,
+    output [31:0] b_dout,
+    input         bist_active,
+    input         bist_clear,
+    input         bist_en_a,
+    input         bist_en_b,
+    input         bist_men,
+    input         bist_wen,
+    input         bist_ren,
+    input  [8:0]  bist_addr,
+    input         bist_wdata,
+    input         bist_cmp,
+    input         bist_exp,
+    output        bist_ram_fail
+);
+
+    wire [31:0] pattern;
+    wire [31:0] mask;
+    wire [31:0] a_dout;
+
+    mbist_collar #(
+        .WIDTH    (32),
+        .TWO_PORT (1)
+    ) u_collar (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .bist_active (bist_active),
+        .bist_clear  (bist_clear),
+        .bist_en_a   (bist_en_a),
+        .bist_en_b   (bist_en_b),
+        .bist_men    (bist_men),
+        .bist_wen    (bist_wen),
+        .bist_ren    (bist_ren),
+        .bist_addr   (bist_addr),
+        .bist_wdata  (bist_wdata),
+        .bist_cmp    (bist_cmp),
+        .bist_exp    (bist_exp),
+        .pattern     (pattern),
+        .mask        (mask),
+        .dout_a      (a_dout),
+        .dout_b      (b_dout),
+        .fail        (bist_ram_fail)
+    );
+
+    // every clock pin on the one net, so read data is timed in every mode
+    RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
+        .A_CLK       (clk),
+        .A_MEN       (a_men & ~bist_active),
+        .A_WEN       (1'b1),
+        .A_REN       (1'b0),
+        .A_ADDR      (a_addr),
+        .A_DIN       (a_din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (a_dout),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en_a),
+        .A_BIST_MEN  (bist_men & bist_en_a),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (bist_ren),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (pattern),
+        .A_BIST_BM   (mask),
+        .B_CLK       (clk),
+        .B_MEN       (b_men & ~bist_active),
+        .B_WEN       (1'b0),
+        .B_REN       (1'b1),
+        .B_ADDR      (b_addr),
+        .B_DIN       ({32{1'b0}}),
+        .B_DLY       (1'b1),
+        .B_DOUT      (b_dout),
+        .B_BM        ({32{1'b1}}),
+        .B_BIST_CLK  (clk),
+        .B_BIST_EN   (bist_en_b),
+        .B_BIST_MEN  (bist_men & bist_en_b),
+        .B_BIST_WEN  (bist_wen),
+        .B_BIST_REN  (bist_ren),
+        .B_BIST_ADDR (bist_addr),
+        .B_BIST_DIN  (pattern),
+        .B_BIST_BM   (mask)
+    );
+
+endmodule
