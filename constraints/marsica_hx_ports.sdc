@@ -76,6 +76,11 @@ set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hclk_period
 # as for core_rst_n, in the hclk domain
 set_false_path -hold -from [get_ports hresetn]
 
+# bist_start is sampled through a two-flop synchronizer in mbist_ctrl, so only its delay is bounded
+set_max_delay -ignore_clock_latency -from [get_ports bist_start] $core_period
+# no hold relation for a synchronized input
+set_false_path -hold -from [get_ports bist_start]
+
 # The cdc_bridge passes each request and acknowledge through a two-flop synchronizer and holds the data
 # steady until the far side has taken it. Bound every crossing to one core_clk period so that held data
 # settles before the strobe that samples it leaves its synchronizer.
