@@ -1,0 +1,342 @@
+module ahb_regs (
+    input         hclk,
+    input         hresetn,
+    input         hsel,
+    input  [15:0] haddr,
+    input  [1:0]  htrans,
+    input         hwrite,
+    input  [2:0]  hsize,
+    input         hready,
+    input  [31:0] hwdata,
+    output        hreadyout,
+    output        hresp,
+    output [31:0] hrdata,
+    output        xfer_req,
+    output [1:0]  xfer_kind,
+    output [15:0] xfer_addr,
+    output [31:0] xfer_wdata,
+    input         xfer_done,
+    input         xfer_error,
+    input  [31:0] xfer_rdata,
+    input         core_up,
+    input         cfg_needed
+);
+
+    localparam KIND_WRITE    = 2'd0;
+    localparam KIND_STATUS   = 2'd1;
+    localparam KIND_CAL      = 2'd2;
+    localparam KIND_COMPLETE = 2'd3;
+
+    localparam REGISTERS = 14;
+
+    // register file: CTRL, TIMEOUT, ROAD 0-3, WIDTH 0-3, T0 0-3
+    function [15:0] register_address;
+        input [3:0] index;
+        reg   [3:0] offset;
+        begin
+            offset = index - 4'd2;
+            if (index < 2) begin
+                register_address = {12'd0, index[1:0], 2'b00};
+            end else begin
+                register_address = {10'd0, offset[3:2] + 2'd1, offset[1:0], 2'b00};
+            end
+        end
+    endfunction
+
+    function [31:0] register_mask;
+        input [3:0] index;
+        begin
+            if (index == 0) begin
+                register_mask = 32'h0000_0001;
+            end else if (index == 1) begin
+                register_mask = 32'h0000_FFFF;
+            end else if (index < 6) begin
+                register_mask = 32'h00FF_FF33;
+            end else if (index < 10) begin
+                register_mask = 32'h000F_0FFF;
+            end else begin
+                register_mask = 32'h0000_FFFF;
+            end
+        end
+    endfunction
+
+    function [31:0] register_reset;
+        input [3:0] index;
+        begin
+            if (index == 0) begin
+                register_reset = 32'h0000_0001;
+            end else if (index == 1) begin
+                register_reset = 32'h0000_0400;
+            end else if (index < 6) begin
+                register_reset = 32'h0000_0011;
+            end else if (index < 10) begin
+                register_reset = 32'h0000_0040;
+            end else begin
+                register_reset = 32'h0000_0000;
+            end
+        end
+    endfunction
+
+    wire                      access;
+    wire                      size_ok;
+    wire                      config_hit;
+    wire [3:0]                config_index;
+    wire                      status_hit;
+    wire                      cal_hit;
+    wire                      core_access;
+    wire                      bad_access;
+    wire                      needs_core;
+
+    reg                       hreadyout_q;
+    reg                       hresp_q;
+    reg  [31:0]               hrdata_q;
+    reg                       error_first;
+    reg                       write_pending;
+    reg  [3:0]                write_index;
+    reg                       wait_q;
+    reg                       wait_issued;
+    reg  [1:0]                wait_kind;
+    reg  [15:0]               wait_addr;
+
+    wire [REGISTERS*32-1:0]   config_flat;
+    wire [31:0]               write_value;
+    reg  [31:0]               config_read;
+
+    reg  [REGISTERS-1:0]      dirty;
+    reg  [REGISTERS-1:0]      resend_todo;
+    reg                       complete_pending;
+    reg  [1:0]                holdoff;
+    reg                       req_q;
+    reg                       inflight_software;
+    reg                       inflight_complete;
+    reg  [1:0]                kind_q;
+    reg  [15:0]               addr_q;
+    reg  [31:0]               wdata_q;
+    reg  [3:0]                next_index;
+    reg  [REGISTERS-1:0]      written;
+    wire [REGISTERS-1:0]      send_set;
+    wire [REGISTERS-1:0]      sent;
+
+    wire                      issue_software;
+    wire                      issue_config;
+    wire                      issue_complete;
+    wire                      resend_start;
+    wire                      software_end;
+
+    integer i;
+    genvar  g;
+
+    // address phase decode
+    assign access  = hsel && htrans[1] && hready;
+    assign size_ok = (hsize == 3'b010) && (haddr[1:0] == 2'b00);
+
+    assign config_hit   = (haddr[15:6] == 10'd0) && !((haddr[5:4] == 2'd0) && haddr[3]);
+    assign config_index = (haddr[5:4] == 2'd0) ? {3'd0, haddr[2]} : ({2'd0, haddr[5:4]} * 4'd4) - 4'd2 + {2'd0, haddr[3:2]};
+    assign status_hit   = (haddr[15:8] == 8'h01) && (haddr[7:2] <= 6'd20);
+    assign cal_hit      = (haddr[15:14] == 2'b10);
+
+    assign core_access  = status_hit || cal_hit;
+    assign bad_access   = !size_ok || !(config_hit || core_access) || (cal_hit && !hwrite) || (core_access && !core_up);
+    assign needs_core   = (status_hit && !hwrite) || (cal_hit && hwrite) || (status_hit && (haddr[7:2] == 6'd0));
+
+    // configuration registers
+    assign write_value = hwdata;
+
+    generate
+        for (g = 0; g < REGISTERS; g = g + 1) begin : g_register
+            reg [31:0] value_q;
+
+            always @(posedge hclk or negedge hresetn) begin
+                if (!hresetn) begin
+                    value_q <= register_reset(g[3:0]);
+                end else if (write_pending && (write_index == g)) begin
+                    value_q <= write_value & register_mask(g[3:0]);
+                end
+            end
+
+            assign config_flat[32*g +: 32] = value_q;
+        end
+    endgenerate
+
+    // a read right behind a write to the same register takes the bus data,
+    // because the register is only written at the end of this cycle
+    always @(*) begin
+        if (write_pending && (write_index == config_index)) begin
+            config_read = write_value & register_mask(config_index);
+        end else begin
+            config_read = config_flat[32*config_index +: 32];
+        end
+    end
+
+    // bus response
+    assign software_end = wait_q && ((xfer_done && inflight_software) || (!wait_issued && !core_up));
+
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            hreadyout_q   <= 1'b1;
+            hresp_q       <= 1'b0;
+            hrdata_q      <= 32'd0;
+            error_first   <= 1'b0;
+            write_pending <= 1'b0;
+            write_index   <= 4'd0;
+            wait_q        <= 1'b0;
+            wait_kind     <= KIND_STATUS;
+            wait_addr     <= 16'd0;
+        end else begin
+            error_first   <= 1'b0;
+            write_pending <= 1'b0;
+
+            if (error_first) begin
+                hreadyout_q <= 1'b1;
+                hresp_q     <= 1'b1;
+            end else if (wait_q) begin
+                if (software_end) begin
+                    wait_q <= 1'b0;
+                    if (!wait_issued || xfer_error) begin
+                        hresp_q     <= 1'b1;
+                        error_first <= 1'b1;
+                    end else begin
+                        hreadyout_q <= 1'b1;
+                        hrdata_q    <= xfer_rdata;
+                    end
+                end
+            end else if (access) begin
+                hrdata_q <= 32'd0;
+                if (bad_access) begin
+                    hreadyout_q <= 1'b0;
+                    hresp_q     <= 1'b1;
+                    error_first <= 1'b1;
+                end else if (needs_core) begin
+                    hreadyout_q <= 1'b0;
+                    hresp_q     <= 1'b0;
+                    wait_q      <= 1'b1;
+                    wait_addr   <= haddr;
+                    if (cal_hit) begin
+                        wait_kind <= KIND_CAL;
+                    end else if (hwrite) begin
+                        wait_kind <= KIND_WRITE;
+                    end else begin
+                        wait_kind <= KIND_STATUS;
+                    end
+                end else begin
+                    hreadyout_q <= 1'b1;
+                    hresp_q     <= 1'b0;
+                    if (config_hit && hwrite) begin
+                        write_pending <= 1'b1;
+                        write_index   <= config_index;
+                    end else if (config_hit) begin
+                        hrdata_q <= config_read;
+                    end
+                end
+            end else begin
+                hreadyout_q <= 1'b1;
+                hresp_q     <= 1'b0;
+            end
+        end
+    end
+
+    assign hreadyout = hreadyout_q;
+    assign hresp     = hresp_q;
+    assign hrdata    = hrdata_q;
+
+    // transfers to the core, one at a time
+    // The registers of a resend go ahead of its completion, and software
+    // writes made meanwhile follow it, so a resend has a fixed length.
+    assign send_set = (|resend_todo) ? resend_todo : dirty;
+
+    always @(*) begin
+        next_index = 4'd0;
+        for (i = REGISTERS - 1; i >= 0; i = i - 1) begin
+            if (send_set[i]) begin
+                next_index = i[3:0];
+            end
+        end
+    end
+
+    assign sent = issue_config ? ({{(REGISTERS-1){1'b0}}, 1'b1} << next_index) : {REGISTERS{1'b0}};
+
+    always @(*) begin
+        written = {REGISTERS{1'b0}};
+        if (write_pending) begin
+            written[write_index] = 1'b1;
+        end
+    end
+
+    assign issue_software = !req_q && wait_q && !wait_issued && core_up;
+    assign issue_config   = !req_q && !issue_software && ((|resend_todo) || ((|dirty) && !complete_pending));
+    assign issue_complete = !req_q && !issue_software && !(|resend_todo) && complete_pending;
+
+    // cfg_needed crosses beside the acknowledge and can trail it by a cycle,
+    // so it is not looked at for two cycles after a resend completes
+    assign resend_start = cfg_needed && !complete_pending && (holdoff == 2'd0);
+
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            dirty             <= {REGISTERS{1'b0}};
+            resend_todo       <= {REGISTERS{1'b0}};
+            complete_pending  <= 1'b0;
+            holdoff           <= 2'd0;
+            req_q             <= 1'b0;
+            inflight_software <= 1'b0;
+            inflight_complete <= 1'b0;
+            wait_issued       <= 1'b0;
+            kind_q            <= KIND_WRITE;
+            addr_q            <= 16'd0;
+            wdata_q           <= 32'd0;
+        end else begin
+            if (holdoff != 2'd0) begin
+                holdoff <= holdoff - 2'd1;
+            end
+
+            if (!wait_q) begin
+                wait_issued <= 1'b0;
+            end
+
+            if (issue_software) begin
+                req_q             <= 1'b1;
+                inflight_software <= 1'b1;
+                inflight_complete <= 1'b0;
+                wait_issued       <= 1'b1;
+                kind_q            <= wait_kind;
+                addr_q            <= wait_addr;
+                wdata_q           <= hwdata;
+            end else if (issue_config) begin
+                req_q             <= 1'b1;
+                inflight_software <= 1'b0;
+                inflight_complete <= 1'b0;
+                kind_q            <= KIND_WRITE;
+                addr_q            <= register_address(next_index);
+                wdata_q           <= config_flat[32*next_index +: 32];
+            end else if (issue_complete) begin
+                req_q             <= 1'b1;
+                inflight_software <= 1'b0;
+                inflight_complete <= 1'b1;
+                kind_q            <= KIND_COMPLETE;
+                addr_q            <= 16'd0;
+                wdata_q           <= 32'd0;
+            end else if (xfer_done) begin
+                req_q <= 1'b0;
+            end
+
+            // an error means the core went into reset, so its copy is gone
+            dirty <= (dirty & ~sent) | written;
+
+            if (resend_start || (xfer_done && xfer_error)) begin
+                resend_todo      <= {REGISTERS{1'b1}};
+                complete_pending <= 1'b1;
+            end else begin
+                resend_todo <= resend_todo & ~sent;
+                if (xfer_done && inflight_complete) begin
+                    complete_pending <= 1'b0;
+                    holdoff          <= 2'd3;
+                end
+            end
+        end
+    end
+
+    assign xfer_req   = req_q;
+    assign xfer_kind  = kind_q;
+    assign xfer_addr  = addr_q;
+    assign xfer_wdata = wdata_q;
+
+endmodule

@@ -1,0 +1,382 @@
+module cdc_bridge (
+    input         hclk,
+    input         hresetn,
+    input         core_clk,
+    input         core_rst_n,
+    input         xfer_req,
+    input  [1:0]  xfer_kind,
+    input  [15:0] xfer_addr,
+    input  [31:0] xfer_wdata,
+    output        xfer_done,
+    output        xfer_error,
+    output [31:0] xfer_rdata,
+    output        core_up,
+    output        cfg_needed,
+    output        cfg_valid,
+    output        cfg_dup_enable,
+    output [15:0] cfg_timeout,
+    output [7:0]  cfg_pre,
+    output [7:0]  cfg_post,
+    output [31:0] cfg_center_gain,
+    output [31:0] cfg_slope_gain,
+    output [47:0] cfg_width_base,
+    output [15:0] cfg_width_gain,
+    output [63:0] cfg_t0,
+    output        cal_wr_valid,
+    output [2:0]  cal_wr_ram,
+    output [8:0]  cal_wr_addr,
+    output [15:0] cal_wr_data,
+    input         cal_wr_done,
+    input  [3:0]  st_link_timeout,
+    output [3:0]  st_timeout_clear,
+    input  [15:0] st_dup,
+    input  [15:0] st_stale,
+    input  [15:0] st_cands,
+    input  [63:0] st_overflow,
+    input  [63:0] st_late,
+    input  [63:0] st_linkerr,
+    input  [63:0] st_outtime,
+    input         st_bist_done,
+    input         st_bist_fail,
+    input  [15:0] st_bist_ram_fail
+);
+
+    localparam KIND_WRITE    = 2'd0;
+    localparam KIND_STATUS   = 2'd1;
+    localparam KIND_CAL      = 2'd2;
+    localparam KIND_COMPLETE = 2'd3;
+
+    localparam H_IDLE = 2'd0;
+    localparam H_WAIT = 2'd1;
+    localparam H_RTZ  = 2'd2;
+
+    localparam C_IDLE = 2'd0;
+    localparam C_EXEC = 2'd1;
+    localparam C_CAL  = 2'd2;
+    localparam C_ACK  = 2'd3;
+
+    reg  [1:0]  h_state;
+    reg         req_q;
+    reg  [1:0]  send_kind;
+    reg  [13:2] send_addr;
+    reg  [23:0] send_wdata;
+    reg         done_q;
+    reg         error_q;
+    reg  [31:0] h_rdata_q;
+
+    wire [4:0]  core_flags;
+    wire        ack_sync;
+    wire        busy_sync;
+    wire        ready_sync;
+    wire        core_up_sync;
+    wire        cfg_needed_sync;
+    wire        software_kind;
+
+    wire        req_sync;
+    reg  [1:0]  c_state;
+    reg         ready_q;
+    reg         busy_q;
+    reg         ack_q;
+    reg         core_up_q;
+    reg         cfg_needed_q;
+    reg  [13:0] received_q;
+    reg  [1:0]  cap_kind;
+    reg  [13:2] cap_addr;
+    reg  [23:0] cap_wdata;
+    reg  [31:0] c_rdata_q;
+    reg         cal_valid_q;
+    reg  [3:0]  timeout_clear_q;
+
+    reg         dup_enable_q;
+    reg  [15:0] timeout_q;
+    reg  [7:0]  pre_q;
+    reg  [7:0]  post_q;
+    reg  [31:0] center_gain_q;
+    reg  [31:0] slope_gain_q;
+    reg  [47:0] width_base_q;
+    reg  [15:0] width_gain_q;
+    reg  [63:0] t0_q;
+
+    reg  [31:0] status_word;
+    wire [4:0]  status_index;
+    wire [6:0]  write_word;
+
+    integer s;
+
+    // core flags into hclk
+    // These synchronizers have no reset, so they show the core's true state
+    // in the first cycle after hresetn ends and no transfer starts on a stale busy.
+    sync_2ff #(
+        .WIDTH (5)
+    ) u_sync_core_flags (
+        .clk   (hclk),
+        .rst_n (1'b1),
+        .d     ({ack_q, busy_q, ready_q, core_up_q, cfg_needed_q}),
+        .q     (core_flags)
+    );
+
+    assign ack_sync        = core_flags[4];
+    assign busy_sync       = core_flags[3];
+    assign ready_sync      = core_flags[2];
+    assign core_up_sync    = core_flags[1];
+    assign cfg_needed_sync = core_flags[0];
+
+    assign software_kind = (xfer_kind == KIND_STATUS) || (xfer_kind == KIND_CAL);
+
+    // hclk side of the handshake
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            h_state <= H_IDLE;
+            req_q   <= 1'b0;
+            done_q  <= 1'b0;
+            error_q <= 1'b0;
+        end else begin
+            done_q  <= 1'b0;
+            error_q <= 1'b0;
+
+            case (h_state)
+                H_IDLE: begin
+                    if (xfer_req && !done_q) begin
+                        if (!ready_sync) begin
+                            if (software_kind) begin
+                                done_q  <= 1'b1;
+                                error_q <= 1'b1;
+                            end
+                        end else if (!busy_sync && !ack_sync) begin
+                            req_q   <= 1'b1;
+                            h_state <= H_WAIT;
+                        end
+                    end
+                end
+
+                // a core reset leaves ready low until req falls, so this
+                // transfer can never be taken after the reset
+                H_WAIT: begin
+                    if (ack_sync) begin
+                        done_q  <= 1'b1;
+                        req_q   <= 1'b0;
+                        h_state <= H_RTZ;
+                    end else if (!ready_sync) begin
+                        done_q  <= 1'b1;
+                        error_q <= 1'b1;
+                        req_q   <= 1'b0;
+                        h_state <= H_RTZ;
+                    end
+                end
+
+                default: begin
+                    if (!busy_sync && !ack_sync) begin
+                        h_state <= H_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // transfer held stable while req is high, so no reset
+    always @(posedge hclk) begin
+        if ((h_state == H_IDLE) && xfer_req && !done_q && ready_sync && !busy_sync && !ack_sync) begin
+            send_kind  <= xfer_kind;
+            send_addr  <= xfer_addr[13:2];
+            send_wdata <= xfer_wdata[23:0];
+        end
+    end
+
+    always @(posedge hclk) begin
+        if ((h_state == H_WAIT) && ack_sync) begin
+            h_rdata_q <= c_rdata_q;
+        end
+    end
+
+    assign xfer_done  = done_q;
+    assign xfer_error = error_q;
+    assign xfer_rdata = h_rdata_q;
+    assign core_up    = core_up_sync;
+    assign cfg_needed = cfg_needed_sync;
+
+    // request into core_clk
+    // No reset here either: a request left high across a core reset must be
+    // seen as high, so that the core waits for it to fall before taking another.
+    sync_2ff #(
+        .WIDTH (1)
+    ) u_sync_req (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (req_q),
+        .q     (req_sync)
+    );
+
+    // core side of the handshake
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            c_state         <= C_IDLE;
+            ready_q         <= 1'b0;
+            busy_q          <= 1'b0;
+            ack_q           <= 1'b0;
+            cal_valid_q     <= 1'b0;
+            timeout_clear_q <= 4'd0;
+        end else begin
+            timeout_clear_q <= 4'd0;
+
+            case (c_state)
+                C_IDLE: begin
+                    if (!req_sync) begin
+                        ready_q <= 1'b1;
+                    end
+                    if (ready_q && req_sync) begin
+                        busy_q  <= 1'b1;
+                        c_state <= C_EXEC;
+                    end
+                end
+
+                C_EXEC: begin
+                    if (cap_kind == KIND_CAL) begin
+                        cal_valid_q <= 1'b1;
+                        c_state     <= C_CAL;
+                    end else begin
+                        ack_q   <= 1'b1;
+                        c_state <= C_ACK;
+                    end
+                    if ((cap_kind == KIND_WRITE) && (write_word == 7'h40)) begin
+                        timeout_clear_q <= cap_wdata[3:0];
+                    end
+                end
+
+                C_CAL: begin
+                    if (cal_wr_done) begin
+                        cal_valid_q <= 1'b0;
+                        ack_q       <= 1'b1;
+                        c_state     <= C_ACK;
+                    end
+                end
+
+                default: begin
+                    if (!req_sync) begin
+                        ack_q   <= 1'b0;
+                        busy_q  <= 1'b0;
+                        c_state <= C_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if ((c_state == C_IDLE) && ready_q && req_sync) begin
+            cap_kind  <= send_kind;
+            cap_addr  <= send_addr;
+            cap_wdata <= send_wdata;
+        end
+    end
+
+    // configuration copy
+    assign write_word = cap_addr[8:2];
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            dup_enable_q  <= 1'b1;
+            timeout_q     <= 16'h0400;
+            pre_q         <= 8'h55;
+            post_q        <= 8'h55;
+            center_gain_q <= 32'd0;
+            slope_gain_q  <= 32'd0;
+            width_base_q  <= {4{12'h040}};
+            width_gain_q  <= 16'd0;
+            t0_q          <= 64'd0;
+            received_q    <= 14'd0;
+            cfg_needed_q  <= 1'b1;
+            core_up_q     <= 1'b0;
+        end else begin
+            core_up_q <= ready_q && !cfg_needed_q;
+
+            if ((c_state == C_EXEC) && (cap_kind == KIND_WRITE)) begin
+                if (write_word == 7'h00) begin
+                    dup_enable_q  <= cap_wdata[0];
+                    received_q[0] <= 1'b1;
+                end
+                if (write_word == 7'h01) begin
+                    timeout_q     <= cap_wdata[15:0];
+                    received_q[1] <= 1'b1;
+                end
+                for (s = 0; s < 4; s = s + 1) begin
+                    if (write_word == {5'd1, s[1:0]}) begin
+                        pre_q[2*s +: 2]         <= cap_wdata[1:0];
+                        post_q[2*s +: 2]        <= cap_wdata[5:4];
+                        center_gain_q[8*s +: 8] <= cap_wdata[15:8];
+                        slope_gain_q[8*s +: 8]  <= cap_wdata[23:16];
+                        received_q[2 + s]       <= 1'b1;
+                    end
+                    if (write_word == {5'd2, s[1:0]}) begin
+                        width_base_q[12*s +: 12] <= cap_wdata[11:0];
+                        width_gain_q[4*s +: 4]   <= cap_wdata[19:16];
+                        received_q[6 + s]        <= 1'b1;
+                    end
+                    if (write_word == {5'd3, s[1:0]}) begin
+                        t0_q[16*s +: 16]   <= cap_wdata[15:0];
+                        received_q[10 + s] <= 1'b1;
+                    end
+                end
+            end
+
+            // a resend cut short by a core reset misses registers, so it is refused
+            if ((c_state == C_EXEC) && (cap_kind == KIND_COMPLETE) && (&received_q)) begin
+                cfg_needed_q <= 1'b0;
+            end
+        end
+    end
+
+    // status read
+    assign status_index = cap_addr[6:2];
+
+    always @(*) begin
+        case (status_index)
+            5'd0:    status_word = {25'd0, st_bist_fail, st_bist_done, ~cfg_needed_q, st_link_timeout};
+            5'd1:    status_word = {16'd0, st_dup};
+            5'd2:    status_word = {16'd0, st_stale};
+            5'd3:    status_word = {16'd0, st_cands};
+            5'd4:    status_word = {16'd0, st_overflow[15:0]};
+            5'd5:    status_word = {16'd0, st_overflow[31:16]};
+            5'd6:    status_word = {16'd0, st_overflow[47:32]};
+            5'd7:    status_word = {16'd0, st_overflow[63:48]};
+            5'd8:    status_word = {16'd0, st_late[15:0]};
+            5'd9:    status_word = {16'd0, st_late[31:16]};
+            5'd10:   status_word = {16'd0, st_late[47:32]};
+            5'd11:   status_word = {16'd0, st_late[63:48]};
+            5'd12:   status_word = {16'd0, st_linkerr[15:0]};
+            5'd13:   status_word = {16'd0, st_linkerr[31:16]};
+            5'd14:   status_word = {16'd0, st_linkerr[47:32]};
+            5'd15:   status_word = {16'd0, st_linkerr[63:48]};
+            5'd16:   status_word = {16'd0, st_outtime[15:0]};
+            5'd17:   status_word = {16'd0, st_outtime[31:16]};
+            5'd18:   status_word = {16'd0, st_outtime[47:32]};
+            5'd19:   status_word = {16'd0, st_outtime[63:48]};
+            5'd20:   status_word = {16'd0, st_bist_ram_fail};
+            default: status_word = 32'd0;
+        endcase
+    end
+
+    // read data held while ack is high, so no reset
+    always @(posedge core_clk) begin
+        if ((c_state == C_EXEC) && (cap_kind == KIND_STATUS)) begin
+            c_rdata_q <= status_word;
+        end
+    end
+
+    assign cfg_valid        = ~cfg_needed_q;
+    assign cfg_dup_enable   = dup_enable_q;
+    assign cfg_timeout      = timeout_q;
+    assign cfg_pre          = pre_q;
+    assign cfg_post         = post_q;
+    assign cfg_center_gain  = center_gain_q;
+    assign cfg_slope_gain   = slope_gain_q;
+    assign cfg_width_base   = width_base_q;
+    assign cfg_width_gain   = width_gain_q;
+    assign cfg_t0           = t0_q;
+
+    assign cal_wr_valid     = cal_valid_q;
+    assign cal_wr_ram       = cap_addr[13:11];
+    assign cal_wr_addr      = cap_addr[10:2];
+    assign cal_wr_data      = cap_wdata[15:0];
+    assign st_timeout_clear = timeout_clear_q;
+
+endmodule
