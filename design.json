@@ -32,7 +32,8 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=virus"]
+    "plusargs": ["+test=virus", "+test=idle", "+test=latency", "+test=bist", "+test=reset_core",
+                 "+test=reset_hclk", "+test=review", "+test=stall", "+test=ahb", "+test=backpressure"]
   },
   "spec": "doc/interface.rst",
   "model": "model/marsica_model.py",

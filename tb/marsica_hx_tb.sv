@@ -1,0 +1,942 @@
+`timescale 1ns/1ps
+
+module marsica_hx_tb;
+
+  localparam int LINES = 65536;
+  localparam int STATIONS = 4;
+  localparam int DRAIN_LIMIT = 200000;
+  localparam int BIST_LIMIT = 20000;
+  localparam int BIST_CYCLES = 11000;
+  localparam int RESEND_CYCLES = 512;
+  localparam int AHB_WAIT_LIMIT = 24;
+  localparam int WATCHDOG_CYCLES = 1000000;
+  localparam int FAILURE_LIMIT = 10;
+
+  localparam logic [95:0] STIM_END = {96{1'b1}};
+  localparam logic [63:0] EXP_END = {64{1'b1}};
+
+  // never written by $readmemh, so it marks a missing file or a missing end line
+  localparam logic [95:0] STIM_NONE = {24{4'hE}};
+  localparam logic [63:0] EXP_NONE = {16{4'hE}};
+
+  localparam logic [7:0] OP_LINK = 8'h01;
+  localparam logic [7:0] OP_CAND = 8'h02;
+  localparam logic [7:0] OP_WAIT = 8'h03;
+  localparam logic [7:0] OP_DRAIN = 8'h04;
+  localparam logic [7:0] OP_AHBW = 8'h05;
+  localparam logic [7:0] OP_AHBR = 8'h06;
+  localparam logic [7:0] OP_SEGREADY = 8'h07;
+  localparam logic [7:0] OP_CRESET = 8'h08;
+  localparam logic [7:0] OP_HRESET = 8'h09;
+  localparam logic [7:0] OP_PAUSE = 8'h0A;
+  localparam logic [7:0] OP_RESUME = 8'h0B;
+  localparam logic [7:0] OP_CHECK = 8'h0C;
+  localparam logic [7:0] OP_LATENCY = 8'h0D;
+  localparam logic [7:0] OP_RATE = 8'h0E;
+  localparam logic [7:0] OP_BISTRUN = 8'h0F;
+  localparam logic [7:0] OP_LINKCHK = 8'h10;
+  localparam logic [7:0] OP_MARK = 8'h11;
+
+  // clocks
+  real period_ns = 8.316;
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial forever #10 hclk = ~hclk;
+
+  // ports
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic [3:0] link_valid = '0;
+  logic [3:0][31:0] link_data = '0;
+  wire [3:0] link_ready;
+
+  logic cand_valid = 1'b0;
+  logic [39:0] cand_data = '0;
+  wire cand_ready;
+
+  wire [3:0] seg_valid;
+  wire [3:0][47:0] seg_data;
+  logic [3:0] seg_ready = '1;
+
+  logic hsel = 1'b0;
+  logic [15:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  wire hready;
+  wire hreadyout;
+  wire hresp;
+  wire [31:0] hrdata;
+
+  // hready comes from another slave only while that slave holds a data phase
+  logic other_phase = 1'b0;
+  logic other_ready = 1'b1;
+  assign hready = other_phase ? other_ready : hreadyout;
+
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+  logic bist_mode = 1'b0;
+  logic bist_start = 1'b0;
+  wire bist_done;
+  wire bist_fail;
+
+  marsica_hx dut (
+    .core_clk(core_clk),
+    .hclk(hclk),
+    .core_rst_n(core_rst_n),
+    .hresetn(hresetn),
+    .link0_valid(link_valid[0]),
+    .link0_data(link_data[0]),
+    .link0_ready(link_ready[0]),
+    .link1_valid(link_valid[1]),
+    .link1_data(link_data[1]),
+    .link1_ready(link_ready[1]),
+    .link2_valid(link_valid[2]),
+    .link2_data(link_data[2]),
+    .link2_ready(link_ready[2]),
+    .link3_valid(link_valid[3]),
+    .link3_data(link_data[3]),
+    .link3_ready(link_ready[3]),
+    .cand_valid(cand_valid),
+    .cand_data(cand_data),
+    .cand_ready(cand_ready),
+    .seg0_valid(seg_valid[0]),
+    .seg0_data(seg_data[0]),
+    .seg0_ready(seg_ready[0]),
+    .seg1_valid(seg_valid[1]),
+    .seg1_data(seg_data[1]),
+    .seg1_ready(seg_ready[1]),
+    .seg2_valid(seg_valid[2]),
+    .seg2_data(seg_data[2]),
+    .seg2_ready(seg_ready[2]),
+    .seg3_valid(seg_valid[3]),
+    .seg3_data(seg_data[3]),
+    .seg3_ready(seg_ready[3]),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hready(hready),
+    .hwdata(hwdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .bist_mode(bist_mode),
+    .bist_start(bist_start),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+
+  // case files
+  string test_name = "";
+  logic [95:0] stim_mem [LINES];
+  logic [63:0] exp_mem [LINES];
+
+  // failures
+  int failures = 0;
+  longint cycle = 0;
+
+  task automatic finish_failed();
+    $display("BENCH FAIL: test %s stopped after %0d failure(s)", test_name, failures);
+    $error("test %s failed", test_name);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL: test %s, %0.3f ns, cycle %0d: %s", test_name, $realtime, cycle, message);
+    if (failures >= FAILURE_LIMIT)
+      finish_failed();
+  endtask
+
+  function automatic string describe(input logic [47:0] word);
+    string ending;
+    if (word[47]) begin
+      ending = "";
+      if (word[2:0] == 3'd1)
+        ending = ", time-out";
+      else if (word[2:0] != 3'd0)
+        ending = $sformatf(", end code %0d", word[2:0]);
+      return $sformatf("%012h (end, tag %0d, crossing %0d, %0d hits%s)", word, word[46:39], word[38:34],
+                       word[18:3], ending);
+    end
+    return $sformatf("%012h (hit, tag %0d, crossing %0d, group %0d, layer %0d, tube %0d, radius %0d, class %0d)",
+                     word, word[46:39], word[38:34], word[33], word[32:31], word[30:19], word[18:3], word[2:0]);
+  endfunction
+
+  // link and candidate queues
+  logic [31:0] link_word [STATIONS][LINES];
+  logic [15:0] link_idle [STATIONS][LINES];
+  int link_head [STATIONS];
+  int link_tail [STATIONS];
+  int link_wait [STATIONS];
+  bit link_offer [STATIONS];
+  bit link_paused [STATIONS];
+
+  logic [39:0] cand_word [LINES];
+  logic [15:0] cand_idle [LINES];
+  int cand_head = 0;
+  int cand_tail = 0;
+  int cand_wait = -1;
+  bit cand_offer = 1'b0;
+
+  initial begin
+    for (int s = 0; s < STATIONS; s++) begin
+      link_head[s] = 0;
+      link_tail[s] = 0;
+      link_wait[s] = -1;
+      link_offer[s] = 1'b0;
+      link_paused[s] = 1'b0;
+    end
+  end
+
+  function automatic bit queues_empty();
+    for (int s = 0; s < STATIONS; s++)
+      if (link_head[s] != link_tail[s])
+        return 1'b0;
+    return cand_head == cand_tail;
+  endfunction
+
+  task automatic flush_queues();
+    for (int s = 0; s < STATIONS; s++) begin
+      link_head[s] = link_tail[s];
+      link_wait[s] = -1;
+      link_offer[s] = 1'b0;
+    end
+    cand_head = cand_tail;
+    cand_wait = -1;
+    cand_offer = 1'b0;
+  endtask
+
+  // segment ready patterns
+  logic [31:0] ready_lfsr [STATIONS];
+  int ready_chance [STATIONS];
+
+  initial begin
+    for (int s = 0; s < STATIONS; s++) begin
+      ready_lfsr[s] = 32'h1;
+      ready_chance[s] = 256;
+    end
+  end
+
+  // expectations of the current epoch
+  int epoch = 0;
+  int epoch_start = 0;
+  int epoch_end = 0;
+  int station_list [STATIONS][LINES];
+  int station_count [STATIONS];
+  int station_first [STATIONS];
+  bit exp_taken [LINES];
+
+  function automatic bit exp_stop(input int index);
+    return index >= LINES || exp_mem[index] == EXP_END || exp_mem[index] == EXP_NONE;
+  endfunction
+
+  task automatic load_epoch();
+    for (int s = 0; s < STATIONS; s++) begin
+      station_count[s] = 0;
+      station_first[s] = 0;
+    end
+    epoch_end = epoch_start;
+    while (!exp_stop(epoch_end) && exp_mem[epoch_end][63:60] != 4'd1) begin
+      if (exp_mem[epoch_end][63:60] != 4'd0 || exp_mem[epoch_end][51:48] >= STATIONS)
+        fail($sformatf("expectation line %0d is not a segment word: %016h", epoch_end + 1, exp_mem[epoch_end]));
+      else begin
+        station_list[exp_mem[epoch_end][51:48]][station_count[exp_mem[epoch_end][51:48]]] = epoch_end;
+        station_count[exp_mem[epoch_end][51:48]]++;
+      end
+      exp_taken[epoch_end] = 1'b0;
+      epoch_end++;
+    end
+  endtask
+
+  task automatic check_epoch(input string when);
+    int missing = 0;
+    int index;
+    for (int s = 0; s < STATIONS; s++) begin
+      for (int i = station_first[s]; i < station_count[s]; i++) begin
+        index = station_list[s][i];
+        if (!exp_taken[index]) begin
+          if (missing < 16)
+            $display("  missing on seg%0d: %s (expectation line %0d)", s, describe(exp_mem[index][47:0]), index + 1);
+          missing++;
+        end
+      end
+    end
+    if (missing != 0)
+      fail($sformatf("%0d expected word(s) not received at %s, epoch %0d", missing, when, epoch));
+  endtask
+
+  // latency and rate
+  longint accepted = 0;
+  bit latency_armed = 1'b0;
+  bit latency_waiting = 1'b0;
+  logic [7:0] latency_tag;
+  longint latency_start;
+
+  bit rate_active = 1'b0;
+  longint rate_first;
+  longint rate_last;
+  longint rate_count;
+  longint rate_start = -1;
+  longint rate_end = -1;
+  int ends_seen [256];
+  bit road_ended [STATIONS][256];
+  longint number_of_tag [256];
+
+  task automatic candidate_taken();
+    logic [7:0] tag = accepted[7:0];
+    ends_seen[tag] = 0;
+    number_of_tag[tag] = accepted;
+    for (int s = 0; s < STATIONS; s++)
+      road_ended[s][tag] = 1'b0;
+    if (latency_armed) begin
+      latency_armed = 1'b0;
+      latency_waiting = 1'b1;
+      latency_tag = tag;
+      latency_start = cycle;
+    end
+    accepted++;
+  endtask
+
+  task automatic candidate_finished(input logic [7:0] tag);
+    if (!rate_active)
+      return;
+    if (number_of_tag[tag] == rate_first)
+      rate_start = cycle;
+    if (number_of_tag[tag] == rate_last)
+      rate_end = cycle;
+    if (rate_start >= 0 && rate_end >= 0) begin
+      rate_active = 1'b0;
+      if (rate_end < rate_start)
+        fail($sformatf("last measured candidate ended at cycle %0d, before the warm-up one at %0d", rate_end, rate_start));
+      else
+        $display("FIGURE cycles_per_candidate %0d", (rate_end - rate_start + rate_count - 1) / rate_count);
+    end
+  endtask
+
+  // output words
+  longint last_take = 0;
+
+  task automatic take_word(input int s, input logic [47:0] word);
+    int found = -1;
+    int index;
+    logic [7:0] tag = word[46:39];
+
+    for (int i = station_first[s]; i < station_count[s]; i++) begin
+      index = station_list[s][i];
+      if (!exp_taken[index] && exp_mem[index][47:0] == word) begin
+        found = i;
+        break;
+      end
+    end
+
+    if (found < 0) begin
+      string expected = "none";
+      for (int i = station_first[s]; i < station_count[s]; i++) begin
+        index = station_list[s][i];
+        if (!exp_taken[index] && exp_mem[index][46:39] == tag) begin
+          expected = describe(exp_mem[index][47:0]);
+          break;
+        end
+      end
+      fail($sformatf("unexpected word on seg%0d: %s, next expected for tag %0d: %s", s, describe(word), tag, expected));
+    end else begin
+      for (int i = station_first[s]; i < found; i++) begin
+        index = station_list[s][i];
+        if (!exp_taken[index] && exp_mem[index][46:39] == tag && !exp_mem[index][47]
+            && (word[47] || exp_mem[index][33] == word[33])) begin
+          fail($sformatf("order on seg%0d: received %s, but %s comes first", s, describe(word),
+                         describe(exp_mem[index][47:0])));
+          break;
+        end
+      end
+      exp_taken[station_list[s][found]] = 1'b1;
+      while (station_first[s] < station_count[s] && exp_taken[station_list[s][station_first[s]]])
+        station_first[s]++;
+    end
+
+    if (!word[47] && road_ended[s][tag])
+      fail($sformatf("seg%0d: hit word after the end word of its road: %s", s, describe(word)));
+    road_ended[s][tag] = word[47];
+
+    if (word[47]) begin
+      ends_seen[tag]++;
+      if (ends_seen[tag] == STATIONS)
+        candidate_finished(tag);
+    end else if (latency_waiting && tag == latency_tag) begin
+      latency_waiting = 1'b0;
+      $display("FIGURE first_hit_cycles %0d", cycle - latency_start);
+    end
+  endtask
+
+  // core_clk side
+  int core_reset_edges = 0;
+  int bist_edges = 0;
+  bit core_checks = 1'b0;
+  bit [3:0] seg_waiting = '0;
+  logic [3:0][47:0] seg_held;
+  int reopen_count = -1;
+  bit [4:0] reopen_seen;
+  logic bist_done_last = 1'b0;
+  logic bist_fail_last = 1'b0;
+  logic bist_start_last = 1'b0;
+  int bist_start_recent = 0;
+
+  task automatic core_sample();
+    cycle++;
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    bist_edges = bist_mode ? bist_edges + 1 : 0;
+    if (core_reset_edges > 3)
+      core_checks = 1'b1;
+
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no end of script after %0d cycles", WATCHDOG_CYCLES));
+      finish_failed();
+    end
+
+    if (core_checks && $isunknown({link_ready, cand_ready, seg_valid, seg_data, scan_out, bist_done, bist_fail}))
+      fail($sformatf("X on a core output: link_ready %b cand_ready %b seg_valid %b bist_done %b bist_fail %b",
+                     link_ready, cand_ready, seg_valid, bist_done, bist_fail));
+
+    // closed ports
+    if (core_reset_edges > 3 && (link_ready != '0 || cand_ready || seg_valid != '0))
+      fail($sformatf("%0d cycles into core reset: link_ready %b cand_ready %b seg_valid %b",
+                     core_reset_edges, link_ready, cand_ready, seg_valid));
+    if (bist_edges > 4 && (link_ready != '0 || cand_ready))
+      fail($sformatf("%0d cycles into BIST mode: link_ready %b cand_ready %b", bist_edges, link_ready, cand_ready));
+
+    // waiting output words
+    for (int s = 0; s < STATIONS; s++) begin
+      if (seg_waiting[s] && core_rst_n) begin
+        if (!seg_valid[s])
+          fail($sformatf("seg%0d_valid dropped before %s was taken", s, describe(seg_held[s])));
+        else if (seg_data[s] !== seg_held[s])
+          fail($sformatf("seg%0d_data changed from %s to %s before it was taken", s, describe(seg_held[s]),
+                         describe(seg_data[s])));
+      end
+      seg_waiting[s] = seg_valid[s] && !seg_ready[s];
+      seg_held[s] = seg_data[s];
+    end
+
+    // transfers
+    for (int s = 0; s < STATIONS; s++) begin
+      if (link_offer[s] && link_ready[s]) begin
+        link_head[s]++;
+        link_offer[s] = 1'b0;
+        link_wait[s] = -1;
+      end
+    end
+    if (cand_offer && cand_ready) begin
+      cand_head++;
+      cand_offer = 1'b0;
+      cand_wait = -1;
+      candidate_taken();
+    end
+    for (int s = 0; s < STATIONS; s++) begin
+      if (seg_valid[s] && seg_ready[s]) begin
+        last_take = cycle;
+        take_word(s, seg_data[s]);
+      end
+    end
+
+    // ports reopen after a core reset
+    if (reopen_count >= 0) begin
+      reopen_count = hresetn && !bist_mode ? reopen_count + 1 : 0;
+      reopen_seen |= {cand_ready, link_ready};
+      if (&reopen_seen)
+        reopen_count = -1;
+      else if (reopen_count > RESEND_CYCLES + 16) begin
+        fail($sformatf("ports still closed %0d cycles after the core reset: link_ready seen %b, cand_ready seen %b",
+                       RESEND_CYCLES + 16, reopen_seen[3:0], reopen_seen[4]));
+        reopen_count = -1;
+      end
+    end
+
+    // bist flags hold
+    if (bist_start && !bist_start_last)
+      bist_start_recent = 16;
+    else if (bist_start_recent > 0)
+      bist_start_recent--;
+    if (core_checks && core_rst_n && core_reset_edges == 0 && bist_start_recent == 0 && bist_done_last
+        && (!bist_done || bist_fail != bist_fail_last))
+      fail($sformatf("BIST result changed without a start: bist_done %b to %b, bist_fail %b to %b",
+                     bist_done_last, bist_done, bist_fail_last, bist_fail));
+    bist_done_last = bist_done;
+    bist_fail_last = bist_fail;
+    bist_start_last = bist_start;
+  endtask
+
+  task automatic core_drive();
+    for (int s = 0; s < STATIONS; s++) begin
+      if (link_paused[s])
+        link_offer[s] = 1'b0;
+      else if (!link_offer[s] && link_head[s] != link_tail[s]) begin
+        if (link_wait[s] < 0)
+          link_wait[s] = int'(link_idle[s][link_head[s]]);
+        if (link_wait[s] == 0)
+          link_offer[s] = 1'b1;
+        else
+          link_wait[s]--;
+      end
+      link_valid[s] = link_offer[s];
+      if (link_offer[s])
+        link_data[s] = link_word[s][link_head[s]];
+    end
+
+    if (!cand_offer && cand_head != cand_tail) begin
+      if (cand_wait < 0)
+        cand_wait = int'(cand_idle[cand_head]);
+      if (cand_wait == 0)
+        cand_offer = 1'b1;
+      else
+        cand_wait--;
+    end
+    cand_valid = cand_offer;
+    if (cand_offer)
+      cand_data = cand_word[cand_head];
+
+    // eight steps a cycle, so that successive samples are not shifted copies
+    for (int s = 0; s < STATIONS; s++) begin
+      for (int step = 0; step < 8; step++)
+        ready_lfsr[s] = {1'b0, ready_lfsr[s][31:1]} ^ (ready_lfsr[s][0] ? 32'h80200003 : 32'h0);
+      seg_ready[s] = ready_chance[s] >= 256 || int'(ready_lfsr[s][7:0]) < ready_chance[s];
+    end
+  endtask
+
+  // inputs change 2 ns after the edge, the script acts at 1 ns
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      core_sample();
+      #2;
+      core_drive();
+    end
+  end
+
+  // hclk side
+  int hreset_edges = 0;
+  bit ahb_checks = 1'b0;
+  bit data_phase = 1'b0;
+  bit error_first = 1'b0;
+  int wait_states = 0;
+
+  always @(posedge hclk) begin
+    hreset_edges = hresetn ? 0 : hreset_edges + 1;
+    if (hreset_edges > 3) begin
+      ahb_checks = 1'b1;
+      if (!hreadyout || hresp)
+        fail($sformatf("%0d hclk cycles into AHB reset: hreadyout %b hresp %b", hreset_edges, hreadyout, hresp));
+      data_phase = 1'b0;
+      error_first = 1'b0;
+      wait_states = 0;
+    end else if (ahb_checks) begin
+      if ($isunknown({hreadyout, hresp}))
+        fail($sformatf("X on hreadyout %b or hresp %b", hreadyout, hresp));
+      if (data_phase) begin
+        if (hreadyout) begin
+          if (hresp && !error_first)
+            fail("ERROR response without its first cycle (hreadyout low)");
+          else if (!hresp && error_first)
+            fail("ERROR response not held for its second cycle");
+          data_phase = 1'b0;
+          error_first = 1'b0;
+          wait_states = 0;
+        end else if (error_first)
+          fail($sformatf("second cycle of an ERROR response with hreadyout low, hresp %b", hresp));
+        else if (hresp)
+          error_first = 1'b1;
+        else begin
+          wait_states++;
+          if (wait_states == AHB_WAIT_LIMIT + 1)
+            fail($sformatf("more than %0d wait states", AHB_WAIT_LIMIT));
+        end
+      end else if (!hreadyout || hresp)
+        fail($sformatf("hreadyout %b hresp %b with no transfer in its data phase", hreadyout, hresp));
+      if (hsel && htrans[1] && hready)
+        data_phase = 1'b1;
+    end
+  end
+
+  // AHB-Lite master
+  typedef struct {
+    bit other;
+    int hold;
+    logic [15:0] addr;
+    bit write;
+    logic [2:0] size;
+    logic [31:0] data;
+    bit error_expected;
+    bit compare;
+    int line;
+  } ahb_transfer_t;
+
+  localparam bit DOMAIN_CORE = 1'b0;
+  localparam bit DOMAIN_HCLK = 1'b1;
+  bit script_domain = DOMAIN_CORE;
+
+  task automatic align_core();
+    if (script_domain != DOMAIN_CORE) begin
+      @(posedge core_clk);
+      #1;
+      script_domain = DOMAIN_CORE;
+    end
+  endtask
+
+  task automatic align_hclk();
+    if (script_domain != DOMAIN_HCLK) begin
+      @(posedge hclk);
+      #1;
+      script_domain = DOMAIN_HCLK;
+    end
+  endtask
+
+  task automatic ahb_address(input ahb_transfer_t transfer);
+    hsel = !transfer.other;
+    htrans = 2'b10;
+    haddr = transfer.addr;
+    hwrite = transfer.write;
+    hsize = transfer.size;
+  endtask
+
+  task automatic ahb_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+  endtask
+
+  function automatic string response_name(input logic error);
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
+  task automatic ahb_complete(input ahb_transfer_t transfer);
+    string kind = "read";
+    if (transfer.write)
+      kind = "write";
+    if (hresp != transfer.error_expected)
+      fail($sformatf("AHB %s of %04h (script line %0d): %s expected, %s received", kind, transfer.addr,
+                     transfer.line, response_name(transfer.error_expected), response_name(hresp)));
+    else if (!transfer.write && !hresp && transfer.compare && hrdata !== transfer.data)
+      fail($sformatf("AHB read of %04h (script line %0d): expected %08h, received %08h", transfer.addr,
+                     transfer.line, transfer.data, hrdata));
+  endtask
+
+  // runs consecutive AHB commands back to back and returns the next script line
+  task automatic ahb_sequence(inout int pc);
+    ahb_transfer_t list [$];
+    ahb_transfer_t transfer;
+    int address_index = 0;
+    int data_index = -1;
+    int hold_left = 0;
+    bit started;
+
+    while (pc < LINES && (stim_mem[pc][95:88] == OP_AHBW || stim_mem[pc][95:88] == OP_AHBR)) begin
+      transfer.hold = int'(stim_mem[pc][79:72]);
+      transfer.addr = stim_mem[pc][47:32];
+      transfer.write = stim_mem[pc][95:88] == OP_AHBW;
+      transfer.size = stim_mem[pc][67] ? stim_mem[pc][66:64] : 3'd2;
+      transfer.data = stim_mem[pc][31:0];
+      transfer.error_expected = stim_mem[pc][80];
+      transfer.compare = !stim_mem[pc][81];
+      transfer.line = pc + 1;
+      if (transfer.hold > 0) begin
+        transfer.other = 1'b1;
+        list.push_back(transfer);
+      end
+      transfer.other = 1'b0;
+      list.push_back(transfer);
+      pc++;
+    end
+
+    align_hclk();
+    ahb_address(list[0]);
+    while (address_index < list.size() || data_index >= 0) begin
+      @(posedge hclk);
+      started = 1'b0;
+      if (data_index >= 0) begin
+        if (list[data_index].other) begin
+          if (other_ready)
+            data_index = -1;
+        end else if (hreadyout) begin
+          ahb_complete(list[data_index]);
+          data_index = -1;
+        end
+      end
+      if (address_index < list.size() && hready) begin
+        data_index = address_index;
+        address_index++;
+        started = 1'b1;
+      end
+      #1;
+
+      if (started) begin
+        if (list[data_index].other) begin
+          // the other slave's write data is the complement of the next write, so early sampling shows
+          other_phase = 1'b1;
+          hold_left = list[data_index].hold;
+          other_ready = hold_left == 0;
+          hwdata = ~list[data_index].data;
+        end else begin
+          other_phase = 1'b0;
+          other_ready = 1'b1;
+          if (list[data_index].write)
+            hwdata = list[data_index].data;
+        end
+      end else if (data_index >= 0 && list[data_index].other) begin
+        hold_left--;
+        other_ready = hold_left <= 0;
+      end else if (data_index < 0) begin
+        other_phase = 1'b0;
+        other_ready = 1'b1;
+      end
+
+      if (address_index < list.size())
+        ahb_address(list[address_index]);
+      else
+        ahb_idle();
+    end
+    other_phase = 1'b0;
+    other_ready = 1'b1;
+    script_domain = DOMAIN_HCLK;
+  endtask
+
+  // script commands
+  task automatic drain(input int quiet);
+    longint start = cycle;
+    align_core();
+    while (!(queues_empty() && cycle - last_take >= quiet)) begin
+      if (cycle - start > DRAIN_LIMIT) begin
+        fail($sformatf("DRAIN not done after %0d cycles: links %0d %0d %0d %0d and %0d candidates queued, last output word in cycle %0d",
+                       DRAIN_LIMIT, link_tail[0] - link_head[0], link_tail[1] - link_head[1], link_tail[2] - link_head[2],
+                       link_tail[3] - link_head[3], cand_tail - cand_head, last_take));
+        finish_failed();
+      end
+      @(posedge core_clk);
+      #1;
+    end
+  endtask
+
+  task automatic core_reset(input int cycles);
+    align_core();
+    core_rst_n = 1'b0;
+    flush_queues();
+    repeat (cycles) @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
+
+    // tags restart and the epoch of the words lost in the reset ends
+    if (exp_stop(epoch_end))
+      fail($sformatf("core reset %0d has no epoch end in the expectations", epoch + 1));
+    else begin
+      epoch_start = epoch_end + 1;
+      epoch++;
+      load_epoch();
+    end
+    accepted = 0;
+    reopen_count = 0;
+    reopen_seen = '0;
+  endtask
+
+  task automatic ahb_reset(input int cycles);
+    align_hclk();
+    hresetn = 1'b0;
+    repeat (cycles) @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+
+    // the slave leaves reset three hclk cycles after the pin, so the next transfer meets its first cycle
+    repeat (3) @(posedge hclk);
+    #1;
+  endtask
+
+  task automatic bist_run(input logic fail_expected);
+    longint start;
+    align_core();
+    bist_mode = 1'b1;
+    repeat (8) @(posedge core_clk);
+    #1;
+    bist_start = 1'b1;
+    start = cycle;
+    repeat (4) @(posedge core_clk);
+    #1;
+    bist_start = 1'b0;
+    while (bist_done) begin
+      if (cycle - start > 20) begin
+        fail("bist_done not cleared by bist_start");
+        break;
+      end
+      @(posedge core_clk);
+      #1;
+    end
+    while (!bist_done) begin
+      if (cycle - start > BIST_LIMIT) begin
+        fail($sformatf("no bist_done %0d cycles after bist_start", BIST_LIMIT));
+        finish_failed();
+      end
+      @(posedge core_clk);
+      #1;
+    end
+    $display("BIST done after %0d cycles, bist_fail %b", cycle - start, bist_fail);
+    if (cycle - start > BIST_CYCLES + 16)
+      fail($sformatf("BIST took %0d cycles", cycle - start));
+    if (bist_fail !== fail_expected)
+      fail($sformatf("bist_fail %b, expected %b", bist_fail, fail_expected));
+    bist_mode = 1'b0;
+    repeat (8) @(posedge core_clk);
+    #1;
+  endtask
+
+  task automatic run_script();
+    int pc = 0;
+    logic [95:0] command;
+    logic [7:0] opcode;
+    logic [7:0] channel;
+    logic [15:0] arg;
+    logic [63:0] data;
+
+    while (pc < LINES && stim_mem[pc] != STIM_END) begin
+      command = stim_mem[pc];
+      opcode = command[95:88];
+      channel = command[87:80];
+      arg = command[79:64];
+      data = command[63:0];
+
+      if (command == STIM_NONE) begin
+        fail($sformatf("stimulus has no end line after line %0d", pc));
+        break;
+      end
+      if ((opcode == OP_LINK || opcode == OP_PAUSE || opcode == OP_RESUME || opcode == OP_LINKCHK)
+          && channel >= STATIONS) begin
+        fail($sformatf("script line %0d: no link %0d", pc + 1, channel));
+        pc++;
+        continue;
+      end
+
+      case (opcode)
+        OP_LINK: begin
+          link_word[channel][link_tail[channel]] = data[31:0];
+          link_idle[channel][link_tail[channel]] = arg;
+          link_tail[channel]++;
+        end
+        OP_CAND: begin
+          cand_word[cand_tail] = data[39:0];
+          cand_idle[cand_tail] = arg;
+          cand_tail++;
+        end
+        OP_WAIT: begin
+          align_core();
+          repeat (arg) @(posedge core_clk);
+          #1;
+        end
+        OP_DRAIN: drain(int'(arg));
+        OP_AHBW, OP_AHBR: begin
+          ahb_sequence(pc);
+          continue;
+        end
+        OP_SEGREADY: begin
+          for (int s = 0; s < STATIONS; s++) begin
+            if (channel == 8'hFF || channel == s) begin
+              ready_chance[s] = int'(arg);
+              ready_lfsr[s] = data[31:0] == 32'h0 ? 32'h1 : data[31:0];
+            end
+          end
+        end
+        OP_CRESET: core_reset(int'(arg));
+        OP_HRESET: ahb_reset(int'(arg));
+        OP_PAUSE: link_paused[channel] = 1'b1;
+        OP_RESUME: link_paused[channel] = 1'b0;
+        OP_CHECK: check_epoch($sformatf("CHECK on script line %0d", pc + 1));
+        OP_LATENCY: latency_armed = 1'b1;
+        OP_RATE: begin
+          rate_active = 1'b1;
+          rate_first = arg == 0 ? -1 : accepted + longint'(arg) - 1;
+          rate_last = accepted + longint'(arg) + longint'(data[15:0]) - 1;
+          rate_count = longint'(data[15:0]);
+          rate_start = arg == 0 ? cycle : -1;
+          rate_end = -1;
+          if (data[15:0] == 0)
+            fail($sformatf("script line %0d: RATE over no candidates", pc + 1));
+        end
+        OP_BISTRUN: bist_run(data[0]);
+        OP_LINKCHK: begin
+          if (link_ready[channel] !== data[0])
+            fail($sformatf("script line %0d: link%0d_ready %b, expected %b", pc + 1, channel, link_ready[channel],
+                           data[0]));
+        end
+        OP_MARK: $display("MARK %0d at cycle %0d", arg, cycle);
+        default: fail($sformatf("script line %0d: unknown command %024h", pc + 1, command));
+      endcase
+      pc++;
+    end
+  endtask
+
+  // power-up, script, final check
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME");
+      finish_failed();
+    end
+
+    for (int i = 0; i < LINES; i++) begin
+      stim_mem[i] = STIM_NONE;
+      exp_mem[i] = EXP_NONE;
+    end
+    $readmemh({"tests/cases/", test_name, ".stim"}, stim_mem);
+    $readmemh({"tests/cases/", test_name, ".exp"}, exp_mem);
+    if (stim_mem[0] == STIM_NONE || exp_mem[0] == EXP_NONE) begin
+      fail($sformatf("tests/cases/%s.stim or .exp is missing or empty", test_name));
+      finish_failed();
+    end
+    load_epoch();
+
+    // core reset released while hresetn is still low, as at power-up
+    repeat (16) @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
+    reopen_count = 0;
+    reopen_seen = '0;
+    repeat (30) @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    while (reopen_count >= 0) begin
+      @(posedge core_clk);
+      #1;
+    end
+    script_domain = DOMAIN_CORE;
+
+    run_script();
+
+    drain(16);
+    check_epoch("the end of the script");
+    if (!exp_stop(epoch_end))
+      fail($sformatf("the expectations hold more epoch ends than the script has core resets (%0d)", epoch));
+    if (latency_armed || latency_waiting)
+      fail("LATENCY: no hit word of the timed candidate");
+    if (rate_active)
+      fail($sformatf("RATE: candidates %0d and %0d did not both finish", rate_first, rate_last));
+
+    if (failures != 0)
+      finish_failed();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
