@@ -31,6 +31,18 @@ def radius_for(bank, drift):
     return 16 * drift + 8 * bank
 
 
+def canonical(model):
+    """The expectations as the testbench compares them: per epoch, station
+    and tag, in order."""
+    epochs = []
+    for epoch in model.epochs:
+        roads = {}
+        for station, word in epoch:
+            roads.setdefault((station, (word >> 39) & 0xFF), []).append(word)
+        epochs.append(sorted(roads.items()))
+    return epochs
+
+
 class Script:
     def __init__(self, name, allow=()):
         self.name = name
@@ -154,7 +166,7 @@ class Script:
         expect = [HEADER] + self.model.expectation_lines()
         for capacity in CAPACITIES:
             model, mismatches = mm.run_script(self.commands, dispatch_capacity=capacity)
-            if mismatches or model.expectation_lines() != self.model.expectation_lines():
+            if mismatches or canonical(model) != canonical(self.model):
                 raise mm.ModelError('%s: outcome depends on the dispatch capacity (%d)'
                                     % (self.name, capacity))
         if len(stim) > 65536 or len(expect) > 65536:
@@ -243,7 +255,539 @@ def case_ahb():
     return s
 
 
-CASES = [case_idle, case_latency, case_ahb]
+DRIFTS = (4, 12, 20, 28)
+
+
+def calibrate_all(s, drifts=DRIFTS):
+    for bank in range(8):
+        s.calibrate(bank, drifts)
+
+
+class Traffic:
+    """Crossing-by-crossing traffic on every link with candidates that follow
+    their links one crossing behind, so that every window closes one crossing
+    after its candidate is sent and no queue in the testbench grows."""
+
+    def __init__(self, s, seed, drifts=DRIFTS, per_crossing=(1, 2), hits=(1, 4), spread=2,
+                 base=400, link_idle=(0, 0), cand_idle=(0, 0), wait=16, hit_stations=range(mm.STATIONS)):
+        self.s = s
+        self.rng = random.Random(seed)
+        self.drifts = drifts
+        self.per_crossing = per_crossing
+        self.hits = hits
+        self.spread = spread
+        self.base = base
+        self.next_position = 0
+        self.link_idle = link_idle
+        self.cand_idle = cand_idle
+        self.wait = wait
+        self.hit_stations = hit_stations
+        self.plan = {}
+
+    def positions(self, crossing):
+        if crossing not in self.plan:
+            count = self.rng.randint(*self.per_crossing)
+            self.plan[crossing] = []
+            for _ in range(count):
+                self.plan[crossing].append(self.base + 4 * (self.next_position % 600))
+                self.next_position += 7
+        return self.plan[crossing]
+
+    def step(self, candidates=True):
+        s = self.s
+        rng = self.rng
+        for station in range(mm.STATIONS):
+            s.marker(station, rng.randint(*self.link_idle))
+            crossing = s.count[station]
+            if station not in self.hit_stations:
+                continue
+            nearby = self.positions(crossing - 1) + self.positions(crossing) + self.positions(crossing + 1)
+            for _ in range(rng.randint(*self.hits)):
+                position = rng.choice(nearby)
+                s.hit(station, rng.randrange(2), rng.randrange(4),
+                      position // 4 + rng.randint(-self.spread, self.spread),
+                      rng.choice(self.drifts), rng.randint(*self.link_idle))
+        crossing = s.count[0] - 1
+        if candidates:
+            for position in self.positions(crossing):
+                s.cand(crossing, position, rng.randint(-20, 20), rng.randrange(32), rng.randrange(256),
+                       rng.randint(*self.cand_idle))
+        s.wait(self.wait)
+
+    def run(self, crossings, flush=3):
+        for _ in range(crossings):
+            self.step()
+        for _ in range(flush):
+            self.step(candidates=False)
+
+
+def case_bist():
+    # BIST destroys every stored word, so the traffic afterwards reads only
+    # crossings opened after the run.
+    s = Script('bist')
+    s.setup()
+    calibrate_all(s)
+    Traffic(s, 11).run(6)
+    s.drain()
+    s.linkchk(0, 1)
+    s.emit(mm.BISTRUN, 0, 0, 0)
+    s.read(mm.STATUS)
+    s.read(mm.BISTFAIL)
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 1)
+    calibrate_all(s)
+    s.markers(4, idle=0)
+    Traffic(s, 12, base=2000).run(6)
+    s.drain()
+    s.counters(('CANDS', 'DUP', 'STALE', 'STATUS'))
+    return s
+
+
+def case_reset_core():
+    s = Script('reset_core')
+    s.setup()
+    calibrate_all(s)
+    Traffic(s, 21).run(8)
+    s.drain()
+
+    # Mid-traffic. The words are all taken before the reset (the drain runs
+    # with every stream stopped), so only words inside the core are lost and
+    # the epoch end checks what arrived as a subset.
+    s.segready(0)
+    Traffic(s, 22, base=1600, per_crossing=(2, 2)).run(4, flush=2)
+    s.drain(30)
+    s.segready(128, seed=0x1234)
+    s.wait(12)
+    s.creset(20)
+
+    # first cycle after the reset
+    s.cand(2, 800)
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 0)
+    s.read(mm.STATUS)
+    s.read(mm.ROAD)
+    s.segready(256)
+    for crossing in range(5):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            if crossing in (1, 2, 3):
+                s.hit(station, crossing & 1, crossing, 200, DRIFTS[crossing])
+    s.wait(RESEND_WAIT)
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 1)
+    s.read(mm.CANDS)
+    Traffic(s, 23, base=2400).run(8)
+    s.drain()
+    s.counters(('CANDS', 'DUP', 'STALE', 'STATUS', 'LINKERR'))
+    return s
+
+
+def case_reset_hclk():
+    s = Script('reset_hclk')
+    road = [mm.road_register(2, 1)] * mm.STATIONS
+    width = [mm.width_register(96, 2)] * mm.STATIONS
+    s.setup(ctrl=0, road=road, width=width)
+    calibrate_all(s)
+    for bank in range(8):
+        s.calibrate(bank, [drift + DEFAULT_T0[0] for drift in DRIFTS])
+    Traffic(s, 31).run(6)
+    s.segready(160, seed=0x77)
+
+    # hresetn alone while traffic is queued: the core keeps its own copy
+    traffic = Traffic(s, 32, base=1200)
+    for _ in range(3):
+        traffic.step()
+    s.hreset(10)
+    s.read(mm.CTRL)
+    s.read(mm.STATUS)
+    s.read(mm.ROAD)
+    for _ in range(3):
+        traffic.step()
+
+    # the core still has dup_enable clear and pre = 2
+    crossing = s.count[0] - 1
+    for _ in range(2):
+        s.cand(crossing, 3200, 5, 3, 1)
+    traffic.run(3)
+    s.write(mm.TIMEOUT, 0x2000)
+    s.wait(50)
+    traffic.run(4)
+    s.drain()
+    s.check()
+
+    # hresetn during the resend after a core reset: the resend starts again
+    # from the reset values
+    s.creset(20)
+    s.hreset(10)
+    s.t0 = [0] * mm.STATIONS
+    s.read(mm.CTRL)
+    s.wait(RESEND_WAIT)
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 1)
+    s.segready(256)
+    traffic = Traffic(s, 33, base=2800, drifts=[drift + DEFAULT_T0[0] for drift in DRIFTS])
+    s.markers(2, idle=0)
+    traffic.run(5)
+    crossing = s.count[0] - 1
+    for _ in range(2):
+        s.cand(crossing, 3600, 5, 3, 1)
+    traffic.run(3)
+    s.drain()
+    s.counters(('CANDS', 'DUP', 'STALE', 'STATUS'))
+    return s
+
+
+RESEND_WAIT = 520
+
+
+def assert_spans(s, position, bend, quality, spans):
+    for station, span in enumerate(spans):
+        shape = mm.road_shape(position, bend, quality, s.model.core_config[mm.ROAD + 4 * station],
+                              s.model.core_config[mm.WIDTH + 4 * station])
+        if (shape['lo'], shape['hi']) != span:
+            raise mm.ModelError('station %d span %r, planned %r' % (station, (shape['lo'], shape['hi']), span))
+
+
+def case_review():
+    s = Script('review')
+    s.setup()
+    calibrate_all(s)
+    for bank in (4, 5):
+        s.calibrate(bank, [0, 511], table=lambda bank, drift: 300)
+
+    # hits before the first marker (LINKERR 1 and 2)
+    s.hit(1, 0, 0, 200, 4)
+    s.hit(2, 1, 0, 200, 4)
+    s.hit(2, 0, 1, 201, 12)
+    s.markers(2, idle=0)
+
+    # crossing 2: drift range in station 2 (two of these four are OUTTIME)
+    for station in range(mm.STATIONS):
+        s.marker(station)
+    for drift in (-1, 512, 511, 0):
+        s.hit(2, 0, 0, 200, drift)
+
+    # crossing 3: 17 hits of group 1 on link 0 (OVERFLOW 1)
+    for station in range(mm.STATIONS):
+        s.marker(station)
+    for slot in range(16):
+        s.hit(0, 0, slot & 3, 199 + slot % 3, DRIFTS[slot & 3])
+    for slot in range(17):
+        s.hit(0, 1, slot & 3, 200 + slot % 2, DRIFTS[(slot >> 2) & 3])
+
+    # crossing 4: link 3 marker carries 9 (LINKERR 1), the hits keep count 4
+    for station in range(3):
+        s.marker(station)
+    s.marker(3, number=9)
+    s.hit(3, 0, 0, 200, 12)
+    s.hit(3, 1, 1, 199, 20)
+
+    # crossings 5 and 6 hold the hits of the next two roads
+    for _ in range(2):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            s.hit(station, station & 1, 2, 400, 4)
+            s.hit(station, 1 - (station & 1), 1, 420, 28)
+    s.drain()
+    s.cand(3, 800)
+
+    # a candidate one crossing before its window closes: newest is 6, window [4, 6]
+    s.drain()
+    s.cand(5, 1600)
+    s.wait(40)
+    for station in range(mm.STATIONS):
+        s.marker(station)
+        s.hit(station, 0, 0, 420, 20)
+
+    # two crossings before: window [6, 8] with newest 7 (the deadlock case of
+    # a link refusing to open a crossing in a queued window)
+    s.drain()
+    s.cand(7, 1680)
+    s.wait(40)
+    for station in range(mm.STATIONS):
+        s.marker(station)
+        s.hit(station, 1, 3, 420, 12)
+    s.wait(40)
+    s.markers(1, idle=0)
+    s.drain()
+
+    # link lags of 0, 1, W = 3 and 5 crossings behind a candidate for 14
+    for station, lag in ((3, 0), (0, 1), (1, 3), (2, 5)):
+        while s.count[station] < 14 - lag:
+            s.marker(station)
+            if s.count[station] >= 13:
+                s.hit(station, 0, 1, 440, 4)
+    s.drain()
+    s.cand(14, 1760)
+    s.wait(30)
+    for station in range(mm.STATIONS):
+        while s.count[station] < 16:
+            s.marker(station)
+            if s.count[station] <= 15:
+                s.hit(station, s.count[station] & 1, 2, 440, 20)
+                s.hit(station, 0, 3, 441, 28)
+    s.drain()
+
+    # duplicates on both sides of the threshold, each group in its own
+    # crossing: half of a four-tube road shared (kept), three quarters (dropped)
+    def group(crossing_count):
+        s.markers(crossing_count, idle=0)
+        s.drain()
+        return s.count[0] - 1
+
+    for station in range(mm.STATIONS):
+        s.write(mm.WIDTH + 4 * station, mm.width_register(96))
+    s.wait(50)
+    crossing = group(3)
+    for position, span in ((2408, (600, 603)), (2400, (598, 601)), (2404, (599, 602))):
+        assert_spans(s, position, 0, 0, [span] * 4)
+        s.cand(crossing, position)
+
+    # three of four stations alike (dropped) and two of four (kept)
+    for station, gain in enumerate((0, 0, 40, 80)):
+        s.write(mm.ROAD + 4 * station, mm.road_register(1, 1, gain, 0))
+        s.write(mm.WIDTH + 4 * station, mm.width_register(64))
+    s.wait(50)
+    crossing = group(3)
+    assert_spans(s, 2800, 40, 0, [(699, 701), (699, 701), (700, 702), (702, 704)])
+    for bend in (0, 100, 40):
+        s.cand(crossing, 2800, bend)
+
+    # a wide road swallows a narrow one, never the reverse
+    for station in range(mm.STATIONS):
+        s.write(mm.ROAD + 4 * station, mm.road_register(1, 1, 0, 0))
+        s.write(mm.WIDTH + 4 * station, mm.width_register(64, 15))
+    s.wait(50)
+    crossing = group(3)
+    assert_spans(s, 3200, 0, 20, [(794, 805)] * 4)
+    s.cand(crossing, 3200, 0, 20)
+    s.cand(crossing, 3200, 0, 0)
+    s.cand(crossing, 3600, 0, 0)
+    s.cand(crossing, 3600, 0, 20)
+
+    # chain A (tubes 0-20), B (8-28), C (16-36): B is dropped, so C is kept
+    for station in range(mm.STATIONS):
+        s.write(mm.WIDTH + 4 * station, mm.width_register(640))
+    s.wait(50)
+    crossing = group(3)
+    for position, span in ((42, (0, 20)), (74, (8, 28)), (106, (16, 36))):
+        assert_spans(s, position, 0, 0, [span] * 4)
+        s.cand(crossing, position)
+    s.drain()
+    s.read(mm.DUP)
+
+    # T0 and calibration changes during traffic. Hit h (bank 0, drift 20) and
+    # h3 (bank 7) are read once before and once after. The traffic between
+    # reads no bank 0 word of drift 20 and no station 3 hit, so the changes
+    # cannot meet a read in flight.
+    for station in range(mm.STATIONS):
+        s.write(mm.WIDTH + 4 * station, mm.width_register(64))
+    s.write(mm.CTRL, 0)
+    s.wait(50)
+    for station in range(mm.STATIONS):
+        s.marker(station)
+    reference = s.count[0]
+    s.hit(0, 0, 0, 1000, 20)
+    s.hit(3, 1, 0, 1000, 20)
+    s.markers(2, idle=0)
+    s.drain()
+    s.cand(reference, 4000)
+    s.drain()
+    traffic = Traffic(s, 41, drifts=(4, 12, 28), base=4400, hit_stations=(0, 1, 2))
+    for _ in range(3):
+        traffic.step()
+    s.write(mm.CAL + 4 * 20, 999)
+    s.set_t0(3, s.t0[3] - 8)
+    traffic.run(3)
+    s.drain()
+    s.wait(50)
+    s.cand(reference, 4000)
+    s.drain()
+    s.write(mm.CTRL, 1)
+    s.counters(('CANDS', 'DUP', 'STALE', 'LINKERR', 'OVERFLOW', 'OUTTIME', 'LATE', 'STATUS'))
+    return s
+
+
+
+def case_stall():
+    # Link 2 is paused after a drain, so its newest crossing is fixed while
+    # the two roads that wait on it are in their lanes. The wait of 800 cycles
+    # is far longer than TIMEOUT (300), and the two roads fit in the lanes
+    # of any allowed size, so both time out with exactly the hits stored
+    # before the pause.
+    s = Script('stall', allow=(r'extended by 15', r'crossings after its window start'))
+    s.setup(timeout=300)
+    calibrate_all(s)
+    Traffic(s, 51).run(6)
+    s.drain()
+    for station in range(mm.STATIONS):
+        s.marker(station)
+        s.hit(station, 0, 0, 1510, 4)
+        s.hit(station, 1, 1, 1520, 12)
+        s.hit(station, 0, 2, 1530, 20)
+    newest = s.count[0]
+    s.drain()
+    s.emit(mm.PAUSE, 2)
+
+    # late words of link 2 for crossings newest to newest + 2, then stored ones
+    s.hit(2, 1, 2, 1510, 20)
+    s.hit(2, 0, 0, 1530, 4)
+    for tube in (1520, 1530):
+        s.marker(2)
+        s.hit(2, 1, 0, tube, 4)
+    s.marker(2)
+    s.hit(2, 0, 1, 1540, 28)
+    s.marker(2)
+
+    # the other links go on
+    for step in range(4):
+        for station in (0, 1, 3):
+            s.marker(station, idle=2)
+            s.hit(station, 0, 3, 1510 + 10 * step, 20)
+    s.cand(newest - 2, 6000)
+    s.cand(newest, 6040)
+    s.cand(newest + 1, 6080)
+    s.wait(800)
+    s.read(mm.STATUS)
+    s.read(mm.LATE + 8)
+    s.emit(mm.RESUME, 2)
+    s.drain()
+    s.read(mm.LATE + 8)
+    s.write(mm.STATUS, 0x4)
+    s.read(mm.STATUS)
+
+    # later roads over the timed-out crossings see only what was stored before
+    s.cand(newest + 1, 6120)
+    s.cand(newest + 3, 6160)
+    s.markers(2, idle=0)
+    s.drain()
+
+    # Stale by backpressure. Link 3 is paused, and twelve fillers (d = +15)
+    # wait on it in station 3, which blocks dispatch for any road queue of
+    # up to twelve roads. The target T (d = 0) sits in the candidate FIFO
+    # while links 0 to 2 advance 40 crossings, so it is stale at dispatch.
+    # The fillers stay 26 crossings from their window start and are read
+    # whether they were dispatched before or after the advance.
+    s.write(mm.CTRL, 0)
+    s.write(mm.TIMEOUT, FOREVER)
+    s.wait(50)
+    s.drain()
+    start = s.count[0]
+    s.emit(mm.PAUSE, 3)
+    for filler in range(12):
+        s.cand(start + 15, 7000 + 40 * filler, source=filler)
+    s.cand(start, 8000)
+    for step in range(1, 41):
+        for station in range(mm.STATIONS):
+            if station == 3 and step > 18:
+                continue
+            s.marker(station, idle=2)
+            if 14 <= step <= 16:
+                s.hit(station, step & 1, step & 3, 1750 + 10 * (step - 14), 12)
+    s.wait(300)
+    s.emit(mm.RESUME, 3)
+    s.drain()
+    s.write(mm.CTRL, 1)
+    s.counters(('CANDS', 'DUP', 'STALE', 'STATUS', 'LATE', 'LINKERR', 'OVERFLOW'))
+    return s
+
+
+def case_backpressure():
+    s = Script('backpressure', allow=(r'crossings after its window start',))
+    s.setup()
+    calibrate_all(s)
+    for station in range(mm.STATIONS):
+        s.segready(100, station, 0x1000 + station)
+    Traffic(s, 61, per_crossing=(1, 3), hits=(2, 6), link_idle=(0, 3), cand_idle=(0, 6), wait=24).run(20)
+    s.drain()
+
+    # seg0 stopped for 90 cycles with pre = 2 while markers come every 3
+    # cycles. The 40 candidates fill the lanes, the road queue and the FIFO,
+    # and the last waits at the port until the links are 16 crossings ahead,
+    # where the hold stops them. The links end 26 crossings past the
+    # candidate, 28 past its window start, so no candidate can be stale and
+    # every one must be read in its own crossing.
+    s.segready(256)
+    s.write(mm.CTRL, 0)
+    for station in range(mm.STATIONS):
+        s.write(mm.ROAD + 4 * station, mm.road_register(2, 1))
+    s.wait(50)
+    for _ in range(2):
+        s.marker(0)
+        for slot in range(8):
+            s.hit(0, slot & 1, 0, 2500 + (slot >> 2), DRIFTS[slot & 3])
+        for station in (1, 2, 3):
+            s.marker(station)
+    crossing = s.count[0]
+    s.drain()
+    s.segready(0, 0)
+    for candidate in range(40):
+        s.cand(crossing, 10000, source=candidate)
+    s.markers(26, idle=2)
+    s.wait(80)
+    s.linkchk(1, 0)
+    s.linkchk(3, 0)
+    s.wait(10)
+    s.segready(256, 0)
+    s.drain()
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 1)
+    s.write(mm.CTRL, 1)
+    s.counters(('CANDS', 'DUP', 'STALE', 'STATUS'))
+    return s
+
+
+def case_virus():
+    # Links run at full rate, paced by waits of about one crossing's words so
+    # that candidates stay within a few crossings of their links. Every
+    # crossing holds 13 or 14 hits per bank, 40 in any three in a row.
+    # Even words lie near a road, odd words are their complement (far from
+    # every road, drift 511 - a against T0 = 0x7F00).
+    s = Script('virus')
+    road = [mm.road_register(1, 1, 8, 4)] * mm.STATIONS
+    width = [mm.width_register(100, 1)] * mm.STATIONS
+    s.setup(road=road, width=width, t0=(0x7F00,) * mm.STATIONS)
+    for bank in range(8):
+        s.calibrate(bank, (0, 1, 510, 511), table=lambda bank, drift: (97 * drift + 40 * bank) % 600)
+    s.segready(256)
+    rng = random.Random(71)
+    groups = 36
+    tubes = [100 + 5 * index for index in range(2 * groups)]
+    counts = [(13, 14), (14, 13), (13, 13)]
+    candidate = 0
+    s.emit(mm.RATE, 0, 8, 60)
+    for crossing in range(3 * groups + 3):
+        covering = [index for index in range(len(tubes))
+                    if abs(3 * (index // 2) + (index & 1) - crossing) <= 1] or [len(tubes) - 1]
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            first, second = counts[crossing % 3]
+            group = 0 if first > second else 1
+            for word in range(first + second):
+                if word & 1 == 0:
+                    layer = rng.randrange(4)
+                    tube = tubes[covering[(word >> 1) % len(covering)]] + rng.choice((-1, 0, 0, 1))
+                    drift = rng.randrange(2)
+                    s.link(station, mm.hit_word(group, layer, tube, 0x7F00 + drift))
+                else:
+                    s.link(station, mm.hit_word(group, 3 - layer, 4095 - tube, 0x80FF - drift))
+                group ^= 1
+        previous = crossing - 1
+        if previous >= 0 and previous % 3 != 2 and candidate < len(tubes):
+            flip = candidate & 1
+            bend = -6 if flip else 5
+            quality = 31 - 9 if flip else 9
+            source = 0xA5 ^ (0xFF if flip else 0)
+            s.cand(previous, 4 * tubes[candidate], bend, quality, source)
+            candidate += 1
+        s.wait(27)
+    s.drain()
+    s.counters(('CANDS', 'DUP', 'STALE', 'STATUS'))
+    return s
+
+
+CASES = [case_idle, case_latency, case_ahb, case_bist, case_reset_core, case_reset_hclk, case_review, case_stall,
+         case_backpressure, case_virus]
 
 
 def build():

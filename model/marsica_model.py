@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
 """Transaction-level reference model of marsica_hx.
 
-Written from the Marsica-HX interface specification only. The model replays a
-test script (one 96-bit command per line, as the testbench reads it) and gives
-the expected output words per station, grouped in epochs, and the values that
-AHB reads return. It is not cycle accurate: outcomes that depend on timing are
-fixed by the construction of each script, and the model records every place
-where it had to rely on that in ``Model.fragile``.
+Not cycle accurate. Where an outcome depends on timing, the script must fix
+it by construction, and the model lists in ``Model.fragile`` every place
+where it relied on that.
 """
 
 import argparse
@@ -339,8 +336,6 @@ class Model:
             if max(ages) > 24:
                 self.note('candidate tag %d dispatched %d crossings after its window start'
                           % (tag, max(ages)))
-            self.history = [entry for entry in self.history
-                            if self.newest[0] - entry[0].first < 64]
             if self.config(CTRL) & 1 and self.duplicate(roads):
                 self.counter['DUP'] += 1
                 continue
@@ -350,11 +345,19 @@ class Model:
             self.complete_closed()
 
     def duplicate(self, roads):
+        """The history keeps the last eight dispatched candidates, and an entry
+        counts while link 0 is less than 64 crossings past its window start."""
+        found = False
         for entry in self.history:
+            age = self.newest[0] - entry[0].first
             inside = sum(1 for s in range(STATIONS) if mostly_inside(roads[s].key(), entry[s].key()))
-            if inside >= 3:
-                return True
-        return False
+            if inside < 3:
+                continue
+            if 56 <= age < 72:
+                self.note('candidate tag %d matches a history entry close to its removal' % roads[0].tag)
+            if age < 64:
+                found = True
+        return found
 
     def complete_closed(self):
         done = [road for road in self.waiting
