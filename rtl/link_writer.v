@@ -1,0 +1,192 @@
+module link_writer (
+    input          clk,
+    input          rst_n,
+    input          cfg_valid,
+    input          bist_mode,
+    input          link_valid,
+    input  [31:0]  link_data,
+    output         link_ready,
+    input          hold_now,
+    input          hold_next,
+    input          cutoff_event,
+    input  [7:0]   cutoff_end,
+    input          timeout_clear,
+    output [7:0]   newest,
+    output [319:0] fill,
+    output         a0_men,
+    output         a1_men,
+    output [8:0]   a_addr,
+    output [31:0]  a_din,
+    output         timeout_flag,
+    output [15:0]  overflow_count,
+    output [15:0]  late_count,
+    output [15:0]  linkerr_count,
+    output         clock_enable
+);
+
+    reg         ready_q;
+    reg  [31:0] word_q;
+    reg         word_valid_q;
+    reg         word_started_q;
+    reg  [7:0]  newest_q;
+    reg         started_q;
+    reg  [4:0]  fill_q [0:63];
+    reg         cutoff_valid_q;
+    reg  [7:0]  cutoff_q;
+    reg         timeout_flag_q;
+    reg  [15:0] overflow_q;
+    reg  [15:0] late_q;
+    reg  [15:0] linkerr_q;
+
+    integer entry;
+
+    // port side
+    wire take        = link_valid & ready_q;
+    wire take_marker = take & link_data[31];
+    wire hold        = take_marker ? hold_next : hold_now;
+    wire ready_d     = cfg_valid & ~bist_mode & ~hold;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_q <= 1'b0;
+        end else begin
+            ready_q <= ready_d;
+        end
+    end
+
+    // the crossing count moves on when the marker is taken, so that closure,
+    // extension and the hold all see the port order
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            newest_q  <= 8'd0;
+            started_q <= 1'b0;
+        end else if (take_marker) begin
+            started_q <= 1'b1;
+            if (started_q) begin
+                newest_q <= newest_q + 8'd1;
+            end else begin
+                newest_q <= {3'd0, link_data[4:0]};
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_valid_q <= 1'b0;
+        end else begin
+            word_valid_q <= take;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take) begin
+            word_q         <= link_data;
+            word_started_q <= started_q;
+        end
+    end
+
+    // processing of the registered word
+    wire       is_marker  = word_q[31];
+    wire       group      = word_q[30];
+    wire [4:0] row        = newest_q[4:0];
+    wire [4:0] slot_count = fill_q[{group, row}];
+
+    wire [7:0] to_cutoff = newest_q - cutoff_q;
+    wire [7:0] to_event  = newest_q - cutoff_end;
+    wire       late_held = cutoff_valid_q & (to_cutoff[7] | (to_cutoff == 8'd0));
+    wire       late_new  = cutoff_event & (to_event[7] | (to_event == 8'd0));
+
+    wire hit      = word_valid_q & ~is_marker;
+    wire marker   = word_valid_q & is_marker;
+    wire early    = hit & ~word_started_q;
+    wire late     = hit & word_started_q & (late_held | late_new);
+    wire full     = hit & word_started_q & ~late_held & ~late_new & slot_count[4];
+    wire write    = hit & word_started_q & ~late_held & ~late_new & ~slot_count[4];
+    wire misorder = marker & word_started_q & (word_q[4:0] != row);
+
+    assign a0_men = write & ~group & ~bist_mode;
+    assign a1_men = write & group & ~bist_mode;
+    assign a_addr = {row, slot_count[3:0]};
+    assign a_din  = word_q;
+
+    // fill counts, one enable per entry
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (entry = 0; entry < 64; entry = entry + 1) begin
+                fill_q[entry] <= 5'd0;
+            end
+        end else begin
+            for (entry = 0; entry < 64; entry = entry + 1) begin
+                if (marker && (entry[4:0] == row)) begin
+                    fill_q[entry] <= 5'd0;
+                end else if (write && (entry[5] == group) && (entry[4:0] == row)) begin
+                    fill_q[entry] <= slot_count + 5'd1;
+                end
+            end
+        end
+    end
+
+    // late-hit cutoff after a road time-out
+    wire [7:0] event_over = cutoff_end - cutoff_q;
+    wire       raise      = ~cutoff_valid_q | (~event_over[7] & (event_over != 8'd0));
+    wire       passed     = ~to_cutoff[7] & (to_cutoff != 8'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cutoff_valid_q <= 1'b0;
+            cutoff_q       <= 8'd0;
+        end else if (cutoff_event) begin
+            cutoff_valid_q <= 1'b1;
+            if (raise) begin
+                cutoff_q <= cutoff_end;
+            end
+        end else if (cutoff_valid_q && passed) begin
+            cutoff_valid_q <= 1'b0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            timeout_flag_q <= 1'b0;
+        end else if (cutoff_event) begin
+            timeout_flag_q <= 1'b1;
+        end else if (timeout_clear) begin
+            timeout_flag_q <= 1'b0;
+        end
+    end
+
+    // error counters
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overflow_q <= 16'd0;
+            late_q     <= 16'd0;
+            linkerr_q  <= 16'd0;
+        end else begin
+            if (full) begin
+                overflow_q <= overflow_q + 16'd1;
+            end
+            if (late) begin
+                late_q <= late_q + 16'd1;
+            end
+            if (early || misorder) begin
+                linkerr_q <= linkerr_q + 16'd1;
+            end
+        end
+    end
+
+    genvar index;
+    generate
+        for (index = 0; index < 64; index = index + 1) begin : g_fill
+            assign fill[index*5 +: 5] = fill_q[index];
+        end
+    endgenerate
+
+    assign link_ready     = ready_q;
+    assign newest         = newest_q;
+    assign timeout_flag   = timeout_flag_q;
+    assign overflow_count = overflow_q;
+    assign late_count     = late_q;
+    assign linkerr_count  = linkerr_q;
+    assign clock_enable   = link_valid | word_valid_q | cutoff_event | timeout_clear | (ready_d != ready_q);
+
+endmodule

@@ -1,0 +1,624 @@
+module marsica_hx #(
+    parameter LANES_PER_STATION = 3
+) (
+    input         core_clk,
+    input         core_rst_n,
+    input         hclk,
+    input         hresetn,
+
+    input         link0_valid,
+    input  [31:0] link0_data,
+    output        link0_ready,
+    input         link1_valid,
+    input  [31:0] link1_data,
+    output        link1_ready,
+    input         link2_valid,
+    input  [31:0] link2_data,
+    output        link2_ready,
+    input         link3_valid,
+    input  [31:0] link3_data,
+    output        link3_ready,
+
+    input         cand_valid,
+    input  [39:0] cand_data,
+    output        cand_ready,
+
+    output        seg0_valid,
+    output [47:0] seg0_data,
+    input         seg0_ready,
+    output        seg1_valid,
+    output [47:0] seg1_data,
+    input         seg1_ready,
+    output        seg2_valid,
+    output [47:0] seg2_data,
+    input         seg2_ready,
+    output        seg3_valid,
+    output [47:0] seg3_data,
+    input         seg3_ready,
+
+    input         hsel,
+    input  [15:0] haddr,
+    input  [1:0]  htrans,
+    input         hwrite,
+    input  [2:0]  hsize,
+    input         hready,
+    input  [31:0] hwdata,
+    output        hreadyout,
+    output        hresp,
+    output [31:0] hrdata,
+
+    input         test_mode,
+    input         scan_en,
+    input  [7:0]  scan_in,
+    output [7:0]  scan_out,
+    input         bist_mode,
+    input         bist_start,
+    output        bist_done,
+    output        bist_fail
+);
+
+    localparam LPS   = LANES_PER_STATION;
+    localparam LANES = 4 * LANES_PER_STATION;
+
+    genvar station;
+    genvar bank;
+    genvar lane;
+
+    // resets
+    wire core_rst_n_sync;
+    wire hresetn_sync;
+
+    reset_sync u_core_reset_sync (
+        .clk       (core_clk),
+        .rst_n_in  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_rst_n_sync)
+    );
+
+    reset_sync u_ahb_reset_sync (
+        .clk       (hclk),
+        .rst_n_in  (hresetn),
+        .test_mode (test_mode),
+        .rst_n_out (hresetn_sync)
+    );
+
+    // chains are stitched after placement
+    assign scan_out = 8'd0;
+
+    // port buses
+    wire [3:0]   link_valid = {link3_valid, link2_valid, link1_valid, link0_valid};
+    wire [127:0] link_data  = {link3_data, link2_data, link1_data, link0_data};
+    wire [3:0]   link_ready;
+    wire [3:0]   seg_ready  = {seg3_ready, seg2_ready, seg1_ready, seg0_ready};
+    wire [3:0]   seg_valid;
+    wire [191:0] seg_data;
+
+    assign link0_ready = link_ready[0];
+    assign link1_ready = link_ready[1];
+    assign link2_ready = link_ready[2];
+    assign link3_ready = link_ready[3];
+    assign seg0_valid  = seg_valid[0];
+    assign seg1_valid  = seg_valid[1];
+    assign seg2_valid  = seg_valid[2];
+    assign seg3_valid  = seg_valid[3];
+    assign seg0_data   = seg_data[47:0];
+    assign seg1_data   = seg_data[95:48];
+    assign seg2_data   = seg_data[143:96];
+    assign seg3_data   = seg_data[191:144];
+
+    // configuration and status crossing
+    wire         xfer_req;
+    wire [1:0]   xfer_kind;
+    wire [15:0]  xfer_addr;
+    wire [31:0]  xfer_wdata;
+    wire         xfer_done;
+    wire         xfer_error;
+    wire [31:0]  xfer_rdata;
+    wire         core_up;
+    wire         cfg_needed;
+
+    wire         cfg_valid;
+    wire         cfg_dup_enable;
+    wire [15:0]  cfg_timeout;
+    wire [7:0]   cfg_pre;
+    wire [7:0]   cfg_post;
+    wire [31:0]  cfg_center_gain;
+    wire [31:0]  cfg_slope_gain;
+    wire [47:0]  cfg_width_base;
+    wire [15:0]  cfg_width_gain;
+    wire [63:0]  cfg_t0;
+    wire         cal_wr_valid;
+    wire [2:0]   cal_wr_ram;
+    wire [8:0]   cal_wr_addr;
+    wire [15:0]  cal_wr_data;
+    wire [7:0]   cal_done;
+
+    wire [3:0]   st_link_timeout;
+    wire [3:0]   st_timeout_clear;
+    wire [15:0]  st_dup;
+    wire [15:0]  st_stale;
+    wire [15:0]  st_cands;
+    wire [63:0]  st_overflow;
+    wire [63:0]  st_late;
+    wire [63:0]  st_linkerr;
+    wire [63:0]  st_outtime;
+    wire [127:0] bank_outtime;
+    wire [15:0]  ram_fail;
+
+    ahb_regs u_ahb_regs (
+        .hclk       (hclk),
+        .hresetn    (hresetn_sync),
+        .hsel       (hsel),
+        .haddr      (haddr),
+        .htrans     (htrans),
+        .hwrite     (hwrite),
+        .hsize      (hsize),
+        .hready     (hready),
+        .hwdata     (hwdata),
+        .hreadyout  (hreadyout),
+        .hresp      (hresp),
+        .hrdata     (hrdata),
+        .xfer_req   (xfer_req),
+        .xfer_kind  (xfer_kind),
+        .xfer_addr  (xfer_addr),
+        .xfer_wdata (xfer_wdata),
+        .xfer_done  (xfer_done),
+        .xfer_error (xfer_error),
+        .xfer_rdata (xfer_rdata),
+        .core_up    (core_up),
+        .cfg_needed (cfg_needed)
+    );
+
+    cdc_bridge u_cdc_bridge (
+        .hclk             (hclk),
+        .hresetn          (hresetn_sync),
+        .core_clk         (core_clk),
+        .core_rst_n       (core_rst_n_sync),
+        .xfer_req         (xfer_req),
+        .xfer_kind        (xfer_kind),
+        .xfer_addr        (xfer_addr),
+        .xfer_wdata       (xfer_wdata),
+        .xfer_done        (xfer_done),
+        .xfer_error       (xfer_error),
+        .xfer_rdata       (xfer_rdata),
+        .core_up          (core_up),
+        .cfg_needed       (cfg_needed),
+        .cfg_valid        (cfg_valid),
+        .cfg_dup_enable   (cfg_dup_enable),
+        .cfg_timeout      (cfg_timeout),
+        .cfg_pre          (cfg_pre),
+        .cfg_post         (cfg_post),
+        .cfg_center_gain  (cfg_center_gain),
+        .cfg_slope_gain   (cfg_slope_gain),
+        .cfg_width_base   (cfg_width_base),
+        .cfg_width_gain   (cfg_width_gain),
+        .cfg_t0           (cfg_t0),
+        .cal_wr_valid     (cal_wr_valid),
+        .cal_wr_ram       (cal_wr_ram),
+        .cal_wr_addr      (cal_wr_addr),
+        .cal_wr_data      (cal_wr_data),
+        .cal_wr_done      (|cal_done),
+        .st_link_timeout  (st_link_timeout),
+        .st_timeout_clear (st_timeout_clear),
+        .st_dup           (st_dup),
+        .st_stale         (st_stale),
+        .st_cands         (st_cands),
+        .st_overflow      (st_overflow),
+        .st_late          (st_late),
+        .st_linkerr       (st_linkerr),
+        .st_outtime       (st_outtime),
+        .st_bist_done     (bist_done),
+        .st_bist_fail     (bist_fail),
+        .st_bist_ram_fail (ram_fail)
+    );
+
+    // memory bist bus
+    wire       bist_active;
+    wire       bist_clear;
+    wire       bist_en_a;
+    wire       bist_en_b;
+    wire       bist_men;
+    wire       bist_wen;
+    wire       bist_ren;
+    wire [8:0] bist_addr;
+    wire       bist_wdata;
+    wire       bist_cmp;
+    wire       bist_exp;
+
+    mbist_ctrl u_mbist_ctrl (
+        .clk         (core_clk),
+        .rst_n       (core_rst_n_sync),
+        .bist_mode   (bist_mode),
+        .bist_start  (bist_start),
+        .bist_active (bist_active),
+        .bist_clear  (bist_clear),
+        .bist_en_a   (bist_en_a),
+        .bist_en_b   (bist_en_b),
+        .bist_men    (bist_men),
+        .bist_wen    (bist_wen),
+        .bist_ren    (bist_ren),
+        .bist_addr   (bist_addr),
+        .bist_wdata  (bist_wdata),
+        .bist_cmp    (bist_cmp),
+        .bist_exp    (bist_exp),
+        .ram_fail    (ram_fail),
+        .bist_done   (bist_done),
+        .bist_fail   (bist_fail)
+    );
+
+    // core nets between the units
+    wire [31:0]          newest;
+    wire [1279:0]        fill;
+    wire [3:0]           cand_hold_now;
+    wire [3:0]           cand_hold_next;
+    wire [3:0]           road_hold_now;
+    wire [3:0]           road_hold_next;
+    wire [3:0]           cutoff_event;
+    wire [31:0]          cutoff_end;
+    wire [3:0]           link_enable;
+    wire [3:0]           link_clk;
+    wire [7:0]           a_men;
+    wire [35:0]          a_addr;
+    wire [127:0]         a_din;
+
+    wire                 road_clk;
+    wire                 road_enable;
+    wire                 sched_enable;
+    wire                 road_valid;
+    wire                 road_take;
+    wire [7:0]           road_tag;
+    wire [4:0]           road_crossing;
+    wire [31:0]          road_x;
+    wire [7:0]           road_pre;
+    wire [7:0]           road_post;
+    wire [87:0]          road_centre;
+    wire [63:0]          road_slope;
+    wire [47:0]          road_width;
+    wire [47:0]          road_lo;
+    wire [47:0]          road_hi;
+
+    wire [7:0]           bank_clk;
+    wire [7:0]           bank_enable;
+    wire [7:0]           b_men;
+    wire [71:0]          b_addr;
+    wire [255:0]         b_dout;
+    wire [7:0]           rd_valid;
+    wire [8*LPS-1:0]     rd_mask;
+    wire [7:0]           rd_bubble;
+    wire [7:0]           stage_busy;
+    wire [7:0]           stage_valid;
+    wire [7:0]           stage_hit;
+    wire [8*LPS-1:0]     stage_mask;
+    wire [279:0]         stage_data;
+    wire [7:0]           xbar_busy;
+    wire [8*LPS-1:0]     xbar_valid;
+    wire [7:0]           xbar_hit;
+    wire [279:0]         xbar_data;
+
+    wire [LANES-1:0]     lane_clk;
+    wire [LANES-1:0]     lane_load;
+    wire [4*103-1:0]     load_bus;
+    wire [LANES-1:0]     lane_busy;
+    wire [2*LANES-1:0]   req_valid;
+    wire [18*LANES-1:0]  req_addr;
+    wire [2*LANES-1:0]   served;
+    wire [18*LANES-1:0]  lane_need;
+    wire [LANES-1:0]     lane_timeout;
+    wire [8*LANES-1:0]   lane_window_end;
+    wire [LANES-1:0]     lane_out_valid;
+    wire [48*LANES-1:0]  lane_out_data;
+    wire [LANES-1:0]     lane_pop;
+
+    // link writers
+    generate
+        for (station = 0; station < 4; station = station + 1) begin : g_link
+            clock_gate u_clock_gate (
+                .clk         (core_clk),
+                .enable      (link_enable[station]),
+                .test_enable (scan_en),
+                .gated_clk   (link_clk[station])
+            );
+
+            link_writer u_link_writer (
+                .clk            (link_clk[station]),
+                .rst_n          (core_rst_n_sync),
+                .cfg_valid      (cfg_valid),
+                .bist_mode      (bist_mode),
+                .link_valid     (link_valid[station]),
+                .link_data      (link_data[station*32 +: 32]),
+                .link_ready     (link_ready[station]),
+                .hold_now       (road_hold_now[station] | cand_hold_now[station]),
+                .hold_next      (road_hold_next[station] | cand_hold_next[station]),
+                .cutoff_event   (cutoff_event[station]),
+                .cutoff_end     (cutoff_end[station*8 +: 8]),
+                .timeout_clear  (st_timeout_clear[station]),
+                .newest         (newest[station*8 +: 8]),
+                .fill           (fill[station*320 +: 320]),
+                .a0_men         (a_men[station*2]),
+                .a1_men         (a_men[station*2+1]),
+                .a_addr         (a_addr[station*9 +: 9]),
+                .a_din          (a_din[station*32 +: 32]),
+                .timeout_flag   (st_link_timeout[station]),
+                .overflow_count (st_overflow[station*16 +: 16]),
+                .late_count     (st_late[station*16 +: 16]),
+                .linkerr_count  (st_linkerr[station*16 +: 16]),
+                .clock_enable   (link_enable[station])
+            );
+        end
+    endgenerate
+
+    // candidates and roads
+    clock_gate u_road_clock_gate (
+        .clk         (core_clk),
+        .enable      (road_enable | sched_enable),
+        .test_enable (scan_en),
+        .gated_clk   (road_clk)
+    );
+
+    road_gen u_road_gen (
+        .clk             (road_clk),
+        .rst_n           (core_rst_n_sync),
+        .cfg_valid       (cfg_valid),
+        .bist_mode       (bist_mode),
+        .cand_valid      (cand_valid),
+        .cand_data       (cand_data),
+        .cand_ready      (cand_ready),
+        .newest          (newest),
+        .hold_now        (cand_hold_now),
+        .hold_next       (cand_hold_next),
+        .cfg_pre         (cfg_pre),
+        .cfg_post        (cfg_post),
+        .cfg_center_gain (cfg_center_gain),
+        .cfg_slope_gain  (cfg_slope_gain),
+        .cfg_width_base  (cfg_width_base),
+        .cfg_width_gain  (cfg_width_gain),
+        .road_valid      (road_valid),
+        .road_take       (road_take),
+        .road_tag        (road_tag),
+        .road_crossing   (road_crossing),
+        .road_x          (road_x),
+        .road_pre        (road_pre),
+        .road_post       (road_post),
+        .road_centre     (road_centre),
+        .road_slope      (road_slope),
+        .road_width      (road_width),
+        .road_lo         (road_lo),
+        .road_hi         (road_hi),
+        .cands_count     (st_cands),
+        .clock_enable    (road_enable)
+    );
+
+    read_sched #(
+        .LANES_PER_STATION (LPS)
+    ) u_read_sched (
+        .clk             (road_clk),
+        .bank_clk        (bank_clk),
+        .rst_n           (core_rst_n_sync),
+        .bist_mode       (bist_mode),
+        .cfg_dup_enable  (cfg_dup_enable),
+        .cfg_timeout     (cfg_timeout),
+        .road_valid      (road_valid),
+        .road_take       (road_take),
+        .road_tag        (road_tag),
+        .road_crossing   (road_crossing),
+        .road_x          (road_x),
+        .road_pre        (road_pre),
+        .road_post       (road_post),
+        .road_centre     (road_centre),
+        .road_slope      (road_slope),
+        .road_width      (road_width),
+        .road_lo         (road_lo),
+        .road_hi         (road_hi),
+        .newest          (newest),
+        .fill            (fill),
+        .hold_now        (road_hold_now),
+        .hold_next       (road_hold_next),
+        .cutoff_event    (cutoff_event),
+        .cutoff_end      (cutoff_end),
+        .lane_load       (lane_load),
+        .load_bus        (load_bus),
+        .lane_busy       (lane_busy),
+        .req_valid       (req_valid),
+        .req_addr        (req_addr),
+        .served          (served),
+        .lane_need       (lane_need),
+        .lane_timeout    (lane_timeout),
+        .lane_window_end (lane_window_end),
+        .b_men           (b_men),
+        .b_addr          (b_addr),
+        .rd_valid        (rd_valid),
+        .rd_mask         (rd_mask),
+        .rd_bubble       (rd_bubble),
+        .cal_wr_valid    (cal_wr_valid),
+        .cal_wr_ram      (cal_wr_ram),
+        .dup_count       (st_dup),
+        .stale_count     (st_stale),
+        .clock_enable    (sched_enable),
+        .bank_enable     (bank_enable)
+    );
+
+    // banks: bank = 2 x chamber + tube group
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
+            wire        cal_men;
+            wire        cal_wen;
+            wire [8:0]  cal_addr;
+            wire [15:0] cal_din;
+            wire [15:0] cal_dout;
+
+            clock_gate u_clock_gate (
+                .clk         (core_clk),
+                .enable      (bank_enable[bank] | stage_busy[bank] | xbar_busy[bank]),
+                .test_enable (scan_en),
+                .gated_clk   (bank_clk[bank])
+            );
+
+            hit_bank u_hit_bank (
+                .clk           (core_clk),
+                .rst_n         (core_rst_n_sync),
+                .a_men         (a_men[bank]),
+                .a_addr        (a_addr[(bank/2)*9 +: 9]),
+                .a_din         (a_din[(bank/2)*32 +: 32]),
+                .b_men         (b_men[bank]),
+                .b_addr        (b_addr[bank*9 +: 9]),
+                .b_dout        (b_dout[bank*32 +: 32]),
+                .bist_active   (bist_active),
+                .bist_clear    (bist_clear),
+                .bist_en_a     (bist_en_a),
+                .bist_en_b     (bist_en_b),
+                .bist_men      (bist_men),
+                .bist_wen      (bist_wen),
+                .bist_ren      (bist_ren),
+                .bist_addr     (bist_addr),
+                .bist_wdata    (bist_wdata),
+                .bist_cmp      (bist_cmp),
+                .bist_exp      (bist_exp),
+                .bist_ram_fail (ram_fail[bank])
+            );
+
+            cal_stage #(
+                .LANES_PER_STATION (LPS)
+            ) u_cal_stage (
+                .clk           (bank_clk[bank]),
+                .rst_n         (core_rst_n_sync),
+                .bist_mode     (bist_mode),
+                .rd_valid      (rd_valid[bank]),
+                .rd_mask       (rd_mask[bank*LPS +: LPS]),
+                .rd_addr       (b_addr[bank*9 +: 9]),
+                .rd_bubble     (rd_bubble[bank]),
+                .cal_wr_addr   (cal_wr_addr),
+                .cal_wr_data   (cal_wr_data),
+                .cal_done      (cal_done[bank]),
+                .t0            (cfg_t0[(bank/2)*16 +: 16]),
+                .b_dout        (b_dout[bank*32 +: 32]),
+                .cal_men       (cal_men),
+                .cal_wen       (cal_wen),
+                .cal_addr      (cal_addr),
+                .cal_din       (cal_din),
+                .cal_dout      (cal_dout),
+                .out_valid     (stage_valid[bank]),
+                .out_hit       (stage_hit[bank]),
+                .out_mask      (stage_mask[bank*LPS +: LPS]),
+                .out_data      (stage_data[bank*35 +: 35]),
+                .outtime_count (bank_outtime[bank*16 +: 16]),
+                .busy          (stage_busy[bank])
+            );
+
+            cal_ram u_cal_ram (
+                .clk           (core_clk),
+                .rst_n         (core_rst_n_sync),
+                .men           (cal_men),
+                .wen           (cal_wen),
+                .addr          (cal_addr),
+                .din           (cal_din),
+                .dout          (cal_dout),
+                .bist_active   (bist_active),
+                .bist_clear    (bist_clear),
+                .bist_en_a     (bist_en_a),
+                .bist_en_b     (bist_en_b),
+                .bist_men      (bist_men),
+                .bist_wen      (bist_wen),
+                .bist_ren      (bist_ren),
+                .bist_addr     (bist_addr),
+                .bist_wdata    (bist_wdata),
+                .bist_cmp      (bist_cmp),
+                .bist_exp      (bist_exp),
+                .bist_ram_fail (ram_fail[8 + bank])
+            );
+
+            // port A writes and port B reads never meet on one address
+            always @(posedge core_clk) begin
+                if (core_rst_n_sync && a_men[bank] && b_men[bank]) begin
+                    assert (a_addr[(bank/2)*9 +: 9] != b_addr[bank*9 +: 9]);
+                end
+            end
+        end
+    endgenerate
+
+    hit_xbar #(
+        .LANES_PER_STATION (LPS)
+    ) u_hit_xbar (
+        .bank_clk   (bank_clk),
+        .rst_n      (core_rst_n_sync),
+        .in_valid   (stage_valid),
+        .in_hit     (stage_hit),
+        .in_mask    (stage_mask),
+        .in_data    (stage_data),
+        .lane_valid (xbar_valid),
+        .bank_hit   (xbar_hit),
+        .bank_data  (xbar_data),
+        .busy       (xbar_busy)
+    );
+
+    // road lanes, LANES_PER_STATION per station
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            localparam STATION = lane / LPS;
+            localparam INDEX   = lane % LPS;
+
+            wire lane_enable;
+
+            clock_gate u_clock_gate (
+                .clk         (core_clk),
+                .enable      (lane_enable),
+                .test_enable (scan_en),
+                .gated_clk   (lane_clk[lane])
+            );
+
+            road_lane u_road_lane (
+                .clk           (lane_clk[lane]),
+                .rst_n         (core_rst_n_sync),
+                .load          (lane_load[lane]),
+                .load_bus      (load_bus[STATION*103 +: 103]),
+                .busy          (lane_busy[lane]),
+                .newest        (newest[STATION*8 +: 8]),
+                .fill          (fill[STATION*320 +: 320]),
+                .req_valid     (req_valid[lane*2 +: 2]),
+                .req_addr      (req_addr[lane*18 +: 18]),
+                .served        (served[lane*2 +: 2]),
+                .need          (lane_need[lane*18 +: 18]),
+                .timeout_event (lane_timeout[lane]),
+                .window_end    (lane_window_end[lane*8 +: 8]),
+                .in_valid      ({xbar_valid[(2*STATION+1)*LPS + INDEX], xbar_valid[(2*STATION)*LPS + INDEX]}),
+                .in_hit        (xbar_hit[2*STATION +: 2]),
+                .in_data       (xbar_data[2*STATION*35 +: 70]),
+                .out_valid     (lane_out_valid[lane]),
+                .out_data      (lane_out_data[lane*48 +: 48]),
+                .out_pop       (lane_pop[lane]),
+                .clock_enable  (lane_enable)
+            );
+        end
+    endgenerate
+
+    // output streams
+    generate
+        for (station = 0; station < 4; station = station + 1) begin : g_station
+            wire merge_clk;
+            wire merge_enable;
+
+            clock_gate u_clock_gate (
+                .clk         (core_clk),
+                .enable      (merge_enable),
+                .test_enable (scan_en),
+                .gated_clk   (merge_clk)
+            );
+
+            seg_merge #(
+                .LANES_PER_STATION (LPS)
+            ) u_seg_merge (
+                .clk          (merge_clk),
+                .rst_n        (core_rst_n_sync),
+                .lane_valid   (lane_out_valid[station*LPS +: LPS]),
+                .lane_data    (lane_out_data[station*48*LPS +: 48*LPS]),
+                .lane_pop     (lane_pop[station*LPS +: LPS]),
+                .seg_valid    (seg_valid[station]),
+                .seg_data     (seg_data[station*48 +: 48]),
+                .seg_ready    (seg_ready[station]),
+                .clock_enable (merge_enable)
+            );
+
+            assign st_outtime[station*16 +: 16] = bank_outtime[(2*station)*16 +: 16] + bank_outtime[(2*station+1)*16 +: 16];
+        end
+    endgenerate
+
+endmodule

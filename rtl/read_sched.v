@@ -1,0 +1,429 @@
+module read_sched #(
+    parameter LANES_PER_STATION = 3
+) (
+    input                              clk,
+    input  [7:0]                       bank_clk,
+    input                              rst_n,
+    input                              bist_mode,
+    input                              cfg_dup_enable,
+    input  [15:0]                      cfg_timeout,
+    input                              road_valid,
+    output                             road_take,
+    input  [7:0]                       road_tag,
+    input  [4:0]                       road_crossing,
+    input  [31:0]                      road_x,
+    input  [7:0]                       road_pre,
+    input  [7:0]                       road_post,
+    input  [87:0]                      road_centre,
+    input  [63:0]                      road_slope,
+    input  [47:0]                      road_width,
+    input  [47:0]                      road_lo,
+    input  [47:0]                      road_hi,
+    input  [31:0]                      newest,
+    input  [1279:0]                    fill,
+    output [3:0]                       hold_now,
+    output [3:0]                       hold_next,
+    output [3:0]                       cutoff_event,
+    output [31:0]                      cutoff_end,
+    output [4*LANES_PER_STATION-1:0]   lane_load,
+    output [4*103-1:0]                 load_bus,
+    input  [4*LANES_PER_STATION-1:0]   lane_busy,
+    input  [8*LANES_PER_STATION-1:0]   req_valid,
+    input  [72*LANES_PER_STATION-1:0]  req_addr,
+    output [8*LANES_PER_STATION-1:0]   served,
+    input  [72*LANES_PER_STATION-1:0]  lane_need,
+    input  [4*LANES_PER_STATION-1:0]   lane_timeout,
+    input  [32*LANES_PER_STATION-1:0]  lane_window_end,
+    output [7:0]                       b_men,
+    output [71:0]                      b_addr,
+    output [7:0]                       rd_valid,
+    output [8*LANES_PER_STATION-1:0]   rd_mask,
+    output [7:0]                       rd_bubble,
+    input                              cal_wr_valid,
+    input  [2:0]                       cal_wr_ram,
+    output [15:0]                      dup_count,
+    output [15:0]                      stale_count,
+    output                             clock_enable,
+    output [7:0]                       bank_enable
+);
+
+    localparam LPS    = LANES_PER_STATION;
+    localparam ROAD_W = 91;
+    localparam LOAD_W = 103;
+    localparam QDEPTH = 2;
+
+    genvar station;
+    genvar bank;
+    genvar index;
+
+    // ------------------------------------------------------------------
+    // bank arbiters
+
+    reg [7:0] cal_issued_q;
+
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : g_arbiter
+            wire [LPS-1:0]   request;
+            wire [9*LPS-1:0] address;
+
+            for (index = 0; index < LPS; index = index + 1) begin : g_request
+                assign request[index]           = req_valid[((bank/2)*LPS+index)*2 + bank%2];
+                assign address[index*9 +: 9]    = req_addr[(((bank/2)*LPS+index)*2 + bank%2)*9 +: 9];
+            end
+
+            reg  [1:0]     pointer_q;
+            wire           bubble = cal_wr_valid & (cal_wr_ram == bank) & ~cal_issued_q[bank];
+
+            reg  [1:0]     winner;
+            reg            found;
+            integer        turn;
+            integer        candidate;
+
+            // round robin, starting at the lane after the last one granted
+            always @(*) begin
+                winner = 2'd0;
+                found  = 1'b0;
+                for (turn = 0; turn < LPS; turn = turn + 1) begin
+                    candidate = ({30'd0, pointer_q} + turn) % LPS;
+                    if (!found && request[candidate]) begin
+                        winner = candidate[1:0];
+                        found  = 1'b1;
+                    end
+                end
+            end
+
+            wire       grant   = found & ~bubble;
+            wire [8:0] granted = address[winner*9 +: 9];
+
+            for (index = 0; index < LPS; index = index + 1) begin : g_served
+                wire match = grant & request[index] & (address[index*9 +: 9] == granted);
+
+                assign served[((bank/2)*LPS+index)*2 + bank%2] = match;
+                assign rd_mask[bank*LPS + index]               = match;
+            end
+
+            always @(posedge bank_clk[bank] or negedge rst_n) begin
+                if (!rst_n) begin
+                    pointer_q           <= 2'd0;
+                    cal_issued_q[bank]  <= 1'b0;
+                end else begin
+                    if (grant) begin
+                        pointer_q <= (winner == LPS - 1) ? 2'd0 : winner + 2'd1;
+                    end
+                    if (bubble) begin
+                        cal_issued_q[bank] <= 1'b1;
+                    end else if (!cal_wr_valid) begin
+                        cal_issued_q[bank] <= 1'b0;
+                    end
+                end
+            end
+
+            assign b_men[bank]         = grant & ~bist_mode;
+            assign b_addr[bank*9 +: 9] = granted;
+            assign rd_valid[bank]      = grant;
+            assign rd_bubble[bank]     = bubble;
+            assign bank_enable[bank]   = (|request) | (cal_wr_valid & (cal_wr_ram == bank)) | cal_issued_q[bank];
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // new road, per station
+
+    wire [31:0] road_start;
+    wire [31:0] road_end;
+    wire [63:0] road_size;
+    wire [3:0]  road_stale;
+
+    generate
+        for (station = 0; station < 4; station = station + 1) begin : g_new
+            wire [7:0]  x     = road_x[station*8 +: 8];
+            wire [1:0]  pre   = road_pre[station*2 +: 2];
+            wire [1:0]  post  = road_post[station*2 +: 2];
+            wire [11:0] lo    = road_lo[station*12 +: 12];
+            wire [11:0] hi    = road_hi[station*12 +: 12];
+            wire [12:0] tubes = {1'b0, hi} - {1'b0, lo} + 13'd1;
+            wire [2:0]  crossings = {1'b0, pre} + {1'b0, post} + 3'd1;
+            wire [7:0]  age   = newest[station*8 +: 8] - road_start[station*8 +: 8];
+
+            assign road_start[station*8 +: 8]  = x - {6'd0, pre};
+            assign road_end[station*8 +: 8]    = x + {6'd0, post};
+            assign road_size[station*16 +: 16] = tubes * crossings;
+            assign road_stale[station]         = ~age[7] & (age[6:5] != 2'b00);
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // duplicate test against the history, three entries a cycle
+
+    reg  [1:0]   step_q;
+    reg          dup_found_q;
+    reg  [7:0]   history_valid_q;
+    reg  [159:0] history_q [0:7];
+    reg  [15:0]  dup_q;
+    reg  [15:0]  stale_q;
+
+    wire [3:0] can_accept;
+    wire       start  = road_valid & (step_q != 2'd0 || (&can_accept));
+    wire       decide = road_valid & (step_q == 2'd2);
+
+    wire [2:0] entry_dup;
+
+    generate
+        for (index = 0; index < 3; index = index + 1) begin : g_unit
+            wire [3:0]   entry_number = {2'b00, step_q} * 4'd3 + index;
+            wire         entry_valid  = (entry_number < 4'd8) & history_valid_q[entry_number[2:0]];
+            wire [159:0] entry        = history_q[entry_number[2:0]];
+            wire [3:0]   covered;
+
+            for (station = 0; station < 4; station = station + 1) begin : g_pair
+                wire [11:0] old_lo    = entry[station*40 +: 12];
+                wire [11:0] old_hi    = entry[station*40 + 12 +: 12];
+                wire [7:0]  old_start = entry[station*40 + 24 +: 8];
+                wire [7:0]  old_end   = entry[station*40 + 32 +: 8];
+                wire [11:0] new_lo    = road_lo[station*12 +: 12];
+                wire [11:0] new_hi    = road_hi[station*12 +: 12];
+                wire [7:0]  new_start = road_start[station*8 +: 8];
+                wire [7:0]  new_end   = road_end[station*8 +: 8];
+
+                wire [11:0] shared_lo  = (new_lo > old_lo) ? new_lo : old_lo;
+                wire [11:0] shared_hi  = (new_hi < old_hi) ? new_hi : old_hi;
+                wire [12:0] tubes      = (shared_hi >= shared_lo) ? ({1'b0, shared_hi} - {1'b0, shared_lo} + 13'd1) : 13'd0;
+
+                wire [7:0]  start_gap  = old_start - new_start;
+                wire [7:0]  end_gap    = old_end - new_end;
+                wire [7:0]  shared_start = start_gap[7] ? new_start : old_start;
+                wire [7:0]  shared_end   = end_gap[7] ? old_end : new_end;
+                wire [7:0]  spread     = shared_end - shared_start;
+                wire [2:0]  crossings  = spread[7] ? 3'd0 : spread[2:0] + 3'd1;
+
+                wire [16:0] overlap    = tubes * crossings;
+
+                assign covered[station] = {overlap, 1'b0} > {2'b00, road_size[station*16 +: 16]};
+            end
+
+            wire [2:0] votes = {2'b00, covered[0]} + {2'b00, covered[1]} + {2'b00, covered[2]} + {2'b00, covered[3]};
+
+            assign entry_dup[index] = entry_valid & (votes >= 3'd3);
+        end
+    endgenerate
+
+    wire stale    = |road_stale;
+    wire dup      = cfg_dup_enable & (dup_found_q | (|entry_dup));
+    wire dispatch = decide & ~stale & ~dup;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_q      <= 2'd0;
+            dup_found_q <= 1'b0;
+            dup_q       <= 16'd0;
+            stale_q     <= 16'd0;
+        end else begin
+            if (decide) begin
+                step_q      <= 2'd0;
+                dup_found_q <= 1'b0;
+            end else if (start) begin
+                step_q      <= step_q + 2'd1;
+                dup_found_q <= dup_found_q | (|entry_dup);
+            end
+            if (decide && stale) begin
+                stale_q <= stale_q + 16'd1;
+            end
+            if (decide && !stale && dup) begin
+                dup_q <= dup_q + 16'd1;
+            end
+        end
+    end
+
+    assign road_take = decide;
+
+    // history, newest first; an entry leaves 64 crossings after its station-0 window start
+    wire [159:0] new_entry;
+    wire [7:0]   history_expired;
+
+    generate
+        for (station = 0; station < 4; station = station + 1) begin : g_entry
+            assign new_entry[station*40 +: 40] = {road_end[station*8 +: 8], road_start[station*8 +: 8],
+                                                  road_hi[station*12 +: 12], road_lo[station*12 +: 12]};
+        end
+
+        for (index = 0; index < 8; index = index + 1) begin : g_history
+            wire [7:0] age     = newest[7:0] - history_q[index][31:24];
+            wire       expired = ~age[7] & age[6];
+
+            assign history_expired[index] = expired;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    history_valid_q[index] <= 1'b0;
+                end else if (dispatch) begin
+                    if (index == 0) begin
+                        history_valid_q[index] <= 1'b1;
+                    end else begin
+                        history_valid_q[index] <= history_valid_q[index-1] & ~history_expired[index-1];
+                    end
+                end else if (expired) begin
+                    history_valid_q[index] <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (dispatch) begin
+                    if (index == 0) begin
+                        history_q[index] <= new_entry;
+                    end else begin
+                        history_q[index] <= history_q[index-1];
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // road queues and lane loading, per station
+
+    wire [4*16-1:0] queue_start;
+    wire [3:0]      queue_valid_0;
+    wire [3:0]      queue_valid_1;
+
+    generate
+        for (station = 0; station < 4; station = station + 1) begin : g_queue
+            reg  [ROAD_W-1:0] entry_q [0:QDEPTH-1];
+            reg  [1:0]        count_q;
+
+            wire [ROAD_W-1:0] road = {cfg_timeout,
+                                      road_width[station*12 +: 12],
+                                      road_slope[station*16 +: 16],
+                                      road_centre[station*22 +: 22],
+                                      road_post[station*2 +: 2],
+                                      road_pre[station*2 +: 2],
+                                      road_x[station*8 +: 8],
+                                      road_crossing,
+                                      road_tag};
+
+            // first fill counts looked up here, so that a lane loaded straight from
+            // dispatch can request in its first cycle
+            wire [7:0]   x         = road_x[station*8 +: 8];
+            wire [7:0]   behind    = newest[station*8 +: 8] - x;
+            wire         closed    = ~behind[7] & (behind != 8'd0);
+            wire [4:0]   fill_0    = fill[station*320 + {1'b0, x[4:0]}*5 +: 5];
+            wire [4:0]   fill_1    = fill[station*320 + {1'b1, x[4:0]}*5 +: 5];
+
+            wire [LPS-1:0] free = ~lane_busy[station*LPS +: LPS];
+            reg  [1:0]     first_free;
+            integer        lane;
+
+            always @(*) begin
+                first_free = 2'd0;
+                for (lane = LPS - 1; lane >= 0; lane = lane - 1) begin
+                    if (free[lane]) begin
+                        first_free = lane[1:0];
+                    end
+                end
+            end
+
+            wire any_free = |free;
+            wire pop      = (count_q != 2'd0) & any_free;
+            wire direct   = dispatch & (count_q == 2'd0) & any_free;
+            wire push     = dispatch & ~direct;
+
+            assign can_accept[station] = count_q < QDEPTH;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    count_q <= 2'd0;
+                end else begin
+                    count_q <= count_q + {1'b0, push} - {1'b0, pop};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (pop) begin
+                    entry_q[0] <= entry_q[1];
+                end
+                if (push) begin
+                    entry_q[count_q[0] & ~pop] <= road;
+                end
+            end
+
+            assign load_bus[station*LOAD_W +: LOAD_W] = pop ? {10'd0, 2'b00, entry_q[0]} :
+                                                              {fill_1, fill_0, closed, closed, road};
+
+            for (index = 0; index < LPS; index = index + 1) begin : g_load
+                assign lane_load[station*LPS + index] = (pop | direct) & (first_free == index);
+            end
+
+            assign queue_start[station*16 +: 8]   = entry_q[0][20:13] - {6'd0, entry_q[0][22:21]};
+            assign queue_start[station*16+8 +: 8] = entry_q[1][20:13] - {6'd0, entry_q[1][22:21]};
+            assign queue_valid_0[station] = count_q != 2'd0;
+            assign queue_valid_1[station] = count_q == 2'd2;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // link hold: opening the next crossing must not discard one still needed
+
+    generate
+        for (station = 0; station < 4; station = station + 1) begin : g_hold
+            wire [7:0] discard_now  = newest[station*8 +: 8] - 8'd31;
+            wire [7:0] discard_next = newest[station*8 +: 8] - 8'd30;
+
+            wire [2*LPS+2:0] need_valid;
+            wire [8*(2*LPS+3)-1:0] need_crossing;
+
+            for (index = 0; index < 2 * LPS; index = index + 1) begin : g_lane_need
+                assign need_valid[index]             = lane_need[(station*LPS*2 + index)*9 + 8];
+                assign need_crossing[index*8 +: 8]   = lane_need[(station*LPS*2 + index)*9 +: 8];
+            end
+
+            assign need_valid[2*LPS]              = queue_valid_0[station];
+            assign need_crossing[2*LPS*8 +: 8]    = queue_start[station*16 +: 8];
+            assign need_valid[2*LPS+1]            = queue_valid_1[station];
+            assign need_crossing[(2*LPS+1)*8 +: 8] = queue_start[station*16+8 +: 8];
+            assign need_valid[2*LPS+2]            = road_valid;
+            assign need_crossing[(2*LPS+2)*8 +: 8] = road_start[station*8 +: 8];
+
+            wire [2*LPS+2:0] at_now;
+            wire [2*LPS+2:0] at_next;
+
+            for (index = 0; index < 2 * LPS + 3; index = index + 1) begin : g_compare
+                assign at_now[index]  = need_valid[index] & (need_crossing[index*8 +: 8] == discard_now);
+                assign at_next[index] = need_valid[index] & (need_crossing[index*8 +: 8] == discard_next);
+            end
+
+            assign hold_now[station]  = |at_now;
+            assign hold_next[station] = |at_next;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // time-outs: the latest window end of the lanes timing out this cycle
+
+    generate
+        for (station = 0; station < 4; station = station + 1) begin : g_timeout
+            reg     [7:0] latest;
+            reg           any;
+            reg     [7:0] gap;
+            integer       lane;
+
+            always @(*) begin
+                latest = 8'd0;
+                any    = 1'b0;
+                for (lane = 0; lane < LPS; lane = lane + 1) begin
+                    gap = lane_window_end[(station*LPS + lane)*8 +: 8] - latest;
+                    if (lane_timeout[station*LPS + lane] && (!any || !gap[7])) begin
+                        latest = lane_window_end[(station*LPS + lane)*8 +: 8];
+                        any    = 1'b1;
+                    end
+                end
+            end
+
+            assign cutoff_event[station]      = any;
+            assign cutoff_end[station*8 +: 8] = latest;
+        end
+    endgenerate
+
+    assign dup_count    = dup_q;
+    assign stale_count  = stale_q;
+    assign clock_enable = road_valid | (|queue_valid_0) | (|history_valid_q);
+
+endmodule
