@@ -632,10 +632,17 @@ def main():
     parser.add_argument('script', help='NAME.stim')
     parser.add_argument('--capacity', type=int, default=8,
                         help='roads per station that may wait before dispatch stops')
+    parser.add_argument('--counters', action='store_true',
+                        help='print the status registers at the end of the script instead')
     args = parser.parse_args()
     model, mismatches = run_script(read_hex_lines(args.script), dispatch_capacity=args.capacity)
-    for line in model.expectation_lines():
-        print(line)
+    if args.counters:
+        for address in sorted(STATUS_ADDRESSES):
+            value = model.status_value(address)
+            print('%04X %s' % (address, 'unknown' if value is None else '%08X' % value))
+    else:
+        for line in model.expectation_lines():
+            print(line)
     for text in mismatches:
         print('mismatch: ' + text, file=sys.stderr)
     for text in model.fragile:
