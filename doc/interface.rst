@@ -477,7 +477,9 @@ Register map
      - kept
      - [15:0] radius for drift a in bank k
 
-Counters wrap at 2\ :sup:`16`. Configuration registers and counters not
+Counters wrap at 2\ :sup:`16`. The status register, the counters and
+``BISTFAIL`` are kept in the core and clear on a core reset. ``OUTTIME``
+counts bank reads, so a word that two roads share in one read counts once. Configuration registers and counters not
 listed here read 0 only where they are mapped. Status reads return the core's
 value at a moment during the wait.
 
