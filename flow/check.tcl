@@ -1,0 +1,120 @@
+source flow/config.tcl
+read_db $::env(DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set core [$block getCoreArea]
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+# macros: fixed, inside the core, on the grid, apart, pins towards open core
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 16} {
+  fail "[llength $macros] macros, expected 16"
+}
+set boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set reach [expr {round(2 * $macro_halo * $dbu)}]
+foreach inst $macros box $boxes {
+  set name [$inst getName]
+  lassign $box x1 y1 x2 y2
+  if {![$inst isFixed]} {
+    fail "$name is not fixed"
+  }
+  if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || $y2 > [$core yMax]} {
+    fail "$name lies outside the core"
+  }
+  lassign [$inst getOrigin] origin_x origin_y
+  if {$origin_x % $grid || $origin_y % $grid} {
+    fail "$name is off the manufacturing grid"
+  }
+  foreach other $macros other_box $boxes {
+    if {$other ne $inst && [overlaps $box $other_box]} {
+      fail "$name overlaps [$other getName]"
+    }
+  }
+
+  # the placed signal pins must share one edge, and the space beyond it must be free core
+  set px1 $x2
+  set py1 $y2
+  set px2 $x1
+  set py2 $y1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set px1 [expr {min($px1, [$pin xMin])}]
+    set py1 [expr {min($py1, [$pin yMin])}]
+    set px2 [expr {max($px2, [$pin xMax])}]
+    set py2 [expr {max($py2, [$pin yMax])}]
+  }
+  set tolerance [expr {round(0.1 * min($x2 - $x1, $y2 - $y1))}]
+  if {$py2 <= $y1 + $tolerance} {
+    set front [list $px1 [expr {$y1 - $reach}] $px2 $y1]
+  } elseif {$py1 >= $y2 - $tolerance} {
+    set front [list $px1 $y2 $px2 [expr {$y2 + $reach}]]
+  } elseif {$px2 <= $x1 + $tolerance} {
+    set front [list [expr {$x1 - $reach}] $py1 $x1 $py2]
+  } elseif {$px1 >= $x2 - $tolerance} {
+    set front [list $x2 $py1 [expr {$x2 + $reach}] $py2]
+  } else {
+    fail "$name has signal pins on more than one edge"
+    continue
+  }
+  lassign $front fx1 fy1 fx2 fy2
+  if {$fx1 < [$core xMin] || $fy1 < [$core yMin] || $fx2 > [$core xMax] || $fy2 > [$core yMax]} {
+    fail "$name ([$inst getOrient]) has its pins towards the core edge"
+  }
+  foreach other $macros other_box $boxes {
+    if {$other ne $inst && [overlaps $front $other_box]} {
+      fail "$name ([$inst getOrient]) has its pins towards [$other getName]"
+    }
+  }
+}
+
+# supplies: every supply pin on a net, and each grid whole
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "[$inst getName]/[[$iterm getMTerm] getName] is on no net"
+    } elseif {[$net getSigType] ne [$iterm getSigType]} {
+      fail "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName]"
+    }
+  }
+}
+set stage_args {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    set stage_args -floorplanning
+    break
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net {*}$stage_args} message]} {
+    fail "power grid $net: $message"
+  }
+}
+
+if {$failures ne {}} {
+  utl::error FLW 30 "[llength $failures] layout checks failed"
+}
+puts "layout checks passed: [llength $macros] macros, supplies connected"

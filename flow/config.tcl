@@ -1,0 +1,64 @@
+set design marsica_hx
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner slow_1p08V_125C
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# libraries
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib $platform_dir/lib/sg13g2_stdcell_$corner.lib
+set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set cal_master RM_IHPSG13_1P_512x16_c2_bm_bist
+set macro_lefs {}
+set macro_libs {}
+foreach master [list $bank_master $cal_master] {
+  lappend macro_lefs $sram_dir/lef/$master.lef
+  lappend macro_libs $sram_dir/lib/${master}_$corner.lib
+}
+
+# synthesis
+set clock_period_ps 8316
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+
+# floorplan
+set site CoreSite
+set target_utilization 0.52
+# scan adds 11 to 13% of cell area, clock tree and repair another 15 to 20%
+set cell_growth 1.30
+set spine_width 180.0
+set macro_halo 10.0
+set row_pair_gap 10.0
+set edge_margin_x 10.0
+set edge_margin_y 78.0
+set min_channel 120.0
+set tie_separation 5.0
+
+# pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# power grid
+set rail_width 0.44
+set top_strap_width 10.0
+set top_strap_pitch 60.0
+set row_strap_width 3.0
+set row_strap_pitch 50.0
+set channel_strap_width 2.5
+# a multiple of two rows, with the nets an odd number of rows apart
+set channel_strap_pitch 22.68
+set bus_width 24.0
+set bus_spacing 6.0
+set bus_edge_gap 4.0
+set jog_overlap 14.0
+
+# placement
+set place_density 0.60
+set timing_driven 0
+set routing_layers Metal2-TopMetal1
+set modes {func shift bist}
