@@ -240,8 +240,8 @@ module ahb_regs (
     assign hrdata    = hrdata_q;
 
     // transfers to the core, one at a time
-    // The registers of a resend go ahead of its completion, and software
-    // writes made meanwhile follow it, so a resend has a fixed length.
+    // the registers of a resend go ahead of its completion and software
+    // writes made meanwhile follow it, so a resend has a fixed length
     assign send_set = (|resend_todo) ? resend_todo : dirty;
 
     always @(*) begin

@@ -50,6 +50,13 @@ module cdc_bridge (
     localparam H_WAIT = 2'd1;
     localparam H_RTZ  = 2'd2;
 
+    // after a core reset, requests are taken only once req has been low for
+    // this many cycles. A request raised on hclk before the reset was seen
+    // there then reaches the core while it is still not ready, so it ends
+    // with ERROR and is never carried out. This needs the reset (8 cycles)
+    // plus this wait to outlast four hclk periods, so hclk above 24 MHz.
+    localparam [3:0] ARM_CYCLES = 4'd15;
+
     localparam C_IDLE = 2'd0;
     localparam C_EXEC = 2'd1;
     localparam C_CAL  = 2'd2;
@@ -75,6 +82,7 @@ module cdc_bridge (
     wire        req_sync;
     reg  [1:0]  c_state;
     reg         ready_q;
+    reg  [3:0]  arm_count;
     reg         busy_q;
     reg         ack_q;
     reg         core_up_q;
@@ -104,8 +112,8 @@ module cdc_bridge (
     integer s;
 
     // core flags into hclk
-    // These synchronizers have no reset, so they show the core's true state
-    // in the first cycle after hresetn ends and no transfer starts on a stale busy.
+    // no reset on these synchronizers, so that they show the core's true state
+    // in the first cycle after hresetn ends and no transfer starts on a stale busy
     sync_2ff #(
         .WIDTH (5)
     ) u_sync_core_flags (
@@ -195,8 +203,8 @@ module cdc_bridge (
     assign cfg_needed = cfg_needed_sync;
 
     // request into core_clk
-    // No reset here either: a request left high across a core reset must be
-    // seen as high, so that the core waits for it to fall before taking another.
+    // no reset here either, because a request left high across a core reset
+    // must be seen as high until it falls
     sync_2ff #(
         .WIDTH (1)
     ) u_sync_req (
@@ -211,6 +219,7 @@ module cdc_bridge (
         if (!core_rst_n) begin
             c_state         <= C_IDLE;
             ready_q         <= 1'b0;
+            arm_count       <= 4'd0;
             busy_q          <= 1'b0;
             ack_q           <= 1'b0;
             cal_valid_q     <= 1'b0;
@@ -220,8 +229,14 @@ module cdc_bridge (
 
             case (c_state)
                 C_IDLE: begin
-                    if (!req_sync) begin
-                        ready_q <= 1'b1;
+                    if (!ready_q) begin
+                        if (req_sync) begin
+                            arm_count <= 4'd0;
+                        end else if (arm_count == ARM_CYCLES) begin
+                            ready_q <= 1'b1;
+                        end else begin
+                            arm_count <= arm_count + 4'd1;
+                        end
                     end
                     if (ready_q && req_sync) begin
                         busy_q  <= 1'b1;
