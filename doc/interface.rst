@@ -491,7 +491,12 @@ register by register, each write sent as soon as it is made. ``ROAD`` and
 ``WIDTH`` apply to candidates that leave the candidate FIFO after the copy
 arrives, ``CTRL`` and ``TIMEOUT`` to candidates dispatched after it arrives. ``T0`` and calibration words apply to every bank read
 granted after they arrive, so one candidate in flight can see both the old
-and the new value. A calibration write takes one read slot of its bank: the
+and the new value. Configuration writes are posted: the AHB transfer ends at once, and the
+copies reach the core in address order. A status read or calibration write
+that waits goes ahead of posted copies not yet sent, so a status read just
+after a configuration write can see the core still on the old value. During
+a resend every register is sent first, then writes made in the meantime.
+A calibration write takes one read slot of its bank: the
 scheduler withholds one grant of that bank, so reads granted before the write
 see the old word and reads granted after see the new one.
 
