@@ -9,6 +9,7 @@ module link_writer (
     input          hold_now,
     input          hold_next,
     input          cutoff_event,
+    input          cutoff_now,
     input  [7:0]   cutoff_end,
     input          timeout_clear,
     output [7:0]   newest,
@@ -92,9 +93,8 @@ module link_writer (
     wire [4:0] slot_count = fill_q[{group, row}];
 
     wire [7:0] to_cutoff = newest_q - cutoff_q;
-    wire [7:0] to_event  = newest_q - cutoff_end;
     wire       late_held = cutoff_valid_q & (to_cutoff[7] | (to_cutoff == 8'd0));
-    wire       late_new  = cutoff_event & (to_event[7] | (to_event == 8'd0));
+    wire       late_new  = cutoff_now;
 
     wire hit      = word_valid_q & ~is_marker;
     wire marker   = word_valid_q & is_marker;

@@ -11,6 +11,7 @@ module road_lane (
     input  [1:0]   served,
     output [17:0]  need,
     output         timeout_event,
+    output         timeout_covers,
     output [7:0]   window_end,
     input  [1:0]   in_valid,
     input  [1:0]   in_hit,
@@ -278,7 +279,8 @@ module road_lane (
     end
 
     assign busy          = busy_q;
-    assign timeout_event = event_q;
+    assign timeout_event  = event_q;
+    assign timeout_covers = event_q & (end_behind[7] | (end_behind == 8'd0));
     assign window_end    = end_q;
     assign out_valid     = count_q != 4'd0;
     assign out_data      = fifo_q[rd_ptr_q];
