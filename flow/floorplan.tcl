@@ -104,6 +104,24 @@ source flow/pins.tcl
 # scan flops must be in before the grid
 scan_replace
 
+# Until the chains are stitched, each scan flop feeds its own scan input and
+# takes scan_en, so that the scan pins are timed and none is left floating.
+set scan_enable [$block findNet scan_en]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data eq "NULL" || [$scan_data getNet] ne "NULL"} continue
+  set output [$inst findITerm Q]
+  if {[set output_net [$output getNet]] eq "NULL"} {
+    set output_net [odb::dbNet_create $block [$inst getName]_q]
+    $output connect $output_net
+  }
+  $scan_data connect $output_net
+  [$inst findITerm SCE] connect $scan_enable
+  incr scan_flops
+}
+puts "scan flops: $scan_flops"
+
 source flow/pdn.tcl
 
 write_db $out/$design.odb

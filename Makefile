@@ -1,0 +1,83 @@
+DESIGN := marsica_hx
+THREADS ?= 4
+LANES ?=
+MODES := func shift bist
+PYTHON_EXE ?= python3
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+export THREADS
+
+RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+sdc = $(firstword $(wildcard constraints/$(DESIGN)_$(1).sdc) build/flow_dev/$(1).sdc)
+FUNC_SDC = $(call sdc,func)
+
+SYNTH_DIR := build/synth$(if $(LANES),/lanes$(LANES))
+NETLIST := build/synth/$(DESIGN).synth.v
+FLOORPLAN_DB := build/floorplan/$(DESIGN).odb
+PLACE_DB := build/place/$(DESIGN).odb
+TIMING_REPORTS := $(foreach mode,$(MODES),build/place/timing_$(mode).rpt)
+IMAGE := runs/$(DESIGN)_place.png
+
+.SECONDARY:
+.PHONY: all synth floorplan place timing image ci-flow check-layout FORCE
+all: place timing image
+
+synth: $(SYNTH_DIR)/$(DESIGN).synth.v
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB) $(TIMING_REPORTS)
+timing: $(TIMING_REPORTS)
+image: $(IMAGE)
+
+# A stamp holds the hash of a stage's inputs and settings, and is rewritten
+# only when that hash changes, so stages follow content rather than dates.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/config.tcl,$(RTL_FILES) $(LANES))
+
+$(SYNTH_DIR)/$(DESIGN).synth.v: $(SYNTH_DIR)/inputs.sha
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" LANES=$(LANES) \
+	  yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	@cat $(SYNTH_DIR)/size.txt
+
+# floorplan, pins, scan flops and power grid
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/config.tcl
+build/floorplan/inputs.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(FUNC_SDC))
+
+$(FLOORPLAN_DB): build/floorplan/inputs.sha
+	NETLIST=$(NETLIST) SDC=$(FUNC_SDC) $(OPENROAD) -log build/floorplan/floorplan.log flow/floorplan.tcl
+
+# placement
+build/place/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/place.tcl flow/config.tcl,$(FUNC_SDC))
+
+$(PLACE_DB): build/place/inputs.sha
+	SDC=$(FUNC_SDC) $(OPENROAD) -log build/place/place.log flow/place.tcl
+
+# timing at the slow corner, one session a mode
+build/place/timing_%.sha: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) $(call sdc,$*) flow/timing.tcl flow/config.tcl,$(call sdc,$*) $(STRICT))
+
+build/place/timing_%.rpt: build/place/timing_%.sha
+	MODE=$* OUT=build/place DB=$(PLACE_DB) SDC=$(call sdc,$*) STRICT=$(STRICT) \
+	  $(OPENROAD) -log build/place/timing_$*.log flow/timing.tcl
+	@cat build/place/summary_$*.txt
+
+# picture of the placed design
+build/place/image.sha: $(PLACE_DB) FORCE
+	$(call stamp,build/place/$(DESIGN).def flow/image.py,)
+
+$(IMAGE): build/place/image.sha
+	DEF=build/place/$(DESIGN).def IMAGE=$@ $(PYTHON_EXE) flow/image.py
+
+# the flow as CI runs it: constraints complete and matched, macros legal, supplies whole
+check-layout: $(PLACE_DB)
+	DB=$(PLACE_DB) $(OPENROAD) -log build/place/check.log flow/check.tcl
+
+ci-flow: STRICT := 1
+ci-flow: synth floorplan place check-layout
