@@ -31,7 +31,7 @@
     "files": ["tb/marsica_hx_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": ["+test=virus", "+test=idle", "+test=latency", "+test=bist", "+test=reset_core",
                  "+test=reset_hclk", "+test=review", "+test=stall", "+test=ahb", "+test=backpressure"]
   },

@@ -4,12 +4,12 @@ module marsica_hx_tb;
 
   localparam int LINES = 65536;
   localparam int STATIONS = 4;
-  localparam int DRAIN_LIMIT = 200000;
-  localparam int BIST_LIMIT = 20000;
-  localparam int BIST_CYCLES = 11000;
+  localparam longint DRAIN_LIMIT = 200000;
+  localparam longint BIST_LIMIT = 20000;
+  localparam longint BIST_CYCLES = 11000;
   localparam int RESEND_CYCLES = 512;
   localparam int AHB_WAIT_LIMIT = 24;
-  localparam int WATCHDOG_CYCLES = 1000000;
+  localparam longint WATCHDOG_CYCLES = 1000000;
   localparam int FAILURE_LIMIT = 10;
 
   localparam logic [95:0] STIM_END = {96{1'b1}};
@@ -248,17 +248,19 @@ module marsica_hx_tb;
   endfunction
 
   task automatic load_epoch();
+    int station;
     for (int s = 0; s < STATIONS; s++) begin
       station_count[s] = 0;
       station_first[s] = 0;
     end
     epoch_end = epoch_start;
     while (!exp_stop(epoch_end) && exp_mem[epoch_end][63:60] != 4'd1) begin
-      if (exp_mem[epoch_end][63:60] != 4'd0 || exp_mem[epoch_end][51:48] >= STATIONS)
+      station = int'(exp_mem[epoch_end][51:48]);
+      if (exp_mem[epoch_end][63:60] != 4'd0 || station >= STATIONS)
         fail($sformatf("expectation line %0d is not a segment word: %016h", epoch_end + 1, exp_mem[epoch_end]));
       else begin
-        station_list[exp_mem[epoch_end][51:48]][station_count[exp_mem[epoch_end][51:48]]] = epoch_end;
-        station_count[exp_mem[epoch_end][51:48]]++;
+        station_list[station][station_count[station]] = epoch_end;
+        station_count[station]++;
       end
       exp_taken[epoch_end] = 1'b0;
       epoch_end++;
@@ -332,6 +334,7 @@ module marsica_hx_tb;
 
   // output words
   longint last_take = 0;
+  longint words_checked = 0;
 
   task automatic take_word(input int s, input logic [47:0] word);
     int found = -1;
@@ -451,6 +454,7 @@ module marsica_hx_tb;
     for (int s = 0; s < STATIONS; s++) begin
       if (seg_valid[s] && seg_ready[s]) begin
         last_take = cycle;
+        words_checked++;
         take_word(s, seg_data[s]);
       end
     end
@@ -536,7 +540,7 @@ module marsica_hx_tb;
   bit error_first = 1'b0;
   int wait_states = 0;
 
-  always @(posedge hclk) begin
+  task automatic ahb_sample();
     hreset_edges = hresetn ? 0 : hreset_edges + 1;
     if (hreset_edges > 3) begin
       ahb_checks = 1'b1;
@@ -570,6 +574,13 @@ module marsica_hx_tb;
         fail($sformatf("hreadyout %b hresp %b with no transfer in its data phase", hreadyout, hresp));
       if (hsel && htrans[1] && hready)
         data_phase = 1'b1;
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge hclk);
+      ahb_sample();
     end
   end
 
@@ -722,7 +733,7 @@ module marsica_hx_tb;
   task automatic drain(input int quiet);
     longint start = cycle;
     align_core();
-    while (!(queues_empty() && cycle - last_take >= quiet)) begin
+    while (!(queues_empty() && cycle - last_take >= longint'(quiet))) begin
       if (cycle - start > DRAIN_LIMIT) begin
         fail($sformatf("DRAIN not done after %0d cycles: links %0d %0d %0d %0d and %0d candidates queued, last output word in cycle %0d",
                        DRAIN_LIMIT, link_tail[0] - link_head[0], link_tail[1] - link_head[1], link_tail[2] - link_head[2],
@@ -811,6 +822,7 @@ module marsica_hx_tb;
     logic [7:0] channel;
     logic [15:0] arg;
     logic [63:0] data;
+    int link;
 
     while (pc < LINES && stim_mem[pc] != STIM_END) begin
       command = stim_mem[pc];
@@ -818,23 +830,24 @@ module marsica_hx_tb;
       channel = command[87:80];
       arg = command[79:64];
       data = command[63:0];
+      link = int'(channel);
 
       if (command == STIM_NONE) begin
         fail($sformatf("stimulus has no end line after line %0d", pc));
         break;
       end
       if ((opcode == OP_LINK || opcode == OP_PAUSE || opcode == OP_RESUME || opcode == OP_LINKCHK)
-          && channel >= STATIONS) begin
-        fail($sformatf("script line %0d: no link %0d", pc + 1, channel));
+          && link >= STATIONS) begin
+        fail($sformatf("script line %0d: no link %0d", pc + 1, link));
         pc++;
         continue;
       end
 
       case (opcode)
         OP_LINK: begin
-          link_word[channel][link_tail[channel]] = data[31:0];
-          link_idle[channel][link_tail[channel]] = arg;
-          link_tail[channel]++;
+          link_word[link][link_tail[link]] = data[31:0];
+          link_idle[link][link_tail[link]] = arg;
+          link_tail[link]++;
         end
         OP_CAND: begin
           cand_word[cand_tail] = data[39:0];
@@ -843,7 +856,7 @@ module marsica_hx_tb;
         end
         OP_WAIT: begin
           align_core();
-          repeat (arg) @(posedge core_clk);
+          repeat (int'(arg)) @(posedge core_clk);
           #1;
         end
         OP_DRAIN: drain(int'(arg));
@@ -853,7 +866,7 @@ module marsica_hx_tb;
         end
         OP_SEGREADY: begin
           for (int s = 0; s < STATIONS; s++) begin
-            if (channel == 8'hFF || channel == s) begin
+            if (link == 255 || link == s) begin
               ready_chance[s] = int'(arg);
               ready_lfsr[s] = data[31:0] == 32'h0 ? 32'h1 : data[31:0];
             end
@@ -861,8 +874,8 @@ module marsica_hx_tb;
         end
         OP_CRESET: core_reset(int'(arg));
         OP_HRESET: ahb_reset(int'(arg));
-        OP_PAUSE: link_paused[channel] = 1'b1;
-        OP_RESUME: link_paused[channel] = 1'b0;
+        OP_PAUSE: link_paused[link] = 1'b1;
+        OP_RESUME: link_paused[link] = 1'b0;
         OP_CHECK: check_epoch($sformatf("CHECK on script line %0d", pc + 1));
         OP_LATENCY: latency_armed = 1'b1;
         OP_RATE: begin
@@ -877,9 +890,8 @@ module marsica_hx_tb;
         end
         OP_BISTRUN: bist_run(data[0]);
         OP_LINKCHK: begin
-          if (link_ready[channel] !== data[0])
-            fail($sformatf("script line %0d: link%0d_ready %b, expected %b", pc + 1, channel, link_ready[channel],
-                           data[0]));
+          if (link_ready[link] !== data[0])
+            fail($sformatf("script line %0d: link%0d_ready %b, expected %b", pc + 1, link, link_ready[link], data[0]));
         end
         OP_MARK: $display("MARK %0d at cycle %0d", arg, cycle);
         default: fail($sformatf("script line %0d: unknown command %024h", pc + 1, command));
@@ -933,6 +945,7 @@ module marsica_hx_tb;
     if (rate_active)
       fail($sformatf("RATE: candidates %0d and %0d did not both finish", rate_first, rate_last));
 
+    $display("checked %0d output words, %0d epoch(s), %0d cycles", words_checked, epoch + 1, cycle);
     if (failures != 0)
       finish_failed();
     $display("BENCH PASS");
