@@ -51,9 +51,8 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
-# The tree, hold buffers and timing repair still have to come, which the flow puts at 15 to 20% of the
-# standard-cell area. Accept growth of 10 to 35% to the routed target, so that hold repair on the SRAM
-# inputs can take twice the usual share without the outline being wrong.
+# Placement has already run repair_design. The clock tree, hold buffers and timing repair still add 5 to
+# 30% to the standard-cell area, so the placed design must lie where such growth lands on the target.
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set macro_area 0.0
 foreach inst $macros {
@@ -67,25 +66,52 @@ foreach inst $cells {
 }
 set macro_share [expr {$macro_area / $core_area}]
 set utilization [expr {($macro_area + $cell_area) / $core_area}]
-set low [expr {$macro_share + ($target_utilization - $macro_share) / 1.35}]
-set high [expr {$macro_share + ($target_utilization - $macro_share) / 1.10}]
+set low [expr {$macro_share + ($target_utilization - $macro_share) / 1.30}]
+set high [expr {$macro_share + ($target_utilization - $macro_share) / 1.05}]
 verdict utilization [expr {[llength $cells] > 0 && $utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% (macros %.1f%%, cells %.1f%%), window %.1f to %.1f%% for a routed %.0f%%" \
      [expr {100 * $utilization}] [expr {100 * $macro_share}] [expr {100 * $cell_area / $core_area}] \
      [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $target_utilization}]]
 
-# halos
+# halos, as instance halos or hard blockages
+proc covered {x0 y0 x1 y1 boxes} {
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    return 1
+  }
+  if {![llength $boxes]} {
+    return 0
+  }
+  set rest [lassign $boxes box]
+  lassign $box bx0 by0 bx1 by1
+  if {$bx0 >= $x1 || $bx1 <= $x0 || $by0 >= $y1 || $by1 <= $y0} {
+    return [covered $x0 $y0 $x1 $y1 $rest]
+  }
+  set middle_y0 [expr {max($y0, $by0)}]
+  set middle_y1 [expr {min($y1, $by1)}]
+  return [expr {[covered $x0 $y0 $x1 $middle_y0 $rest] && [covered $x0 $middle_y1 $x1 $y1 $rest] &&
+                [covered $x0 $middle_y0 [expr {max($x0, $bx0)}] $middle_y1 $rest] &&
+                [covered [expr {min($x1, $bx1)}] $middle_y0 $x1 $middle_y1 $rest]}]
+}
+set hard {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set halo [expr {round($macro_halo * $dbu)}]
 set bare {}
 set keepouts {}
 foreach inst $macros {
   set box [$inst getBBox]
+  set keepout [list [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
+                    [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]]
+  lappend keepouts $keepout
   set sides [$inst getHalo]
-  if {$sides eq "NULL" || [$sides xMin] < $halo || [$sides yMin] < $halo || [$sides xMax] < $halo || [$sides yMax] < $halo} {
+  set own [expr {$sides ne "NULL" && [$sides xMin] >= $halo && [$sides yMin] >= $halo && [$sides xMax] >= $halo && [$sides yMax] >= $halo}]
+  if {!$own && ![covered {*}$keepout $hard]} {
     lappend bare [$inst getName]
   }
-  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 set intruders {}
 foreach inst $cells {
@@ -98,7 +124,7 @@ foreach inst $cells {
   }
 }
 verdict halos [expr {[llength $macros] > 0 && ![llength $bare] && ![llength $intruders]}] \
-  "[llength $macros] macros, [llength $bare] without a $macro_halo um halo[expr {[llength $bare] ? " ([first_names $bare])" : ""}],\
+  "[llength $macros] macros, [llength $bare] without a $macro_halo um keep-out[expr {[llength $bare] ? " ([first_names $bare])" : ""}],\
  [llength $intruders] cells inside one[expr {[llength $intruders] ? " ([first_names $intruders])" : ""}]"
 
 # macro rows, north first
@@ -151,13 +177,15 @@ foreach row $rows {
 }
 
 # spine keep-outs
+# A soft blockage admits the repeaters, port buffers, ties and clock gates that the spine carries, but no
+# logic. A hard one admits nothing.
 set uncovered {}
 set blocked {}
 foreach gap $gaps row [lrange $row_names 0 [expr {[llength $gaps] - 1}]] {
   set found 0
   foreach blockage [$block getBlockages] {
     if {[overlaps [$blockage getBBox] {*}$gap]} {
-      lappend blocked [$blockage getBBox]
+      lappend blocked $blockage
       set found 1
     }
   }
@@ -166,11 +194,18 @@ foreach gap $gaps row [lrange $row_names 0 [expr {[llength $gaps] - 1}]] {
   }
 }
 set inside {}
+set passing 0
 foreach inst $cells {
   set box [$inst getBBox]
+  set through [regexp {^sg13g2_(buf|inv|dlygate|tie|antenna|fill|decap|lgcp|slgcp)} [[$inst getMaster] getName]]
   foreach blockage $blocked {
-    if {[overlaps $box [$blockage xMin] [$blockage yMin] [$blockage xMax] [$blockage yMax]]} {
-      lappend inside [$inst getName]
+    set area [$blockage getBBox]
+    if {[overlaps $box [$area xMin] [$area yMin] [$area xMax] [$area yMax]]} {
+      if {$through && [$blockage isSoft]} {
+        incr passing
+      } else {
+        lappend inside "[$inst getName] ([[$inst getMaster] getName])"
+      }
       break
     }
   }
@@ -178,7 +213,7 @@ foreach inst $cells {
 verdict spine_keepout [expr {[llength $gaps] == 4 && ![llength $uncovered] && ![llength $inside]}] \
   "spine [um $spine_low] to [um $spine_high] um, [llength $gaps] gaps,\
  [expr {[llength $uncovered] ? "no blockage in row [join $uncovered {, }]" : "each blocked"}],\
- [llength $inside] cells in the blockages[expr {[llength $inside] ? " ([first_names $inside])" : ""}]"
+ $passing repeaters, ties or clock gates and [llength $inside] other cells in the blockages[expr {[llength $inside] ? " ([first_names $inside])" : ""}]"
 
 # pin sides
 proc channel_of {y} {
