@@ -523,12 +523,25 @@ module marsica_hx_tb;
     end
   endtask
 
+  // registered outputs must not move between the snapshot and the next edge
+  logic [202:0] registered_outputs;
+
+  task automatic check_registered();
+    if (core_checks && core_rst_n && core_reset_edges == 0
+        && {link_ready, cand_ready, seg_valid, seg_data, bist_done, bist_fail} !== registered_outputs)
+      fail($sformatf("a registered output changed between clock edges: link_ready %b cand_ready %b seg_valid %b",
+                     link_ready, cand_ready, seg_valid));
+  endtask
+
   // inputs change 2 ns after the edge, the script acts at 1 ns
   initial begin
     forever begin
       @(posedge core_clk);
+      check_registered();
       core_sample();
-      #2;
+      #1.5;
+      registered_outputs = {link_ready, cand_ready, seg_valid, seg_data, bist_done, bist_fail};
+      #0.5;
       core_drive();
     end
   end
