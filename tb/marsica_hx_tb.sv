@@ -15,7 +15,7 @@ module marsica_hx_tb;
   localparam logic [95:0] STIM_END = {96{1'b1}};
   localparam logic [63:0] EXP_END = {64{1'b1}};
 
-  // never written by $readmemh, so it marks a missing file or a missing end line
+  // no case line holds these, so they mark a missing file or a missing end line
   localparam logic [95:0] STIM_NONE = {24{4'hE}};
   localparam logic [63:0] EXP_NONE = {16{4'hE}};
 
@@ -257,7 +257,7 @@ module marsica_hx_tb;
     while (!exp_stop(epoch_end) && exp_mem[epoch_end][63:60] != 4'd1) begin
       station = int'(exp_mem[epoch_end][51:48]);
       if (exp_mem[epoch_end][63:60] != 4'd0 || station >= STATIONS)
-        fail($sformatf("expectation line %0d is not a segment word: %016h", epoch_end + 1, exp_mem[epoch_end]));
+        fail($sformatf("expectation %0d is not a segment word: %016h", epoch_end + 1, exp_mem[epoch_end]));
       else begin
         station_list[station][station_count[station]] = epoch_end;
         station_count[station]++;
@@ -275,7 +275,7 @@ module marsica_hx_tb;
         index = station_list[s][i];
         if (!exp_taken[index]) begin
           if (missing < 16)
-            $display("  missing on seg%0d: %s (expectation line %0d)", s, describe(exp_mem[index][47:0]), index + 1);
+            $display("  missing on seg%0d: %s (expectation %0d)", s, describe(exp_mem[index][47:0]), index + 1);
           missing++;
         end
       end
@@ -515,7 +515,7 @@ module marsica_hx_tb;
     if (cand_offer)
       cand_data = cand_word[cand_head];
 
-    // eight steps a cycle, so that successive samples are not shifted copies
+    // eight steps a cycle keep successive samples from being shifted copies
     for (int s = 0; s < STATIONS; s++) begin
       for (int step = 0; step < 8; step++)
         ready_lfsr[s] = {1'b0, ready_lfsr[s][31:1]} ^ (ready_lfsr[s][0] ? 32'h80200003 : 32'h0);
@@ -607,7 +607,7 @@ module marsica_hx_tb;
     logic [31:0] data;
     bit error_expected;
     bit compare;
-    int line;
+    int command;
   } ahb_transfer_t;
 
   localparam bit DOMAIN_CORE = 1'b0;
@@ -656,14 +656,15 @@ module marsica_hx_tb;
     if (transfer.write)
       kind = "write";
     if (hresp != transfer.error_expected)
-      fail($sformatf("AHB %s of %04h (script line %0d): %s expected, %s received", kind, transfer.addr,
-                     transfer.line, response_name(transfer.error_expected), response_name(hresp)));
+      fail($sformatf("AHB %s of %04h (command %0d): %s expected, %s received", kind, transfer.addr,
+                     transfer.command, response_name(transfer.error_expected), response_name(hresp)));
     else if (!transfer.write && !hresp && transfer.compare && hrdata !== transfer.data)
-      fail($sformatf("AHB read of %04h (script line %0d): expected %08h, received %08h", transfer.addr,
-                     transfer.line, transfer.data, hrdata));
+      fail($sformatf("AHB read of %04h (command %0d): expected %08h, received %08h", transfer.addr,
+                     transfer.command, transfer.data, hrdata));
   endtask
 
-  // runs consecutive AHB commands back to back and returns the next script line
+  // consecutive AHB commands run back to back. Beyond the case format, arg[3] selects arg[2:0] as
+  // hsize and arg[15:8] is the number of cycles that another slave holds hready low first.
   task automatic ahb_sequence(inout int pc);
     ahb_transfer_t list [$];
     ahb_transfer_t transfer;
@@ -680,7 +681,7 @@ module marsica_hx_tb;
       transfer.data = stim_mem[pc][31:0];
       transfer.error_expected = stim_mem[pc][80];
       transfer.compare = !stim_mem[pc][81];
-      transfer.line = pc + 1;
+      transfer.command = pc + 1;
       if (transfer.hold > 0) begin
         transfer.other = 1'b1;
         list.push_back(transfer);
@@ -713,7 +714,7 @@ module marsica_hx_tb;
 
       if (started) begin
         if (list[data_index].other) begin
-          // the other slave's write data is the complement of the next write, so early sampling shows
+          // the other slave's write data is the complement of the next write, to expose early sampling
           other_phase = 1'b1;
           hold_left = list[data_index].hold;
           other_ready = hold_left == 0;
@@ -786,7 +787,8 @@ module marsica_hx_tb;
     #1;
     hresetn = 1'b1;
 
-    // the slave leaves reset three hclk cycles after the pin, so the next transfer meets its first cycle
+    // return when the slave's synchronizer releases, three hclk cycles after the pin, so that the
+    // next transfer falls in its first cycle out of reset
     repeat (3) @(posedge hclk);
     #1;
   endtask
@@ -846,12 +848,12 @@ module marsica_hx_tb;
       link = int'(channel);
 
       if (command == STIM_NONE) begin
-        fail($sformatf("stimulus has no end line after line %0d", pc));
+        fail($sformatf("stimulus has no end line after command %0d", pc));
         break;
       end
       if ((opcode == OP_LINK || opcode == OP_PAUSE || opcode == OP_RESUME || opcode == OP_LINKCHK)
           && link >= STATIONS) begin
-        fail($sformatf("script line %0d: no link %0d", pc + 1, link));
+        fail($sformatf("command %0d: no link %0d", pc + 1, link));
         pc++;
         continue;
       end
@@ -889,7 +891,7 @@ module marsica_hx_tb;
         OP_HRESET: ahb_reset(int'(arg));
         OP_PAUSE: link_paused[link] = 1'b1;
         OP_RESUME: link_paused[link] = 1'b0;
-        OP_CHECK: check_epoch($sformatf("CHECK on script line %0d", pc + 1));
+        OP_CHECK: check_epoch($sformatf("CHECK, command %0d", pc + 1));
         OP_LATENCY: latency_armed = 1'b1;
         OP_RATE: begin
           rate_active = 1'b1;
@@ -899,15 +901,15 @@ module marsica_hx_tb;
           rate_start = arg == 0 ? cycle : -1;
           rate_end = -1;
           if (data[15:0] == 0)
-            fail($sformatf("script line %0d: RATE over no candidates", pc + 1));
+            fail($sformatf("command %0d: RATE over no candidates", pc + 1));
         end
         OP_BISTRUN: bist_run(data[0]);
         OP_LINKCHK: begin
           if (link_ready[link] !== data[0])
-            fail($sformatf("script line %0d: link%0d_ready %b, expected %b", pc + 1, link, link_ready[link], data[0]));
+            fail($sformatf("command %0d: link%0d_ready %b, expected %b", pc + 1, link, link_ready[link], data[0]));
         end
         OP_MARK: $display("MARK %0d at cycle %0d", arg, cycle);
-        default: fail($sformatf("script line %0d: unknown command %024h", pc + 1, command));
+        default: fail($sformatf("command %0d: unknown command %024h", pc + 1, command));
       endcase
       pc++;
     end
