@@ -86,7 +86,10 @@ module read_sched #(
                 winner = 2'd0;
                 found  = 1'b0;
                 for (turn = 0; turn < LPS; turn = turn + 1) begin
-                    candidate = ({30'd0, pointer_q} + turn) % LPS;
+                    candidate = {30'd0, pointer_q} + turn;
+                    if (candidate >= LPS) begin
+                        candidate = candidate - LPS;
+                    end
                     if (!found && request[candidate]) begin
                         winner = candidate[1:0];
                         found  = 1'b1;
