@@ -32,7 +32,8 @@ foreach inst $macros {
   set box [$inst getBBox]
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set reach [expr {round(2 * $macro_halo * $dbu)}]
+# the space beyond a macro pin edge must be at least half a channel deep
+set reach [expr {round($min_channel / 2 * $dbu)}]
 foreach inst $macros box $boxes {
   set name [$inst getName]
   lassign $box x1 y1 x2 y2
