@@ -14,7 +14,10 @@ module ahb_regs (
     output        xfer_req,
     output [1:0]  xfer_kind,
     output [15:0] xfer_addr,
-    output [31:0] xfer_wdata,
+    output [15:0] xfer_wdata,
+    output [224:0] xfer_config,
+    output [13:0] xfer_mask,
+    input         xfer_taken,
     input         xfer_done,
     input         xfer_error,
     input  [31:0] xfer_rdata,
@@ -25,24 +28,11 @@ module ahb_regs (
     localparam KIND_WRITE    = 2'd0;
     localparam KIND_STATUS   = 2'd1;
     localparam KIND_CAL      = 2'd2;
-    localparam KIND_COMPLETE = 2'd3;
+    localparam KIND_CLEAR    = 2'd3;
 
     localparam REGISTERS = 14;
 
     // register file: CTRL, TIMEOUT, ROAD 0-3, WIDTH 0-3, T0 0-3
-    function [15:0] register_address;
-        input [3:0] index;
-        reg   [3:0] offset;
-        begin
-            offset = index - 4'd2;
-            if (index < 2) begin
-                register_address = {12'd0, index[1:0], 2'b00};
-            end else begin
-                register_address = {10'd0, offset[3:2] + 2'd1, offset[1:0], 2'b00};
-            end
-        end
-    endfunction
-
     function [31:0] register_mask;
         input [3:0] index;
         begin
@@ -103,27 +93,22 @@ module ahb_regs (
     reg  [31:0]               config_read;
 
     reg  [REGISTERS-1:0]      dirty;
-    reg  [REGISTERS-1:0]      resend_todo;
-    reg                       complete_pending;
+    reg                       resend_pending;
     reg  [1:0]                holdoff;
     reg                       req_q;
     reg                       inflight_software;
-    reg                       inflight_complete;
+    reg                       inflight_full;
     reg  [1:0]                kind_q;
     reg  [15:0]               addr_q;
-    reg  [31:0]               wdata_q;
-    reg  [3:0]                next_index;
+    reg  [15:0]               wdata_q;
     reg  [REGISTERS-1:0]      written;
-    wire [REGISTERS-1:0]      send_set;
-    wire [REGISTERS-1:0]      sent;
 
     wire                      issue_software;
     wire                      issue_config;
-    wire                      issue_complete;
+    wire                      config_taken;
     wire                      resend_start;
     wire                      software_end;
 
-    integer i;
     genvar  g;
 
     // address phase decode
@@ -214,7 +199,7 @@ module ahb_regs (
                     if (cal_hit) begin
                         wait_kind <= KIND_CAL;
                     end else if (hwrite) begin
-                        wait_kind <= KIND_WRITE;
+                        wait_kind <= KIND_CLEAR;
                     end else begin
                         wait_kind <= KIND_STATUS;
                     end
@@ -239,22 +224,26 @@ module ahb_regs (
     assign hresp     = hresp_q;
     assign hrdata    = hrdata_q;
 
-    // transfers to the core, one at a time
-    // the registers of a resend go ahead of its completion and software
-    // writes made meanwhile follow it, so a resend has a fixed length
-    assign send_set = (|resend_todo) ? resend_todo : dirty;
+    // configuration image, in register order
+    assign xfer_config[0]      = config_flat[0];
+    assign xfer_config[16:1]   = config_flat[47:32];
 
-    always @(*) begin
-        next_index = 4'd0;
-        for (i = REGISTERS - 1; i >= 0; i = i - 1) begin
-            if (send_set[i]) begin
-                next_index = i[3:0];
-            end
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_image
+            assign xfer_config[17 + 20*g +: 2]  = config_flat[32*(2 + g) +: 2];
+            assign xfer_config[19 + 20*g +: 2]  = config_flat[32*(2 + g) + 4 +: 2];
+            assign xfer_config[21 + 20*g +: 16] = config_flat[32*(2 + g) + 8 +: 16];
+            assign xfer_config[97 + 16*g +: 12] = config_flat[32*(6 + g) +: 12];
+            assign xfer_config[109 + 16*g +: 4] = config_flat[32*(6 + g) + 16 +: 4];
+            assign xfer_config[161 + 16*g +: 16] = config_flat[32*(10 + g) +: 16];
         end
-    end
+    endgenerate
 
-    assign sent = issue_config ? ({{(REGISTERS-1){1'b0}}, 1'b1} << next_index) : {REGISTERS{1'b0}};
+    assign xfer_mask = dirty;
 
+    // transfers to the core, one at a time
+    // one configuration transfer carries every register written since the
+    // last one, so a burst of posted writes reaches the core in one handshake
     always @(*) begin
         written = {REGISTERS{1'b0}};
         if (write_pending) begin
@@ -263,26 +252,25 @@ module ahb_regs (
     end
 
     assign issue_software = !req_q && wait_q && !wait_issued && core_up;
-    assign issue_config   = !req_q && !issue_software && ((|resend_todo) || ((|dirty) && !complete_pending));
-    assign issue_complete = !req_q && !issue_software && !(|resend_todo) && complete_pending;
+    assign issue_config   = !req_q && !issue_software && (|dirty);
+    assign config_taken   = xfer_taken && (kind_q == KIND_WRITE);
 
     // cfg_needed crosses beside the acknowledge and can trail it by a cycle,
     // so it is not looked at for two cycles after a resend completes
-    assign resend_start = cfg_needed && !complete_pending && (holdoff == 2'd0);
+    assign resend_start = cfg_needed && !resend_pending && (holdoff == 2'd0);
 
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             dirty             <= {REGISTERS{1'b0}};
-            resend_todo       <= {REGISTERS{1'b0}};
-            complete_pending  <= 1'b0;
+            resend_pending    <= 1'b0;
             holdoff           <= 2'd0;
             req_q             <= 1'b0;
             inflight_software <= 1'b0;
-            inflight_complete <= 1'b0;
+            inflight_full     <= 1'b0;
             wait_issued       <= 1'b0;
             kind_q            <= KIND_WRITE;
             addr_q            <= 16'd0;
-            wdata_q           <= 32'd0;
+            wdata_q           <= 16'd0;
         end else begin
             if (holdoff != 2'd0) begin
                 holdoff <= holdoff - 2'd1;
@@ -295,40 +283,35 @@ module ahb_regs (
             if (issue_software) begin
                 req_q             <= 1'b1;
                 inflight_software <= 1'b1;
-                inflight_complete <= 1'b0;
                 wait_issued       <= 1'b1;
                 kind_q            <= wait_kind;
                 addr_q            <= wait_addr;
-                wdata_q           <= hwdata;
+                wdata_q           <= hwdata[15:0];
             end else if (issue_config) begin
                 req_q             <= 1'b1;
                 inflight_software <= 1'b0;
-                inflight_complete <= 1'b0;
                 kind_q            <= KIND_WRITE;
-                addr_q            <= register_address(next_index);
-                wdata_q           <= config_flat[32*next_index +: 32];
-            end else if (issue_complete) begin
-                req_q             <= 1'b1;
-                inflight_software <= 1'b0;
-                inflight_complete <= 1'b1;
-                kind_q            <= KIND_COMPLETE;
-                addr_q            <= 16'd0;
-                wdata_q           <= 32'd0;
             end else if (xfer_done) begin
                 req_q <= 1'b0;
             end
 
-            // an error means the core went into reset, so its copy is gone
-            dirty <= (dirty & ~sent) | written;
+            if (config_taken) begin
+                inflight_full <= &dirty;
+            end
 
+            // an error means the core went into reset, so its copy is gone
             if (resend_start || (xfer_done && xfer_error)) begin
-                resend_todo      <= {REGISTERS{1'b1}};
-                complete_pending <= 1'b1;
+                dirty          <= {REGISTERS{1'b1}};
+                resend_pending <= 1'b1;
             end else begin
-                resend_todo <= resend_todo & ~sent;
-                if (xfer_done && inflight_complete) begin
-                    complete_pending <= 1'b0;
-                    holdoff          <= 2'd3;
+                if (config_taken) begin
+                    dirty <= written;
+                end else begin
+                    dirty <= dirty | written;
+                end
+                if (xfer_done && !inflight_software && inflight_full) begin
+                    resend_pending <= 1'b0;
+                    holdoff        <= 2'd3;
                 end
             end
         end

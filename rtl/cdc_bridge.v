@@ -6,7 +6,10 @@ module cdc_bridge (
     input         xfer_req,
     input  [1:0]  xfer_kind,
     input  [15:0] xfer_addr,
-    input  [31:0] xfer_wdata,
+    input  [15:0] xfer_wdata,
+    input  [224:0] xfer_config,
+    input  [13:0] xfer_mask,
+    output        xfer_taken,
     output        xfer_done,
     output        xfer_error,
     output [31:0] xfer_rdata,
@@ -44,7 +47,7 @@ module cdc_bridge (
     localparam KIND_WRITE    = 2'd0;
     localparam KIND_STATUS   = 2'd1;
     localparam KIND_CAL      = 2'd2;
-    localparam KIND_COMPLETE = 2'd3;
+    localparam KIND_CLEAR    = 2'd3;
 
     localparam H_IDLE = 2'd0;
     localparam H_WAIT = 2'd1;
@@ -66,7 +69,7 @@ module cdc_bridge (
     reg         req_q;
     reg  [1:0]  send_kind;
     reg  [13:2] send_addr;
-    reg  [23:0] send_wdata;
+    reg  [238:0] send_wdata;
     reg         done_q;
     reg         error_q;
     reg  [31:0] h_rdata_q;
@@ -78,6 +81,7 @@ module cdc_bridge (
     wire        core_up_sync;
     wire        cfg_needed_sync;
     wire        software_kind;
+    wire        take;
 
     wire        req_sync;
     reg  [1:0]  c_state;
@@ -87,10 +91,9 @@ module cdc_bridge (
     reg         ack_q;
     reg         core_up_q;
     reg         cfg_needed_q;
-    reg  [13:0] received_q;
     reg  [1:0]  cap_kind;
     reg  [13:2] cap_addr;
-    reg  [23:0] cap_wdata;
+    reg  [15:0] cap_wdata;
     reg  [31:0] c_rdata_q;
     reg         cal_valid_q;
     reg  [3:0]  timeout_clear_q;
@@ -107,7 +110,7 @@ module cdc_bridge (
 
     reg  [31:0] status_word;
     wire [4:0]  status_index;
-    wire [6:0]  write_word;
+    wire [13:0] write_mask;
 
     integer s;
 
@@ -129,7 +132,7 @@ module cdc_bridge (
     assign core_up_sync    = core_flags[1];
     assign cfg_needed_sync = core_flags[0];
 
-    assign software_kind = (xfer_kind == KIND_STATUS) || (xfer_kind == KIND_CAL);
+    assign software_kind = (xfer_kind != KIND_WRITE);
 
     // hclk side of the handshake
     always @(posedge hclk or negedge hresetn) begin
@@ -182,13 +185,23 @@ module cdc_bridge (
     end
 
     // transfer held stable while req is high, so no reset
+    // a configuration transfer carries the written registers' mask above
+    // the image, the software accesses their word in the low bits
+    assign take = (h_state == H_IDLE) && xfer_req && !done_q && ready_sync && !busy_sync && !ack_sync;
+
     always @(posedge hclk) begin
-        if ((h_state == H_IDLE) && xfer_req && !done_q && ready_sync && !busy_sync && !ack_sync) begin
-            send_kind  <= xfer_kind;
-            send_addr  <= xfer_addr[13:2];
-            send_wdata <= xfer_wdata[23:0];
+        if (take) begin
+            send_kind <= xfer_kind;
+            send_addr <= xfer_addr[13:2];
+            if (xfer_kind == KIND_WRITE) begin
+                send_wdata <= {xfer_mask, xfer_config};
+            end else begin
+                send_wdata <= {223'd0, xfer_wdata};
+            end
         end
     end
+
+    assign xfer_taken = take;
 
     always @(posedge hclk) begin
         if ((h_state == H_WAIT) && ack_sync) begin
@@ -252,7 +265,7 @@ module cdc_bridge (
                         ack_q   <= 1'b1;
                         c_state <= C_ACK;
                     end
-                    if ((cap_kind == KIND_WRITE) && (write_word == 7'h40)) begin
+                    if (cap_kind == KIND_CLEAR) begin
                         timeout_clear_q <= cap_wdata[3:0];
                     end
                 end
@@ -280,12 +293,13 @@ module cdc_bridge (
         if ((c_state == C_IDLE) && ready_q && req_sync) begin
             cap_kind  <= send_kind;
             cap_addr  <= send_addr;
-            cap_wdata <= send_wdata;
+            cap_wdata <= send_wdata[15:0];
         end
     end
 
     // configuration copy
-    assign write_word = cap_addr[8:2];
+    // the image is taken straight from the hclk side, where it is held while req is high
+    assign write_mask = send_wdata[238:225];
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -298,44 +312,38 @@ module cdc_bridge (
             width_base_q  <= {4{12'h040}};
             width_gain_q  <= 16'd0;
             t0_q          <= 64'd0;
-            received_q    <= 14'd0;
             cfg_needed_q  <= 1'b1;
             core_up_q     <= 1'b0;
         end else begin
             core_up_q <= ready_q && !cfg_needed_q;
 
             if ((c_state == C_EXEC) && (cap_kind == KIND_WRITE)) begin
-                if (write_word == 7'h00) begin
-                    dup_enable_q  <= cap_wdata[0];
-                    received_q[0] <= 1'b1;
+                if (write_mask[0]) begin
+                    dup_enable_q <= send_wdata[0];
                 end
-                if (write_word == 7'h01) begin
-                    timeout_q     <= cap_wdata[15:0];
-                    received_q[1] <= 1'b1;
+                if (write_mask[1]) begin
+                    timeout_q <= send_wdata[16:1];
                 end
                 for (s = 0; s < 4; s = s + 1) begin
-                    if (write_word == {5'd1, s[1:0]}) begin
-                        pre_q[2*s +: 2]         <= cap_wdata[1:0];
-                        post_q[2*s +: 2]        <= cap_wdata[5:4];
-                        center_gain_q[8*s +: 8] <= cap_wdata[15:8];
-                        slope_gain_q[8*s +: 8]  <= cap_wdata[23:16];
-                        received_q[2 + s]       <= 1'b1;
+                    if (write_mask[2 + s]) begin
+                        pre_q[2*s +: 2]         <= send_wdata[17 + 20*s +: 2];
+                        post_q[2*s +: 2]        <= send_wdata[19 + 20*s +: 2];
+                        center_gain_q[8*s +: 8] <= send_wdata[21 + 20*s +: 8];
+                        slope_gain_q[8*s +: 8]  <= send_wdata[29 + 20*s +: 8];
                     end
-                    if (write_word == {5'd2, s[1:0]}) begin
-                        width_base_q[12*s +: 12] <= cap_wdata[11:0];
-                        width_gain_q[4*s +: 4]   <= cap_wdata[19:16];
-                        received_q[6 + s]        <= 1'b1;
+                    if (write_mask[6 + s]) begin
+                        width_base_q[12*s +: 12] <= send_wdata[97 + 16*s +: 12];
+                        width_gain_q[4*s +: 4]   <= send_wdata[109 + 16*s +: 4];
                     end
-                    if (write_word == {5'd3, s[1:0]}) begin
-                        t0_q[16*s +: 16]   <= cap_wdata[15:0];
-                        received_q[10 + s] <= 1'b1;
+                    if (write_mask[10 + s]) begin
+                        t0_q[16*s +: 16] <= send_wdata[161 + 16*s +: 16];
                     end
                 end
-            end
 
-            // a resend cut short by a core reset misses registers, so it is refused
-            if ((c_state == C_EXEC) && (cap_kind == KIND_COMPLETE) && (&received_q)) begin
-                cfg_needed_q <= 1'b0;
+                // only a whole image ends a resend, so one cut short by a core reset is refused
+                if (&write_mask) begin
+                    cfg_needed_q <= 1'b0;
+                end
             end
         end
     end

@@ -110,7 +110,10 @@ module marsica_hx #(
     wire         xfer_req;
     wire [1:0]   xfer_kind;
     wire [15:0]  xfer_addr;
-    wire [31:0]  xfer_wdata;
+    wire [15:0]  xfer_wdata;
+    wire [224:0] xfer_config;
+    wire [13:0]  xfer_mask;
+    wire         xfer_taken;
     wire         xfer_done;
     wire         xfer_error;
     wire [31:0]  xfer_rdata;
@@ -146,27 +149,30 @@ module marsica_hx #(
     wire [15:0]  ram_fail;
 
     ahb_regs u_ahb_regs (
-        .hclk       (hclk),
-        .hresetn    (hresetn_sync),
-        .hsel       (hsel),
-        .haddr      (haddr),
-        .htrans     (htrans),
-        .hwrite     (hwrite),
-        .hsize      (hsize),
-        .hready     (hready),
-        .hwdata     (hwdata),
-        .hreadyout  (hreadyout),
-        .hresp      (hresp),
-        .hrdata     (hrdata),
-        .xfer_req   (xfer_req),
-        .xfer_kind  (xfer_kind),
-        .xfer_addr  (xfer_addr),
-        .xfer_wdata (xfer_wdata),
-        .xfer_done  (xfer_done),
-        .xfer_error (xfer_error),
-        .xfer_rdata (xfer_rdata),
-        .core_up    (core_up),
-        .cfg_needed (cfg_needed)
+        .hclk        (hclk),
+        .hresetn     (hresetn_sync),
+        .hsel        (hsel),
+        .haddr       (haddr),
+        .htrans      (htrans),
+        .hwrite      (hwrite),
+        .hsize       (hsize),
+        .hready      (hready),
+        .hwdata      (hwdata),
+        .hreadyout   (hreadyout),
+        .hresp       (hresp),
+        .hrdata      (hrdata),
+        .xfer_req    (xfer_req),
+        .xfer_kind   (xfer_kind),
+        .xfer_addr   (xfer_addr),
+        .xfer_wdata  (xfer_wdata),
+        .xfer_config (xfer_config),
+        .xfer_mask   (xfer_mask),
+        .xfer_taken  (xfer_taken),
+        .xfer_done   (xfer_done),
+        .xfer_error  (xfer_error),
+        .xfer_rdata  (xfer_rdata),
+        .core_up     (core_up),
+        .cfg_needed  (cfg_needed)
     );
 
     cdc_bridge u_cdc_bridge (
@@ -178,6 +184,9 @@ module marsica_hx #(
         .xfer_kind        (xfer_kind),
         .xfer_addr        (xfer_addr),
         .xfer_wdata       (xfer_wdata),
+        .xfer_config      (xfer_config),
+        .xfer_mask        (xfer_mask),
+        .xfer_taken       (xfer_taken),
         .xfer_done        (xfer_done),
         .xfer_error       (xfer_error),
         .xfer_rdata       (xfer_rdata),
