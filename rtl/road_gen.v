@@ -74,6 +74,10 @@ module road_gen (
 
     wire [31:0] in_x;
 
+    // the port falls not ready right after a take, and the next candidate is
+    // not seen before its first waiting cycle, so every link is held for it
+    wire blind = take & ~ready_d;
+
     genvar station;
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_port
@@ -81,8 +85,8 @@ module road_gen (
             // a waiting candidate at -16 against a link holds that link
             wire [4:0] port_delta = cand_data[39:35] - newest[station*8 +: 5];
 
-            assign hold_now[station]  = cand_valid & ~ready_q & (port_delta == 5'd16);
-            assign hold_next[station] = cand_valid & ~ready_q & (port_delta == 5'd17);
+            assign hold_now[station]  = blind | (cand_valid & ~ready_q & (port_delta == 5'd16));
+            assign hold_next[station] = blind | (cand_valid & ~ready_q & (port_delta == 5'd17));
 
             // crossing extension against the newest crossing at acceptance
             wire [4:0] delta = in_word_q[31:27] - in_newest_q[station*8 +: 5];
