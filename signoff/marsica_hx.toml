@@ -23,3 +23,45 @@ sdc = ["constraints/marsica_hx_shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/marsica_hx_bist.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func", "bist"]
+reason = "outside pins, each taken into its own domain by a three-stage reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets high while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.req_q"]
+reason = "the bridge's request level from hclk, taken into core_clk by u_sync_req"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.ack_q", "u_cdc_bridge.busy_q", "u_cdc_bridge.ready_q", "u_cdc_bridge.core_up_q", "u_cdc_bridge.cfg_needed_q"]
+reason = "the core's acknowledge and state flags, taken into hclk by u_sync_core_flags"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.send_kind", "u_cdc_bridge.send_addr", "u_cdc_bridge.send_wdata"]
+reason = "held on hclk while the request is high, and captured by the core only once u_sync_req shows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.c_rdata_q"]
+reason = "held on core_clk while the acknowledge is high, and taken by the hclk side only once u_sync_core_flags shows it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "outside pin, taken into core_clk by u_sync_pins in mbist_ctrl"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en", "bist_mode"]
+reason = "set by the tester before the test starts and held for all of it"
