@@ -391,6 +391,15 @@ proc loads_of {net} {
 # clock domain of a register: the port at the root of its clock
 proc domain_of {inst} {
   set net [[$inst findITerm CLK] getNet]
+  set key [$net getName]
+  if {[info exists ::clock_roots($key)]} {
+    return $::clock_roots($key)
+  }
+  set ::clock_roots($key) [root_of $net]
+  return $::clock_roots($key)
+}
+
+proc root_of {net} {
   while {1} {
     set driver [driver_of $net]
     if {[lindex $driver 0] ne "pin"} {
@@ -407,14 +416,14 @@ proc domain_of {inst} {
   }
 }
 
-# first stage of a synchronizer: its data comes from another domain or a reset pin, or a reset pin clears it
+# first stage of a synchronizer: its data comes from another domain or an asynchronous pin, or a reset pin clears it
 proc first_stage {inst} {
   set domain [domain_of $inst]
   foreach pin {D RESET_B} {
     set term [$inst findITerm $pin]
     if {$term eq "NULL"} continue
     set driver [source_of [$term getNet]]
-    if {[lindex $driver 0] eq "port" && [lindex $driver 1] in {core_rst_n hresetn}} {
+    if {[lindex $driver 0] eq "port" && [lindex $driver 1] in {core_rst_n hresetn bist_start bist_mode}} {
       return 1
     }
     if {$pin eq "D" && [lindex $driver 0] eq "pin"} {
