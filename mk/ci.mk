@@ -1,5 +1,9 @@
+ifndef ci_mk_included
+ci_mk_included := 1
+
 PLACED_ODB ?= build/place/marsica_hx.odb
 CHECK_OPENROAD = openroad -no_splash -no_init -threads 1 -exit
+CI_MAKE = $(MAKE) -f Makefile -f mk/ci.mk
 
 .PHONY: ci check-targets check-targets-fault
 
@@ -21,11 +25,13 @@ ci:
 	}; \
 	: > build/ci/steps; \
 	step signoff run signoff/marsica_hx.toml --only lock,design,bench; \
-	step $(MAKE) ci-flow; \
+	step $(CI_MAKE) ci-flow; \
 	step signoff run signoff/marsica_hx.toml --early $(PLACED_ODB); \
-	step $(MAKE) check-targets; \
-	step $(MAKE) check-targets-fault; \
+	step $(CI_MAKE) check-targets; \
+	step $(CI_MAKE) check-targets-fault; \
 	step bash tests/bist_fault/run.sh; \
 	cat build/ci/steps; \
 	echo "$$passed passed, $$failed failed" | tee build/ci/summary; \
 	test $$failed -eq 0
+
+endif
