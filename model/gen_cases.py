@@ -111,19 +111,23 @@ class Script:
 
     # AHB
 
-    def write(self, address, data):
-        error, _ = self.emit(mm.AHBW, 0, 0, address << 32 | data)
+    # arg of an AHB command: bit 3 makes bits 2:0 the hsize, bits 15:8 are
+    # cycles for which another slave holds hready low before the address phase
+    def write(self, address, data, size=None, stall=0):
+        arg = (0 if size is None else 0x8 | size) | stall << 8
+        error, _ = self.emit(mm.AHBW, 0, arg, address << 32 | data)
         if error:
             self.commands[-1] |= 1 << 80
         return error
 
-    def read(self, address, dont_care=False):
-        error, value = self.emit(mm.AHBR, 0, 0, address << 32)
+    def read(self, address, dont_care=False, size=None, stall=0):
+        arg = (0 if size is None else 0x8 | size) | stall << 8
+        error, value = self.emit(mm.AHBR, 0, arg, address << 32)
         flags = 1 if error else 0
         if value is None or dont_care:
             flags |= 2
             value = 0
-        self.commands[-1] = mm.command(mm.AHBR, flags, 0, address << 32 | value)
+        self.commands[-1] = mm.command(mm.AHBR, flags, arg, address << 32 | value)
         return error, value
 
     def setup(self, ctrl=1, timeout=FOREVER, road=None, width=None, t0=DEFAULT_T0):
@@ -236,6 +240,20 @@ def case_ahb():
         s.write(address, 0x12345678)
     for address in (0x8000, 0x8004, 0x87FC, 0xBFFC):
         s.read(address)
+
+    # byte and halfword sizes, and a word size given explicitly
+    for size in (0, 1):
+        s.write(mm.CTRL, 0, size=size)
+        s.read(mm.CTRL, size=size)
+        s.read(mm.CANDS, size=size)
+    s.read(mm.CTRL, size=2)
+
+    # hready held low by another slave around our transfers
+    for stall in (1, 3):
+        s.write(0x0004, 0x0321, stall=stall)
+        s.read(0x0004, stall=stall)
+        s.read(mm.CANDS, stall=stall)
+    s.write(0x0004, mm.CONFIG_RESET[0x0004])
 
     # read-only registers
     for address in sorted(mm.STATUS_ADDRESSES - {mm.STATUS}):

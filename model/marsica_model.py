@@ -536,10 +536,16 @@ class Model:
                 raise ModelError('DRAIN while a paused link has words queued')
             self.pass_time(arg, decisive=False)
         elif opcode == AHBW:
+            if arg & 0x8 and arg & 0x7 != 2:
+                self.pass_time(AHB_CYCLES, decisive=False)
+                return True, None
             error = self.ahb_write((data >> 32) & 0xFFFF, data & 0xFFFFFFFF)
             self.pass_time(AHB_CYCLES, decisive=False)
             return error, None
         elif opcode == AHBR:
+            if arg & 0x8 and arg & 0x7 != 2:
+                self.pass_time(AHB_CYCLES, decisive=False)
+                return True, None
             result = self.ahb_read((data >> 32) & 0xFFFF)
             self.pass_time(AHB_CYCLES, decisive=False)
             return result
