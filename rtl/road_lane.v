@@ -45,17 +45,21 @@ module road_lane (
     reg  [3:0]  pending_q;
     reg         allow_q;
     reg  [3:0]  count_q;
+    reg         end_stored_q;
+    reg  [2:0]  end_slot_q;
+    reg  [7:0]  end_tag_q;
 
     wire [1:0] done;
     wire [1:0] resolved;
     wire [1:0] pass;
-    wire [95:0] word;
+    wire [77:0] word;
 
     wire [7:0] load_x    = load_bus[20:13];
     wire [1:0] load_pre  = load_bus[22:21];
     wire [1:0] load_post = load_bus[24:23];
 
-    wire        finish   = busy_q & (&done) & (pending_q == 4'd0) & (count_q != DEPTH);
+    // one end word at a time in the fifo, so that two tags cover its words
+    wire        finish   = busy_q & (&done) & (pending_q == 4'd0) & (count_q != DEPTH) & ~end_stored_q;
 
     // time-out: the window has not closed in time, so the road is read as it stands
     wire [7:0] end_behind  = newest - end_q;
@@ -227,7 +231,7 @@ module road_lane (
 
             assign resolved[group] = c6_valid_q;
             assign pass[group]     = c6_valid_q & c6_hit_q & (residual <= {2'b00, width16_q});
-            assign word[group*48 +: 48] = {1'b0, tag_q, c6_data_q[34:30], group[0], c6_data_q[29:16], radius, grade};
+            assign word[group*39 +: 39] = {c6_data_q[34:30], group[0], c6_data_q[29:16], radius, grade};
         end
     endgenerate
 
@@ -246,44 +250,66 @@ module road_lane (
         end
     end
 
-    // output fifo
-    reg  [47:0] fifo_q [0:DEPTH-1];
+    // output fifo, in two banks by slot parity so that each bank takes one word a cycle
+    // the tag and end flag are not stored: words ahead of a stored end word carry its tag
+    reg  [38:0] even_q [0:3];
+    reg  [38:0] odd_q [0:3];
     reg  [2:0]  wr_ptr_q;
     reg  [2:0]  rd_ptr_q;
 
-    wire [47:0] end_word = {1'b1, tag_q, crossing_q, 15'd0, sent_q, 2'b00, timed_out_q};
-    wire [47:0] first    = pass[0] ? word[47:0] : pass[1] ? word[95:48] : end_word;
-    wire [1:0]  pushes   = {1'b0, pass[0]} + {1'b0, pass[1]} + {1'b0, finish};
+    wire [38:0] end_fields = {crossing_q, 15'd0, sent_q, 2'b00, timed_out_q};
+    wire [38:0] first      = pass[0] ? word[38:0] : pass[1] ? word[77:39] : end_fields;
+    wire [1:0]  pushes     = {1'b0, pass[0]} + {1'b0, pass[1]} + {1'b0, finish};
+    wire [2:0]  wr_next    = wr_ptr_q + 3'd1;
+
+    wire        even_write = wr_ptr_q[0] ? (pushes == 2'd2) : (pushes != 2'd0);
+    wire        odd_write  = wr_ptr_q[0] ? (pushes != 2'd0) : (pushes == 2'd2);
+    wire [1:0]  even_slot  = wr_ptr_q[0] ? wr_next[2:1] : wr_ptr_q[2:1];
+    wire [38:0] even_data  = wr_ptr_q[0] ? word[77:39] : first;
+    wire [38:0] odd_data   = wr_ptr_q[0] ? first : word[77:39];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            wr_ptr_q <= 3'd0;
-            rd_ptr_q <= 3'd0;
-            count_q  <= 4'd0;
+            wr_ptr_q     <= 3'd0;
+            rd_ptr_q     <= 3'd0;
+            count_q      <= 4'd0;
+            end_stored_q <= 1'b0;
         end else begin
             wr_ptr_q <= wr_ptr_q + {1'b0, pushes};
             if (out_pop) begin
                 rd_ptr_q <= rd_ptr_q + 3'd1;
             end
             count_q <= count_q + {2'd0, pushes} - {3'd0, out_pop};
+            if (finish) begin
+                end_stored_q <= 1'b1;
+            end else if (out_pop && (rd_ptr_q == end_slot_q)) begin
+                end_stored_q <= 1'b0;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (pushes != 2'd0) begin
-            fifo_q[wr_ptr_q] <= first;
+        if (even_write) begin
+            even_q[even_slot] <= even_data;
         end
-        if (pushes == 2'd2) begin
-            fifo_q[wr_ptr_q + 3'd1] <= word[95:48];
+        if (odd_write) begin
+            odd_q[wr_ptr_q[2:1]] <= odd_data;
+        end
+        if (finish) begin
+            end_slot_q <= wr_ptr_q;
+            end_tag_q  <= tag_q;
         end
     end
+
+    wire        head_end    = end_stored_q & (rd_ptr_q == end_slot_q);
+    wire [38:0] head_fields = rd_ptr_q[0] ? odd_q[rd_ptr_q[2:1]] : even_q[rd_ptr_q[2:1]];
 
     assign busy          = busy_q;
     assign timeout_event  = event_q;
     assign timeout_covers = event_q & (end_behind[7] | (end_behind == 8'd0));
     assign window_end    = end_q;
     assign out_valid     = count_q != 4'd0;
-    assign out_data      = fifo_q[rd_ptr_q];
+    assign out_data      = {head_end, end_stored_q ? end_tag_q : tag_q, head_fields};
     assign clock_enable  = busy_q | load | (|in_valid) | (|resolved) | (count_q != 4'd0) | event_q;
 
 endmodule
