@@ -69,7 +69,7 @@ set_output_delay {*}$hclk_outside -min 0.0 $hclk_test_out
 # Resets are asserted at any time and enter their domain through a reset synchronizer, or directly with
 # test_mode high. Bound them to one period of their clock, input delay included, to keep the reset tree short.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
-# reset hold is not checked, because the synchronizer absorbs any arrival time
+# no removal or hold check: the synchronizer takes any arrival, and in test mode the tester holds the reset
 set_false_path -hold -from [get_ports core_rst_n]
 # as for core_rst_n, in the hclk domain
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hclk_period
