@@ -90,15 +90,25 @@ foreach inst $macros box $boxes {
   }
 }
 
-# supplies: every supply pin on a net, and each grid whole
+# supplies: every supply pin on a net of its kind, and each grid whole
+array set supply_pins {}
 foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND}} continue
-    set net [$iterm getNet]
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {![info exists supply_pins($master_name)]} {
+    set supply_pins($master_name) {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        lappend supply_pins($master_name) [$mterm getName] [$mterm getSigType]
+      }
+    }
+  }
+  foreach {pin_name sig_type} $supply_pins($master_name) {
+    set net [[$inst findITerm $pin_name] getNet]
     if {$net eq "NULL"} {
-      fail "[$inst getName]/[[$iterm getMTerm] getName] is on no net"
-    } elseif {[$net getSigType] ne [$iterm getSigType]} {
-      fail "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName]"
+      fail "[$inst getName]/$pin_name is on no net"
+    } elseif {[$net getSigType] ne $sig_type} {
+      fail "[$inst getName]/$pin_name is on [$net getName]"
     }
   }
 }

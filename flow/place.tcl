@@ -9,6 +9,11 @@ foreach lib $macro_libs {
 }
 read_db build/floorplan/$design.odb
 read_sdc $::env(SDC)
+
+# The test pins are left free here, so that repair sees the scan enable,
+# the reset bypass and the BIST paths. Each mode holds them in its own report.
+unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
+
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers
 set_dont_use $dont_use
