@@ -33,9 +33,6 @@ module cal_stage #(
     reg           c1_bubble_q;
     reg [LPS-1:0] c1_mask_q;
     reg [4:0]     c1_crossing_q;
-    reg [15:0]    c1_t0_q;
-    reg [8:0]     c1_cal_addr_q;
-    reg [15:0]    c1_cal_data_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -47,13 +44,9 @@ module cal_stage #(
         end
     end
 
-    // t0 is taken at the grant and travels with the read
     always @(posedge clk) begin
         c1_mask_q     <= rd_mask;
         c1_crossing_q <= rd_addr[8:4];
-        c1_t0_q       <= t0;
-        c1_cal_addr_q <= cal_wr_addr;
-        c1_cal_data_q <= cal_wr_data;
     end
 
     // c2: bank word registered beside the sram, drift and range check
@@ -61,9 +54,6 @@ module cal_stage #(
     reg           c2_bubble_q;
     reg [LPS-1:0] c2_mask_q;
     reg [4:0]     c2_crossing_q;
-    reg [15:0]    c2_t0_q;
-    reg [8:0]     c2_cal_addr_q;
-    reg [15:0]    c2_cal_data_q;
     reg [31:0]    c2_word_q;
 
     always @(posedge clk or negedge rst_n) begin
@@ -79,21 +69,21 @@ module cal_stage #(
     always @(posedge clk) begin
         c2_mask_q     <= c1_mask_q;
         c2_crossing_q <= c1_crossing_q;
-        c2_t0_q       <= c1_t0_q;
-        c2_cal_addr_q <= c1_cal_addr_q;
-        c2_cal_data_q <= c1_cal_data_q;
         if (c1_valid_q) begin
             c2_word_q <= b_dout;
         end
     end
 
-    wire [16:0] drift   = {1'b0, c2_word_q[15:0]} - {1'b0, c2_t0_q};
+    // t0 is applied two cycles after the grant, the same for every read of the chamber,
+    // so a new t0 takes effect for the reads granted from two cycles before it arrives
+    wire [16:0] drift   = {1'b0, c2_word_q[15:0]} - {1'b0, t0};
     wire        in_time = ~drift[16] & (drift[15:9] == 7'd0);
 
+    // the bridge holds the calibration write until cal_done, so it is not staged
     assign cal_men  = ((c2_valid_q & in_time) | c2_bubble_q) & ~bist_mode;
     assign cal_wen  = c2_bubble_q;
-    assign cal_addr = c2_bubble_q ? c2_cal_addr_q : drift[8:0];
-    assign cal_din  = c2_cal_data_q;
+    assign cal_addr = c2_bubble_q ? cal_wr_addr : drift[8:0];
+    assign cal_din  = cal_wr_data;
     assign cal_done = c2_bubble_q;
 
     reg [15:0] outtime_q;
