@@ -8,8 +8,9 @@ module hit_xbar #(
     input  [8*LANES_PER_STATION-1:0]  in_mask,
     input  [8*35-1:0]                 in_data,
     output [8*LANES_PER_STATION-1:0]  lane_valid,
-    output [7:0]                      bank_hit,
     output [8*35-1:0]                 bank_data,
+    output [7:0]                      late_hit,
+    output [8*35-1:0]                 late_data,
     output [7:0]                      busy
 );
 
@@ -23,6 +24,8 @@ module hit_xbar #(
             reg [LPS-1:0] valid_q;
             reg           hit_q;
             reg [34:0]    data_q;
+            reg           late_hit_q;
+            reg [34:0]    late_data_q;
 
             always @(posedge bank_clk[bank] or negedge rst_n) begin
                 if (!rst_n) begin
@@ -39,9 +42,18 @@ module hit_xbar #(
                 end
             end
 
+            // second copy for the lanes' residual stage, shared by the lanes of the station
+            always @(posedge bank_clk[bank]) begin
+                if (|valid_q) begin
+                    late_hit_q  <= hit_q;
+                    late_data_q <= data_q;
+                end
+            end
+
             assign lane_valid[bank*LPS +: LPS] = valid_q;
-            assign bank_hit[bank]              = hit_q;
             assign bank_data[bank*35 +: 35]    = data_q;
+            assign late_hit[bank]              = late_hit_q;
+            assign late_data[bank*35 +: 35]    = late_data_q;
             assign busy[bank]                  = |valid_q;
         end
     endgenerate

@@ -302,8 +302,9 @@ module marsica_hx #(
     wire [279:0]         stage_data;
     wire [7:0]           xbar_busy;
     wire [8*LPS-1:0]     xbar_valid;
-    wire [7:0]           xbar_hit;
     wire [279:0]         xbar_data;
+    wire [7:0]           xbar_late_hit;
+    wire [279:0]         xbar_late_data;
 
     wire [LANES-1:0]     lane_clk;
     wire [LANES-1:0]     lane_load;
@@ -559,8 +560,9 @@ module marsica_hx #(
         .in_mask    (stage_mask),
         .in_data    (stage_data),
         .lane_valid (xbar_valid),
-        .bank_hit   (xbar_hit),
         .bank_data  (xbar_data),
+        .late_hit   (xbar_late_hit),
+        .late_data  (xbar_late_data),
         .busy       (xbar_busy)
     );
 
@@ -595,8 +597,9 @@ module marsica_hx #(
                 .timeout_covers (lane_covers[lane]),
                 .window_end    (lane_window_end[lane*8 +: 8]),
                 .in_valid      ({xbar_valid[(2*STATION+1)*LPS + INDEX], xbar_valid[(2*STATION)*LPS + INDEX]}),
-                .in_hit        (xbar_hit[2*STATION +: 2]),
                 .in_data       (xbar_data[2*STATION*35 +: 70]),
+                .late_hit      (xbar_late_hit[2*STATION +: 2]),
+                .late_data     (xbar_late_data[2*STATION*35 +: 70]),
                 .out_valid     (lane_out_valid[lane]),
                 .out_data      (lane_out_data[lane*48 +: 48]),
                 .out_pop       (lane_pop[lane]),

@@ -14,8 +14,9 @@ module road_lane (
     output         timeout_covers,
     output [7:0]   window_end,
     input  [1:0]   in_valid,
-    input  [1:0]   in_hit,
     input  [69:0]  in_data,
+    input  [1:0]   late_hit,
+    input  [69:0]  late_data,
     output         out_valid,
     output [47:0]  out_data,
     input          out_pop,
@@ -41,7 +42,7 @@ module road_lane (
     reg         timed_out_q;
     reg  [7:0]  limit_q;
     reg         event_q;
-    reg  [15:0] sent_q;
+    reg  [7:0]  sent_q;
     reg  [3:0]  pending_q;
     reg         allow_q;
     reg  [3:0]  count_q;
@@ -73,7 +74,7 @@ module road_lane (
             event_q     <= 1'b0;
             prepare_q   <= 2'd0;
             timer_q     <= 16'd0;
-            sent_q      <= 16'd0;
+            sent_q      <= 8'd0;
         end else begin
             event_q <= expire;
             if (load) begin
@@ -81,7 +82,7 @@ module road_lane (
                 timed_out_q <= 1'b0;
                 prepare_q   <= 2'd1;
                 timer_q     <= load_bus[90:75];
-                sent_q      <= 16'd0;
+                sent_q      <= 8'd0;
             end else begin
                 if (finish) begin
                     busy_q <= 1'b0;
@@ -95,7 +96,7 @@ module road_lane (
                 if (busy_q && timer_q != 16'd0) begin
                     timer_q <= timer_q - 16'd1;
                 end
-                sent_q <= sent_q + {15'd0, pass[0]} + {15'd0, pass[1]};
+                sent_q <= sent_q + {7'd0, pass[0]} + {7'd0, pass[1]};
             end
         end
     end
@@ -202,9 +203,10 @@ module road_lane (
             wire [17:0] clipped  = (distance[23:18] != 6'd0) ? 18'h3ffff : distance[17:0];
 
             reg         c6_valid_q;
-            reg         c6_hit_q;
-            reg  [34:0] c6_data_q;
             reg  [17:0] c6_distance_q;
+
+            wire        c6_hit  = late_hit[group];
+            wire [34:0] c6_data = late_data[group*35 +: 35];
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -216,22 +218,20 @@ module road_lane (
 
             always @(posedge clk) begin
                 if (in_valid[group]) begin
-                    c6_hit_q      <= in_hit[group];
-                    c6_data_q     <= in_data[group*35 +: 35];
                     c6_distance_q <= clipped;
                 end
             end
 
             // residual, second half: difference to the radius, test and class
-            wire [15:0] radius   = c6_data_q[15:0];
+            wire [15:0] radius   = c6_data[15:0];
             wire [18:0] excess   = {1'b0, c6_distance_q} - {3'd0, radius};
             wire [18:0] shortage = {3'd0, radius} - {1'b0, c6_distance_q};
             wire [17:0] residual = excess[18] ? shortage[17:0] : excess[17:0];
             wire [2:0]  grade    = (residual[17:9] != 9'd0) ? 3'd7 : residual[8:6];
 
             assign resolved[group] = c6_valid_q;
-            assign pass[group]     = c6_valid_q & c6_hit_q & (residual <= {2'b00, width16_q});
-            assign word[group*39 +: 39] = {c6_data_q[34:30], group[0], c6_data_q[29:16], radius, grade};
+            assign pass[group]     = c6_valid_q & c6_hit & (residual <= {2'b00, width16_q});
+            assign word[group*39 +: 39] = {c6_data[34:30], group[0], c6_data[29:16], radius, grade};
         end
     endgenerate
 
@@ -257,7 +257,8 @@ module road_lane (
     reg  [2:0]  wr_ptr_q;
     reg  [2:0]  rd_ptr_q;
 
-    wire [38:0] end_fields = {crossing_q, 15'd0, sent_q, 2'b00, timed_out_q};
+    // a road reads at most 7 crossings of 16 slots in each bank, so the count fits 8 bits
+    wire [38:0] end_fields = {crossing_q, 15'd0, 8'd0, sent_q, 2'b00, timed_out_q};
     wire [38:0] first      = pass[0] ? word[38:0] : pass[1] ? word[77:39] : end_fields;
     wire [1:0]  pushes     = {1'b0, pass[0]} + {1'b0, pass[1]} + {1'b0, finish};
     wire [2:0]  wr_next    = wr_ptr_q + 3'd1;
