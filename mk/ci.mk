@@ -4,6 +4,8 @@ ci_mk_included := 1
 PLACED_ODB ?= build/place/marsica_hx.odb
 CHECK_OPENROAD = openroad -no_splash -no_init -threads 1 -exit
 CI_MAKE = $(MAKE) -f Makefile -f mk/ci.mk
+CI_CORES ?= 2
+SIGNOFF_RUN = signoff run signoff/marsica_hx.toml -j $(CI_CORES)
 
 .PHONY: ci check-targets check-targets-fault
 
@@ -24,9 +26,9 @@ ci:
 	  echo "$$verdict $$* ($$(( $$(date +%s) - start )) s)" | tee -a build/ci/steps; \
 	}; \
 	: > build/ci/steps; \
-	step signoff run signoff/marsica_hx.toml --only lock,design,bench; \
+	step $(SIGNOFF_RUN) --only lock,design,bench; \
 	step $(CI_MAKE) ci-flow; \
-	step signoff run signoff/marsica_hx.toml --early $(PLACED_ODB); \
+	step $(SIGNOFF_RUN) --early $(PLACED_ODB); \
 	step $(CI_MAKE) check-targets; \
 	step $(CI_MAKE) check-targets-fault; \
 	step bash tests/bist_fault/run.sh; \
