@@ -158,7 +158,7 @@ module read_sched #(
     endgenerate
 
     // ------------------------------------------------------------------
-    // duplicate test against the history, three entries a cycle
+    // duplicate test against the history, two entries a cycle, ending at the last valid entry
 
     reg  [1:0]   step_q;
     reg          dup_found_q;
@@ -167,17 +167,28 @@ module read_sched #(
     reg  [15:0]  dup_q;
     reg  [15:0]  stale_q;
 
+    reg  [7:0] later_mask;
+
+    always @(*) begin
+        case (step_q)
+            2'd0:    later_mask = 8'hfc;
+            2'd1:    later_mask = 8'hf0;
+            2'd2:    later_mask = 8'hc0;
+            default: later_mask = 8'h00;
+        endcase
+    end
+
     wire [3:0] can_accept;
     wire       start  = road_valid & (step_q != 2'd0 || (&can_accept));
-    wire       decide = road_valid & (step_q == 2'd2);
+    wire       decide = start & ~(|(history_valid_q & later_mask));
 
-    wire [2:0] entry_dup;
+    wire [1:0] entry_dup;
 
     generate
-        for (index = 0; index < 3; index = index + 1) begin : g_unit
-            wire [3:0]   entry_number = {2'b00, step_q} * 4'd3 + index;
-            wire         entry_valid  = (entry_number < 4'd8) & history_valid_q[entry_number[2:0]];
-            wire [159:0] entry        = history_q[entry_number[2:0]];
+        for (index = 0; index < 2; index = index + 1) begin : g_unit
+            wire [2:0]   entry_number = {step_q, index[0]};
+            wire         entry_valid  = history_valid_q[entry_number];
+            wire [159:0] entry        = history_q[entry_number];
             wire [3:0]   covered;
 
             for (station = 0; station < 4; station = station + 1) begin : g_pair
