@@ -35,12 +35,11 @@ module road_gen (
 
     // candidate port
     reg         ready_q;
-    reg  [7:0]  tag_q;
     reg  [15:0] cands_q;
     reg         in_valid_q;
     reg  [31:0] in_word_q;
-    reg  [7:0]  in_tag_q;
     reg  [31:0] in_newest_q;
+    reg  [7:0]  out_tag_q;
 
     reg  [4:0]  count_q;
 
@@ -51,14 +50,12 @@ module road_gen (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_q    <= 1'b0;
-            tag_q      <= 8'd0;
             cands_q    <= 16'd0;
             in_valid_q <= 1'b0;
         end else begin
             ready_q    <= ready_d;
             in_valid_q <= take;
             if (take) begin
-                tag_q   <= tag_q + 8'd1;
                 cands_q <= cands_q + 16'd1;
             end
         end
@@ -67,12 +64,11 @@ module road_gen (
     always @(posedge clk) begin
         if (take) begin
             in_word_q   <= cand_data[39:8];
-            in_tag_q    <= tag_q;
             in_newest_q <= newest;
         end
     end
 
-    wire [31:0] in_x;
+    wire [11:0] in_x_high;
 
     // the port falls not ready right after a take, and the next candidate is
     // not seen before its first waiting cycle, so every link is held for it
@@ -91,30 +87,39 @@ module road_gen (
             // crossing extension against the newest crossing at acceptance
             wire [4:0] delta = in_word_q[31:27] - in_newest_q[station*8 +: 5];
 
-            assign in_x[station*8 +: 8] = in_newest_q[station*8 +: 8] + {{3{delta[4]}}, delta};
+            // the low five bits of x are the candidate's own crossing, so only the high three are kept
+            wire [7:0] x = in_newest_q[station*8 +: 8] + {{3{delta[4]}}, delta};
+
+            assign in_x_high[station*3 +: 3] = x[7:5];
         end
     endgenerate
 
-    wire [71:0] in_entry = {in_tag_q, in_x, in_word_q};
+    wire [43:0] in_entry = {in_x_high, in_word_q};
 
     // candidate fifo, bypassed when empty
-    reg  [71:0] fifo_q [0:DEPTH-1];
+    // tags follow the order of acceptance, so the head's tag is counted here rather than stored
+    reg  [43:0] fifo_q [0:DEPTH-1];
     reg  [3:0]  rd_ptr_q;
     reg  [3:0]  wr_ptr_q;
 
     wire        s1_free;
     wire        head_valid = (count_q != 5'd0) | in_valid_q;
-    wire [71:0] head       = (count_q != 5'd0) ? fifo_q[rd_ptr_q] : in_entry;
+    wire [43:0] head       = (count_q != 5'd0) ? fifo_q[rd_ptr_q] : in_entry;
+
     wire        leave      = head_valid & s1_free;
     wire        pop        = leave & (count_q != 5'd0);
     wire        push       = in_valid_q & ~(leave & (count_q == 5'd0));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rd_ptr_q <= 4'd0;
-            wr_ptr_q <= 4'd0;
-            count_q  <= 5'd0;
+            rd_ptr_q  <= 4'd0;
+            wr_ptr_q  <= 4'd0;
+            count_q   <= 5'd0;
+            out_tag_q <= 8'd0;
         end else begin
+            if (leave) begin
+                out_tag_q <= out_tag_q + 8'd1;
+            end
             if (pop) begin
                 rd_ptr_q <= rd_ptr_q + 4'd1;
             end
@@ -136,13 +141,12 @@ module road_gen (
     reg  [7:0]   s1_tag_q;
     reg  [4:0]   s1_crossing_q;
     reg  [13:0]  s1_position_q;
-    reg  [31:0]  s1_x_q;
+    reg  [11:0]  s1_x_high_q;
     reg  [7:0]   s1_pre_q;
     reg  [7:0]   s1_post_q;
     reg  [63:0]  s1_bend_centre_q;
     reg  [63:0]  s1_slope_q;
-    reg  [35:0]  s1_quality_width_q;
-    reg  [47:0]  s1_width_base_q;
+    reg  [47:0]  s1_width_q;
 
     wire        s2_free;
     wire        s1_move = s1_valid_q & s2_free;
@@ -153,7 +157,7 @@ module road_gen (
 
     wire [63:0] bend_centre;
     wire [63:0] slope;
-    wire [35:0] quality_width;
+    wire [47:0] widths;
 
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_product
@@ -162,7 +166,11 @@ module road_gen (
 
             assign bend_centre[station*16 +: 16] = centre_product;
             assign slope[station*16 +: 16]       = slope_product;
-            assign quality_width[station*9 +: 9] = head_quality * cfg_width_gain[station*4 +: 4];
+
+            wire [8:0]  quality_width = head_quality * cfg_width_gain[station*4 +: 4];
+            wire [12:0] width_sum     = {1'b0, cfg_width_base[station*12 +: 12]} + {4'd0, quality_width};
+
+            assign widths[station*12 +: 12] = width_sum[12] ? 12'hfff : width_sum[11:0];
         end
     endgenerate
 
@@ -176,16 +184,15 @@ module road_gen (
 
     always @(posedge clk) begin
         if (leave) begin
-            s1_tag_q           <= head[71:64];
+            s1_tag_q           <= out_tag_q;
             s1_crossing_q      <= head[31:27];
             s1_position_q      <= head[26:13];
-            s1_x_q             <= head[63:32];
+            s1_x_high_q        <= head[43:32];
             s1_pre_q           <= cfg_pre;
             s1_post_q          <= cfg_post;
             s1_bend_centre_q   <= bend_centre;
             s1_slope_q         <= slope;
-            s1_quality_width_q <= quality_width;
-            s1_width_base_q    <= cfg_width_base;
+            s1_width_q         <= widths;
         end
     end
 
@@ -193,7 +200,7 @@ module road_gen (
     reg          s2_valid_q;
     reg  [7:0]   s2_tag_q;
     reg  [4:0]   s2_crossing_q;
-    reg  [31:0]  s2_x_q;
+    reg  [11:0]  s2_x_high_q;
     reg  [7:0]   s2_pre_q;
     reg  [7:0]   s2_post_q;
     reg  [87:0]  s2_centre_q;
@@ -207,7 +214,6 @@ module road_gen (
     assign      s2_free = ~s2_valid_q | s2_move;
 
     wire [87:0] centre;
-    wire [47:0] widths;
     wire [71:0] low_offset;
     wire [71:0] high_offset;
 
@@ -219,10 +225,7 @@ module road_gen (
             assign centre[station*22 +: 22] = centre_sum[23] ? 22'd0 :
                                               centre_sum[22] ? 22'h3fffff : centre_sum[21:0];
 
-            wire [12:0] width_sum = {1'b0, s1_width_base_q[station*12 +: 12]} + {4'd0, s1_quality_width_q[station*9 +: 9]};
-            wire [11:0] width     = width_sum[12] ? 12'hfff : width_sum[11:0];
-
-            assign widths[station*12 +: 12] = width;
+            wire [11:0] width = s1_width_q[station*12 +: 12];
 
             // min and max of centre and centre + 3 x slope differ only by the sign of the slope
             wire signed [17:0] slope1   = {{2{s1_slope_q[station*16+15]}}, s1_slope_q[station*16 +: 16]};
@@ -246,12 +249,12 @@ module road_gen (
         if (s1_move) begin
             s2_tag_q      <= s1_tag_q;
             s2_crossing_q <= s1_crossing_q;
-            s2_x_q        <= s1_x_q;
+            s2_x_high_q   <= s1_x_high_q;
             s2_pre_q      <= s1_pre_q;
             s2_post_q     <= s1_post_q;
             s2_centre_q   <= centre;
             s2_slope_q    <= s1_slope_q;
-            s2_width_q    <= widths;
+            s2_width_q    <= s1_width_q;
             s2_low_q      <= low_offset;
             s2_high_q     <= high_offset;
         end
@@ -261,7 +264,7 @@ module road_gen (
     reg          s3_valid_q;
     reg  [7:0]   s3_tag_q;
     reg  [4:0]   s3_crossing_q;
-    reg  [31:0]  s3_x_q;
+    reg  [11:0]  s3_x_high_q;
     reg  [7:0]   s3_pre_q;
     reg  [7:0]   s3_post_q;
     reg  [87:0]  s3_centre_q;
@@ -298,7 +301,7 @@ module road_gen (
         if (s2_move) begin
             s3_tag_q      <= s2_tag_q;
             s3_crossing_q <= s2_crossing_q;
-            s3_x_q        <= s2_x_q;
+            s3_x_high_q   <= s2_x_high_q;
             s3_pre_q      <= s2_pre_q;
             s3_post_q     <= s2_post_q;
             s3_centre_q   <= s2_centre_q;
@@ -313,7 +316,8 @@ module road_gen (
     assign road_valid    = s3_valid_q;
     assign road_tag      = s3_tag_q;
     assign road_crossing = s3_crossing_q;
-    assign road_x        = s3_x_q;
+    assign road_x        = {s3_x_high_q[11:9], s3_crossing_q, s3_x_high_q[8:6], s3_crossing_q,
+                            s3_x_high_q[5:3], s3_crossing_q, s3_x_high_q[2:0], s3_crossing_q};
     assign road_pre      = s3_pre_q;
     assign road_post     = s3_post_q;
     assign road_centre   = s3_centre_q;
