@@ -27,7 +27,7 @@ global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$placement_
 estimate_parasitics -placement
 
 # electrical repair and port buffers
-repair_design
+repair_design -buffer_gain $buffer_gain
 buffer_ports
 estimate_parasitics -placement
 

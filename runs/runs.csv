@@ -1,0 +1,5 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+r01,2026-12-20,078cf79,synth,,,,,,4472078,"LANES 2/3/4: 102071/128549/153732 cells (logic without buffers and ties plus 16 SRAMs), see r01_synthesis_size.rst"
+r02,2026-12-20,078cf79,place/func,-26.689,-147707.547,-0.481,0.099,,3924164,"3 lanes; core 2024.64 x 3919.86 um; read scheduler path 34.4 ns; scan_en unbuffered"
+r02,2026-12-20,078cf79,place/shift,met,0.000,-0.481,0.099,,3924164,"3 lanes"
+r02,2026-12-20,078cf79,place/bist,-26.689,-147567.047,0.456,0.099,,3924164,"3 lanes"
