@@ -35,9 +35,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A stage hashes only its own sections of flow/config.tcl, each a block
+# under a comment that starts with the given word.
+hash := \#
+settings = $(foreach part,design libraries $(1),$(shell sed -n '/^$(hash) $(part)/,/^$$/p' flow/config.tcl | sha256sum | cut -c1-16))
+
 # synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/config.tcl,$(RTL_FILES) $(LANES))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(RTL_FILES) $(LANES) $(call settings,synthesis))
 
 $(SYNTH_DIR)/$(DESIGN).synth.v: $(SYNTH_DIR)/inputs.sha
 	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" LANES=$(LANES) \
@@ -45,23 +50,23 @@ $(SYNTH_DIR)/$(DESIGN).synth.v: $(SYNTH_DIR)/inputs.sha
 	@cat $(SYNTH_DIR)/size.txt
 
 # floorplan, pins, scan flops and power grid
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/config.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 build/floorplan/inputs.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(FUNC_SDC))
+	$(call stamp,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(FUNC_SDC) $(call settings,floorplan pins power))
 
 $(FLOORPLAN_DB): build/floorplan/inputs.sha
 	NETLIST=$(NETLIST) SDC=$(FUNC_SDC) $(OPENROAD) -log build/floorplan/floorplan.log flow/floorplan.tcl
 
 # placement
 build/place/inputs.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/place.tcl flow/config.tcl,$(FUNC_SDC))
+	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/place.tcl,$(FUNC_SDC) $(call settings,placement))
 
 $(PLACE_DB): build/place/inputs.sha
 	SDC=$(FUNC_SDC) $(OPENROAD) -log build/place/place.log flow/place.tcl
 
 # timing at the slow corner, one session a mode
 build/place/timing_%.sha: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(call sdc,$*) flow/timing.tcl flow/config.tcl,$(call sdc,$*) $(STRICT))
+	$(call stamp,$(PLACE_DB) $(call sdc,$*) flow/timing.tcl,$(call sdc,$*) $(STRICT) $(call settings,placement))
 
 build/place/timing_%.rpt: build/place/timing_%.sha
 	MODE=$* OUT=build/place DB=$(PLACE_DB) SDC=$(call sdc,$*) STRICT=$(STRICT) \
