@@ -3,3 +3,4 @@ r01,2026-12-20,078cf79,synth,,,,,,4472078,"LANES 2/3/4: 102071/128549/153732 cel
 r02,2026-12-20,078cf79,place/func,-26.689,-147707.547,-0.481,0.099,,3924164,"3 lanes; core 2024.64 x 3919.86 um; read scheduler path 34.4 ns; scan_en unbuffered"
 r02,2026-12-20,078cf79,place/shift,met,0.000,-0.481,0.099,,3924164,"3 lanes"
 r02,2026-12-20,078cf79,place/bist,-26.689,-147567.047,0.456,0.099,,3924164,"3 lanes"
+r04,2026-12-20,f92a2f7,synth,,,,,,4165804,"LANES 2/3/4: 93585/114935/136486 cells, see r04_synthesis_size.rst"
