@@ -15,6 +15,7 @@ NETLIST := build/synth/$(DESIGN).synth.v
 FLOORPLAN_DB := build/floorplan/$(DESIGN).odb
 PLACE_DB := build/place/$(DESIGN).odb
 TIMING_REPORTS := $(foreach mode,$(MODES),build/place/timing_$(mode).rpt)
+DENSITY := build/place/density.txt
 IMAGE := runs/$(DESIGN)_place.png
 
 .SECONDARY:
@@ -23,7 +24,7 @@ all: place timing image
 
 synth: $(SYNTH_DIR)/$(DESIGN).synth.v
 floorplan: $(FLOORPLAN_DB)
-place: $(PLACE_DB) $(TIMING_REPORTS)
+place: $(PLACE_DB) $(TIMING_REPORTS) $(DENSITY)
 timing: $(TIMING_REPORTS)
 image: $(IMAGE)
 
@@ -72,6 +73,14 @@ build/place/timing_%.rpt: build/place/timing_%.sha
 	MODE=$* OUT=build/place DB=$(PLACE_DB) SDC=$(call sdc,$*) STRICT=$(STRICT) \
 	  $(OPENROAD) -log build/place/timing_$*.log flow/timing.tcl
 	@cat build/place/summary_$*.txt
+
+# cell density by bin
+build/place/density.sha: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) flow/density.tcl,$(call settings,reports))
+
+$(DENSITY): build/place/density.sha
+	DB=$(PLACE_DB) OUT=$@ $(OPENROAD) -log build/place/density.log flow/density.tcl
+	@tail -1 $@
 
 # picture of the placed design
 build/place/image.sha: $(PLACE_DB) FORCE

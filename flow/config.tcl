@@ -1,3 +1,4 @@
+# design and kit
 set design marsica_hx
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -64,3 +65,6 @@ set timing_driven 0
 set buffer_gain 4.0
 set routing_layers Metal2-TopMetal1
 set modes {func shift bist}
+
+# reports
+set density_bin 100.0
