@@ -489,9 +489,12 @@ Configuration transfer
 The configuration registers are kept on ``hclk`` and copied to the core
 register by register, each write sent as soon as it is made. ``ROAD`` and
 ``WIDTH`` apply to candidates that leave the candidate FIFO after the copy
-arrives, ``CTRL`` and ``TIMEOUT`` to candidates dispatched after it arrives. ``T0`` and calibration words apply to every bank read
-granted after they arrive, so one candidate in flight can see both the old
-and the new value. Configuration writes are posted: the AHB transfer ends at once, and the
+arrives, ``CTRL`` and ``TIMEOUT`` to candidates dispatched after it arrives. 
+A calibration word applies to every bank read granted after it is written.
+A ``T0`` copy applies to every bank read whose drift is formed after it
+arrives, which is every read granted later than two cycles before its
+arrival. One candidate in flight can therefore see both the old and the new
+value, but each read sees exactly one of them. Configuration writes are posted: the AHB transfer ends at once, and the
 copies reach the core in address order. A status read or calibration write
 that waits goes ahead of posted copies not yet sent, so a status read just
 after a configuration write can see the core still on the old value. During
