@@ -486,22 +486,25 @@ value at a moment during the wait.
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The configuration registers are kept on ``hclk`` and copied to the core
-register by register, each write sent as soon as it is made. ``ROAD`` and
-``WIDTH`` apply to candidates that leave the candidate FIFO after the copy
-arrives, ``CTRL`` and ``TIMEOUT`` to candidates dispatched after it arrives. 
-A calibration word applies to every bank read granted after it is written.
-A ``T0`` copy applies to every bank read whose drift is formed after it
-arrives, which is every read granted later than two cycles before its
-arrival. One candidate in flight can therefore see both the old and the new
-value, but each read sees exactly one of them. Configuration writes are posted: the AHB transfer ends at once, and the
-copies reach the core in address order. A status read or calibration write
-that waits goes ahead of posted copies not yet sent, so a status read just
-after a configuration write can see the core still on the old value. During
-a resend every register is sent first, then writes made in the meantime.
-A calibration write takes one read slot of its bank: the
-scheduler withholds one grant of that bank, so reads granted before the write
-see the old word and reads granted after see the new one.
+The configuration registers are kept on ``hclk`` and copied to the core.
+Writes are posted: the AHB transfer ends at once, and every register written
+since the last copy goes to the core in one handshake, with a mask of the
+registers it carries, so a burst of writes reaches the core within two
+handshakes (about 0.4 us). A status read or calibration write that waits goes
+ahead of copies not yet sent, so a status read just after a configuration
+write can see the core still on the old value. A resend carries every
+register at once, and writes made during it follow in the next copy.
+
+``ROAD`` and ``WIDTH`` apply to candidates that leave the candidate FIFO
+after the copy arrives, ``CTRL`` and ``TIMEOUT`` to candidates dispatched
+after it arrives. A ``T0`` copy applies to every bank read whose drift is
+formed after it arrives, which is every read granted later than two cycles
+before its arrival. One candidate in flight can therefore see both the old
+and the new value, but each read sees exactly one of them.
+
+A calibration write takes one read slot of its bank: the scheduler withholds
+one grant of that bank, so reads granted before the write see the old word
+and reads granted after see the new one.
 
 Resets of one domain
 --------------------
