@@ -27,8 +27,10 @@ FOREVER = 0xFFFF
 DEFAULT_T0 = (200, 216, 232, 248)
 
 
+# drifts above 255 get the radius of their low eight bits, so that they pass as
+# often as the low ones
 def radius_for(bank, drift):
-    return 16 * drift + 8 * bank
+    return 16 * (drift & 0xFF) + 8 * bank
 
 
 def canonical(model):
@@ -273,7 +275,7 @@ def case_ahb():
     return s
 
 
-DRIFTS = (4, 12, 20, 28)
+DRIFTS = (4, 12, 276, 284)
 
 
 def calibrate_all(s, drifts=DRIFTS):
@@ -498,14 +500,14 @@ def case_review():
         s.marker(station)
     s.marker(3, number=9)
     s.hit(3, 0, 0, 200, 12)
-    s.hit(3, 1, 1, 199, 20)
+    s.hit(3, 1, 1, 199, DRIFTS[2])
 
     # crossings 5 and 6 hold the hits of the next two roads
     for _ in range(2):
         for station in range(mm.STATIONS):
             s.marker(station)
             s.hit(station, station & 1, 2, 400, 4)
-            s.hit(station, 1 - (station & 1), 1, 420, 28)
+            s.hit(station, 1 - (station & 1), 1, 420, DRIFTS[3])
     s.drain()
     s.cand(3, 800)
 
@@ -515,7 +517,7 @@ def case_review():
     s.wait(40)
     for station in range(mm.STATIONS):
         s.marker(station)
-        s.hit(station, 0, 0, 420, 20)
+        s.hit(station, 0, 0, 420, DRIFTS[2])
 
     # two crossings before: window [6, 8] with newest 7 (the deadlock case of
     # a link refusing to open a crossing in a queued window)
@@ -542,8 +544,8 @@ def case_review():
         while s.count[station] < 16:
             s.marker(station)
             if s.count[station] <= 15:
-                s.hit(station, s.count[station] & 1, 2, 440, 20)
-                s.hit(station, 0, 3, 441, 28)
+                s.hit(station, s.count[station] & 1, 2, 440, DRIFTS[2])
+                s.hit(station, 0, 3, 441, DRIFTS[3])
     s.drain()
 
     # duplicates on both sides of the threshold, each group in its own
@@ -594,9 +596,9 @@ def case_review():
     s.drain()
     s.read(mm.DUP)
 
-    # T0 and calibration changes during traffic. Hit h (bank 0, drift 20) and
+    # T0 and calibration changes during traffic. Hit h (bank 0, drift 276) and
     # h3 (bank 7) are read once before and once after. The traffic between
-    # reads no bank 0 word of drift 20 and no station 3 hit, so the changes
+    # reads no bank 0 word of drift 276 and no station 3 hit, so the changes
     # cannot meet a read in flight.
     for station in range(mm.STATIONS):
         s.write(mm.WIDTH + 4 * station, mm.width_register(64))
@@ -605,16 +607,16 @@ def case_review():
     for station in range(mm.STATIONS):
         s.marker(station)
     reference = s.count[0]
-    s.hit(0, 0, 0, 1000, 20)
-    s.hit(3, 1, 0, 1000, 20)
+    s.hit(0, 0, 0, 1000, DRIFTS[2])
+    s.hit(3, 1, 0, 1000, DRIFTS[2])
     s.markers(2, idle=0)
     s.drain()
     s.cand(reference, 4000)
     s.drain()
-    traffic = Traffic(s, 41, drifts=(4, 12, 28), base=4400, hit_stations=(0, 1, 2))
+    traffic = Traffic(s, 41, drifts=(DRIFTS[0], DRIFTS[1], DRIFTS[3]), base=4400, hit_stations=(0, 1, 2))
     for _ in range(3):
         traffic.step()
-    s.write(mm.CAL + 4 * 20, 999)
+    s.write(mm.CAL + 4 * DRIFTS[2], 999)
     s.set_t0(3, s.t0[3] - 8)
     traffic.run(3)
     s.drain()
@@ -642,26 +644,26 @@ def case_stall():
         s.marker(station)
         s.hit(station, 0, 0, 1510, 4)
         s.hit(station, 1, 1, 1520, 12)
-        s.hit(station, 0, 2, 1530, 20)
+        s.hit(station, 0, 2, 1530, DRIFTS[2])
     newest = s.count[0]
     s.drain()
     s.emit(mm.PAUSE, 2)
 
     # late words of link 2 for crossings newest to newest + 2, then stored ones
-    s.hit(2, 1, 2, 1510, 20)
+    s.hit(2, 1, 2, 1510, DRIFTS[2])
     s.hit(2, 0, 0, 1530, 4)
     for tube in (1520, 1530):
         s.marker(2)
         s.hit(2, 1, 0, tube, 4)
     s.marker(2)
-    s.hit(2, 0, 1, 1540, 28)
+    s.hit(2, 0, 1, 1540, DRIFTS[3])
     s.marker(2)
 
     # the other links go on
     for step in range(4):
         for station in (0, 1, 3):
             s.marker(station, idle=2)
-            s.hit(station, 0, 3, 1510 + 10 * step, 20)
+            s.hit(station, 0, 3, 1510 + 10 * step, DRIFTS[2])
     s.cand(newest - 2, 6000)
     s.cand(newest, 6040)
     s.cand(newest + 1, 6080)
