@@ -1,5 +1,5 @@
 module marsica_hx #(
-    parameter LANES_PER_STATION = 3
+    parameter LANES_PER_STATION = 2
 ) (
     input         core_clk,
     input         core_rst_n,

@@ -23,7 +23,7 @@ module road_lane (
     output         clock_enable
 );
 
-    localparam DEPTH = 8;
+    localparam DEPTH = 10;
 
     genvar group;
 
@@ -47,7 +47,7 @@ module road_lane (
     reg         allow_q;
     reg  [3:0]  count_q;
     reg         end_stored_q;
-    reg  [2:0]  end_slot_q;
+    reg  [3:0]  end_slot_q;
     reg  [7:0]  end_tag_q;
 
     wire [1:0] done;
@@ -252,33 +252,36 @@ module road_lane (
 
     // output fifo, in two banks by slot parity so that each bank takes one word a cycle
     // the tag and end flag are not stored: words ahead of a stored end word carry its tag
-    reg  [38:0] even_q [0:3];
-    reg  [38:0] odd_q [0:3];
-    reg  [2:0]  wr_ptr_q;
-    reg  [2:0]  rd_ptr_q;
+    reg  [38:0] even_q [0:4];
+    reg  [38:0] odd_q [0:4];
+    reg  [3:0]  wr_ptr_q;
+    reg  [3:0]  rd_ptr_q;
 
     // a road reads at most 7 crossings of 16 slots in each bank, so the count fits 8 bits
     wire [38:0] end_fields = {crossing_q, 15'd0, 8'd0, sent_q, 2'b00, timed_out_q};
     wire [38:0] first      = pass[0] ? word[38:0] : pass[1] ? word[77:39] : end_fields;
     wire [1:0]  pushes     = {1'b0, pass[0]} + {1'b0, pass[1]} + {1'b0, finish};
-    wire [2:0]  wr_next    = wr_ptr_q + 3'd1;
+    wire [3:0]  wr_next    = (wr_ptr_q == DEPTH - 1) ? 4'd0 : wr_ptr_q + 4'd1;
+    wire [4:0]  wr_sum     = {1'b0, wr_ptr_q} + {3'd0, pushes};
+    wire [3:0]  wr_advance = (wr_sum >= DEPTH) ? wr_sum[3:0] - DEPTH : wr_sum[3:0];
+    wire [3:0]  rd_next    = (rd_ptr_q == DEPTH - 1) ? 4'd0 : rd_ptr_q + 4'd1;
 
     wire        even_write = wr_ptr_q[0] ? (pushes == 2'd2) : (pushes != 2'd0);
     wire        odd_write  = wr_ptr_q[0] ? (pushes != 2'd0) : (pushes == 2'd2);
-    wire [1:0]  even_slot  = wr_ptr_q[0] ? wr_next[2:1] : wr_ptr_q[2:1];
+    wire [2:0]  even_slot  = wr_ptr_q[0] ? wr_next[3:1] : wr_ptr_q[3:1];
     wire [38:0] even_data  = wr_ptr_q[0] ? word[77:39] : first;
     wire [38:0] odd_data   = wr_ptr_q[0] ? first : word[77:39];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            wr_ptr_q     <= 3'd0;
-            rd_ptr_q     <= 3'd0;
+            wr_ptr_q     <= 4'd0;
+            rd_ptr_q     <= 4'd0;
             count_q      <= 4'd0;
             end_stored_q <= 1'b0;
         end else begin
-            wr_ptr_q <= wr_ptr_q + {1'b0, pushes};
+            wr_ptr_q <= wr_advance;
             if (out_pop) begin
-                rd_ptr_q <= rd_ptr_q + 3'd1;
+                rd_ptr_q <= rd_next;
             end
             count_q <= count_q + {2'd0, pushes} - {3'd0, out_pop};
             if (finish) begin
@@ -294,7 +297,7 @@ module road_lane (
             even_q[even_slot] <= even_data;
         end
         if (odd_write) begin
-            odd_q[wr_ptr_q[2:1]] <= odd_data;
+            odd_q[wr_ptr_q[3:1]] <= odd_data;
         end
         if (finish) begin
             end_slot_q <= wr_ptr_q;
@@ -303,7 +306,7 @@ module road_lane (
     end
 
     wire        head_end    = end_stored_q & (rd_ptr_q == end_slot_q);
-    wire [38:0] head_fields = rd_ptr_q[0] ? odd_q[rd_ptr_q[2:1]] : even_q[rd_ptr_q[2:1]];
+    wire [38:0] head_fields = rd_ptr_q[0] ? odd_q[rd_ptr_q[3:1]] : even_q[rd_ptr_q[3:1]];
 
     assign busy          = busy_q;
     assign timeout_event  = event_q;
