@@ -104,6 +104,11 @@ class Script:
     def linkchk(self, station, level):
         self.emit(mm.LINKCHK, station, 0, level)
 
+    # data of a BIST run: bit 0 bist_fail expected, bit 1 bist_start toggled every
+    # cycle through the run, bit 2 its first pulse two cycles long
+    def bist(self, toggle=False, late=False):
+        self.emit(mm.BISTRUN, 0, 0, (2 if toggle else 0) | (4 if late else 0))
+
     def creset(self, cycles=20):
         self.emit(mm.CRESET, 0, cycles)
         self.count = [None] * mm.STATIONS
@@ -343,16 +348,19 @@ class Traffic:
 
 def case_bist():
     # BIST destroys every stored word, so the traffic afterwards reads only
-    # crossings opened after the run.
+    # crossings opened after the run. Each run is followed by a second one,
+    # started by an edge of bist_start in the first cycle after it ends, once
+    # on each parity of that cycle.
     s = Script('bist')
     s.setup()
     calibrate_all(s)
     Traffic(s, 11).run(6)
     s.drain()
     s.linkchk(0, 1)
-    s.emit(mm.BISTRUN, 0, 0, 0)
+    s.bist(toggle=True)
     s.read(mm.STATUS)
     s.read(mm.BISTFAIL)
+    s.bist(toggle=True, late=True)
     for station in range(mm.STATIONS):
         s.linkchk(station, 1)
     calibrate_all(s)

@@ -7,6 +7,8 @@ module marsica_hx_tb;
   localparam longint DRAIN_LIMIT = 200000;
   localparam longint BIST_LIMIT = 20000;
   localparam longint BIST_CYCLES = 11000;
+  // March C- makes 10 accesses per word, on 512 words of port A and then of port B
+  localparam longint BIST_MIN_CYCLES = 10 * 512 * 2;
   localparam int RESEND_CYCLES = 512;
   localparam int AHB_WAIT_LIMIT = 24;
   localparam longint WATCHDOG_CYCLES = 1000000;
@@ -400,6 +402,7 @@ module marsica_hx_tb;
   logic bist_fail_last = 1'b0;
   logic bist_start_last = 1'b0;
   int bist_start_recent = 0;
+  longint bist_low_since = -1;
 
   task automatic core_sample();
     cycle++;
@@ -481,6 +484,20 @@ module marsica_hx_tb;
         && (!bist_done || bist_fail != bist_fail_last))
       fail($sformatf("BIST result changed without a start: bist_done %b to %b, bist_fail %b to %b",
                      bist_done_last, bist_done, bist_fail_last, bist_fail));
+
+    // run length, from the start that cleared bist_done to its rise
+    if (!core_rst_n || core_reset_edges != 0)
+      bist_low_since = -1;
+    else if (bist_done_last && !bist_done)
+      bist_low_since = cycle;
+    else if (!bist_done_last && bist_done && bist_low_since >= 0) begin
+      if (cycle - bist_low_since < BIST_MIN_CYCLES)
+        fail($sformatf("bist_done rose %0d cycles after the start, March C- on both ports takes at least %0d",
+                       cycle - bist_low_since, BIST_MIN_CYCLES));
+      else if (cycle - bist_low_since > BIST_CYCLES + 16)
+        fail($sformatf("BIST took %0d cycles", cycle - bist_low_since));
+      bist_low_since = -1;
+    end
     bist_done_last = bist_done;
     bist_fail_last = bist_fail;
     bist_start_last = bist_start;
@@ -793,7 +810,10 @@ module marsica_hx_tb;
     #1;
   endtask
 
-  task automatic bist_run(input logic fail_expected);
+  // With toggle set, bist_start toggles every cycle for longer than a run, so that one of its
+  // edges falls in the first cycle after the run ends and starts another. The first pulse lasts
+  // one cycle, or two with late set, which moves every later edge by one cycle.
+  task automatic bist_run(input logic fail_expected, input bit toggle, input bit late);
     longint start;
     align_core();
     bist_mode = 1'b1;
@@ -801,16 +821,32 @@ module marsica_hx_tb;
     #1;
     bist_start = 1'b1;
     start = cycle;
-    repeat (4) @(posedge core_clk);
-    #1;
-    bist_start = 1'b0;
-    while (bist_done) begin
-      if (cycle - start > 20) begin
-        fail("bist_done not cleared by bist_start");
-        break;
+    if (!bist_done)
+      bist_low_since = cycle;
+    if (toggle) begin
+      if (late) begin
+        @(posedge core_clk);
+        #1;
       end
-      @(posedge core_clk);
+      repeat (BIST_CYCLES + 16) begin
+        @(posedge core_clk);
+        #1;
+        bist_start = ~bist_start;
+      end
+      bist_start = 1'b0;
+      start = cycle;
+    end else begin
+      repeat (4) @(posedge core_clk);
       #1;
+      bist_start = 1'b0;
+      while (bist_done) begin
+        if (cycle - start > 20) begin
+          fail("bist_done not cleared by bist_start");
+          break;
+        end
+        @(posedge core_clk);
+        #1;
+      end
     end
     while (!bist_done) begin
       if (cycle - start > BIST_LIMIT) begin
@@ -821,8 +857,6 @@ module marsica_hx_tb;
       #1;
     end
     $display("BIST done after %0d cycles, bist_fail %b", cycle - start, bist_fail);
-    if (cycle - start > BIST_CYCLES + 16)
-      fail($sformatf("BIST took %0d cycles", cycle - start));
     if (bist_fail !== fail_expected)
       fail($sformatf("bist_fail %b, expected %b", bist_fail, fail_expected));
     bist_mode = 1'b0;
@@ -903,7 +937,7 @@ module marsica_hx_tb;
           if (data[15:0] == 0)
             fail($sformatf("command %0d: RATE over no candidates", pc + 1));
         end
-        OP_BISTRUN: bist_run(data[0]);
+        OP_BISTRUN: bist_run(data[0], data[1], data[2]);
         OP_LINKCHK: begin
           if (link_ready[link] !== data[0])
             fail($sformatf("command %0d: link%0d_ready %b, expected %b", pc + 1, link, link_ready[link], data[0]));
