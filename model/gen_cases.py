@@ -643,7 +643,8 @@ def case_stall():
     # is far longer than TIMEOUT (300), and the two roads fit in the lanes
     # of any allowed size, so both time out with exactly the hits stored
     # before the pause.
-    s = Script('stall', allow=(r'extended by 15', r'crossings after its window start'))
+    s = Script('stall', allow=(r'extended by 15', r'crossings after its window start',
+                               r'more waiting roads than lanes'))
     s.setup(timeout=300)
     calibrate_all(s)
     Traffic(s, 51).run(6)
@@ -715,7 +716,38 @@ def case_stall():
     s.wait(300)
     s.emit(mm.RESUME, 3)
     s.drain()
+
+    # A time-out in every lane. Link 3 catches up, then every link is paused
+    # with three roads waiting in each station on the crossing after the
+    # newest. The wait of 1,300 cycles lets three time-outs run one after
+    # another, so every road times out even with one lane per station.
     s.write(mm.CTRL, 1)
+    s.write(mm.TIMEOUT, 300)
+    s.write(mm.STATUS, 0xF)
+    while s.count[3] < s.count[0]:
+        s.marker(3)
+    for station in range(mm.STATIONS):
+        s.marker(station)
+        for road in range(3):
+            s.hit(station, road & 1, 0, 2000 + 40 * road, DRIFTS[road])
+    for station in range(mm.STATIONS):
+        s.marker(station)
+        for road in range(3):
+            s.hit(station, 1 - (road & 1), 1, 2000 + 40 * road, DRIFTS[road + 1])
+    newest = s.count[0]
+    s.drain()
+    for station in range(mm.STATIONS):
+        s.emit(mm.PAUSE, station)
+    for road in range(3):
+        s.cand(newest, 4 * (2000 + 40 * road), source=road)
+    s.wait(1300)
+    s.read(mm.STATUS)
+    for station in range(mm.STATIONS):
+        s.emit(mm.RESUME, station)
+        s.marker(station)
+        s.hit(station, 0, 2, 2000, DRIFTS[0])
+    s.markers(2, idle=0)
+    s.drain()
     s.counters(('CANDS', 'DUP', 'STALE', 'STATUS', 'LATE', 'LINKERR', 'OVERFLOW'))
     return s
 
