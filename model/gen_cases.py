@@ -631,6 +631,33 @@ def case_review():
     s.wait(50)
     s.cand(reference, 4000)
     s.drain()
+
+    # Every station on its own ROAD and WIDTH, all away from the reset values.
+    # Hits in every crossing from x - 3 to x + 3, over the tubes around each
+    # road, show which crossings and tubes each station takes.
+    settings = (((0, 2, 50, -6), (80, 3)), ((2, 0, -30, 9), (120, 1)),
+                ((3, 1, 70, 3), (60, 5)), ((1, 3, -20, -4), (150, 2)))
+    for station, (road, width) in enumerate(settings):
+        s.write(mm.ROAD + 4 * station, mm.road_register(*road))
+        s.write(mm.WIDTH + 4 * station, mm.width_register(*width))
+    s.wait(50)
+    position, bend, quality = 4800, 40, 7
+    centres = []
+    for station in range(mm.STATIONS):
+        shape = mm.road_shape(position, bend, quality, s.model.hclk_config[mm.ROAD + 4 * station],
+                              s.model.hclk_config[mm.WIDTH + 4 * station])
+        centres.append(shape['centre'] // 1024)
+    for crossing in range(7):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            for offset in (-2, -1, 0, 1, 2):
+                s.hit(station, (crossing + offset) & 1, (crossing + offset) & 3, centres[station] + offset,
+                      DRIFTS[(crossing + offset) % 3])
+    x = s.count[0] - 3
+    s.markers(4, idle=0)
+    s.drain()
+    s.cand(x, position, bend, quality)
+    s.drain()
     s.write(mm.CTRL, 1)
     s.counters(('CANDS', 'DUP', 'STALE', 'LINKERR', 'OVERFLOW', 'OUTTIME', 'LATE', 'STATUS'))
     return s
