@@ -157,11 +157,23 @@ Crossing extension
 At acceptance the candidate's five-bit crossing *c5* is extended against
 each station's newest crossing *n*: the difference *d* = (*c5* - *n*) modulo
 32 is read as a signed number from -16 to +15, and the candidate's crossing in
-station *s* is *x* = *n* + *d*. While a candidate waits at the port
-(``cand_valid`` high, ``cand_ready`` low) and its *d* against a link is -16,
-that link's ``linkS_ready`` is held low, so that the waiting candidate never
-falls out of the range. A link that has not yet received its first marker has
-*n* = 0.
+station *s* is *x* = *n* + *d*. A link that has not yet received its first
+marker has *n* = 0.
+
+While a candidate waits at the port (``cand_valid`` high, ``cand_ready``
+low) and its *d* against a link is -15 or -16, that link's ``linkS_ready`` is
+held low. Because ``linkS_ready`` is registered and does not depend on
+``cand_valid``, the hold acts from the cycle after the candidate is first
+offered, and a marker taken in the first cycle moves *d* down by one. A
+candidate must therefore be first offered no more than 15 crossings behind
+the newest crossing of each link (*d* of -15 or more). A candidate first
+offered at -16 can be taken into the wrong crossing if a marker arrives in
+that cycle.
+
+When ``cand_ready`` is low in the cycle after a take, every link is held
+low in that cycle as well. A candidate first offered in that cycle may
+therefore be 16 crossings behind, as it is when it has the same crossing as a
+candidate that waited at -16 before it.
 
 Roads
 ~~~~~

@@ -78,11 +78,14 @@ module road_gen (
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_port
 
-            // a waiting candidate at -16 against a link holds that link
+            // a waiting candidate at -15 or -16 against a link holds that link. The
+            // hold is registered, so a marker taken in the candidate's first cycle
+            // moves it from -15 to -16 at most, still in range
             wire [4:0] port_delta = cand_data[39:35] - newest[station*8 +: 5];
+            wire       waiting    = cand_valid & ~ready_q;
 
-            assign hold_now[station]  = blind | (cand_valid & ~ready_q & (port_delta == 5'd16));
-            assign hold_next[station] = blind | (cand_valid & ~ready_q & (port_delta == 5'd17));
+            assign hold_now[station]  = blind | (waiting & ((port_delta == 5'd16) | (port_delta == 5'd17)));
+            assign hold_next[station] = blind | (waiting & ((port_delta == 5'd17) | (port_delta == 5'd18)));
 
             // crossing extension against the newest crossing at acceptance
             wire [4:0] delta = in_word_q[31:27] - in_newest_q[station*8 +: 5];
