@@ -98,6 +98,11 @@ class Script:
     def mark(self, number):
         self.emit(mm.MARK, 0, number)
 
+    def wait_limit(self, cycles):
+        """Every road with words still to come must send its next word
+        within this many cycles."""
+        self.emit(mm.LATENCY, 1, cycles)
+
     def segready(self, probability, station=0xFF, seed=1):
         self.emit(mm.SEGREADY, station, probability, seed)
 
@@ -820,8 +825,83 @@ def case_backpressure():
     for station in range(mm.STATIONS):
         s.linkchk(station, 1)
     s.write(mm.CTRL, 1)
+
+    # link holds at the discard crossing, with crossing counts past 128 and 256
+    s.write(mm.TIMEOUT, HOLD_TIMEOUT)
+    for station in range(mm.STATIONS):
+        s.write(mm.ROAD + 4 * station, mm.road_register())
+    s.wait(50)
+    for round_number in range(12):
+        hold_round(s, round_number % 3, round_number // 6)
     s.counters(('CANDS', 'DUP', 'STALE', 'STATUS'))
     return s
+
+
+HOLD_TIMEOUT = 200
+HOLD_HITS = 14
+
+# A station has at most four lanes. When every lane holds words, a stream that
+# takes its lanes in turn sends a word of each road within four cycles.
+WAIT_LIMIT = 4
+
+
+def hold_round(s, earliest, parity):
+    """Three roads per station, loaded one after another, each with 14
+    passing hits per tube group in its own crossing, more than a lane can
+    hold while its stream is stopped. The road in the lane numbered
+    ``earliest`` in load order has the earliest window start B and hits of
+    one group only (even stations group ``parity``), so that one walk alone
+    needs B, and every link must hold at B + 31 until that road is read.
+    Hits sent for B + 32 to B + 35 would overwrite what the roads have still
+    to read. Twelve rounds give each lane and group a window start on both
+    sides of 128, and the counts pass 256.
+
+    The stop of 400 cycles is longer than TIMEOUT, and no road may time out
+    because every window is closed. Once the streams run, every lane holds
+    words, and each road must send its first word within the wait limit.
+    """
+    base = s.count[0] + 1
+    tubes = [3000 + 40 * road for road in range(3)]
+    crossings = [base + 1 + (road - earliest) % 3 for road in range(3)]
+
+    def groups(road, station):
+        return [(station + parity) & 1] if road == earliest else [0, 1]
+
+    for crossing in range(base, base + 5):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            for road in range(3):
+                if crossing == crossings[road]:
+                    count = HOLD_HITS
+                elif crossing == crossings[road] - 1:
+                    count = 2
+                else:
+                    continue
+                for group in groups(road, station):
+                    for slot in range(count):
+                        s.hit(station, group, slot & 3, tubes[road], DRIFTS[(slot + group) % 2])
+    s.markers(1, idle=0)
+    s.drain()
+
+    s.segready(0)
+    for road in range(3):
+        s.cand(crossings[road], 4 * tubes[road], source=road)
+    s.wait(40)
+    for crossing in range(base + 6, base + 37):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            if base + 32 <= crossing < base + 36:
+                for road in range(3):
+                    for group in groups(road, station):
+                        s.hit(station, group, 1, tubes[road] + 1, DRIFTS[1])
+    s.wait(400)
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 0)
+    s.segready(256)
+    s.wait_limit(WAIT_LIMIT)
+    s.drain()
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 1)
 
 
 def case_virus():

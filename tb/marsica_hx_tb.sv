@@ -303,10 +303,52 @@ module marsica_hx_tb;
   bit road_ended [STATIONS][256];
   longint number_of_tag [256];
 
+  // wait limit: every road of an accepted candidate with words still to come sends its next
+  // word by a deadline
+  bit tag_live [256];
+  longint road_deadline [STATIONS][256];
+  longint wait_deadline = -1;
+  int wait_limit = 0;
+
+  initial begin
+    for (int s = 0; s < STATIONS; s++)
+      for (int tag = 0; tag < 256; tag++)
+        road_deadline[s][tag] = -1;
+  end
+
+  task automatic arm_wait_limit(input int cycles);
+    int index;
+    logic [7:0] tag;
+    wait_limit = cycles;
+    wait_deadline = cycle + longint'(cycles);
+    for (int s = 0; s < STATIONS; s++) begin
+      for (int i = station_first[s]; i < station_count[s]; i++) begin
+        index = station_list[s][i];
+        tag = exp_mem[index][46:39];
+        if (!exp_taken[index] && tag_live[tag] && !road_ended[s][tag])
+          road_deadline[s][tag] = wait_deadline;
+      end
+    end
+  endtask
+
+  task automatic check_wait_limit();
+    if (wait_deadline < 0 || cycle < wait_deadline)
+      return;
+    for (int s = 0; s < STATIONS; s++) begin
+      for (int tag = 0; tag < 256; tag++) begin
+        if (road_deadline[s][tag] >= 0)
+          fail($sformatf("seg%0d: no word of tag %0d within the wait limit of %0d cycles", s, tag, wait_limit));
+        road_deadline[s][tag] = -1;
+      end
+    end
+    wait_deadline = -1;
+  endtask
+
   task automatic candidate_taken();
     logic [7:0] tag = accepted[7:0];
     ends_seen[tag] = 0;
     number_of_tag[tag] = accepted;
+    tag_live[tag] = 1'b1;
     for (int s = 0; s < STATIONS; s++)
       road_ended[s][tag] = 1'b0;
     if (latency_armed) begin
@@ -374,6 +416,12 @@ module marsica_hx_tb;
       exp_taken[station_list[s][found]] = 1'b1;
       while (station_first[s] < station_count[s] && exp_taken[station_list[s][station_first[s]]])
         station_first[s]++;
+    end
+
+    if (road_deadline[s][tag] >= 0) begin
+      if (cycle > road_deadline[s][tag])
+        fail($sformatf("seg%0d: %s came after the wait limit of %0d cycles", s, describe(word), wait_limit));
+      road_deadline[s][tag] = -1;
     end
 
     if (!word[47] && road_ended[s][tag])
@@ -461,6 +509,7 @@ module marsica_hx_tb;
         take_word(s, seg_data[s]);
       end
     end
+    check_wait_limit();
 
     // ports reopen after a core reset
     if (reopen_count >= 0) begin
@@ -793,6 +842,8 @@ module marsica_hx_tb;
       load_epoch();
     end
     accepted = 0;
+    for (int tag = 0; tag < 256; tag++)
+      tag_live[tag] = 1'b0;
     reopen_count = 0;
     reopen_seen = '0;
   endtask
@@ -926,7 +977,13 @@ module marsica_hx_tb;
         OP_PAUSE: link_paused[link] = 1'b1;
         OP_RESUME: link_paused[link] = 1'b0;
         OP_CHECK: check_epoch($sformatf("CHECK, command %0d", pc + 1));
-        OP_LATENCY: latency_armed = 1'b1;
+        // channel 1 sets a wait limit of arg cycles instead
+        OP_LATENCY: begin
+          if (channel == 8'd1)
+            arm_wait_limit(int'(arg));
+          else
+            latency_armed = 1'b1;
+        end
         OP_RATE: begin
           rate_active = 1'b1;
           rate_first = arg == 0 ? -1 : accepted + longint'(arg) - 1;
