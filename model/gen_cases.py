@@ -114,8 +114,12 @@ class Script:
     def bist(self, toggle=False, late=False):
         self.emit(mm.BISTRUN, 0, 0, (2 if toggle else 0) | (4 if late else 0))
 
-    def creset(self, cycles=20):
-        self.emit(mm.CRESET, 0, cycles)
+    def creset(self, cycles=20, delay=0):
+        """With a delay the reset starts that many core cycles later, while
+        the script goes on. Only AHB accesses and waits may follow it until
+        the reset has ended, because the links and candidates are flushed
+        when it starts."""
+        self.emit(mm.CRESET, delay, cycles)
         self.count = [None] * mm.STATIONS
 
     def hreset(self, cycles=10):
@@ -412,7 +416,31 @@ def case_reset_core():
     Traffic(s, 23, base=2400).run(8)
     s.drain()
     s.counters(('CANDS', 'DUP', 'STALE', 'STATUS', 'LINKERR'))
+
+    # A reset that meets a status read waiting for the core, and one that
+    # meets link words and a calibration write. The calibration word is never
+    # read, because whether it was written before the reset is free.
+    s.creset(20, delay=STATUS_RESET_DELAY)
+    s.read(mm.STATUS)
+    s.wait(RESEND_WAIT)
+    for station in range(mm.STATIONS):
+        s.marker(station)
+        for slot in range(8):
+            s.hit(station, slot & 1, slot & 3, 300 + slot, DRIFTS[slot & 3])
+    s.creset(20, delay=CAL_RESET_DELAY)
+    s.write(mm.CAL + 0x800 + 4 * 100, 0x1234)
+    s.wait(RESEND_WAIT)
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 1)
+    s.markers(2, idle=0)
+    Traffic(s, 24, base=3200).run(4)
+    s.drain()
+    s.counters(('CANDS', 'STATUS', 'LINKERR'))
     return s
+
+
+STATUS_RESET_DELAY = 2
+CAL_RESET_DELAY = 2
 
 
 def case_reset_hclk():

@@ -825,11 +825,24 @@ module marsica_hx_tb;
     end
   endtask
 
-  task automatic core_reset(input int cycles);
-    align_core();
+  // The ports may take words for three cycles after the pin falls. A delayed reset keeps
+  // offering them for those cycles, so that a word is taken right before the reset acts.
+  task automatic core_reset(input int cycles, input int delay);
+    int open_cycles = 0;
+    if (delay == 0)
+      align_core();
+    else begin
+      repeat (delay) @(posedge core_clk);
+      #1;
+      open_cycles = 3;
+    end
     core_rst_n = 1'b0;
+    if (open_cycles > 0) begin
+      repeat (open_cycles) @(posedge core_clk);
+      #1;
+    end
     flush_queues();
-    repeat (cycles) @(posedge core_clk);
+    repeat (cycles - open_cycles) @(posedge core_clk);
     #1;
     core_rst_n = 1'b1;
 
@@ -923,6 +936,8 @@ module marsica_hx_tb;
     logic [15:0] arg;
     logic [63:0] data;
     int link;
+    int reset_cycles;
+    int reset_delay;
 
     while (pc < LINES && stim_mem[pc] != STIM_END) begin
       command = stim_mem[pc];
@@ -972,7 +987,19 @@ module marsica_hx_tb;
             end
           end
         end
-        OP_CRESET: core_reset(int'(arg));
+        // a channel above 0 delays the reset by that many cycles, and the script goes on meanwhile
+        OP_CRESET: begin
+          if (channel == 8'd0)
+            core_reset(int'(arg), 0);
+          else begin
+            // the forked call reads these only when it starts, after later commands have been decoded
+            reset_cycles = int'(arg);
+            reset_delay = int'(channel);
+            fork
+              core_reset(reset_cycles, reset_delay);
+            join_none
+          end
+        end
         OP_HRESET: ahb_reset(int'(arg));
         OP_PAUSE: link_paused[link] = 1'b1;
         OP_RESUME: link_paused[link] = 1'b0;
