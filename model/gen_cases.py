@@ -859,8 +859,10 @@ def case_backpressure():
     for station in range(mm.STATIONS):
         s.write(mm.ROAD + 4 * station, mm.road_register())
     s.wait(50)
-    for round_number in range(12):
-        hold_round(s, round_number % 3, round_number // 6)
+    while (s.count[0] + 1) % 256 != 60:
+        s.markers(1, idle=0)
+    for round_number in range(8):
+        hold_round(s, round_number % 2, round_number // 4)
     s.counters(('CANDS', 'DUP', 'STALE', 'STATUS'))
     return s
 
@@ -874,31 +876,31 @@ WAIT_LIMIT = 4
 
 
 def hold_round(s, earliest, parity):
-    """Three roads per station, loaded one after another, each with 14
-    passing hits per tube group in its own crossing, more than a lane can
-    hold while its stream is stopped. The road in the lane numbered
-    ``earliest`` in load order has the earliest window start B and hits of
-    one group only (even stations group ``parity``), so that one walk alone
-    needs B, and every link must hold at B + 31 until that road is read.
-    Hits sent for B + 32 to B + 35 would overwrite what the roads have still
-    to read. Twelve rounds give each lane and group a window start on both
-    sides of 128, and the counts pass 256.
+    """Two roads per station, one for each lane of the smallest build, each
+    with 14 passing hits per tube group in its own crossing, more than a
+    lane holds while its stream is stopped. The road loaded ``earliest``
+    (0 or 1) has the earliest window start B and hits of one group only
+    (group ``parity`` in even stations), so that one walk alone needs B, and
+    every link must hold at B + 31 until that road is read. Hits sent for
+    B + 32 to B + 34 would overwrite what the roads have still to read.
+    Eight rounds give each lane and group a window start on both sides of
+    128, and the counts pass 256.
 
     The stop of 400 cycles is longer than TIMEOUT, and no road may time out
     because every window is closed. Once the streams run, every lane holds
     words, and each road must send its first word within the wait limit.
     """
     base = s.count[0] + 1
-    tubes = [3000 + 40 * road for road in range(3)]
-    crossings = [base + 1 + (road - earliest) % 3 for road in range(3)]
+    tubes = [3000 + 40 * road for road in range(2)]
+    crossings = [base + 1 + (road - earliest) % 2 for road in range(2)]
 
     def groups(road, station):
         return [(station + parity) & 1] if road == earliest else [0, 1]
 
-    for crossing in range(base, base + 5):
+    for crossing in range(base, base + 4):
         for station in range(mm.STATIONS):
             s.marker(station)
-            for road in range(3):
+            for road in range(2):
                 if crossing == crossings[road]:
                     count = HOLD_HITS
                 elif crossing == crossings[road] - 1:
@@ -912,14 +914,14 @@ def hold_round(s, earliest, parity):
     s.drain()
 
     s.segready(0)
-    for road in range(3):
+    for road in range(2):
         s.cand(crossings[road], 4 * tubes[road], source=road)
     s.wait(40)
-    for crossing in range(base + 6, base + 37):
+    for crossing in range(base + 5, base + 36):
         for station in range(mm.STATIONS):
             s.marker(station)
-            if base + 32 <= crossing < base + 36:
-                for road in range(3):
+            if base + 32 <= crossing < base + 35:
+                for road in range(2):
                     for group in groups(road, station):
                         s.hit(station, group, 1, tubes[road] + 1, DRIFTS[1])
     s.wait(400)
