@@ -1,0 +1,69 @@
+# corners
+set slow_corner slow_1p08V_125C
+set fast_corner fast_1p32V_m40C
+# the SRAMs have no fast view at -40 C, so their -55 C view stands in
+set sram_fast_corner fast_1p32V_m55C
+set typ_corner typ_1p20V_25C
+set corner_libs(slow) [list $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib]
+set corner_libs(typ) [list $platform_dir/lib/sg13g2_stdcell_$typ_corner.lib]
+set corner_libs(fast) [list $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib]
+foreach master [list $bank_master $cal_master] {
+  lappend corner_libs(slow) $sram_dir/lib/${master}_$slow_corner.lib
+  lappend corner_libs(typ) $sram_dir/lib/${master}_$typ_corner.lib
+  lappend corner_libs(fast) $sram_dir/lib/${master}_$sram_fast_corner.lib
+}
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+
+# clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# the Liberty fanout limit of 8 binds the clock tree too
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set clock_trunk_repeater_distance 300
+set clock_ports {core_clk hclk}
+set test_ports {test_mode scan_en bist_mode}
+
+# SRAM clocks
+set sram_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
+set sram_clock_early 1.1
+set sram_clock_tolerance 0.15
+# aim early, since delay cells can make up a shortfall but nothing an excess
+set sram_clock_aim 0.3
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_repeater sg13g2_buf_8
+set sram_clock_delay sg13g2_dlygate4sd1_1
+set sram_clock_repeater_distance 250.0
+set sram_clock_buffer_delay 0.2
+# late arrival per um of a repeated clock wire at the slow corner
+set sram_clock_wire_delay 0.0008
+set sram_clock_max_delays 6
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.05
+set setup_repair_tns 100
+set setup_repair_passes 10
+set hold_buffer_percent 20
+set repair_max_utilization 70
+
+# global routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set congestion_iterations 100
+
+# antennas
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# detailed routing
+set droute_end_iteration 64
+
+# finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set stdcell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_gds [list $sram_dir/gds/$bank_master.gds $sram_dir/gds/$cal_master.gds]
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+set stream_tech $platform_dir/sg13g2.lyt
+set stream_map $platform_dir/sg13g2.map

@@ -1,0 +1,250 @@
+source flow/config.tcl
+source flow/config_backend.tcl
+set_thread_count $threads
+set out $::env(OUT)
+file mkdir $out
+
+# libraries at both corners
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(DB)
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports $test_ports]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $routing_layers
+set_dont_use $dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins off the tree
+set sram_clock_terms {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name $sram_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend sram_clock_terms $iterm
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins held off the tree: [llength $sram_clock_terms]"
+
+# clock trees
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -balance_levels
+# the trunk from the south pin up the spine to the root at the die centre
+repair_clock_nets -max_wire_length $clock_trunk_repeater_distance
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# clock root
+foreach port_name $clock_ports {
+  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    puts [format "%s root %s (%s) at %.1f %.1f um" $port_name [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
+# The SRAM clock pins are clocked early at the slow corner to cover their long
+# input hold. Each SRAM gets its own buffer beside its clock pins, fed by a
+# repeated wire from the point of the register tree whose arrival best fits.
+proc pin_arrival {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  return [expr {$arrival eq "" ? 0.0 : $arrival}]
+}
+
+proc add_cell {master_name name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc cell_term {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[$iterm getIoType] eq $direction} {
+      return $iterm
+    }
+  }
+  utl::error FLW 50 "[$inst getName] has no $direction pin"
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set core_sinks [all_registers -clock_pins -clock core_clk]
+set register_latency 0.0
+foreach pin $core_sinks {
+  set register_latency [expr {$register_latency + [get_property $pin arrival_max_rise]}]
+}
+set register_latency [expr {$register_latency / [llength $core_sinks]}]
+set sram_target [expr {$register_latency - $sram_clock_early}]
+puts [format "core_clk mean register latency %.3f ns, SRAM clock target %.3f ns" $register_latency $sram_target]
+
+# taps: nets of the core_clk tree above its clock gates
+set taps {}
+set frontier [list [[$block findBTerm core_clk] getNet]]
+while {$frontier ne {}} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [cell_term $inst OUTPUT]
+      # dummy loads from latency balancing drive nothing
+      if {[$output getNet] eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      lappend taps [list [$output getNet] [pin_arrival $output] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      lappend next [$output getNet]
+    }
+  }
+  set frontier $next
+}
+puts "core_clk taps above the clock gates: [llength $taps]"
+
+set sram_terms_by_inst {}
+foreach iterm $sram_clock_terms {
+  dict lappend sram_terms_by_inst [[$iterm getInst] getName] $iterm
+}
+
+set sram_index 0
+set sram_report {}
+dict for {inst_name iterms} $sram_terms_by_inst {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set pin_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set pin_y [lindex $ys 0]
+  # the pins face the channel, so the buffer goes just outside the macro edge
+  set inst [[lindex $iterms 0] getInst]
+  set macro_box [$inst getBBox]
+  set macro_bottom [expr {[$macro_box yMin] / double($dbu)}]
+  set buffer_y [expr {abs($pin_y - $macro_bottom) < 5.0 ? $pin_y - 6.0 : $pin_y + 2.0}]
+
+  # best tap by estimated arrival
+  set best {}
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $buffer_y)}]
+    set repeaters [expr {int($distance / $sram_clock_repeater_distance)}]
+    set estimate [expr {$arrival + ($repeaters + 1) * $sram_clock_buffer_delay + $distance * $sram_clock_wire_delay}]
+    set cost [expr {abs($estimate - $sram_target + $sram_clock_aim) + ($estimate > $sram_target ? 0.5 : 0.0)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $x $y $distance $repeaters]
+    }
+  }
+  lassign $best tap_net tap_x tap_y distance repeaters
+
+  # repeaters along an L from the tap to the SRAM, then the SRAM's own buffer
+  set name sram_clock_$sram_index
+  set input_net $tap_net
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set along [expr {$step * $distance / ($repeaters + 1)}]
+    set run_x [expr {abs($pin_x - $tap_x)}]
+    if {$along <= $run_x} {
+      set x [expr {$tap_x + ($pin_x > $tap_x ? $along : -$along)}]
+      set y $tap_y
+    } else {
+      set x $pin_x
+      set y [expr {$tap_y + ($buffer_y > $tap_y ? 1 : -1) * ($along - $run_x)}]
+    }
+    set repeater [add_cell $sram_clock_repeater ${name}_repeater_$step $x $y]
+    [cell_term $repeater INPUT] connect $input_net
+    set input_net [clock_net ${name}_wire_$step]
+    [cell_term $repeater OUTPUT] connect $input_net
+  }
+  set buffer [add_cell $sram_clock_buffer ${name}_buffer $pin_x $buffer_y]
+  [cell_term $buffer INPUT] connect $input_net
+  set sram_net [clock_net $name]
+  [cell_term $buffer OUTPUT] connect $sram_net
+  foreach iterm $iterms {
+    $iterm connect $sram_net
+  }
+  dict set sram_report $inst_name [list $buffer $input_net $pin_x $buffer_y $name]
+  incr sram_index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# delay cells ahead of each SRAM buffer that arrives too early, one round at a time
+for {set round 1} {$round <= $sram_clock_max_delays} {incr round} {
+  set added 0
+  dict for {inst_name entry} $sram_report {
+    lassign $entry buffer feed_net x y name
+    set clock_term [lindex [dict get $sram_terms_by_inst $inst_name] 0]
+    if {[pin_arrival $clock_term] >= $sram_target - $sram_clock_tolerance} continue
+    set delay [add_cell $sram_clock_delay ${name}_delay_$round $x [expr {$y - 3.0}]]
+    set delayed_net [clock_net ${name}_delayed_$round]
+    [cell_term $buffer INPUT] disconnect
+    [cell_term $delay INPUT] connect $feed_net
+    [cell_term $delay OUTPUT] connect $delayed_net
+    [cell_term $buffer INPUT] connect $delayed_net
+    dict set sram_report $inst_name [list $buffer $delayed_net $x $y $name]
+    incr added
+  }
+  if {$added == 0} break
+  estimate_parasitics -placement
+}
+dict for {inst_name entry} $sram_report {
+  set arrival [pin_arrival [lindex [dict get $sram_terms_by_inst $inst_name] 0]]
+  puts [format "SRAM %s clock %.3f ns, %.3f ns before the registers" \
+    $inst_name $arrival [expr {$register_latency - $arrival}]]
+  if {$arrival > $sram_target + $sram_clock_tolerance} {
+    utl::warn FLW 51 [format "%s: SRAM clock arrives %.3f ns later than planned" $inst_name [expr {$arrival - $sram_target}]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -clocks core_clk -digits 3
+report_clock_skew -setup -digits 3
+
+# Port budgets count from the registers' mean clock arrival, which the SDC
+# finds only once the tree is built, so it is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports $test_ports]
+estimate_parasitics -placement
+
+# timing repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
+  -max_passes $setup_repair_passes -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+  -max_utilization $repair_max_utilization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+write_db $out/$design.odb

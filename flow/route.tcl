@@ -1,0 +1,63 @@
+source flow/config.tcl
+source flow/config_backend.tcl
+set_thread_count $threads
+set out $::env(OUT)
+file mkdir $out
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports $test_ports]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# global route
+set_routing_layers -signal $routing_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
+
+# Overflow left after global routing makes detailed routing crawl and end
+# with shorts, so the stage stops here instead.
+set overflow 0
+if {[file exists $out/congestion.rpt]} {
+  set channel [open $out/congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "global route overflow markers: $overflow"
+if {$overflow > 0} {
+  utl::error FLW 60 "global route left $overflow congested cells, see $out/congestion.rpt"
+}
+
+# antennas
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_antennas -report_file $out/antenna_global.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+write_db $out/${design}_global.odb
+
+# detailed route
+detailed_route -output_drc $out/drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+check_antennas -report_file $out/antenna.rpt
+
+set markers 0
+if {[file exists $out/drc.rpt]} {
+  set channel [open $out/drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "detailed route violations: $markers"
+write_db $out/$design.odb

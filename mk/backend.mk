@@ -1,0 +1,72 @@
+CTS_DB := build/cts/$(DESIGN).odb
+ROUTE_DB := build/route/$(DESIGN).odb
+FINAL_DB := build/final/$(DESIGN).odb
+GDS := build/final/$(DESIGN).gds
+VIEW_CORNERS := slow typ fast
+PORTS_SDC := $(wildcard constraints/$(DESIGN)_ports.sdc)
+VIEWS := build/views/$(DESIGN).lef \
+  $(foreach corner,$(VIEW_CORNERS),build/views/$(DESIGN)_$(corner).lib build/views/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(MODES),build/views/$(DESIGN)_$(mode).sdc)
+
+# sections of flow/config_backend.tcl, as settings does for flow/config.tcl
+backend_settings = $(foreach part,corners $(1),$(shell sed -n '/^$(hash) $(part)/,/^$$/p' flow/config_backend.tcl | sha256sum | cut -c1-16))
+
+.PHONY: cts route finish views
+cts: $(CTS_DB) $(foreach mode,$(MODES),build/cts/timing_$(mode).rpt)
+route: $(ROUTE_DB) $(foreach mode,$(MODES),build/route/timing_$(mode).rpt)
+finish: $(FINAL_DB) $(GDS)
+views: $(VIEWS)
+
+# clock tree and timing repair
+build/cts/inputs.sha: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(PORTS_SDC) flow/cts.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,clock SRAM timing))
+
+$(CTS_DB): build/cts/inputs.sha
+	DB=$(PLACE_DB) OUT=build/cts SDC=$(FUNC_SDC) $(OPENROAD) -log build/cts/cts.log flow/cts.tcl
+
+# routing
+build/route/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(PORTS_SDC) flow/route.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,global antennas detailed))
+
+$(ROUTE_DB): build/route/inputs.sha
+	DB=$(CTS_DB) OUT=build/route SDC=$(FUNC_SDC) $(OPENROAD) -log build/route/route.log flow/route.tcl
+
+# timing per mode at both corners, estimated after the tree and extracted after routing
+parasitics_cts := placement
+parasitics_route := extract
+define stage_timing
+build/$(1)/timing_%.sha: build/$(1)/$(DESIGN).odb FORCE
+	$$(call stamp,build/$(1)/$(DESIGN).odb $$(call sdc,$$*) $(PORTS_SDC) flow/backend_timing.tcl,$$(call sdc,$$*) $$(call backend_settings,))
+
+build/$(1)/timing_%.rpt: build/$(1)/timing_%.sha
+	MODE=$$* OUT=build/$(1) DB=build/$(1)/$(DESIGN).odb SDC=$$(call sdc,$$*) PARASITICS=$(parasitics_$(1)) \
+	  $$(OPENROAD) -log build/$(1)/timing_$$*.log flow/backend_timing.tcl
+	@cat build/$(1)/summary_$$*.txt
+endef
+$(eval $(call stage_timing,cts))
+$(eval $(call stage_timing,route))
+
+# fill, final netlist and GDS
+build/final/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/finish.tcl flow/stream.py,$(call backend_settings,finishing))
+
+$(FINAL_DB): build/final/inputs.sha
+	DB=$(ROUTE_DB) OUT=build/final $(OPENROAD) -log build/final/finish.log flow/finish.tcl
+
+$(GDS): $(FINAL_DB) ;
+
+# hand-off views: LEF, Liberty and SPEF a corner at a time, and the constraints
+build/views/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) $(FUNC_SDC) $(PORTS_SDC) flow/views.tcl,$(FUNC_SDC) $(call backend_settings,))
+
+build/views/$(DESIGN)_%.lib: build/views/inputs.sha
+	CORNER=$* DB=$(FINAL_DB) OUT=build/views SDC=$(FUNC_SDC) $(OPENROAD) -log build/views/views_$*.log flow/views.tcl
+
+build/views/$(DESIGN)_%.spef: build/views/$(DESIGN)_%.lib ;
+
+build/views/$(DESIGN).lef: build/views/$(DESIGN)_slow.lib ;
+
+build/views/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(PORTS_SDC)
+	@mkdir -p $(dir $@)
+	cp $< $@
+	$(if $(PORTS_SDC),cp $(PORTS_SDC) build/views/)
