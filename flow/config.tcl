@@ -61,8 +61,8 @@ set jog_overlap 14.0
 # placement
 set place_density 0.60
 set timing_driven 0
-# fanout trees sized by gain, since plain repair strings sg13g2_buf_1 up to nine deep
-set buffer_gain 4.0
+# repair strings sg13g2_buf_1 up to nine deep on large fanouts, so it starts at the 2x buffer
+set place_dont_use {sg13g2_buf_1}
 set routing_layers Metal2-TopMetal1
 set modes {func shift bist}
 

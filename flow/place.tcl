@@ -16,7 +16,7 @@ unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $place_dont_use]
 
 # global placement
 set placement_args {}
@@ -27,7 +27,7 @@ global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$placement_
 estimate_parasitics -placement
 
 # electrical repair and port buffers
-repair_design -buffer_gain $buffer_gain
+repair_design
 buffer_ports
 estimate_parasitics -placement
 

@@ -4,3 +4,4 @@ r02,2026-12-20,078cf79,place/func,-26.689,-147707.547,-0.481,0.099,,3924164,"3 l
 r02,2026-12-20,078cf79,place/shift,met,0.000,-0.481,0.099,,3924164,"3 lanes"
 r02,2026-12-20,078cf79,place/bist,-26.689,-147567.047,0.456,0.099,,3924164,"3 lanes"
 r04,2026-12-20,f92a2f7,synth,,,,,,4165804,"LANES 2/3/4: 93585/114935/136486 cells, see r04_synthesis_size.rst"
+r05,2026-12-20,f92a2f7,place (failed),,,,,,,"repair_design -buffer_gain stopped with EST-0104 after 23 min, see r05_gain_repair_failed.rst"
