@@ -66,12 +66,11 @@ module cal_stage #(
         end
     end
 
+    // read data goes straight into a register, with no enable in front
     always @(posedge clk) begin
         c2_mask_q     <= c1_mask_q;
         c2_crossing_q <= c1_crossing_q;
-        if (c1_valid_q) begin
-            c2_word_q <= b_dout;
-        end
+        c2_word_q     <= b_dout;
     end
 
     // t0 is applied two cycles after the grant, the same for every read of the chamber,
@@ -85,16 +84,6 @@ module cal_stage #(
     assign cal_addr = c2_bubble_q ? cal_wr_addr : drift[8:0];
     assign cal_din  = cal_wr_data;
     assign cal_done = c2_bubble_q;
-
-    reg [15:0] outtime_q;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            outtime_q <= 16'd0;
-        end else if (c2_valid_q && !in_time) begin
-            outtime_q <= outtime_q + 16'd1;
-        end
-    end
 
     // c3: calibration read
     reg           c3_valid_q;
@@ -135,8 +124,17 @@ module cal_stage #(
         c4_hit_q    <= c3_hit_q;
         c4_mask_q   <= c3_mask_q;
         c4_fields_q <= c3_fields_q;
-        if (c3_valid_q) begin
-            c4_radius_q <= cal_dout;
+        c4_radius_q <= cal_dout;
+    end
+
+    // out-of-time count, from the registered range check
+    reg [15:0] outtime_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            outtime_q <= 16'd0;
+        end else if (c3_valid_q && !c3_hit_q) begin
+            outtime_q <= outtime_q + 16'd1;
         end
     end
 

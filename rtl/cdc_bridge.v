@@ -301,48 +301,42 @@ module cdc_bridge (
     // the image is taken straight from the hclk side, where it is held while req is high
     assign write_mask = send_wdata[238:225];
 
+    // the ports stay closed until a whole image has arrived, so the copy itself needs no reset
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            dup_enable_q  <= 1'b1;
-            timeout_q     <= 16'h0400;
-            pre_q         <= 8'h55;
-            post_q        <= 8'h55;
-            center_gain_q <= 32'd0;
-            slope_gain_q  <= 32'd0;
-            width_base_q  <= {4{12'h040}};
-            width_gain_q  <= 16'd0;
-            t0_q          <= 64'd0;
-            cfg_needed_q  <= 1'b1;
-            core_up_q     <= 1'b0;
+            cfg_needed_q <= 1'b1;
+            core_up_q    <= 1'b0;
         end else begin
             core_up_q <= ready_q && !cfg_needed_q;
 
-            if ((c_state == C_EXEC) && (cap_kind == KIND_WRITE)) begin
-                if (write_mask[0]) begin
-                    dup_enable_q <= send_wdata[0];
-                end
-                if (write_mask[1]) begin
-                    timeout_q <= send_wdata[16:1];
-                end
-                for (s = 0; s < 4; s = s + 1) begin
-                    if (write_mask[2 + s]) begin
-                        pre_q[2*s +: 2]         <= send_wdata[17 + 20*s +: 2];
-                        post_q[2*s +: 2]        <= send_wdata[19 + 20*s +: 2];
-                        center_gain_q[8*s +: 8] <= send_wdata[21 + 20*s +: 8];
-                        slope_gain_q[8*s +: 8]  <= send_wdata[29 + 20*s +: 8];
-                    end
-                    if (write_mask[6 + s]) begin
-                        width_base_q[12*s +: 12] <= send_wdata[97 + 16*s +: 12];
-                        width_gain_q[4*s +: 4]   <= send_wdata[109 + 16*s +: 4];
-                    end
-                    if (write_mask[10 + s]) begin
-                        t0_q[16*s +: 16] <= send_wdata[161 + 16*s +: 16];
-                    end
-                end
+            // only a whole image ends a resend, so one cut short by a core reset is refused
+            if ((c_state == C_EXEC) && (cap_kind == KIND_WRITE) && (&write_mask)) begin
+                cfg_needed_q <= 1'b0;
+            end
+        end
+    end
 
-                // only a whole image ends a resend, so one cut short by a core reset is refused
-                if (&write_mask) begin
-                    cfg_needed_q <= 1'b0;
+    always @(posedge core_clk) begin
+        if ((c_state == C_EXEC) && (cap_kind == KIND_WRITE)) begin
+            if (write_mask[0]) begin
+                dup_enable_q <= send_wdata[0];
+            end
+            if (write_mask[1]) begin
+                timeout_q <= send_wdata[16:1];
+            end
+            for (s = 0; s < 4; s = s + 1) begin
+                if (write_mask[2 + s]) begin
+                    pre_q[2*s +: 2]         <= send_wdata[17 + 20*s +: 2];
+                    post_q[2*s +: 2]        <= send_wdata[19 + 20*s +: 2];
+                    center_gain_q[8*s +: 8] <= send_wdata[21 + 20*s +: 8];
+                    slope_gain_q[8*s +: 8]  <= send_wdata[29 + 20*s +: 8];
+                end
+                if (write_mask[6 + s]) begin
+                    width_base_q[12*s +: 12] <= send_wdata[97 + 16*s +: 12];
+                    width_gain_q[4*s +: 4]   <= send_wdata[109 + 16*s +: 4];
+                end
+                if (write_mask[10 + s]) begin
+                    t0_q[16*s +: 16] <= send_wdata[161 + 16*s +: 16];
                 end
             end
         end

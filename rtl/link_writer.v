@@ -14,6 +14,7 @@ module link_writer (
     input          timeout_clear,
     output [7:0]   newest,
     output [319:0] fill,
+    output [31:0]  opened,
     output         a0_men,
     output         a1_men,
     output [8:0]   a_addr,
@@ -32,6 +33,7 @@ module link_writer (
     reg  [7:0]  newest_q;
     reg         started_q;
     reg  [4:0]  fill_q [0:63];
+    reg  [31:0] opened_q;
     reg         cutoff_valid_q;
     reg  [7:0]  cutoff_q;
     reg         timeout_flag_q;
@@ -109,19 +111,22 @@ module link_writer (
     assign a_addr = {row, slot_count[3:0]};
     assign a_din  = word_q;
 
-    // fill counts, one enable per entry
+    // fill counts, one enable per entry. A row is read only once a marker has
+    // opened it since reset, so the counts themselves need no reset.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (entry = 0; entry < 64; entry = entry + 1) begin
+            opened_q <= 32'd0;
+        end else if (marker) begin
+            opened_q[row] <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (entry = 0; entry < 64; entry = entry + 1) begin
+            if (marker && (entry[4:0] == row)) begin
                 fill_q[entry] <= 5'd0;
-            end
-        end else begin
-            for (entry = 0; entry < 64; entry = entry + 1) begin
-                if (marker && (entry[4:0] == row)) begin
-                    fill_q[entry] <= 5'd0;
-                end else if (write && (entry[5] == group) && (entry[4:0] == row)) begin
-                    fill_q[entry] <= slot_count + 5'd1;
-                end
+            end else if (write && (entry[5] == group) && (entry[4:0] == row)) begin
+                fill_q[entry] <= slot_count + 5'd1;
             end
         end
     end
@@ -134,14 +139,16 @@ module link_writer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cutoff_valid_q <= 1'b0;
-            cutoff_q       <= 8'd0;
         end else if (cutoff_event) begin
             cutoff_valid_q <= 1'b1;
-            if (raise) begin
-                cutoff_q <= cutoff_end;
-            end
         end else if (cutoff_valid_q && passed) begin
             cutoff_valid_q <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (cutoff_event && raise) begin
+            cutoff_q <= cutoff_end;
         end
     end
 
@@ -183,6 +190,7 @@ module link_writer (
 
     assign link_ready     = ready_q;
     assign newest         = newest_q;
+    assign opened         = opened_q;
     assign timeout_flag   = timeout_flag_q;
     assign overflow_count = overflow_q;
     assign late_count     = late_q;

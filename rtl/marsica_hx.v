@@ -258,6 +258,7 @@ module marsica_hx #(
     // core nets between the units
     wire [31:0]          newest;
     wire [1279:0]        fill;
+    wire [127:0]         opened;
     wire [3:0]           cand_hold_now;
     wire [3:0]           cand_hold_next;
     wire [3:0]           road_hold_now;
@@ -277,10 +278,9 @@ module marsica_hx #(
     wire                 road_valid;
     wire                 road_take;
     wire [7:0]           road_tag;
-    wire [4:0]           road_crossing;
     wire [31:0]          road_x;
-    wire [7:0]           road_pre;
-    wire [7:0]           road_post;
+    wire [31:0]          road_start;
+    wire [31:0]          road_end;
     wire [87:0]          road_centre;
     wire [63:0]          road_slope;
     wire [47:0]          road_width;
@@ -308,7 +308,7 @@ module marsica_hx #(
 
     wire [LANES-1:0]     lane_clk;
     wire [LANES-1:0]     lane_load;
-    wire [4*103-1:0]     load_bus;
+    wire [4*110-1:0]     load_bus;
     wire [LANES-1:0]     lane_busy;
     wire [2*LANES-1:0]   req_valid;
     wire [18*LANES-1:0]  req_addr;
@@ -347,6 +347,7 @@ module marsica_hx #(
                 .timeout_clear  (st_timeout_clear[station]),
                 .newest         (newest[station*8 +: 8]),
                 .fill           (fill[station*320 +: 320]),
+                .opened         (opened[station*32 +: 32]),
                 .a0_men         (a_men[station*2]),
                 .a1_men         (a_men[station*2+1]),
                 .a_addr         (a_addr[station*9 +: 9]),
@@ -388,10 +389,9 @@ module marsica_hx #(
         .road_valid      (road_valid),
         .road_take       (road_take),
         .road_tag        (road_tag),
-        .road_crossing   (road_crossing),
         .road_x          (road_x),
-        .road_pre        (road_pre),
-        .road_post       (road_post),
+        .road_start      (road_start),
+        .road_end        (road_end),
         .road_centre     (road_centre),
         .road_slope      (road_slope),
         .road_width      (road_width),
@@ -413,10 +413,9 @@ module marsica_hx #(
         .road_valid      (road_valid),
         .road_take       (road_take),
         .road_tag        (road_tag),
-        .road_crossing   (road_crossing),
         .road_x          (road_x),
-        .road_pre        (road_pre),
-        .road_post       (road_post),
+        .road_start      (road_start),
+        .road_end        (road_end),
         .road_centre     (road_centre),
         .road_slope      (road_slope),
         .road_width      (road_width),
@@ -424,6 +423,7 @@ module marsica_hx #(
         .road_hi         (road_hi),
         .newest          (newest),
         .fill            (fill),
+        .opened          (opened),
         .hold_now        (road_hold_now),
         .hold_next       (road_hold_next),
         .cutoff_event    (cutoff_event),
@@ -585,10 +585,11 @@ module marsica_hx #(
                 .clk           (lane_clk[lane]),
                 .rst_n         (core_rst_n_sync),
                 .load          (lane_load[lane]),
-                .load_bus      (load_bus[STATION*103 +: 103]),
+                .load_bus      (load_bus[STATION*110 +: 110]),
                 .busy          (lane_busy[lane]),
                 .newest        (newest[STATION*8 +: 8]),
                 .fill          (fill[STATION*320 +: 320]),
+                .opened        (opened[STATION*32 +: 32]),
                 .req_valid     (req_valid[lane*2 +: 2]),
                 .req_addr      (req_addr[lane*18 +: 18]),
                 .served        (served[lane*2 +: 2]),

@@ -10,10 +10,9 @@ module read_sched #(
     input                              road_valid,
     output                             road_take,
     input  [7:0]                       road_tag,
-    input  [4:0]                       road_crossing,
     input  [31:0]                      road_x,
-    input  [7:0]                       road_pre,
-    input  [7:0]                       road_post,
+    input  [31:0]                      road_start,
+    input  [31:0]                      road_end,
     input  [87:0]                      road_centre,
     input  [63:0]                      road_slope,
     input  [47:0]                      road_width,
@@ -21,13 +20,14 @@ module read_sched #(
     input  [47:0]                      road_hi,
     input  [31:0]                      newest,
     input  [1279:0]                    fill,
+    input  [127:0]                     opened,
     output [3:0]                       hold_now,
     output [3:0]                       hold_next,
     output [3:0]                       cutoff_event,
     output [3:0]                       cutoff_now,
     output [31:0]                      cutoff_end,
     output [4*LANES_PER_STATION-1:0]   lane_load,
-    output [4*103-1:0]                 load_bus,
+    output [4*110-1:0]                 load_bus,
     input  [4*LANES_PER_STATION-1:0]   lane_busy,
     input  [8*LANES_PER_STATION-1:0]   req_valid,
     input  [72*LANES_PER_STATION-1:0]  req_addr,
@@ -50,8 +50,8 @@ module read_sched #(
 );
 
     localparam LPS    = LANES_PER_STATION;
-    localparam ROAD_W = 91;
-    localparam LOAD_W = 103;
+    localparam ROAD_W = 98;
+    localparam LOAD_W = 110;
     localparam QDEPTH = 2;
 
     genvar station;
@@ -134,61 +134,66 @@ module read_sched #(
     // ------------------------------------------------------------------
     // new road, per station
 
-    wire [31:0] road_start;
-    wire [31:0] road_end;
     wire [63:0] road_size;
     wire [3:0]  road_stale;
 
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_new
-            wire [7:0]  x     = road_x[station*8 +: 8];
-            wire [1:0]  pre   = road_pre[station*2 +: 2];
-            wire [1:0]  post  = road_post[station*2 +: 2];
+            wire [7:0]  start = road_start[station*8 +: 8];
+            wire [7:0]  span  = road_end[station*8 +: 8] - start;
             wire [11:0] lo    = road_lo[station*12 +: 12];
             wire [11:0] hi    = road_hi[station*12 +: 12];
             wire [12:0] tubes = {1'b0, hi} - {1'b0, lo} + 13'd1;
-            wire [2:0]  crossings = {1'b0, pre} + {1'b0, post} + 3'd1;
-            wire [7:0]  age   = newest[station*8 +: 8] - road_start[station*8 +: 8];
+            wire [2:0]  crossings = span[2:0] + 3'd1;
+            wire [7:0]  age   = newest[station*8 +: 8] - start;
 
-            assign road_start[station*8 +: 8]  = x - {6'd0, pre};
-            assign road_end[station*8 +: 8]    = x + {6'd0, post};
             assign road_size[station*16 +: 16] = tubes * crossings;
             assign road_stale[station]         = ~age[7] & (age[6:5] != 2'b00);
         end
     endgenerate
 
     // ------------------------------------------------------------------
-    // duplicate test against the history, two entries a cycle, ending at the last valid entry
+    // duplicate test against the history, two entries a cycle. The shared
+    // tubes and crossings are registered, and the overlap is tested against
+    // the new road's size in the next cycle.
 
-    reg  [1:0]   step_q;
+    reg  [2:0]   step_q;
+    reg          compare_q;
+    reg  [1:0]   compare_valid_q;
+    reg  [127:0] shared_q;
     reg          dup_found_q;
+    reg          act_q;
+    reg          act_dispatch_q;
+    reg          act_stale_q;
+    reg          act_dup_q;
     reg  [7:0]   history_valid_q;
     reg  [159:0] history_q [0:7];
     reg  [15:0]  dup_q;
     reg  [15:0]  stale_q;
 
-    reg  [7:0] later_mask;
+    reg  [7:0] remaining_mask;
 
     always @(*) begin
         case (step_q)
-            2'd0:    later_mask = 8'hfc;
-            2'd1:    later_mask = 8'hf0;
-            2'd2:    later_mask = 8'hc0;
-            default: later_mask = 8'h00;
+            3'd0:    remaining_mask = 8'hff;
+            3'd1:    remaining_mask = 8'hfc;
+            3'd2:    remaining_mask = 8'hf0;
+            3'd3:    remaining_mask = 8'hc0;
+            default: remaining_mask = 8'h00;
         endcase
     end
 
     wire [3:0] can_accept;
-    wire       start  = road_valid & (step_q != 2'd0 || (&can_accept));
-    wire       decide = start & ~(|(history_valid_q & later_mask));
+    wire       waiting = road_valid & ~act_q;
+    wire       issue   = waiting & cfg_dup_enable & (|(history_valid_q & remaining_mask));
+    wire       decide  = waiting & ~issue & (&can_accept);
 
-    wire [1:0] entry_dup;
+    wire [127:0] shared;
+    wire [1:0]   entry_dup;
 
     generate
         for (index = 0; index < 2; index = index + 1) begin : g_unit
-            wire [2:0]   entry_number = {step_q, index[0]};
-            wire         entry_valid  = history_valid_q[entry_number];
-            wire [159:0] entry        = history_q[entry_number];
+            wire [159:0] entry = history_q[{step_q[1:0], index[0]}];
             wire [3:0]   covered;
 
             for (station = 0; station < 4; station = station + 1) begin : g_pair
@@ -205,52 +210,79 @@ module read_sched #(
                 wire [11:0] shared_hi  = (new_hi < old_hi) ? new_hi : old_hi;
                 wire [12:0] tubes      = (shared_hi >= shared_lo) ? ({1'b0, shared_hi} - {1'b0, shared_lo} + 13'd1) : 13'd0;
 
-                wire [7:0]  start_gap  = old_start - new_start;
-                wire [7:0]  end_gap    = old_end - new_end;
+                wire [7:0]  start_gap    = old_start - new_start;
+                wire [7:0]  end_gap      = old_end - new_end;
                 wire [7:0]  shared_start = start_gap[7] ? new_start : old_start;
                 wire [7:0]  shared_end   = end_gap[7] ? old_end : new_end;
-                wire [7:0]  spread     = shared_end - shared_start;
-                wire [2:0]  crossings  = spread[7] ? 3'd0 : spread[2:0] + 3'd1;
+                wire [7:0]  spread       = shared_end - shared_start;
+                wire [2:0]  crossings    = spread[7] ? 3'd0 : spread[2:0] + 3'd1;
 
-                wire [16:0] overlap    = tubes * crossings;
+                assign shared[(index*4 + station)*13 +: 13]       = tubes;
+                assign shared[104 + (index*4 + station)*3 +: 3]   = crossings;
+
+                // second stage
+                wire [12:0] tubes_q     = shared_q[(index*4 + station)*13 +: 13];
+                wire [2:0]  crossings_q = shared_q[104 + (index*4 + station)*3 +: 3];
+                wire [16:0] overlap     = tubes_q * crossings_q;
 
                 assign covered[station] = {overlap, 1'b0} > {2'b00, road_size[station*16 +: 16]};
             end
 
             wire [2:0] votes = {2'b00, covered[0]} + {2'b00, covered[1]} + {2'b00, covered[2]} + {2'b00, covered[3]};
 
-            assign entry_dup[index] = entry_valid & (votes >= 3'd3);
+            assign entry_dup[index] = compare_valid_q[index] & (votes >= 3'd3);
         end
     endgenerate
 
     wire stale    = |road_stale;
-    wire dup      = cfg_dup_enable & (dup_found_q | (|entry_dup));
-    wire dispatch = decide & ~stale & ~dup;
+    wire dup      = cfg_dup_enable & (dup_found_q | (compare_q & (|entry_dup)));
+    wire dispatch = act_dispatch_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            step_q      <= 2'd0;
-            dup_found_q <= 1'b0;
-            dup_q       <= 16'd0;
-            stale_q     <= 16'd0;
+            step_q         <= 3'd0;
+            compare_q      <= 1'b0;
+            dup_found_q    <= 1'b0;
+            act_q          <= 1'b0;
+            act_dispatch_q <= 1'b0;
+            act_stale_q    <= 1'b0;
+            act_dup_q      <= 1'b0;
+            dup_q          <= 16'd0;
+            stale_q        <= 16'd0;
         end else begin
-            if (decide) begin
-                step_q      <= 2'd0;
+            compare_q      <= issue;
+            act_q          <= decide;
+            act_dispatch_q <= decide & ~stale & ~dup;
+            act_stale_q    <= decide & stale;
+            act_dup_q      <= decide & ~stale & dup;
+            if (act_q) begin
+                step_q      <= 3'd0;
                 dup_found_q <= 1'b0;
-            end else if (start) begin
-                step_q      <= step_q + 2'd1;
-                dup_found_q <= dup_found_q | (|entry_dup);
+            end else begin
+                if (issue) begin
+                    step_q <= step_q + 3'd1;
+                end
+                if (compare_q && (|entry_dup)) begin
+                    dup_found_q <= 1'b1;
+                end
             end
-            if (decide && stale) begin
+            if (act_stale_q) begin
                 stale_q <= stale_q + 16'd1;
             end
-            if (decide && !stale && dup) begin
+            if (act_dup_q) begin
                 dup_q <= dup_q + 16'd1;
             end
         end
     end
 
-    assign road_take = decide;
+    always @(posedge clk) begin
+        if (issue) begin
+            shared_q        <= shared;
+            compare_valid_q <= history_valid_q[{step_q[1:0], 1'b0} +: 2];
+        end
+    end
+
+    assign road_take = act_q;
 
     // history, newest first; an entry leaves 64 crossings after its station-0 window start
     wire [159:0] new_entry;
@@ -310,10 +342,9 @@ module read_sched #(
                                       road_width[station*12 +: 12],
                                       road_slope[station*16 +: 16],
                                       road_centre[station*22 +: 22],
-                                      road_post[station*2 +: 2],
-                                      road_pre[station*2 +: 2],
+                                      road_end[station*8 +: 8],
+                                      road_start[station*8 +: 8],
                                       road_x[station*8 +: 8],
-                                      road_crossing,
                                       road_tag};
 
             // first fill counts looked up here, so that a lane loaded straight from
@@ -321,8 +352,9 @@ module read_sched #(
             wire [7:0]   x         = road_x[station*8 +: 8];
             wire [7:0]   behind    = newest[station*8 +: 8] - x;
             wire         closed    = ~behind[7] & (behind != 8'd0);
-            wire [4:0]   fill_0    = fill[station*320 + {1'b0, x[4:0]}*5 +: 5];
-            wire [4:0]   fill_1    = fill[station*320 + {1'b1, x[4:0]}*5 +: 5];
+            wire         written   = opened[station*32 + x[4:0]];
+            wire [4:0]   fill_0    = fill[station*320 + {1'b0, x[4:0]}*5 +: 5] & {5{written}};
+            wire [4:0]   fill_1    = fill[station*320 + {1'b1, x[4:0]}*5 +: 5] & {5{written}};
 
             wire [LPS-1:0] free = ~lane_busy[station*LPS +: LPS];
             reg  [1:0]     first_free;
@@ -368,8 +400,8 @@ module read_sched #(
                 assign lane_load[station*LPS + index] = (pop | direct) & (first_free == index);
             end
 
-            assign queue_start[station*16 +: 8]   = entry_q[0][20:13] - {6'd0, entry_q[0][22:21]};
-            assign queue_start[station*16+8 +: 8] = entry_q[1][20:13] - {6'd0, entry_q[1][22:21]};
+            assign queue_start[station*16 +: 8]   = entry_q[0][23:16];
+            assign queue_start[station*16+8 +: 8] = entry_q[1][23:16];
             assign queue_valid_0[station] = count_q != 2'd0;
             assign queue_valid_1[station] = count_q == 2'd2;
         end

@@ -18,10 +18,9 @@ module road_gen (
     output         road_valid,
     input          road_take,
     output [7:0]   road_tag,
-    output [4:0]   road_crossing,
     output [31:0]  road_x,
-    output [7:0]   road_pre,
-    output [7:0]   road_post,
+    output [31:0]  road_start,
+    output [31:0]  road_end,
     output [87:0]  road_centre,
     output [63:0]  road_slope,
     output [47:0]  road_width,
@@ -55,7 +54,7 @@ module road_gen (
         end else begin
             ready_q    <= ready_d;
             in_valid_q <= take;
-            if (take) begin
+            if (in_valid_q) begin
                 cands_q <= cands_q + 16'd1;
             end
         end
@@ -268,8 +267,8 @@ module road_gen (
     reg  [7:0]   s3_tag_q;
     reg  [4:0]   s3_crossing_q;
     reg  [11:0]  s3_x_high_q;
-    reg  [7:0]   s3_pre_q;
-    reg  [7:0]   s3_post_q;
+    reg  [31:0]  s3_start_q;
+    reg  [31:0]  s3_end_q;
     reg  [87:0]  s3_centre_q;
     reg  [63:0]  s3_slope_q;
     reg  [47:0]  s3_width_q;
@@ -280,9 +279,16 @@ module road_gen (
 
     wire [47:0] span_lo;
     wire [47:0] span_hi;
+    wire [31:0] window_start;
+    wire [31:0] window_end;
 
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_span
+            wire [7:0] x = {s2_x_high_q[station*3 +: 3], s2_crossing_q};
+
+            assign window_start[station*8 +: 8] = x - {6'd0, s2_pre_q[station*2 +: 2]};
+            assign window_end[station*8 +: 8]   = x + {6'd0, s2_post_q[station*2 +: 2]};
+
             wire [23:0] centre_wide = {2'b00, s2_centre_q[station*22 +: 22]};
             wire [23:0] low_sum     = centre_wide + {{6{s2_low_q[station*18+17]}}, s2_low_q[station*18 +: 18]};
             wire [23:0] high_sum    = centre_wide + {{6{s2_high_q[station*18+17]}}, s2_high_q[station*18 +: 18]};
@@ -305,8 +311,8 @@ module road_gen (
             s3_tag_q      <= s2_tag_q;
             s3_crossing_q <= s2_crossing_q;
             s3_x_high_q   <= s2_x_high_q;
-            s3_pre_q      <= s2_pre_q;
-            s3_post_q     <= s2_post_q;
+            s3_start_q    <= window_start;
+            s3_end_q      <= window_end;
             s3_centre_q   <= s2_centre_q;
             s3_slope_q    <= s2_slope_q;
             s3_width_q    <= s2_width_q;
@@ -318,11 +324,10 @@ module road_gen (
     assign cand_ready    = ready_q;
     assign road_valid    = s3_valid_q;
     assign road_tag      = s3_tag_q;
-    assign road_crossing = s3_crossing_q;
     assign road_x        = {s3_x_high_q[11:9], s3_crossing_q, s3_x_high_q[8:6], s3_crossing_q,
                             s3_x_high_q[5:3], s3_crossing_q, s3_x_high_q[2:0], s3_crossing_q};
-    assign road_pre      = s3_pre_q;
-    assign road_post     = s3_post_q;
+    assign road_start    = s3_start_q;
+    assign road_end      = s3_end_q;
     assign road_centre   = s3_centre_q;
     assign road_slope    = s3_slope_q;
     assign road_width    = s3_width_q;

@@ -2,10 +2,11 @@ module road_lane (
     input          clk,
     input          rst_n,
     input          load,
-    input  [102:0] load_bus,
+    input  [109:0] load_bus,
     output         busy,
     input  [7:0]   newest,
     input  [319:0] fill,
+    input  [31:0]  opened,
     output [1:0]   req_valid,
     output [17:0]  req_addr,
     input  [1:0]   served,
@@ -55,9 +56,7 @@ module road_lane (
     wire [1:0] pass;
     wire [77:0] word;
 
-    wire [7:0] load_x    = load_bus[20:13];
-    wire [1:0] load_pre  = load_bus[22:21];
-    wire [1:0] load_post = load_bus[24:23];
+    wire [7:0] load_x = load_bus[15:8];
 
     // one end word at a time in the fifo, so that two tags cover its words
     wire        finish   = busy_q & (&done) & (pending_q == 4'd0) & (count_q != DEPTH) & ~end_stored_q;
@@ -73,16 +72,12 @@ module road_lane (
             timed_out_q <= 1'b0;
             event_q     <= 1'b0;
             prepare_q   <= 2'd0;
-            timer_q     <= 16'd0;
-            sent_q      <= 8'd0;
         end else begin
             event_q <= expire;
             if (load) begin
                 busy_q      <= 1'b1;
                 timed_out_q <= 1'b0;
                 prepare_q   <= 2'd1;
-                timer_q     <= load_bus[90:75];
-                sent_q      <= 8'd0;
             end else begin
                 if (finish) begin
                     busy_q <= 1'b0;
@@ -93,11 +88,20 @@ module road_lane (
                 if (prepare_q != 2'd0) begin
                     prepare_q <= prepare_q + 2'd1;
                 end
-                if (busy_q && timer_q != 16'd0) begin
-                    timer_q <= timer_q - 16'd1;
-                end
-                sent_q <= sent_q + {7'd0, pass[0]} + {7'd0, pass[1]};
             end
+        end
+    end
+
+    // the timer and the sent count are loaded with the road, so they need no reset
+    always @(posedge clk) begin
+        if (load) begin
+            timer_q <= load_bus[97:82];
+            sent_q  <= 8'd0;
+        end else begin
+            if (busy_q && timer_q != 16'd0) begin
+                timer_q <= timer_q - 16'd1;
+            end
+            sent_q <= sent_q + {7'd0, pass[0]} + {7'd0, pass[1]};
         end
     end
 
@@ -109,11 +113,11 @@ module road_lane (
             tag_q          <= load_bus[7:0];
             crossing_q     <= load_bus[12:8];
             x_q            <= load_x;
-            start_q        <= load_x - {6'd0, load_pre};
-            end_q          <= load_x + {6'd0, load_post};
-            slope_q        <= load_bus[62:47];
-            width16_q      <= {load_bus[74:63], 4'd0};
-            predicted_q[0] <= {2'b00, load_bus[46:25]};
+            start_q        <= load_bus[23:16];
+            end_q          <= load_bus[31:24];
+            slope_q        <= load_bus[69:54];
+            width16_q      <= {load_bus[81:70], 4'd0};
+            predicted_q[0] <= {2'b00, load_bus[53:32]};
         end else if (prepare_q != 2'd0) begin
             predicted_q[prepare_q] <= predicted_q[prepare_q - 2'd1] + slope_wide;
         end
@@ -132,7 +136,7 @@ module road_lane (
             reg       back_q;
             reg       done_q;
 
-            wire [4:0] lookup  = fill[(group*32 + cross_q[4:0])*5 +: 5];
+            wire [4:0] lookup  = fill[(group*32 + cross_q[4:0])*5 +: 5] & {5{opened[cross_q[4:0]]}};
             wire [7:0] behind  = newest - cross_q;
             wire       closed  = ~behind[7] & (behind != 8'd0);
             wire [7:0] over    = cross_q - limit_q;
@@ -145,8 +149,8 @@ module road_lane (
             wire       advance = entered_q ? (served[group] & (slot_q + 4'd1 == stored_q[3:0])) :
                                              ((ready & (lookup == 5'd0)) | beyond);
 
-            wire [4:0] first_fill  = load_bus[93 + group*5 +: 5];
-            wire       first_valid = load_bus[91 + group];
+            wire [4:0] first_fill  = load_bus[100 + group*5 +: 5];
+            wire       first_valid = load_bus[98 + group];
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -229,8 +233,13 @@ module road_lane (
             wire [17:0] residual = excess[18] ? shortage[17:0] : excess[17:0];
             wire [2:0]  grade    = (residual[17:9] != 9'd0) ? 3'd7 : residual[8:6];
 
+            // the width is tested on both signs at once instead of on the residual, to keep the
+            // pass decision, which steers the fifo write, one adder deep
+            wire [19:0] above    = {2'b00, c6_distance_q} - {4'd0, radius} - {4'd0, width16_q} - 20'd1;
+            wire [19:0] below    = {4'd0, radius} - {2'b00, c6_distance_q} - {4'd0, width16_q} - 20'd1;
+
             assign resolved[group] = c6_valid_q;
-            assign pass[group]     = c6_valid_q & c6_hit & (residual <= {2'b00, width16_q});
+            assign pass[group]     = c6_valid_q & c6_hit & above[19] & below[19];
             assign word[group*39 +: 39] = {c6_data[34:30], group[0], c6_data[29:16], radius, grade};
         end
     endgenerate
