@@ -22,10 +22,14 @@ module mbist_collar #(
     output             fail
 );
 
-    wire [WIDTH-1:0] read_data;
-    wire             compare_enable;
-    wire             mismatch;
+    reg  [WIDTH-1:0] read_a_q;
+    reg  [WIDTH-1:0] read_b_q;
+    reg              port_b_q;
+    reg              compare_q;
+    reg              expect_q;
     reg              fail_q;
+
+    wire             compare_enable;
 
     assign pattern = {WIDTH{bist_wdata}};
     assign mask    = {WIDTH{1'b1}};
@@ -33,23 +37,34 @@ module mbist_collar #(
     // a single-port RAM has only phase A, so reads in phase B are not its own
     generate
         if (TWO_PORT) begin : g_two_port
-            assign read_data      = bist_en_b ? dout_b : dout_a;
             assign compare_enable = bist_cmp;
         end else begin : g_one_port
-            assign read_data      = dout_a;
             assign compare_enable = bist_cmp & bist_en_a;
         end
     endgenerate
 
-    assign mismatch = |(read_data ^ {WIDTH{bist_exp}});
+    // read data straight into registers beside the RAM, compared a cycle later
+    always @(posedge clk) begin
+        read_a_q <= dout_a;
+        read_b_q <= dout_b;
+        port_b_q <= bist_en_b;
+        expect_q <= bist_exp;
+    end
+
+    wire [WIDTH-1:0] read_data = (TWO_PORT && port_b_q) ? read_b_q : read_a_q;
+    wire             mismatch  = |(read_data ^ {WIDTH{expect_q}});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fail_q <= 1'b0;
-        end else if (bist_clear) begin
-            fail_q <= 1'b0;
-        end else if (compare_enable && mismatch) begin
-            fail_q <= 1'b1;
+            compare_q <= 1'b0;
+            fail_q    <= 1'b0;
+        end else begin
+            compare_q <= compare_enable;
+            if (bist_clear) begin
+                fail_q <= 1'b0;
+            end else if (compare_q && mismatch) begin
+                fail_q <= 1'b1;
+            end
         end
     end
 

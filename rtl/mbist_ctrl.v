@@ -25,6 +25,7 @@ module mbist_ctrl (
     localparam MARCH = 3'd3;
     localparam DRAIN = 3'd4;
     localparam LEAVE = 3'd5;
+    localparam FLUSH = 3'd6;
 
     localparam LAST_ELEMENT = 3'd5;
 
@@ -190,9 +191,14 @@ module mbist_ctrl (
                 end
 
                 DRAIN: begin
-                    state  <= LEAVE;
+                    state  <= FLUSH;
                     en_a_q <= 1'b0;
                     en_b_q <= 1'b0;
+                end
+
+                // the collars compare a cycle after the read data is out
+                FLUSH: begin
+                    state <= LEAVE;
                 end
 
                 LEAVE: begin
