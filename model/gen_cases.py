@@ -691,9 +691,29 @@ def case_review():
     s.drain()
     s.cand(x, position, bend, quality)
     s.drain()
+
+    # Calibration addresses: a drift and its nine neighbours that differ from
+    # it in one bit, each with its own radius, in every RAM. A road with no
+    # bend has its centre on the wire, so every hit of layer 0 passes.
+    walk = [CAL_WALK_BASE] + [CAL_WALK_BASE ^ (1 << bit) for bit in range(9)]
+    for bank in range(8):
+        s.calibrate(bank, walk, table=lambda bank, drift: 40 + 16 * walk.index(drift) + 2 * bank)
+    for station in range(mm.STATIONS):
+        s.marker(station)
+        for group in (0, 1):
+            for drift in walk:
+                s.hit(station, group, 0, 1300, drift)
+    x = s.count[0]
+    s.markers(4, idle=0)
+    s.drain()
+    s.cand(x, 4 * 1300)
+    s.drain()
     s.write(mm.CTRL, 1)
     s.counters(('CANDS', 'DUP', 'STALE', 'LINKERR', 'OVERFLOW', 'OUTTIME', 'LATE', 'STATUS'))
     return s
+
+
+CAL_WALK_BASE = 0xAA
 
 
 
@@ -780,12 +800,21 @@ def case_stall():
     # A time-out in every lane. Link 3 catches up, then every link is paused
     # with three roads waiting in each station on the crossing after the
     # newest. The wait of 1,300 cycles lets three time-outs run one after
-    # another, so every road times out even with one lane per station.
+    # another, so every road times out even with one lane per station. The
+    # second round ends its windows on the other parity, and each round sends
+    # one late hit per link for the window end.
     s.write(mm.CTRL, 1)
     s.write(mm.TIMEOUT, 300)
     s.write(mm.STATUS, 0xF)
     while s.count[3] < s.count[0]:
         s.marker(3)
+    for _ in range(2):
+        timeout_round(s)
+    s.counters(('CANDS', 'DUP', 'STALE', 'STATUS', 'LATE', 'LINKERR', 'OVERFLOW'))
+    return s
+
+
+def timeout_round(s):
     for station in range(mm.STATIONS):
         s.marker(station)
         for road in range(3):
@@ -808,8 +837,6 @@ def case_stall():
         s.hit(station, 0, 2, 2000, DRIFTS[0])
     s.markers(2, idle=0)
     s.drain()
-    s.counters(('CANDS', 'DUP', 'STALE', 'STATUS', 'LATE', 'LINKERR', 'OVERFLOW'))
-    return s
 
 
 def case_backpressure():
@@ -862,7 +889,7 @@ def case_backpressure():
     while (s.count[0] + 1) % 256 != 60:
         s.markers(1, idle=0)
     for round_number in range(8):
-        hold_round(s, round_number % 2, round_number // 4)
+        hold_round(s, round_number % 2, round_number // 4, HOLD_HITS - (round_number // 2) % 2)
     s.counters(('CANDS', 'DUP', 'STALE', 'STATUS'))
     return s
 
@@ -875,13 +902,15 @@ HOLD_HITS = 14
 WAIT_LIMIT = 4
 
 
-def hold_round(s, earliest, parity):
+def hold_round(s, earliest, parity, hits):
     """Two roads per station, one for each lane of the smallest build, each
     with 14 passing hits per tube group in its own crossing, more than a
     lane holds while its stream is stopped. The road loaded ``earliest``
-    (0 or 1) has the earliest window start B and hits of one group only
-    (group ``parity`` in even stations), so that one walk alone needs B, and
-    every link must hold at B + 31 until that road is read. Hits sent for
+    (0 or 1) has the earliest window start B and ``hits`` hits of one group
+    only (group ``parity`` in even stations), so that one walk alone needs B,
+    and every link must hold at B + 31 until that road is read. Its count
+    changes every second round, which moves the place where each lane's full
+    output FIFO wraps. Hits sent for
     B + 32 to B + 34 would overwrite what the roads have still to read.
     Eight rounds give each lane and group a window start on both sides of
     128, and the counts pass 256.
@@ -902,7 +931,7 @@ def hold_round(s, earliest, parity):
             s.marker(station)
             for road in range(2):
                 if crossing == crossings[road]:
-                    count = HOLD_HITS
+                    count = hits if road == earliest else HOLD_HITS
                 elif crossing == crossings[road] - 1:
                     count = 2
                 else:
