@@ -95,3 +95,5 @@ check-layout: $(PLACE_DB)
 
 ci-flow: STRICT := 1
 ci-flow: synth floorplan place check-layout
+
+-include mk/backend.mk

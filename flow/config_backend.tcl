@@ -33,12 +33,13 @@ set sram_clock_tolerance 0.15
 set sram_clock_aim 0.3
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_repeater sg13g2_buf_8
-set sram_clock_delay sg13g2_dlygate4sd1_1
+# delay cells, each used once the shortfall exceeds its figure in ns
+set sram_clock_delays {sg13g2_dlygate4sd1_1 0.0 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd3_1 0.7}
 set sram_clock_repeater_distance 250.0
 set sram_clock_buffer_delay 0.2
 # late arrival per um of a repeated clock wire at the slow corner
 set sram_clock_wire_delay 0.0008
-set sram_clock_max_delays 6
+set sram_clock_max_delays 8
 
 # timing repair
 set setup_margin 0.05

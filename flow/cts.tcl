@@ -198,8 +198,15 @@ for {set round 1} {$round <= $sram_clock_max_delays} {incr round} {
   dict for {inst_name entry} $sram_report {
     lassign $entry buffer feed_net x y name
     set clock_term [lindex [dict get $sram_terms_by_inst $inst_name] 0]
-    if {[pin_arrival $clock_term] >= $sram_target - $sram_clock_tolerance} continue
-    set delay [add_cell $sram_clock_delay ${name}_delay_$round $x [expr {$y - 3.0}]]
+    set shortfall [expr {$sram_target - [pin_arrival $clock_term]}]
+    if {$shortfall <= $sram_clock_tolerance} continue
+    set delay_cell [lindex $sram_clock_delays 0]
+    foreach {cell least} $sram_clock_delays {
+      if {$shortfall > $least} {
+        set delay_cell $cell
+      }
+    }
+    set delay [add_cell $delay_cell ${name}_delay_$round $x [expr {$y - 3.0}]]
     set delayed_net [clock_net ${name}_delayed_$round]
     [cell_term $buffer INPUT] disconnect
     [cell_term $delay INPUT] connect $feed_net
@@ -222,7 +229,6 @@ dict for {inst_name entry} $sram_report {
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clocks core_clk -digits 3
-report_clock_skew -setup -digits 3
 
 # Port budgets count from the registers' mean clock arrival, which the SDC
 # finds only once the tree is built, so it is read again.

@@ -22,21 +22,20 @@ set_routing_layers -signal $routing_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete -force $out/congestion.rpt
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
 # Overflow left after global routing makes detailed routing crawl and end
 # with shorts, so the stage stops here instead.
 set overflow 0
-if {[file exists $out/congestion.rpt]} {
+if {[file exists $out/congestion.rpt] && [file size $out/congestion.rpt] > 0} {
   set channel [open $out/congestion.rpt]
-  set overflow [regexp -all -line {^violation type} [read $channel]]
+  set overflow [llength [regexp -all -inline -line {^violation type.*$} [read $channel]]]
   close $channel
+  utl::error FLW 60 "global route left congestion ($overflow markers), see $out/congestion.rpt"
 }
-puts "global route overflow markers: $overflow"
-if {$overflow > 0} {
-  utl::error FLW 60 "global route left $overflow congested cells, see $out/congestion.rpt"
-}
+puts "global route overflow: none"
 
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
@@ -56,7 +55,7 @@ check_antennas -report_file $out/antenna.rpt
 set markers 0
 if {[file exists $out/drc.rpt]} {
   set channel [open $out/drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel]]
+  set markers [llength [regexp -all -inline -line {^violation type.*$} [read $channel]]]
   close $channel
 }
 puts "detailed route violations: $markers"
