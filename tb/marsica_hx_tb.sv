@@ -303,8 +303,7 @@ module marsica_hx_tb;
   bit road_ended [STATIONS][256];
   longint number_of_tag [256];
 
-  // wait limit: every road of an accepted candidate with words still to come sends its next
-  // word by a deadline
+  // wait limit on the next word of every road in flight
   bit tag_live [256];
   longint road_deadline [STATIONS][256];
   longint wait_deadline = -1;
