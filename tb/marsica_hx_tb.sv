@@ -317,6 +317,7 @@ module marsica_hx_tb;
 
   task automatic arm_wait_limit(input int cycles);
     int index;
+    int roads = 0;
     logic [7:0] tag;
     wait_limit = cycles;
     wait_deadline = cycle + longint'(cycles);
@@ -324,10 +325,14 @@ module marsica_hx_tb;
       for (int i = station_first[s]; i < station_count[s]; i++) begin
         index = station_list[s][i];
         tag = exp_mem[index][46:39];
-        if (!exp_taken[index] && tag_live[tag] && !road_ended[s][tag])
+        if (!exp_taken[index] && tag_live[tag] && !road_ended[s][tag] && road_deadline[s][tag] < 0) begin
           road_deadline[s][tag] = wait_deadline;
+          roads++;
+        end
       end
     end
+    if (roads == 0)
+      fail("wait limit set with no road in flight");
   endtask
 
   task automatic check_wait_limit();
