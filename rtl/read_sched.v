@@ -154,13 +154,15 @@ module read_sched #(
 
     // ------------------------------------------------------------------
     // duplicate test against the history, two entries a cycle. The shared
-    // tubes and crossings are registered, and the overlap is tested against
-    // the new road's size in the next cycle.
+    // tubes and crossings and the new road's size are registered, the overlap
+    // is tested in the next cycle, and the verdict is registered before the
+    // decision.
 
     reg  [2:0]   step_q;
     reg          compare_q;
     reg  [1:0]   compare_valid_q;
     reg  [127:0] shared_q;
+    reg  [63:0]  size_q;
     reg          dup_found_q;
     reg          act_q;
     reg          act_dispatch_q;
@@ -186,7 +188,7 @@ module read_sched #(
     wire [3:0] can_accept;
     wire       waiting = road_valid & ~act_q;
     wire       issue   = waiting & cfg_dup_enable & (|(history_valid_q & remaining_mask));
-    wire       decide  = waiting & ~issue & (&can_accept);
+    wire       decide  = waiting & ~issue & ~compare_q & (&can_accept);
 
     wire [127:0] shared;
     wire [1:0]   entry_dup;
@@ -225,7 +227,7 @@ module read_sched #(
                 wire [2:0]  crossings_q = shared_q[104 + (index*4 + station)*3 +: 3];
                 wire [16:0] overlap     = tubes_q * crossings_q;
 
-                assign covered[station] = {overlap, 1'b0} > {2'b00, road_size[station*16 +: 16]};
+                assign covered[station] = {overlap, 1'b0} > {2'b00, size_q[station*16 +: 16]};
             end
 
             wire [2:0] votes = {2'b00, covered[0]} + {2'b00, covered[1]} + {2'b00, covered[2]} + {2'b00, covered[3]};
@@ -235,7 +237,7 @@ module read_sched #(
     endgenerate
 
     wire stale    = |road_stale;
-    wire dup      = cfg_dup_enable & (dup_found_q | (compare_q & (|entry_dup)));
+    wire dup      = cfg_dup_enable & dup_found_q;
     wire dispatch = act_dispatch_q;
 
     always @(posedge clk or negedge rst_n) begin
@@ -278,6 +280,7 @@ module read_sched #(
     always @(posedge clk) begin
         if (issue) begin
             shared_q        <= shared;
+            size_q          <= road_size;
             compare_valid_q <= history_valid_q[{step_q[1:0], 1'b0} +: 2];
         end
     end
