@@ -24,7 +24,7 @@ view.load_layout(os.environ["DEF"], options, True)
 view.max_hier()
 
 # outlines of cells and macros, the upper grid and the signal pins
-styles = {"Metal5": (0xf0e2b0, 0), "OUTLINE": (0x606060, 0), "TopMetal1": (0x4080e0, 3),
+styles = {"Metal5": (0xf0e2b0, 0), "OUTLINE": (0x505050, 0), "TopMetal1": (0x4080e0, 1),
           "Metal2.PIN": (0xe01010, 0), "Metal3.PIN": (0xe01010, 0)}
 layout = view.cellview(0).layout()
 names = {layout.get_info(index).name: layout.get_info(index) for index in layout.layer_indexes()}
@@ -42,7 +42,8 @@ for name, (colour, dither) in styles.items():
     properties.dither_pattern = dither
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
-view.save_image(os.environ["IMAGE"], 640, 600)
+box = layout.top_cell().dbbox()
+view.save_image(os.environ["IMAGE"], round(700 * box.width() / box.height()), 700)
 
 # mark the picture as generated, in a text chunk after the header
 with open(os.environ["IMAGE"], "rb") as stream:
