@@ -65,3 +65,9 @@ reason = "outside pin, taken into core_clk by u_sync_pins in mbist_ctrl"
 scheme = "static"
 from = ["test_mode", "scan_en", "bist_mode"]
 reason = "set by the tester before the test starts and held for all of it"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops and stitches the chains after synthesis; the RTL ties scan_out low and leaves scan_in unread"
