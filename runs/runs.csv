@@ -5,3 +5,6 @@ r02,2026-12-20,078cf79,place/shift,met,0.000,-0.481,0.099,,3924164,"3 lanes"
 r02,2026-12-20,078cf79,place/bist,-26.689,-147567.047,0.456,0.099,,3924164,"3 lanes"
 r04,2026-12-20,f92a2f7,synth,,,,,,4165804,"LANES 2/3/4: 93585/114935/136486 cells, see r04_synthesis_size.rst"
 r05,2026-12-20,f92a2f7,place (failed),,,,,,,"repair_design -buffer_gain stopped with EST-0104 after 23 min, see r05_gain_repair_failed.rst"
+r06,2026-12-20,cb62c17,place/func,-7.052,-20028.303,-0.489,0.099,,3481744,"2 lanes, 98731 cells; core 2024.64 x 3413.34 um; RTL paths in road_gen, lanes, link writers, scheduler; see r06_placement.rst"
+r06,2026-12-20,cb62c17,place/shift,met,0.000,-0.489,0.099,,3481744,"2 lanes"
+r06,2026-12-20,cb62c17,place/bist,-7.052,-19966.139,0.455,0.099,,3481744,"2 lanes; BIST address slew 2.8 ns at the SRAMs"
