@@ -61,7 +61,7 @@ nothing, and the layout checks pass. The recovery miss of the core reset
 (-1.6 ns in r02) is now met with 2.3 ns to spare, and the scan enable is
 buffered.
 
-The 4,100 failing endpoints lie in these units (worst slack in ns):
+The 8,191 failing endpoints lie mostly in these units (worst slack in ns):
 
 .. list-table::
    :header-rows: 1
