@@ -35,7 +35,6 @@ set cal [[ord::get_db] findMaster $cal_master]
 set bank_width [expr {[$bank getWidth] / double($dbu)}]
 set bank_height [expr {[$bank getHeight] / double($dbu)}]
 set cal_width [expr {[$cal getWidth] / double($dbu)}]
-set cal_height [expr {[$cal getHeight] / double($dbu)}]
 
 set cell_area 0.0
 set macro_area 0.0
