@@ -39,7 +39,7 @@ puts "SRAM clock pins held off the tree: [llength $sram_clock_terms]"
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -balance_levels
+  -distance_between_buffers $cts_buffer_distance
 # the trunk from the south pin up the spine to the root at the die centre
 repair_clock_nets -max_wire_length $clock_trunk_repeater_distance
 set_propagated_clock [all_clocks]
