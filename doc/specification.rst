@@ -22,7 +22,7 @@ holds 16 hit slots for each of 32 crossings.
 
 Candidates enter at the north edge into the candidate FIFO of the road
 generator, which computes a centre, slope, width and crossing window for each
-station in two stages. The read scheduler then drops stale candidates and
+station in three stages. The read scheduler then drops stale candidates and
 duplicates, and gives the four roads of every other candidate to the lanes of
 their stations.
 
@@ -44,74 +44,119 @@ Units
 Lanes are bound to stations, ``LANES_PER_STATION`` of them each. This keeps
 each station's banks, lanes and stream in one channel of the floorplan, and
 makes the crossbar a broadcast from a bank to its station's lanes. The
-parameter is 3 (12 lanes). Values 2 and 4 are accepted, and the value is the
-one that brings the first synthesis nearest 32,000 instances.
+parameter is 2 (8 lanes). It was chosen at trial synthesis, because 2 is the
+only value that comes near the size ceiling of the specification, which is
+1.5 times the 64,000 cells of the sign-off limits, or 96,000 cells. Three
+lanes a station gave about 115,000 logic cells (r04). Two gave about 94,000
+(r04) to 98,000 on the present RTL with the flow's synthesis, which maps for
+delay, and about 78,000 with plain ABC mapping. Each lane has a 10-entry
+output FIFO.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 56 20
+   :widths: 16 8 46 15 15
 
    * - Module
      - Count
      - Function
-     - Cells (estimate)
+     - Planned cells
+     - Cells built
    * - ``link_writer``
      - 4
      - link receive, crossing count, fill counts (32 x 5 bits per bank), port A writes
      - 600 each
+     - 1,890 each
    * - ``hit_bank``
      - 8
      - wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``, address {crossing, slot}
+     -
      -
    * - ``cal_ram``
      - 8
      - wrapper of ``RM_IHPSG13_1P_512x16_c2_bm_bist``
      -
+     -
    * - ``road_gen``
      - 1
-     - candidate FIFO (16 entries), road arithmetic for four stations in two stages
+     - candidate FIFO (16 x 44 bits), road arithmetic for four stations in
+       three stages, window start and end
      - 2,500
+     - 11,400
    * - ``read_sched``
      - 1
-     - stale test, duplicate filter and history, road queues per station,
+     - stale test, duplicate test and history, road queues per station,
        one arbiter per bank, calibration write slots, link holds and time-outs
      - 3,500
+     - 15,600
    * - ``cal_stage``
      - 8
      - t0 subtraction, drift range check, calibration lookup, word assembly
      - 200 each
+     - 260 each
    * - ``hit_xbar``
      - 1
-     - broadcast of each bank's result to the lanes in the grant's lane mask
+     - broadcast of each bank's result to the lanes in the grant's lane mask,
+       and one copy per bank for the residual stage
      - 1,000
+     - 1,200
    * - ``road_lane``
-     - 12
-     - road registers, window walk over both banks, two residual units, output FIFO
+     - 8
+     - road registers, window walk over both banks, two residual units,
+       10-entry output FIFO
      - 1,500 each
+     - 4,330 each
    * - ``seg_merge``
      - 4
      - round-robin merge of a station's lanes onto its stream
      - 300 each
+     - 260 each
    * - ``ahb_regs``, ``cdc_bridge``
      - 1 each
      - AHB-Lite slave and register file on ``hclk``, handshakes to and from ``core_clk``
      - 1,500
+     - 3,440
    * - ``mbist_ctrl``, ``mbist_collar``
      - 1, 16
-     - March C- sequencer, and pattern, compare and fail flag at each RAM
+     - March C- sequencer, and pattern, registered read data, compare and
+       fail flag at each RAM
      - 2,500
+     - 1,560
    * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
-     - many
+     - 25, 3, 2
      - wrappers of ``sg13g2_slgcp_1`` and of synchronizer flip-flops
      -
+     - 50
 
 The size is counted as synthesized standard cells without buffers and ties,
-plus the 16 SRAMs. The table totals about 34,200 with three lanes per station
-and about 28,200 with two, so three is the planned value (estimate until the
-first synthesis).
+plus the 16 SRAMs. The cells built are those of a synthesis of each module
+with plain ABC mapping at commit db60807, which totals 78,960. The flow's own
+synthesis of the flat design gives 97,824 logic cells for the same RTL, about
+a quarter more, with 14,893 flip-flops.
+
+The plan's estimates total about 28,200 cells for two lanes a station, about
+a third of what was built. The estimates left out most of the storage and the
+wide arithmetic:
+
+- each lane's residual units (a 24-bit distance and a two-sided width test
+  for each bank), its four predicted positions and its output FIFO (about 690
+  flip-flops a lane),
+- the duplicate test, which compares two history entries a cycle in four
+  stations with a multiplier for each overlap, and the history of eight
+  160-bit entries,
+- the candidate FIFO (704 flip-flops) and the eight gain multipliers of the
+  road generator,
+- the flip-flops as a whole, which take about half of the synthesized cell
+  area and grow again when they are replaced by scan flip-flops.
 
 Read pipeline
 -------------
+
+A candidate passes through the road generator and the dispatch before its
+lanes read. The road generator takes it through an input register and three
+stages: the gain products, then the centre, width and span offsets, then
+the tube span and the window start and end. The dispatch decision (stale
+test and duplicate verdict) is registered, and the lanes are loaded in the
+next cycle. From then on each word read goes through the pipeline below.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +170,7 @@ Read pipeline
        equals the granted address, and records those lanes in the lane mask.
    * - C1
      - Bank read (6.62 ns clock to data at the slow corner), ``B_DOUT``
-       registered beside the SRAM.
+       registered beside the SRAM without an enable.
    * - C2
      - Drift = time - t0. A drift from 0 to 511 addresses the calibration
        RAM, and any other hit is dropped as out of time.
@@ -133,15 +178,30 @@ Read pipeline
      - Calibration read (6.31 ns at the slow corner), radius registered beside
        the SRAM.
    * - C4
-     - Broadcast to the lanes in the lane mask.
-   * - C5, C6
-     - Residual: predicted position for the layer, distance to the wire,
-       difference to the radius, compare with the width.
+     - Broadcast to the lanes in the lane mask, through one register per
+       bank in the crossbar.
+   * - C5
+     - Distance from the predicted position for the layer to the wire.
+   * - C6
+     - Difference to the radius and the width test on both signs in one
+       adder, lane output FIFO write.
    * - C7
-     - Lane output FIFO and station merge.
+     - Station merge into the stream register.
 
 A calibration write from AHB takes the cycle of a withheld grant of its bank,
 so it never meets a read in C3.
+
+Duplicate test
+~~~~~~~~~~~~~~
+
+The duplicate test walks the history two entries a cycle, starting with the
+newest and ending at the last valid entry. The first stage registers the
+tubes and crossings that the new road shares with each of the two entries,
+together with the new road's size. The second stage forms each overlap and
+compares it with the size, and the verdict is registered before the
+decision. An empty history, or a disabled test, costs no cycle. One or two
+entries cost two cycles, and every further pair of entries one more, so a
+full history of eight entries costs five.
 
 First-hit latency
 ~~~~~~~~~~~~~~~~~
@@ -149,22 +209,35 @@ First-hit latency
 A lane starts its walk at the candidate's own crossing, so in the case that
 the latency requirement covers (Marsica-HX interface, section Latency and
 rate) the first word read is the passing hit. Counting from acceptance in
-cycle 0:
+cycle 0, with an empty history:
 
 =================================  ======
 Step                               Cycles
 =================================  ======
 candidate input register           1
-road arithmetic                    2
-stale test, duplicate filter       1
+road generator stages              3
+registered dispatch decision       1
 lane load                          1
 read pipeline C0 to C7             8
-seg output register                1
 total                              14
 =================================  ======
 
-The hit is planned to be taken on its stream in cycle 14, two cycles inside
-the budget of 16. The ``latency`` run measures it.
+The road is valid at the dispatch in cycle 4, the lane requests in cycle 6
+(C0), and the stream register offers the hit in cycle 14, where it is taken.
+The ``latency`` run measures 14 cycles against the limit of 16.
+
+The duplicate test adds its cycles to this budget, so the first hit leaves
+in cycle 16 with one or two history entries, 17 with three or four, 18 with
+five or six and 19 with seven or eight. The history is full after eight
+candidates dispatched within 64 crossings of link 0. In that case the first
+hit misses the 16-cycle requirement, and this is an open item. Two fixes
+have been considered:
+
+- testing more history entries a cycle, four instead of two, which brings a
+  full history to 17 cycles and eight entries a cycle to 16, at the cost of
+  the cells that the two-entry test saved,
+- dispatching speculatively while the test runs, and cancelling a duplicate
+  road in its lanes before its first word leaves.
 
 Candidate rate
 ~~~~~~~~~~~~~~
@@ -176,23 +249,37 @@ carries the road's passing hits and its end word, one word a cycle. A
 candidate therefore takes the larger of 40 cycles and the busiest station's
 passing hits plus one, plus the lane turnaround.
 
+A lane requests only while its output FIFO has a slot for every word in
+flight to it: the words in the FIFO, the words granted and not yet tested,
+this cycle's requests and two more must fit in its 10 entries. A word that
+fails the test frees its slot when it is tested.
+
 The 48-cycle rate holds up to 46 passing hits per road (47 stream cycles and
 one of turnaround). The workloads pass about a quarter of the words read
-(20 per road), so the read time governs and about 42 cycles per candidate are
-expected (estimate). At 120.24 MHz, 48 cycles is 2.5 MHz. The ``virus`` run
-measures the rate.
+(20 per road), so the read time governs. The ``virus`` run measures 45
+cycles per candidate with two lanes a station, against the limit of 48. At
+120.24 MHz, 48 cycles is 2.5 MHz.
 
 Crossings and holds
 ~~~~~~~~~~~~~~~~~~~
 
 Every crossing test in the block uses the link writers' eight-bit crossing
-counts (Marsica-HX interface, section Crossings). The scheduler keeps, for
-each station, the oldest crossing that a queued or loaded road has still to
-read, and the link writer compares it with the crossing that its next marker
-would discard. This is the only road-related hold of a link, so a road that
-waits for its own window to close never blocks its link. The other holds
-(a waiting candidate at the edge of its extension range, reset, resend and
-BIST) are listed in the Marsica-HX interface, section Hold of a link.
+counts (Marsica-HX interface, section Crossings). For each station the
+scheduler compares the crossing that the link's next marker would discard
+with every crossing that a road still needs: the window start of the road at
+the dispatch and of each queued road, and the current crossing of each walk.
+A match holds the link. This is the only road-related hold of a link, so a
+road that waits for its own window to close never blocks its link.
+
+The road generator holds a link while a candidate waiting at the port has a
+*d* of -15 or -16 against it. The hold is registered, so a marker taken in
+the candidate's first waiting cycle moves *d* from -15 to -16 at most, still
+in range. In the first cycle after a take that fills the candidate FIFO,
+every link is held, because the next candidate is not seen before its first
+waiting cycle. The next candidate of the same crossing can then wait at
+-16, and the ``backpressure`` run fails without this hold. The remaining
+holds (reset, resend and BIST) are listed in the Marsica-HX interface,
+section Hold of a link.
 
 A road that times out reads the crossings its link has opened and takes the
 later ones as empty without reading them. From then on the link writer drops
@@ -246,22 +333,36 @@ closed at the slow and fast corners.
    * - Reset
      - Domain
      - Synchronizer
+     - Flip-flops reset
      - Kept over the reset
    * - ``core_rst_n``
      - ``core_clk``
-     - ``reset_sync``, both edges
+     - ``reset_sync``, three flip-flops
+     - 1,016
      - calibration RAM contents
    * - ``hresetn``
      - ``hclk``
-     - ``reset_sync``, both edges
+     - ``reset_sync``, three flip-flops
+     - 329
      - the core's copy of the configuration
 
-The assertion of a reset is synchronized as well as its release, so no
-register and no SRAM pin changes between clock edges. An asynchronous
-assertion would move SRAM inputs inside their setup and hold window and could
-corrupt a calibration word, which must survive a core reset. ``test_mode``
-bypasses both synchronizers. What each reset does alone is given in the
-Marsica-HX interface, section Resets of one domain.
+Each synchronizer is a plain chain of three flip-flops, so the assertion of
+a reset is delayed as much as its release. No register and no SRAM pin then
+changes between clock edges. An asynchronous assertion would move SRAM
+inputs inside their setup and hold window and could corrupt a calibration
+word, which must survive a core reset. ``test_mode`` bypasses both
+synchronizers. What each reset does alone is given in the Marsica-HX
+interface, section Resets of one domain.
+
+Only the control state is reset: valid flags, pointers, counts, state
+machines and counters, 1,345 of the 14,893 flip-flops in the synthesized
+netlist. Datapath and storage registers have no reset, among them the
+pipeline data, the FIFO entries, the history entries, the configuration
+copy in the core, the lane timers and sent counts, the late-hit cutoffs and
+the fill counts. A fill count is read only once a marker has opened its row
+since reset, so the row is masked until then. The configuration copy is used
+only after a whole image has arrived, and a timer or sent count is loaded
+with its road.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +373,7 @@ Clock-domain crossings
    * - Signal
      - Direction
      - Scheme
-   * - configuration register write
+   * - configuration copy
      - ``hclk`` to ``core_clk``
      - request and acknowledge through ``sync_2ff``, data held stable
    * - status read, calibration write
@@ -284,12 +385,25 @@ Clock-domain crossings
    * - ``core_rst_n``, ``hresetn``
      - pin to own domain
      - ``reset_sync``
+   * - ``bist_start``, ``bist_mode``
+     - pin to ``core_clk``
+     - ``sync_2ff`` in ``mbist_ctrl``
 
-Configuration registers cross one at a time. The core raises the
-configuration-needed level when it enters reset and holds it until a
-complete resend has arrived. The ``hclk`` side restarts the resend whenever
-it sees the level, so a resend cut short by ``hresetn`` is repeated and the
-ports reopen.
+A configuration copy carries every register written since the last copy in
+one handshake, with a mask of the registers that it carries. One register
+per four-phase round trip took about 160 ns each, so a burst of posted
+writes now reaches the core within two round trips. A resend after a core
+reset is one copy with the full mask. The core raises the
+configuration-needed level when it enters reset and holds it until a copy
+with the full mask has arrived. The ``hclk`` side restarts the resend
+whenever it sees the level, so a resend cut short by ``hresetn`` is repeated
+and the ports reopen.
+
+After a core reset the core takes a request only once the request has been
+low for 15 cycles. A request raised on ``hclk`` before it saw the reset then
+reaches the core while it is still not ready, ends with ERROR and is never
+carried out. This holds while the reset (8 cycles) and the 15 cycles outlast
+four ``hclk`` periods, that is for ``hclk`` above 24 MHz.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -299,22 +413,22 @@ candidates) must draw at most 15% of the standard-cell power of the virus run.
 The gates below sit near the clock root and stop everything that idle does
 not need. Each uses ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable.
 
-=============================================  =====  ==========
-Gated group                                    Gates  Clock
-=============================================  =====  ==========
-road lane                                      12     core_clk
-bank read pipeline, arbiter, crossbar share    8      core_clk
-link writer                                    4      core_clk
-road generator                                 1      core_clk
-station merge                                  4      core_clk
-BIST controller and collars                    1      core_clk
-register file                                  1      hclk
-=============================================  =====  ==========
+===================================================  =====  ==========
+Gated group                                          Gates  Clock
+===================================================  =====  ==========
+road lane                                            8      core_clk
+bank read pipeline, arbiter, crossbar share          8      core_clk
+link writer                                          4      core_clk
+road generator and dispatch                          1      core_clk
+station merge                                        4      core_clk
+===================================================  =====  ==========
 
-An estimate with fewer gates came to 12 to 16% of the virus run, which
-straddles the ceiling, so none of these gates may be left out. The link
-writers' fill counts are clocked per entry as well, so a marker clocks only
-the entry that it clears.
+The plan also gated the BIST controller and collars on ``core_clk`` and the
+register file on ``hclk``, but in the RTL these run on the free clocks. An
+estimate with fewer gates came to 12 to 16% of the virus run, which
+straddles the ceiling, so the two missing gates remain an open item until
+the idle figure has been measured. The link writers' fill counts have one enable per
+entry, so a marker writes only the entry that it clears.
 
 The gates and the large buffers after them are placed in the spine gaps and
 along the SRAM edges. Placing them all in the channels would load the region
@@ -381,30 +495,64 @@ pin side from its LEF and checks it against its channel.
 
 The spine gaps carry routing, repeaters and the clock root, and no logic
 blocks. The gap in row A brings the candidate bus from the north pins. The
-gap through rows B and C (180 x 440 um) joins the two channels with the
+gap through rows B and C (180 x 457 um) joins the two channels with the
 dispatch, configuration, BIST and clock trunk. The gap in row D brings the
 AHB, clock, reset and test pins from the south.
 
 Sizes
 ~~~~~
 
-The banks are 685.49 x 219.77 um and the calibration RAMs 236.8 x 191.34 um.
-A row is 2 x (685.49 + 236.8) + 180 = 2,024.58 um wide, and margins at the
-west and east ends bring the width to about 2,100 um. Four rows are
-4 x 219.77 = 879.08 um high, which leaves 1,320.92 um of a 2,200 um core
-height for the two channels and the north and south margins, about 640 um
-for each channel and 20 um at each edge (estimate).
+The floorplan script sizes the core from the synthesized cell area, so the
+first estimate of 2,100 x 2,200 um no longer holds. The banks are
+685.49 x 219.77 um and the calibration RAMs 236.8 x 191.34 um. The script
+derives the outline as follows:
 
-The first estimate of the core is 2,100 x 2,200 um (4.62 mm2). The SRAMs take
-1.57 mm2 (34%), and at 52% utilization the standard cells get 0.83 mm2, about
-26 um2 per instance (estimate). Utilization is standard cells and macros over
-the core, measured on the routed design without fill. The floorplan script
-repeats this derivation with the synthesized cell area, and the outline that
-it gives at RTL freeze replaces these estimates and is fixed from then on.
+- The core width is 2 x (685.49 + 236.8) + 180 = 2,024.58 um, rounded up to
+  the 0.48 um site, or 2,024.64 um. The spine gaps are then 180.06 um wide.
+- Each SRAM row takes a slot of 219.77 um rounded up to whole 3.78 um cell
+  rows, or 223.02 um, and rows B and C are 11.34 um (three cell rows) apart.
+- The cell area is that of the synthesized standard cells once the buffers
+  from ABC are removed. It is grown by 1.30, because scan adds 11 to 13% and
+  the clock tree and repair another 15 to 20%.
+- The core area is the SRAM area (1,567,676 um2) plus the grown cell area,
+  divided by the 52% utilization.
+- Each channel takes half of the core height that this area leaves at the
+  core width after the four slots and the gap, rounded up to whole cell
+  rows and at least 120 um.
+- The die adds 10.08 um at the west and east edges and 79.38 um at the
+  north and south edges, where the power buses run.
 
-The channels cover about 2.6 mm2, so the standard cells fill about a third of
-them (estimate). This leaves room for the straps added at hot spots, for
-repeaters and for hold repair.
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cell area (um2)
+     - Channel height (um)
+     - Core (um)
+   * - r02, 3 lanes a station
+     - 1,966,220
+     - 1,508.22
+     - 2,024.64 x 3,919.86
+   * - r05, 3 lanes a station
+     - 1,751,761
+     - 1,375.92
+     - 2,024.64 x 3,655.26
+   * - commit db60807, 2 lanes a station
+     - 1,584,276
+     - 1,273.86
+     - 2,024.64 x 3,451.14
+
+The last row is the floorplan of the present netlist, which has no run
+record yet. Its die is 2,044.80 x 3,609.90 um, and cells and SRAMs cover
+45.1% of the core before growth and 51.9% after it. Utilization is standard
+cells and macros over the core, measured on the routed design without fill.
+The outline that the script gives at RTL freeze is fixed from then on.
+
+The width follows the SRAM rows, so a larger cell area makes the core taller,
+not wider. Each channel is about 1,270 um high against the 640 um of the
+first estimate, and the gap through rows B and C is 457.38 um high. The
+grown cells fill about 40% of the two channels. This leaves room for the
+straps added at hot spots, for repeaters and for hold repair.
 
 Pins
 ~~~~
@@ -481,17 +629,26 @@ are stitched.
 Memory BIST runs March C- on all 16 SRAMs at once at ``core_clk``, port A and
 then port B of each bank, through the macros' BIST pins. March C- makes 10
 accesses per word, 5,120 per port of a 512-word RAM, so a bank takes 10,240
-cycles plus its entry and exit. The collars keep ``MEN`` and ``BIST_MEN`` low
-for one cycle before and after ``BIST_EN`` changes, as the SRAM datasheet
-requires. Start, result and fail flags are given in the Marsica-HX interface,
-section Test and BIST.
+cycles plus its entry, exit and flush. A run takes 10,253 cycles from the
+start edge to ``bist_done``. Each collar registers each port's read data
+beside the RAM and compares it a cycle later, so the 6.6 ns read does not
+feed the compare tree. The sequencer adds a flush state before it reads the
+fail flags, for the last compare. The collars keep ``MEN`` and ``BIST_MEN``
+low for one cycle before and after ``BIST_EN`` changes, as the SRAM
+datasheet requires. Start, result and fail flags are given in the
+Marsica-HX interface, section Test and BIST.
 
 Verification
 ------------
 
-The reference model is written from the Marsica-HX interface, and the
-self-checking testbench compares every output with it. The testbench has the
-runs below, all together under 40 s on Verilator.
+The reference model is written from the Marsica-HX interface, and the case
+generator writes each run's stimulus and expected output into
+``tests/cases``. The self-checking testbench compares every output word with
+them, and on every run it also fails when a registered output moves between
+clock edges, when a wait limit set by a run passes without the expected word
+or is set while no road is in flight, and when a BIST run ends sooner than
+the 10,240 accesses of March C- or later than 11,016 cycles. The ten runs
+take about 2 s together on Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -509,18 +666,24 @@ runs below, all together under 40 s on Verilator.
        ``STATUS`` at the end and prints the rate figure.
    * - ``idle``
      - Both clocks running with one marker per crossing on every link and no
-       hits or candidates for about 3,000 cycles. Nothing may come out.
+       hits or candidates for about 4,000 cycles. Nothing may come out, and
+       ``CANDS``, ``STATUS``, ``LINKERR`` and ``OVERFLOW`` stay 0.
    * - ``latency``
-     - A single candidate with its window closed, no other traffic and the
-       first word of its walk a passing hit. Prints the latency figure.
+     - A single candidate with its window closed, an empty history, no other
+       traffic and the first word of its walk a passing hit. Prints the
+       latency figure.
    * - ``bist``
-     - BIST of all 16 SRAMs with ``bist_done`` and ``bist_fail`` checked,
-       ports held not ready in BIST mode, functional traffic afterwards with
-       the calibration rewritten.
+     - Two BIST runs of all 16 SRAMs with ``bist_done`` and ``bist_fail``
+       checked and ports held not ready in BIST mode. Each run is restarted
+       by a ``bist_start`` edge in the first cycle after it ends, once on
+       each parity of that cycle. Functional traffic follows with the
+       calibration rewritten.
    * - ``reset_core``
      - ``core_rst_n`` alone in mid-traffic, a candidate and an AHB access in
        the first cycle after it, calibration contents kept, ports reopened
-       within the resend bound.
+       within the resend bound. Delayed core resets that meet a status read
+       waiting for the core, and link words taken up to the reset with a
+       calibration write waiting.
    * - ``reset_hclk``
      - ``hresetn`` alone in mid-traffic, an AHB access in the first cycle
        after it, ``hresetn`` during the resend, and core reset released while
@@ -528,19 +691,29 @@ runs below, all together under 40 s on Verilator.
    * - ``review``
      - The cases of the Marsica-HX design review: window edges and link lags,
        duplicates on both sides of the threshold, the three-candidate chain,
-       t0 and calibration changes in traffic, link errors, overflow, out of
-       time hits.
+       t0 and calibration changes in traffic, link errors, overflow and out of
+       time hits. Every station on its own ``ROAD`` and ``WIDTH`` values, with
+       hits in every crossing of the widest window. A calibration address
+       walk in every RAM (a drift and its nine one-bit neighbours, each with
+       its own radius).
    * - ``stall``
      - One link stopped and restarted: time-out end words, late hits dropped
        and counted, the status bit set and cleared, the other stations
-       running on, and a candidate made stale.
+       running on, and a candidate made stale. Three roads time out in every
+       station with every link paused, so every lane's timer is used, with
+       window ends of both parities and a late hit at each.
    * - ``ahb``
-     - Reset values, every configuration register, ERROR responses, writes to
-       read-only registers, back-to-back transfers and ``hready`` low.
+     - Reset values, every configuration register, ERROR responses (byte and
+       halfword sizes among them), writes to read-only registers,
+       back-to-back transfers and ``hready`` held low by another slave.
    * - ``backpressure``
      - Random ready on every stream, link and candidate backpressure, and a
-       candidate held at the port until its extension would be 32 crossings
-       off.
+       candidate held at the port until the links are 16 crossings ahead.
+       Eight hold rounds at the discard crossing, two roads each, where every
+       lane and tube group holds with a window start on both sides of 128,
+       counts pass 256, the place where a full lane FIFO wraps moves, and
+       each road's first word must leave within 4 cycles once the streams
+       run.
 
 .. list-table::
    :header-rows: 1
@@ -548,12 +721,22 @@ runs below, all together under 40 s on Verilator.
    * - Figure
      - Printed by
      - Limit
+     - Result
    * - ``FIGURE cycles_per_candidate N``
      - ``virus``, over the steady state
      - 48
+     - 45
    * - ``FIGURE first_hit_cycles N``
      - ``latency`` only
      - 16
+     - 14
+
+Sign-off's mutant check catches 27 of the 30 mutants over all modules and
+16 of the 20 in control logic. The BIST fault test (``tests/bist_fault``),
+which CI runs, simulates the BIST RTL in Icarus with faulty bank and
+calibration SRAM models that hold one bit stuck. It passes 7 of 7 cases: BIST passes on the PDK
+models and on the faulty models with no fault set, and in five cases of a
+stuck cell or output it flags exactly the faulty RAM.
 
 Sign-off
 ~~~~~~~~
@@ -579,4 +762,7 @@ The project's own scripts cover the rest:
   orientation, chains, routing layers), held on the placed design in CI by
   ``make check-targets``.
 
-None of these has run yet. Results are recorded in ``runs/``.
+The floorplan and scan target check runs in CI and fails on its planted
+fault (``make check-targets-fault``). The scan shift simulation, the
+four-state simulation and the idle ceiling have not run yet. Results are
+recorded in ``runs/``.
