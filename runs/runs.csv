@@ -8,3 +8,4 @@ r05,2026-12-20,f92a2f7,place (failed),,,,,,,"repair_design -buffer_gain stopped 
 r06,2026-12-20,cb62c17,place/func,-7.052,-20028.303,-0.489,0.099,,3481744,"2 lanes, 98731 cells; core 2024.64 x 3413.34 um; RTL paths in road_gen, lanes, link writers, scheduler; see r06_placement.rst"
 r06,2026-12-20,cb62c17,place/shift,met,0.000,-0.489,0.099,,3481744,"2 lanes"
 r06,2026-12-20,cb62c17,place/bist,-7.052,-19966.139,0.455,0.099,,3481744,"2 lanes; BIST address slew 2.8 ns at the SRAMs"
+r07,2026-12-20,7d303a9,cts/func,-26.814,-149149.219,-0.005,,,4210025,"r02 placed database; setup repair skipped; SRAM clocks 1.050 to 1.245 ns ahead of the registers; global route stopped in its congestion passes; see r07_backend_first_pass.rst"
