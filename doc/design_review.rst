@@ -4,8 +4,8 @@ Marsica-HX design review
 The plan was checked by working concrete cases through it. The table lists
 every fault shown that way, with the fix now in the specification or the
 interface and the test or run that covers it. Rows 1 to 11 come from the
-design review of the plan, and rows R1 to R6 from a second reading of the
-fixed plan.
+design review of the plan, rows R1 to R6 from a second reading of the fixed
+plan, and row R7 from a reading of the registered duplicate test.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,9 @@ fixed plan.
      - Rows A and C are placed R0 and rows B and D MX, so every pin edge faces
        a channel. The floorplan script reads each macro's pin side from its
        LEF.
-     - floorplan check in CI (``make check-targets``), placed layout picture
+     - orientation check of the floorplan script and of ``make check-layout``,
+       which fails on a row B bank turned to R0 (r03), floorplan and scan
+       target check in CI (``make check-targets``), placed layout picture
    * - 2
      - With pre = post = 1 and link 0 at crossing 10, a candidate for
        crossing 10 waits for crossing 12, while the link writer refuses to
@@ -37,8 +39,9 @@ fixed plan.
        against each link over -16 to +15, a link held only while the crossing
        that it would discard is still needed, and the stale test on the
        window start.
-     - ``review``: a candidate one crossing before its window closes, link
-       lags of 1, W and 5 crossings
+     - ``review``: a candidate one and two crossings before its window
+       closes, link lags of 0, 1, W and 5 crossings. ``backpressure``: hold
+       rounds at the discard crossing with counts past 128 and 256
    * - 3
      - Link 2 stops after the marker for crossing 17. Station 2's lanes and
        road queue fill, dispatch stops, ``cand_ready`` falls and the other
@@ -48,7 +51,8 @@ fixed plan.
      - A road not closed within ``TIMEOUT`` cycles is read as it stands and
        ends with a time-out end word. The link's status bit is set, and its
        late hits are dropped and counted in ``LATE``.
-     - ``stall``
+     - ``stall``: link 2 paused with two roads waiting, late hits of link 2,
+       the other links running on, and a time-out in every lane
    * - 4
      - A road at 40 hits per bank reads 80 words in 40 cycles, but its stream
        carries one word a cycle. With more than 46 passing hits per road the
@@ -57,7 +61,7 @@ fixed plan.
      - high
      - The rate is derived from both the read time and the stream time, and
        the workloads state their passing fraction (about a quarter).
-     - ``virus``, figure ``cycles_per_candidate``
+     - ``virus``, figure ``cycles_per_candidate`` 45 against 48
    * - 5
      - With all 48 output bits in use, a road marked its end on its last hit,
        which a lane cannot know until both walks end. A single early hit then
@@ -67,7 +71,8 @@ fixed plan.
        candidate's own crossing, and the 16-cycle case is defined with a
        closed window, no other traffic and the first word of the walk
        passing.
-     - ``latency``, figure ``first_hit_cycles``
+     - ``latency``, figure ``first_hit_cycles`` 14 against 16, with an empty
+       history (see R7)
    * - 6
      - The configuration returns 8 to 11 core cycles after ``core_rst_n``
        rises, but a candidate accepted in the first cycle after the release is
@@ -76,11 +81,13 @@ fixed plan.
        ``hreadyout`` low, or is performed after the reset although it got
        ERROR.
      - medium
-     - Configuration crosses register by register and is resent after a core
-       reset, with ``linkS_ready`` and ``cand_ready`` low until the resend
+     - Configuration crosses as copies of the written registers with a
+       register mask, and the whole of it is resent after a core reset, with ``linkS_ready`` and ``cand_ready`` low until the resend
        ends. A waiting access ends with ERROR and the handshake realigns. A
        lone ``hresetn`` leaves the core's copy alone.
-     - ``reset_core``, ``reset_hclk``
+     - ``reset_core``: a candidate and an AHB access in the first cycle after
+       the reset, and delayed resets that meet a waiting status read and a
+       waiting calibration write. ``reset_hclk``
    * - 7
      - The spine gap through rows B and C is 180 x 440 um, while the
        candidate FIFO, the last road stage and the road queues planned in it
@@ -89,7 +96,8 @@ fixed plan.
      - medium
      - Logic blocks sit in the channels beside the spine, and the spine gaps
        carry routing, repeaters and the clock root.
-     - floorplan check in CI (``make check-targets``), placed layout picture
+     - floorplan and scan target check in CI (``make check-targets``), the
+       placed density map by 100 um bin, placed layout picture
    * - 8
      - With both rails' edge buses and straps on TopMetal1, the straps of one
        rail cross the other rail's bus on the same layer, which is a short.
@@ -97,7 +105,9 @@ fixed plan.
      - The outer rail's straps pass under the inner bus on wide Metal5 with
        full TopVia1 arrays. The jog costs about 2 mV of the 17.3 mV allowed
        (estimate) and is counted in that rail's budget.
-     - ``signoff`` ir check and the IR map of the virus run, not yet run
+     - power grid check of the floorplan, which fails when the TopVia1 arrays
+       of the jogs are removed (r03). The ``signoff`` IR check and the IR map
+       of the virus run have not run yet
    * - 9
      - A virus that complements whole words makes candidate n + 2 equal to
        candidate n, so the duplicate filter drops nearly all of them, and a
@@ -115,7 +125,8 @@ fixed plan.
      - ``T0`` and calibration words apply to every read granted after they
        arrive. ``ROAD`` and ``WIDTH`` apply to candidates that leave the
        candidate FIFO after they arrive.
-     - ``review``: a t0 change and a calibration write during traffic
+     - ``review``: a t0 change and a calibration write during traffic, and a
+       calibration address walk in every RAM
    * - 11
      - The requirement drops a candidate whose roads mostly repeat an earlier
        candidate's hits, but the overlap was measured as a share of the
@@ -125,7 +136,8 @@ fixed plan.
        half of its own road (tube span by crossing window) lies inside the
        earlier road.
      - ``review``: duplicates and near-duplicates on both sides of the
-       threshold
+       threshold, three of four stations alike against two of four, and a
+       wide road that swallows a narrow one but not the reverse
    * - R1
      - With ``seg0_ready`` low for 90 cycles, markers every 3 cycles and
        pre = 2, the candidate FIFO fills and a candidate waits at the port
@@ -135,8 +147,10 @@ fixed plan.
      - high
      - The crossing is extended at acceptance and the absolute count is
        carried with the candidate. While a waiting candidate's difference
-       against a link is -16, that link is held not ready.
-     - ``backpressure``
+       against a link is -15 or -16, that link is held not ready, and every
+       link is held in the cycle after a take that fills the candidate FIFO.
+     - ``backpressure``: 40 candidates with ``seg0_ready`` low for 90 cycles,
+       the last waiting until the links are 16 crossings ahead
    * - R2
      - A road that times out and is read as it stands would read crossings
        that its link has never opened, whose slots still hold hits 32
@@ -145,7 +159,8 @@ fixed plan.
      - At a time-out the crossings after the link's newest are taken as empty
        and not read, and the link's later hits up to the road's window end
        are dropped as late.
-     - ``stall``
+     - ``stall``: time-outs with window ends of both parities and a late hit
+       at each, and later roads over the timed-out crossings
    * - R3
      - An asynchronous core reset changes SRAM enables and addresses between
        clock edges, which can corrupt calibration words that software does not
@@ -154,7 +169,8 @@ fixed plan.
      - Reset assertion is synchronized in each domain, so no SRAM pin changes
        between clock edges, and the calibration contents survive a core
        reset.
-     - ``reset_core``: radii still right after the reset
+     - ``reset_core``: radii still right after the reset. The BIST fault
+       test (7 of 7) for the RAMs themselves
    * - R4
      - ``hresetn`` asserted while the configuration is being resent after a
        core reset stops the resend, so the core never receives the rest and
@@ -163,7 +179,7 @@ fixed plan.
      - The core holds a configuration-needed level until a complete resend
        has arrived, and the ``hclk`` side restarts the resend whenever it sees
        that level.
-     - ``reset_hclk``
+     - ``reset_hclk``: ``hresetn`` during the resend after a core reset
    * - R5
      - Candidates A (tubes 0 to 20), B (8 to 28) and C (16 to 36) have equal
        windows. B duplicates A, and C duplicates B but not A, so whether C is
@@ -180,13 +196,28 @@ fixed plan.
      - medium
      - The idle run sends one marker per crossing on every link, and the fill
        counts are clocked per entry.
-     - ``idle``, and the idle power check against the virus run
+     - ``idle``, about 4,000 cycles of markers. The idle power check against
+       the virus run has not run yet
+   * - R7
+     - Eight candidates are dispatched within 64 crossings of link 0, so the
+       history is full. A ninth candidate with its window closed, no other
+       traffic and a passing first word waits while the registered duplicate
+       test reads two entries a cycle in four cycles, one more for the
+       overlap stage and one for the registered verdict. Its first hit is
+       taken in cycle 19, against the requirement of 16.
+     - medium
+     - Open. Two fixes are considered: testing four or eight entries a cycle
+       (17 or 16 cycles with a full history), or dispatching speculatively
+       and cancelling a duplicate road before its first word leaves.
+     - none yet. The ``latency`` run starts with an empty history
 
 The review also noted two risks that are not faults of the plan. SRAM input
 hold with the clock skew first planned left about 50 to 90 ps at the slow
 corner, so the SRAM clock pins are now about 1.1 ns early from their own
 buffers. Idle power with fewer clock gates was estimated at 12 to 16% of the
-virus run, so the arbiters, crossbar, BIST collars and register file are gated
-as well. BIST entry and exit against the SRAM datasheet's rule for the cycle
+virus run, so the plan gated the arbiters, crossbar, BIST collars and
+register file as well. The RTL gates the arbiters and crossbar shares with
+the bank read pipelines, while the BIST and register file gates remain an
+open item of the Marsica-HX specification, section Clock gating. BIST entry and exit against the SRAM datasheet's rule for the cycle
 before and after ``BIST_EN`` changes is now stated and is covered by the
 ``bist`` run.
