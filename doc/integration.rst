@@ -130,6 +130,10 @@ and the release in each domain, so:
 - each reset must be held low for at least 8 cycles of its clock,
 - a reset takes effect three cycles of its clock after it is asserted.
 
+Each synchronizer is a chain of three flip-flops with no reset of its own.
+After the core reset, the configuration is resent in one handshake, and the
+links and the candidate port reopen when it has arrived.
+
 The core may be released while ``hresetn`` is still low. The ports then stay
 closed until ``hresetn`` rises and the configuration has been resent. With
 ``test_mode`` high the synchronizers are bypassed and the reset pins act
@@ -169,8 +173,11 @@ Scan and BIST
    * - BIST result
      - ``bist_fail`` at the pin, and a fail flag for each RAM in ``BISTFAIL``
 
-The chain lengths come with the final netlist. BIST runs at the functional
-``core_clk`` frequency and holds the links and the candidate port not ready.
+The chain lengths come with the final netlist. The synthesized netlist has
+14,893 flip-flops, which are to be stitched into the seven ``core_clk``
+chains and the ``hclk`` chain. BIST runs at the functional ``core_clk`` frequency and
+holds the links and the candidate port not ready. A run takes 10,253
+``core_clk`` cycles from the ``bist_start`` edge to ``bist_done``.
 It overwrites every SRAM, so software must rewrite the calibration RAMs before
 functional traffic resumes.
 
@@ -178,7 +185,10 @@ Status of the hand-off
 ----------------------
 
 The layout is not yet signed off, and none of the views above has been built.
-Every figure that the chip needs from the layout (timing, clock insertion
-delay, area, power, static drop, chain lengths) will come from the runs
-recorded in ``runs/``. Until then the figures in this document are those of
-the plan.
+The outline is derived by the floorplan script from the synthesized cell
+area (Marsica-HX specification, section Sizes). The present netlist, with two
+lanes a station, gives a die of 2,044.80 x 3,609.90 um. The first placement
+(r02, three lanes a station) was taller, and its timing is not
+representative of the present RTL. Every other figure that the chip needs
+from the layout (timing, clock insertion delay, power, static drop, chain
+lengths) will come from the runs recorded in ``runs/``.
