@@ -42,8 +42,8 @@ set sram_clock_wire_delay 0.0008
 set sram_clock_max_delays 8
 
 # timing repair
-set setup_margin 0.05
-set hold_margin 0.05
+set tree_setup_margin 0.05
+set tree_hold_margin 0.05
 set setup_repair_tns 100
 set setup_repair_passes 10
 set hold_buffer_percent 20

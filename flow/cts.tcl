@@ -239,9 +239,9 @@ estimate_parasitics -placement
 
 # timing repair at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
+repair_timing -setup -setup_margin $tree_setup_margin -repair_tns $setup_repair_tns \
   -max_passes $setup_repair_passes -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent $hold_buffer_percent \
   -max_utilization $repair_max_utilization
 detailed_placement
 optimize_mirroring
