@@ -18,17 +18,21 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers
 set_dont_use $dont_use
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off the tree
+# SRAM clock pins off the tree. They are later fed from above the clock
+# gates, which is only right while they sit on the ungated clock.
+set core_clock_net [[$block findBTerm core_clk] getNet]
 set sram_clock_terms {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin_name $sram_clock_pins {
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm getNet] ne $core_clock_net} {
+      utl::error FLW 52 "[$inst getName]/$pin_name is on [[$iterm getNet] getName], not on the ungated core_clk"
+    }
     lappend sram_clock_terms $iterm
     $iterm disconnect
   }
@@ -103,7 +107,7 @@ puts [format "core_clk mean register latency %.3f ns, SRAM clock target %.3f ns"
 
 # taps: nets of the core_clk tree above its clock gates
 set taps {}
-set frontier [list [[$block findBTerm core_clk] getNet]]
+set frontier [list $core_clock_net]
 while {$frontier ne {}} {
   set next {}
   foreach net $frontier {
