@@ -1,6 +1,7 @@
 module ahb_regs (
     input         hclk,
     input         hresetn,
+    input         scan_en,
     input         hsel,
     input  [15:0] haddr,
     input  [1:0]  htrans,
@@ -88,6 +89,7 @@ module ahb_regs (
     reg  [1:0]                wait_kind;
     reg  [15:0]               wait_addr;
 
+    wire                      config_clk;
     wire [REGISTERS*32-1:0]   config_flat;
     wire [31:0]               write_value;
     reg  [31:0]               config_read;
@@ -127,11 +129,20 @@ module ahb_regs (
     // configuration registers
     assign write_value = hwdata;
 
+    // open in reset as well, because a simulation that starts with the reset
+    // already low has no falling edge to load the reset values
+    clock_gate u_config_clock_gate (
+        .clk         (hclk),
+        .enable      (write_pending | !hresetn),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
     generate
         for (g = 0; g < REGISTERS; g = g + 1) begin : g_register
             reg [31:0] value_q;
 
-            always @(posedge hclk or negedge hresetn) begin
+            always @(posedge config_clk or negedge hresetn) begin
                 if (!hresetn) begin
                     value_q <= register_reset(g[3:0]);
                 end else if (write_pending && (write_index == g)) begin

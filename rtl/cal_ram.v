@@ -1,5 +1,8 @@
-module cal_ram (
+module cal_ram #(
+    parameter GATED_COLLAR = 0
+) (
     input         clk,
+    input         collar_clk,
     input         rst_n,
     input         men,
     input         wen,
@@ -20,14 +23,24 @@ module cal_ram (
     output        bist_ram_fail
 );
 
+    wire        collar_clock;
     wire [15:0] pattern;
     wire [15:0] mask;
+
+    // without a gated clock the collar runs on the ram clock
+    generate
+        if (GATED_COLLAR) begin : g_gated
+            assign collar_clock = collar_clk;
+        end else begin : g_free
+            assign collar_clock = clk;
+        end
+    endgenerate
 
     mbist_collar #(
         .WIDTH    (16),
         .TWO_PORT (0)
     ) u_collar (
-        .clk         (clk),
+        .clk         (collar_clock),
         .rst_n       (rst_n),
         .bist_active (bist_active),
         .bist_clear  (bist_clear),

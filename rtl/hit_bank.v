@@ -1,5 +1,8 @@
-module hit_bank (
+module hit_bank #(
+    parameter GATED_COLLAR = 0
+) (
     input         clk,
+    input         collar_clk,
     input         rst_n,
     input         a_men,
     input  [8:0]  a_addr,
@@ -21,15 +24,25 @@ module hit_bank (
     output        bist_ram_fail
 );
 
+    wire        collar_clock;
     wire [31:0] pattern;
     wire [31:0] mask;
     wire [31:0] a_dout;
+
+    // without a gated clock the collar runs on the ram clock
+    generate
+        if (GATED_COLLAR) begin : g_gated
+            assign collar_clock = collar_clk;
+        end else begin : g_free
+            assign collar_clock = clk;
+        end
+    endgenerate
 
     mbist_collar #(
         .WIDTH    (32),
         .TWO_PORT (1)
     ) u_collar (
-        .clk         (clk),
+        .clk         (collar_clock),
         .rst_n       (rst_n),
         .bist_active (bist_active),
         .bist_clear  (bist_clear),

@@ -151,6 +151,7 @@ module marsica_hx #(
     ahb_regs u_ahb_regs (
         .hclk        (hclk),
         .hresetn     (hresetn_sync),
+        .scan_en     (scan_en),
         .hsel        (hsel),
         .haddr       (haddr),
         .htrans      (htrans),
@@ -234,25 +235,45 @@ module marsica_hx #(
     wire       bist_cmp;
     wire       bist_exp;
 
-    mbist_ctrl u_mbist_ctrl (
+    wire       bist_clk;
+    wire       bist_enable;
+    wire       collar_clk;
+
+    clock_gate u_bist_clock_gate (
         .clk         (core_clk),
-        .rst_n       (core_rst_n_sync),
-        .bist_mode   (bist_mode),
-        .bist_start  (bist_start),
-        .bist_active (bist_active),
-        .bist_clear  (bist_clear),
-        .bist_en_a   (bist_en_a),
-        .bist_en_b   (bist_en_b),
-        .bist_men    (bist_men),
-        .bist_wen    (bist_wen),
-        .bist_ren    (bist_ren),
-        .bist_addr   (bist_addr),
-        .bist_wdata  (bist_wdata),
-        .bist_cmp    (bist_cmp),
-        .bist_exp    (bist_exp),
-        .ram_fail    (ram_fail),
-        .bist_done   (bist_done),
-        .bist_fail   (bist_fail)
+        .enable      (bist_enable),
+        .test_enable (scan_en),
+        .gated_clk   (bist_clk)
+    );
+
+    mbist_ctrl u_mbist_ctrl (
+        .clk          (bist_clk),
+        .rst_n        (core_rst_n_sync),
+        .bist_mode    (bist_mode),
+        .bist_start   (bist_start),
+        .bist_active  (bist_active),
+        .bist_clear   (bist_clear),
+        .bist_en_a    (bist_en_a),
+        .bist_en_b    (bist_en_b),
+        .bist_men     (bist_men),
+        .bist_wen     (bist_wen),
+        .bist_ren     (bist_ren),
+        .bist_addr    (bist_addr),
+        .bist_wdata   (bist_wdata),
+        .bist_cmp     (bist_cmp),
+        .bist_exp     (bist_exp),
+        .ram_fail     (ram_fail),
+        .bist_done    (bist_done),
+        .bist_fail    (bist_fail),
+        .clock_enable (bist_enable)
+    );
+
+    // the collars see the clock only during a run
+    clock_gate u_collar_clock_gate (
+        .clk         (core_clk),
+        .enable      (bist_active),
+        .test_enable (scan_en),
+        .gated_clk   (collar_clk)
     );
 
     // core nets between the units
@@ -468,8 +489,11 @@ module marsica_hx #(
                 .gated_clk   (bank_clk[bank])
             );
 
-            hit_bank u_hit_bank (
+            hit_bank #(
+                .GATED_COLLAR (1)
+            ) u_hit_bank (
                 .clk           (core_clk),
+                .collar_clk    (collar_clk),
                 .rst_n         (core_rst_n_sync),
                 .a_men         (a_men[bank]),
                 .a_addr        (a_addr[(bank/2)*9 +: 9]),
@@ -519,8 +543,11 @@ module marsica_hx #(
                 .busy          (stage_busy[bank])
             );
 
-            cal_ram u_cal_ram (
+            cal_ram #(
+                .GATED_COLLAR (1)
+            ) u_cal_ram (
                 .clk           (core_clk),
+                .collar_clk    (collar_clk),
                 .rst_n         (core_rst_n_sync),
                 .men           (cal_men),
                 .wen           (cal_wen),

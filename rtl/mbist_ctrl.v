@@ -16,7 +16,8 @@ module mbist_ctrl (
     output        bist_exp,
     input  [15:0] ram_fail,
     output        bist_done,
-    output        bist_fail
+    output        bist_fail,
+    output        clock_enable
 );
 
     localparam IDLE  = 3'd0;
@@ -249,5 +250,10 @@ module mbist_ctrl (
     assign bist_exp    = exp_q;
     assign bist_done   = done_q;
     assign bist_fail   = fail_q;
+
+    // bist_mode is static and opens the gate straight from the pin. The gate
+    // stays open until the synchronizer has seen the pin fall and any run
+    // has wound down, and bist_start is only followed while it is open.
+    assign clock_enable = bist_mode | mode | active_q;
 
 endmodule
