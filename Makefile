@@ -13,17 +13,20 @@ FUNC_SDC = $(call sdc,func)
 SYNTH_DIR := build/synth$(if $(LANES),/lanes$(LANES))
 NETLIST := build/synth/$(DESIGN).synth.v
 FLOORPLAN_DB := build/floorplan/$(DESIGN).odb
+GPLACE_DB := build/gplace/$(DESIGN).odb
 PLACE_DB := build/place/$(DESIGN).odb
 TIMING_REPORTS := $(foreach mode,$(MODES),build/place/timing_$(mode).rpt)
+GPLACE_REPORTS := $(foreach mode,$(MODES),build/gplace/timing_$(mode).rpt)
 DENSITY := build/place/density.txt
 IMAGE := runs/$(DESIGN)_place.png
 
 .SECONDARY:
-.PHONY: all synth floorplan place timing image ci-flow check-layout FORCE
+.PHONY: all synth floorplan gplace place timing image ci-flow check-layout FORCE
 all: place timing image
 
 synth: $(SYNTH_DIR)/$(DESIGN).synth.v
 floorplan: $(FLOORPLAN_DB)
+gplace: $(GPLACE_DB) $(GPLACE_REPORTS)
 place: $(PLACE_DB) $(TIMING_REPORTS) $(DENSITY)
 timing: $(TIMING_REPORTS)
 image: $(IMAGE)
@@ -58,16 +61,31 @@ build/floorplan/inputs.sha: $(NETLIST) FORCE
 $(FLOORPLAN_DB): build/floorplan/inputs.sha
 	NETLIST=$(NETLIST) SDC=$(FUNC_SDC) $(OPENROAD) -log build/floorplan/floorplan.log flow/floorplan.tcl
 
-# placement
-build/place/inputs.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/place.tcl,$(FUNC_SDC) $(call settings,placement))
+# global placement, electrical repair and legalization
+build/gplace/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/gplace.tcl,$(FUNC_SDC) $(call settings,placement))
+
+$(GPLACE_DB): build/gplace/inputs.sha
+	SDC=$(FUNC_SDC) $(OPENROAD) -log build/gplace/gplace.log flow/gplace.tcl
+
+# setup repair
+build/place/inputs.sha: $(GPLACE_DB) FORCE
+	$(call stamp,$(GPLACE_DB) $(FUNC_SDC) flow/place.tcl,$(FUNC_SDC) $(call settings,placement))
 
 $(PLACE_DB): build/place/inputs.sha
 	SDC=$(FUNC_SDC) $(OPENROAD) -log build/place/place.log flow/place.tcl
 
-# timing at the slow corner, one session a mode
+# timing at the slow corner, one session a mode, after either stage
+build/gplace/timing_%.sha: $(GPLACE_DB) FORCE
+	$(call stamp,$(GPLACE_DB) $(call sdc,$*) flow/timing.tcl,$(call sdc,$*) $(STRICT) $(call settings,placement))
+
 build/place/timing_%.sha: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) $(call sdc,$*) flow/timing.tcl,$(call sdc,$*) $(STRICT) $(call settings,placement))
+
+build/gplace/timing_%.rpt: build/gplace/timing_%.sha
+	MODE=$* OUT=build/gplace DB=$(GPLACE_DB) SDC=$(call sdc,$*) STRICT=$(STRICT) \
+	  $(OPENROAD) -log build/gplace/timing_$*.log flow/timing.tcl
+	@cat build/gplace/summary_$*.txt
 
 build/place/timing_%.rpt: build/place/timing_%.sha
 	MODE=$* OUT=build/place DB=$(PLACE_DB) SDC=$(call sdc,$*) STRICT=$(STRICT) \
@@ -89,11 +107,15 @@ build/place/image.sha: $(PLACE_DB) FORCE
 $(IMAGE): build/place/image.sha
 	DEF=build/place/$(DESIGN).def IMAGE=$@ $(PYTHON_EXE) flow/image.py
 
-# the flow as CI runs it: constraints complete and matched, macros legal, supplies whole
-check-layout: $(PLACE_DB)
-	DB=$(PLACE_DB) $(OPENROAD) -log build/place/check.log flow/check.tcl
+# the flow as CI runs it, through global placement: constraints complete and
+# matched, macros legal, supplies whole
+LAYOUT_DB ?= $(PLACE_DB)
+check-layout: $(LAYOUT_DB)
+	DB=$(LAYOUT_DB) $(OPENROAD) -log $(dir $(LAYOUT_DB))check.log flow/check.tcl
 
 ci-flow: STRICT := 1
-ci-flow: synth floorplan place check-layout
+ci-flow: synth floorplan gplace
+	$(MAKE) check-layout LAYOUT_DB=$(GPLACE_DB)
 
 -include mk/backend.mk
+include mk/ci.mk

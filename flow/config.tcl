@@ -20,7 +20,10 @@ foreach master [list $bank_master $cal_master] {
 
 # synthesis
 set clock_period_ps 8316
-set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+# ABC's own delay-driven mapping: the area script of the flow scripts buffers
+# and upsizes inside ABC, which gave 98,700 logic cells and 113,000 buffers
+# against 78,300 and 4,800 here (run r08)
+set abc_script {}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
@@ -63,6 +66,8 @@ set place_density 0.60
 set timing_driven 0
 # repair strings sg13g2_buf_1 up to nine deep on large fanouts, so it starts at the 2x buffer
 set place_dont_use {sg13g2_buf_1}
+set setup_margin 0.05
+set repair_passes 5
 set routing_layers Metal2-TopMetal1
 set modes {func shift bist}
 

@@ -79,6 +79,12 @@ foreach inst [$block getInsts] {
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {$group == 0} {
+    set west_edge($chamber) [expr {max([info exists west_edge($chamber)] ? $west_edge($chamber) : 0, [$box xMax] / double($dbu))}]
+  } else {
+    set east_edge($chamber) [expr {min([info exists east_edge($chamber)] ? $east_edge($chamber) : 1e9, [$box xMin] / double($dbu))}]
+  }
   puts [format "macro %-40s row %s group %d %s pins %s at %.3f %.3f" $name [lindex $row_name $chamber] $group $orient $side $x $y]
   incr macro_count
 }
@@ -86,7 +92,10 @@ if {$macro_count != 16} {
   utl::error FLW 13 "found $macro_count SRAMs, expected 16"
 }
 
-# keep-outs: each macro group with its halo, the spine gaps soft
+# keep-outs: each macro group with its halo, taken from the placed macros'
+# edges, which the site grid moves by up to a site. The spine gaps are hard
+# here, so that global placement keeps logic out of them. Placement turns them
+# soft after global placement, for the repeaters and clock gates they carry.
 proc blockage {x1 y1 x2 y2 soft} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set blockage [odb::dbBlockage_create [ord::get_db_block] \
@@ -97,14 +106,16 @@ proc blockage {x1 y1 x2 y2 soft} {
 }
 set core_top [expr {$core_y + $core_height}]
 set core_right [expr {$core_x + $core_width}]
+set spine_left $core_x
+set spine_right $core_right
 foreach chamber {0 1 2 3} {
   set y1 [expr {max($core_y, $slot_bottom($chamber) - $macro_halo)}]
   set y2 [expr {min($core_top, $slot_bottom($chamber) + $slot_height + $macro_halo)}]
-  blockage $core_x $y1 [expr {$core_x + $group_width + $macro_halo}] $y2 0
-  blockage [expr {$east_x - $macro_halo}] $y1 $core_right $y2 0
+  blockage $core_x $y1 [expr {$west_edge($chamber) + $macro_halo}] $y2 0
+  blockage [expr {$east_edge($chamber) - $macro_halo}] $y1 $core_right $y2 0
+  set spine_left [expr {max($spine_left, $west_edge($chamber) + $macro_halo)}]
+  set spine_right [expr {min($spine_right, $east_edge($chamber) - $macro_halo)}]
 }
-set spine_left [expr {$core_x + $group_width + $macro_halo}]
-set spine_right [expr {$east_x - $macro_halo}]
-blockage $spine_left $slot_bottom(0) $spine_right $core_top 1
-blockage $spine_left $slot_bottom(2) $spine_right [expr {$slot_bottom(1) + $slot_height}] 1
-blockage $spine_left $core_y $spine_right [expr {$slot_bottom(3) + $slot_height}] 1
+blockage $spine_left $slot_bottom(0) $spine_right $core_top 0
+blockage $spine_left $slot_bottom(2) $spine_right [expr {$slot_bottom(1) + $slot_height}] 0
+blockage $spine_left $core_y $spine_right [expr {$slot_bottom(3) + $slot_height}] 0

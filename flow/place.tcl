@@ -7,29 +7,21 @@ read_liberty $cell_lib
 foreach lib $macro_libs {
   read_liberty $lib
 }
-read_db build/floorplan/$design.odb
+read_db build/gplace/$design.odb
 read_sdc $::env(SDC)
-
-# The test pins are left free here, so that repair sees the scan enable,
-# the reset bypass and the BIST paths. Each mode holds them in its own report.
-unset_case_analysis [get_ports {test_mode scan_en bist_mode}]
-
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers
 set_dont_use [concat $dont_use $place_dont_use]
-
-# global placement
-set placement_args {}
-if {$timing_driven} {
-  lappend placement_args -timing_driven
-}
-global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$placement_args
 estimate_parasitics -placement
 
-# electrical repair and port buffers
-repair_design
-buffer_ports
+# Setup repair sees the functional mode only: with the test pins free, the
+# scan enable and reset bypass reach every flip-flop and would be repaired
+# as if they were at speed.
+set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 estimate_parasitics -placement
+report_worst_slack -max -digits 3
 
 # legalize
 detailed_placement

@@ -45,7 +45,11 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell $abc_driver"
 puts $channel "set_load $abc_load_ff"
 close $channel
-abc -script $abc_script -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $clock_period_ps
+set script_args {}
+if {$abc_script ne ""} {
+  set script_args [list -script $abc_script]
+}
+abc {*}$script_args -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $clock_period_ps
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

@@ -1,7 +1,7 @@
 ifndef ci_mk_included
 ci_mk_included := 1
 
-PLACED_ODB ?= build/place/marsica_hx.odb
+PLACED_ODB ?= build/gplace/marsica_hx.odb
 CHECK_OPENROAD = openroad -no_splash -no_init -threads 1 -exit
 CI_MAKE = $(MAKE) -f Makefile -f mk/ci.mk
 CI_CORES ?= 2
