@@ -21,6 +21,19 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The spine blockages keep logic out through placement. They become soft
+# here, for the clock root, the trunk and the repeaters that the spine carries.
+set core [$block getCoreArea]
+set margin [expr {round(100 * $dbu)}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] > [$core xMin] + $margin && [$box xMax] < [$core xMax] - $margin} {
+    set soft [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $soft setSoft
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # SRAM clock pins off the tree. They are later fed from above the clock
 # gates, which is only right while they sit on the ungated clock.
 set core_clock_net [[$block findBTerm core_clk] getNet]

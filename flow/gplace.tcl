@@ -25,17 +25,6 @@ if {$timing_driven} {
 }
 global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$placement_args
 
-# the spine blockages, hard during global placement, become soft for repair
-set core [[ord::get_db_block] getCoreArea]
-set margin [expr {round(100 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-foreach blockage [[ord::get_db_block] getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMin] > [$core xMin] + $margin && [$box xMax] < [$core xMax] - $margin} {
-    set soft [odb::dbBlockage_create [ord::get_db_block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    $soft setSoft
-    odb::dbBlockage_destroy $blockage
-  }
-}
 estimate_parasitics -placement
 
 # electrical repair and port buffers
