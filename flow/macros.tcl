@@ -94,8 +94,8 @@ if {$macro_count != 16} {
 
 # keep-outs: each macro group with its halo, taken from the placed macros'
 # edges, which the site grid moves by up to a site. The spine gaps are hard
-# here, so that global placement keeps logic out of them. Placement turns them
-# soft at the clock tree stage, for the clock root, trunk and repeaters.
+# through placement, so that no logic lands in them, and turn soft at the
+# clock tree stage, for the clock root, trunk and repeaters.
 proc blockage {x1 y1 x2 y2 soft} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set blockage [odb::dbBlockage_create [ord::get_db_block] \
