@@ -33,6 +33,7 @@ module link_writer (
     reg  [7:0]  newest_q;
     reg         started_q;
     reg  [4:0]  fill_q [0:63];
+    reg  [4:0]  current_q [0:1];
     reg  [31:0] opened_q;
     reg         cutoff_valid_q;
     reg  [7:0]  cutoff_q;
@@ -92,7 +93,7 @@ module link_writer (
     wire       is_marker  = word_q[31];
     wire       group      = word_q[30];
     wire [4:0] row        = newest_q[4:0];
-    wire [4:0] slot_count = fill_q[{group, row}];
+    wire [4:0] slot_count = current_q[group];
 
     wire [7:0] to_cutoff = newest_q - cutoff_q;
     wire       late_held = cutoff_valid_q & (to_cutoff[7] | (to_cutoff == 8'd0));
@@ -118,6 +119,20 @@ module link_writer (
             opened_q <= 32'd0;
         end else if (marker) begin
             opened_q[row] <= 1'b1;
+        end
+    end
+
+    // the open crossing's counts are kept apart from the table, which is spread
+    // out towards its readers, so that the write decision does not read the table
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current_q[0] <= 5'd0;
+            current_q[1] <= 5'd0;
+        end else if (marker) begin
+            current_q[0] <= 5'd0;
+            current_q[1] <= 5'd0;
+        end else if (write) begin
+            current_q[group] <= slot_count + 5'd1;
         end
     end
 
