@@ -9,3 +9,8 @@ r06,2026-12-20,cb62c17,place/func,-7.052,-20028.303,-0.489,0.099,,3481744,"2 lan
 r06,2026-12-20,cb62c17,place/shift,met,0.000,-0.489,0.099,,3481744,"2 lanes"
 r06,2026-12-20,cb62c17,place/bist,-7.052,-19966.139,0.455,0.099,,3481744,"2 lanes; BIST address slew 2.8 ns at the SRAMs"
 r07,2026-12-20,7d303a9,cts/func,-26.814,-149149.219,-0.005,,,4210025,"r02 placed database; setup repair skipped; SRAM clocks 1.050 to 1.245 ns ahead of the registers; global route stopped in its congestion passes; see r07_backend_first_pass.rst"
+r08,2026-12-20,4c7303b,synth,,,,,,1531444,"ABC's own delay mapping in place of the area script: 77,780 logic cells and 4,859 buffers against 98,715 and 113,148; see r08_r09_plain_abc_and_repair.rst"
+r09,2026-12-20,4c7303b,gplace/func,-8.617,-15119.1,,,,3458594,"global placement, repair_design, legalized; core 2024.64 x 3383.10 um; 17 logic cells in the spine"
+r09,2026-12-20,4c7303b,place/func,-3.932,-2347.762,0.376,,,3477653,"setup repair in functional mode, 5 passes; road_gen FIFO read into the multiplies, candidate port to link writers, link fill table, duplicate test, lane FIFO write"
+r09,2026-12-20,4c7303b,place/shift,met,0.000,-0.502,,,3477653,""
+r09,2026-12-20,4c7303b,place/bist,-3.932,-2325.168,0.376,,,3477653,""
