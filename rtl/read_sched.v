@@ -193,9 +193,22 @@ module read_sched #(
     wire [127:0] shared;
     wire [1:0]   entry_dup;
 
+    // the pair for the next step is fetched a cycle ahead, so that the overlap
+    // stage starts from registers rather than from the history select. A road
+    // dispatched in this cycle shifts the history, and its own entry comes first.
+    // act_q reaches the pair only through the step, to keep its own fanout small.
+    reg  [159:0] pair_q [0:1];
+    wire [159:0] new_entry;
+    wire [1:0]   fetch_step = act_q ? 2'd0 : issue ? step_q[1:0] + 2'd1 : step_q[1:0];
+
+    always @(posedge clk) begin
+        pair_q[0] <= act_dispatch_q ? new_entry : history_q[{fetch_step, 1'b0}];
+        pair_q[1] <= act_dispatch_q ? history_q[0] : history_q[{fetch_step, 1'b1}];
+    end
+
     generate
         for (index = 0; index < 2; index = index + 1) begin : g_unit
-            wire [159:0] entry = history_q[{step_q[1:0], index[0]}];
+            wire [159:0] entry = pair_q[index];
             wire [3:0]   covered;
 
             for (station = 0; station < 4; station = station + 1) begin : g_pair
@@ -277,18 +290,16 @@ module read_sched #(
         end
     end
 
+    // loaded every cycle and used only after an issue, to keep the issue test off their enables
     always @(posedge clk) begin
-        if (issue) begin
-            shared_q        <= shared;
-            size_q          <= road_size;
-            compare_valid_q <= history_valid_q[{step_q[1:0], 1'b0} +: 2];
-        end
+        shared_q        <= shared;
+        size_q          <= road_size;
+        compare_valid_q <= history_valid_q[{step_q[1:0], 1'b0} +: 2];
     end
 
     assign road_take = act_q;
 
     // history, newest first; an entry leaves 64 crossings after its station-0 window start
-    wire [159:0] new_entry;
     wire [7:0]   history_expired;
 
     generate
