@@ -16,6 +16,7 @@ module road_lane (
     output [7:0]   window_end,
     input  [1:0]   in_valid,
     input  [69:0]  in_data,
+    input  [3:0]   in_layer,
     input  [1:0]   late_hit,
     input  [69:0]  late_data,
     output         out_valid,
@@ -197,8 +198,8 @@ module road_lane (
             assign req_addr[group*9 +: 9]     = {cross_q[4:0], slot_q};
             assign need[group*9 +: 9]         = {busy_q & ~done_q, back_q ? start_q : cross_q};
 
-            // residual, first half: distance from the wire
-            wire [1:0]  layer    = in_data[group*35 + 28 +: 2];
+            // residual, first half: distance from the wire, and the window around the radius
+            wire [1:0]  layer    = in_layer[group*2 +: 2];
             wire [11:0] tube     = in_data[group*35 + 16 +: 12];
             wire [23:0] wire_pos = {2'b00, tube, layer[0], 9'd0};
             wire [23:0] ahead    = predicted_q[layer] - wire_pos;
@@ -206,8 +207,14 @@ module road_lane (
             wire [23:0] distance = ahead[23] ? behind_w : ahead;
             wire [17:0] clipped  = (distance[23:18] != 6'd0) ? 18'h3ffff : distance[17:0];
 
+            wire [15:0] in_radius = in_data[group*35 +: 16];
+            wire [16:0] upper     = {1'b0, in_radius} + {1'b0, width16_q};
+            wire [17:0] lower     = {2'b00, in_radius} - {2'b00, width16_q};
+
             reg         c6_valid_q;
             reg  [17:0] c6_distance_q;
+            reg  [16:0] c6_upper_q;
+            reg  [17:0] c6_lower_q;
 
             wire        c6_hit  = late_hit[group];
             wire [34:0] c6_data = late_data[group*35 +: 35];
@@ -223,6 +230,8 @@ module road_lane (
             always @(posedge clk) begin
                 if (in_valid[group]) begin
                     c6_distance_q <= clipped;
+                    c6_upper_q    <= upper;
+                    c6_lower_q    <= lower;
                 end
             end
 
@@ -233,13 +242,13 @@ module road_lane (
             wire [17:0] residual = excess[18] ? shortage[17:0] : excess[17:0];
             wire [2:0]  grade    = (residual[17:9] != 9'd0) ? 3'd7 : residual[8:6];
 
-            // the width is tested on both signs at once instead of on the residual, to keep the
-            // pass decision, which steers the fifo write, one adder deep
-            wire [19:0] above    = {2'b00, c6_distance_q} - {4'd0, radius} - {4'd0, width16_q} - 20'd1;
-            wire [19:0] below    = {4'd0, radius} - {2'b00, c6_distance_q} - {4'd0, width16_q} - 20'd1;
+            // the pass decision steers the fifo write, so it is only two compares
+            // against the radius window formed in the first half
+            wire        inside_upper = {1'b0, c6_distance_q} <= {2'b00, c6_upper_q};
+            wire        inside_lower = c6_lower_q[17] | (c6_lower_q <= c6_distance_q);
 
             assign resolved[group] = c6_valid_q;
-            assign pass[group]     = c6_valid_q & c6_hit & above[19] & below[19];
+            assign pass[group]     = c6_valid_q & c6_hit & inside_upper & inside_lower;
             assign word[group*39 +: 39] = {c6_data[34:30], group[0], c6_data[29:16], radius, grade};
         end
     endgenerate
