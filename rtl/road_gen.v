@@ -39,35 +39,61 @@ module road_gen (
     reg  [31:0] in_word_q;
     reg  [31:0] in_newest_q;
     reg  [7:0]  out_tag_q;
+    reg         accepted_q;
 
     reg  [4:0]  count_q;
 
-    wire       take    = cand_valid & ready_q;
-    wire [5:0] room    = {1'b0, count_q} + {5'd0, in_valid_q} + {5'd0, take};
-    wire       ready_d = cfg_valid & ~bist_mode & (room <= 6'd15);
+    // the room test is settled before the take is known, which arrives late from the north pins
+    wire       take      = cand_valid & ready_q;
+    wire [5:0] queued    = {1'b0, count_q} + {5'd0, in_valid_q};
+    wire       room_one  = queued <= 6'd15;
+    wire       room_two  = queued <= 6'd14;
+    wire       ready_d   = cfg_valid & ~bist_mode & (take ? room_two : room_one);
+
+    // candidate fifo: storage behind a head register. A candidate for an empty
+    // fifo goes from the port straight into the head
+    // tags follow the order of acceptance, so the head's tag is counted here rather than stored
+    reg  [43:0] fifo_q [0:DEPTH-1];
+    reg  [3:0]  rd_ptr_q;
+    reg  [3:0]  wr_ptr_q;
+    reg         head_valid_q;
+    reg  [31:0] head_word_q;
+    reg  [31:0] head_base_q;
+
+    wire        s1_free;
+    wire        leave     = head_valid_q & s1_free;
+    wire        head_open = ~head_valid_q | leave;
+    wire        stored    = count_q != 5'd0;
+    wire        direct    = head_open & ~stored & ~in_valid_q;
+    wire        pop       = head_open & stored;
+    wire        push      = in_valid_q & ~(head_open & ~stored);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_q    <= 1'b0;
             cands_q    <= 16'd0;
             in_valid_q <= 1'b0;
+            accepted_q <= 1'b0;
         end else begin
             ready_q    <= ready_d;
-            in_valid_q <= take;
-            if (in_valid_q) begin
+            in_valid_q <= take & ~direct;
+            accepted_q <= take;
+            if (accepted_q) begin
                 cands_q <= cands_q + 16'd1;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (take) begin
+        if (ready_q) begin
             in_word_q   <= cand_data[39:8];
             in_newest_q <= newest;
         end
     end
 
     wire [11:0] in_x_high;
+    wire [43:0] head_entry = fifo_q[rd_ptr_q];
+    wire [31:0] entry_base;
 
     // the port falls not ready right after a take, and the next candidate is
     // not seen before its first waiting cycle, so every link is held for it
@@ -86,38 +112,28 @@ module road_gen (
             assign hold_now[station]  = blind | (waiting & ((port_delta == 5'd16) | (port_delta == 5'd17)));
             assign hold_next[station] = blind | (waiting & ((port_delta == 5'd17) | (port_delta == 5'd18)));
 
-            // crossing extension against the newest crossing at acceptance
+            // crossing extension of a candidate that goes into storage
             wire [4:0] delta = in_word_q[31:27] - in_newest_q[station*8 +: 5];
 
             // the low five bits of x are the candidate's own crossing, so only the high three are kept
             wire [7:0] x = in_newest_q[station*8 +: 8] + {{3{delta[4]}}, delta};
 
             assign in_x_high[station*3 +: 3] = x[7:5];
+
+            // a stored entry goes back to the head with x as its base, which extends to x again
+            assign entry_base[station*8 +: 8] = {head_entry[32 + station*3 +: 3], head_entry[31:27]};
         end
     endgenerate
 
     wire [43:0] in_entry = {in_x_high, in_word_q};
 
-    // candidate fifo, bypassed when empty
-    // tags follow the order of acceptance, so the head's tag is counted here rather than stored
-    reg  [43:0] fifo_q [0:DEPTH-1];
-    reg  [3:0]  rd_ptr_q;
-    reg  [3:0]  wr_ptr_q;
-
-    wire        s1_free;
-    wire        head_valid = (count_q != 5'd0) | in_valid_q;
-    wire [43:0] head       = (count_q != 5'd0) ? fifo_q[rd_ptr_q] : in_entry;
-
-    wire        leave      = head_valid & s1_free;
-    wire        pop        = leave & (count_q != 5'd0);
-    wire        push       = in_valid_q & ~(leave & (count_q == 5'd0));
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rd_ptr_q  <= 4'd0;
-            wr_ptr_q  <= 4'd0;
-            count_q   <= 5'd0;
-            out_tag_q <= 8'd0;
+            rd_ptr_q     <= 4'd0;
+            wr_ptr_q     <= 4'd0;
+            count_q      <= 5'd0;
+            out_tag_q    <= 8'd0;
+            head_valid_q <= 1'b0;
         end else begin
             if (leave) begin
                 out_tag_q <= out_tag_q + 8'd1;
@@ -129,12 +145,27 @@ module road_gen (
                 wr_ptr_q <= wr_ptr_q + 4'd1;
             end
             count_q <= count_q + {4'd0, push} - {4'd0, pop};
+            if (head_open) begin
+                head_valid_q <= stored | in_valid_q | take;
+            end
         end
     end
 
     always @(posedge clk) begin
         if (push) begin
             fifo_q[wr_ptr_q] <= in_entry;
+        end
+        if (head_open) begin
+            if (stored) begin
+                head_word_q <= head_entry[31:0];
+                head_base_q <= entry_base;
+            end else if (in_valid_q) begin
+                head_word_q <= in_word_q;
+                head_base_q <= in_newest_q;
+            end else begin
+                head_word_q <= cand_data[39:8];
+                head_base_q <= newest;
+            end
         end
     end
 
@@ -154,12 +185,13 @@ module road_gen (
     wire        s1_move = s1_valid_q & s2_free;
     assign      s1_free = ~s1_valid_q | s1_move;
 
-    wire signed [7:0] head_bend    = head[12:5];
-    wire        [4:0] head_quality = head[4:0];
+    wire signed [7:0] head_bend    = head_word_q[12:5];
+    wire        [4:0] head_quality = head_word_q[4:0];
 
     wire [63:0] bend_centre;
     wire [63:0] slope;
     wire [47:0] widths;
+    wire [11:0] head_x_high;
 
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_product
@@ -173,6 +205,12 @@ module road_gen (
             wire [12:0] width_sum     = {1'b0, cfg_width_base[station*12 +: 12]} + {4'd0, quality_width};
 
             assign widths[station*12 +: 12] = width_sum[12] ? 12'hfff : width_sum[11:0];
+
+            // crossing extension against the newest crossing at acceptance
+            wire [4:0] delta = head_word_q[31:27] - head_base_q[station*8 +: 5];
+            wire [7:0] x     = head_base_q[station*8 +: 8] + {{3{delta[4]}}, delta};
+
+            assign head_x_high[station*3 +: 3] = x[7:5];
         end
     endgenerate
 
@@ -180,16 +218,16 @@ module road_gen (
         if (!rst_n) begin
             s1_valid_q <= 1'b0;
         end else if (s1_free) begin
-            s1_valid_q <= head_valid;
+            s1_valid_q <= head_valid_q;
         end
     end
 
     always @(posedge clk) begin
         if (leave) begin
             s1_tag_q           <= out_tag_q;
-            s1_crossing_q      <= head[31:27];
-            s1_position_q      <= head[26:13];
-            s1_x_high_q        <= head[43:32];
+            s1_crossing_q      <= head_word_q[31:27];
+            s1_position_q      <= head_word_q[26:13];
+            s1_x_high_q        <= head_x_high;
             s1_pre_q           <= cfg_pre;
             s1_post_q          <= cfg_post;
             s1_bend_centre_q   <= bend_centre;
@@ -335,7 +373,7 @@ module road_gen (
     assign road_hi       = s3_hi_q;
     assign cands_count   = cands_q;
 
-    assign clock_enable = cand_valid | in_valid_q | (count_q != 5'd0) | s1_valid_q | s2_valid_q | s3_valid_q |
-                          (ready_d != ready_q);
+    assign clock_enable = cand_valid | in_valid_q | accepted_q | stored | head_valid_q |
+                          s1_valid_q | s2_valid_q | s3_valid_q | (ready_d != ready_q);
 
 endmodule
