@@ -161,19 +161,20 @@ station *s* is *x* = *n* + *d*. A link that has not yet received its first
 marker has *n* = 0.
 
 While a candidate waits at the port (``cand_valid`` high, ``cand_ready``
-low) and its *d* against a link is -15 or -16, that link's ``linkS_ready`` is
-held low. Because ``linkS_ready`` is registered and does not depend on
-``cand_valid``, the hold acts from the cycle after the candidate is first
-offered, and a marker taken in the first cycle moves *d* down by one. A
-candidate must therefore be first offered no more than 15 crossings behind
-the newest crossing of each link (*d* of -15 or more). A candidate first
-offered at -16 can be taken into the wrong crossing if a marker arrives in
-that cycle.
+low) and its *d* against a link is -14, -15 or -16, that link's
+``linkS_ready`` is held low. The hold is formed from registered copies of
+``cand_valid`` and the crossing number, and ``linkS_ready`` is registered as
+well, so the hold acts from the second cycle after the candidate is first
+offered. Markers taken in the first two cycles move *d* down by up to two. A
+candidate must therefore be first offered no more than 14 crossings behind
+the newest crossing of each link (*d* of -14 or more). A candidate first
+offered at -15 or -16 can be taken into the wrong crossing if markers arrive
+in those cycles.
 
-When ``cand_ready`` is low in the cycle after a take, every link is held
-low in that cycle as well. A candidate first offered in that cycle may
-therefore be 16 crossings behind, as it is when it has the same crossing as a
-candidate that waited at -16 before it.
+When ``cand_ready`` is low in the cycle after a take, every link is held low
+in the cycle after that. A candidate first offered in the cycle after a take
+may therefore be 15 crossings behind, or 16 when it has the same crossing as
+a candidate that waited at -16 before it.
 
 Roads
 ~~~~~

@@ -8,6 +8,9 @@ module link_writer (
     output         link_ready,
     input          hold_now,
     input          hold_next,
+    input          cand_waiting,
+    input          cand_blind,
+    input  [4:0]   cand_crossing,
     input          cutoff_event,
     input          cutoff_now,
     input  [7:0]   cutoff_end,
@@ -44,10 +47,18 @@ module link_writer (
 
     integer entry;
 
+    // a candidate waiting at the port with d of -14 to -16 holds the link, and
+    // d is taken against the count after a marker of this cycle
+    wire [4:0] port_delta = cand_crossing - newest_q[4:0];
+    wire       near_now   = (port_delta == 5'd16) | (port_delta == 5'd17) | (port_delta == 5'd18);
+    wire       near_next  = (port_delta == 5'd17) | (port_delta == 5'd18) | (port_delta == 5'd19);
+    wire       cand_now   = cand_blind | (cand_waiting & near_now);
+    wire       cand_next  = cand_blind | (cand_waiting & near_next);
+
     // port side
     wire take        = link_valid & ready_q;
     wire take_marker = take & link_data[31];
-    wire hold        = take_marker ? hold_next : hold_now;
+    wire hold        = take_marker ? (hold_next | cand_next) : (hold_now | cand_now);
     wire ready_d     = cfg_valid & ~bist_mode & ~hold;
 
     always @(posedge clk or negedge rst_n) begin

@@ -7,8 +7,9 @@ module road_gen (
     input  [39:0]  cand_data,
     output         cand_ready,
     input  [31:0]  newest,
-    output [3:0]   hold_now,
-    output [3:0]   hold_next,
+    output         cand_waiting,
+    output         cand_blind,
+    output [4:0]   cand_crossing,
     input  [7:0]   cfg_pre,
     input  [7:0]   cfg_post,
     input  [31:0]  cfg_center_gain,
@@ -39,7 +40,9 @@ module road_gen (
     reg  [31:0] in_word_q;
     reg  [31:0] in_newest_q;
     reg  [7:0]  out_tag_q;
-    reg         accepted_q;
+    reg         sample_valid_q;
+    reg  [4:0]  sample_crossing_q;
+    reg         sample_ready_q;
 
     reg  [4:0]  count_q;
 
@@ -49,6 +52,29 @@ module road_gen (
     wire       room_one  = queued <= 6'd15;
     wire       room_two  = queued <= 6'd14;
     wire       ready_d   = cfg_valid & ~bist_mode & (take ? room_two : room_one);
+
+    // the link holds are formed from copies of the port taken every cycle, so
+    // that no link ready depends on the north pins
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_valid_q <= 1'b0;
+            sample_ready_q <= 1'b0;
+        end else begin
+            sample_valid_q <= cand_valid;
+            sample_ready_q <= ready_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        sample_crossing_q <= cand_data[39:35];
+    end
+
+    // a candidate seen waiting holds the links whose d it is near. After a take
+    // with the port not ready, the next candidate is not seen before its second
+    // cycle, so every link is held in the cycle after the one that follows the take
+    assign cand_waiting  = sample_valid_q & ~sample_ready_q;
+    assign cand_blind    = sample_valid_q & sample_ready_q & ~ready_q;
+    assign cand_crossing = sample_crossing_q;
 
     // candidate fifo: storage behind a head register. A candidate for an empty
     // fifo goes from the port straight into the head
@@ -73,12 +99,10 @@ module road_gen (
             ready_q    <= 1'b0;
             cands_q    <= 16'd0;
             in_valid_q <= 1'b0;
-            accepted_q <= 1'b0;
         end else begin
             ready_q    <= ready_d;
             in_valid_q <= take & ~direct;
-            accepted_q <= take;
-            if (accepted_q) begin
+            if (sample_valid_q && sample_ready_q) begin
                 cands_q <= cands_q + 16'd1;
             end
         end
@@ -95,23 +119,9 @@ module road_gen (
     wire [43:0] head_entry = fifo_q[rd_ptr_q];
     wire [31:0] entry_base;
 
-    // the port falls not ready right after a take, and the next candidate is
-    // not seen before its first waiting cycle, so every link is held for it
-    wire blind = take & ~ready_d;
-
     genvar station;
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_port
-
-            // a waiting candidate at -15 or -16 against a link holds that link. The
-            // hold is registered, so a marker taken in the candidate's first cycle
-            // moves it from -15 to -16 at most, still in range
-            wire [4:0] port_delta = cand_data[39:35] - newest[station*8 +: 5];
-            wire       waiting    = cand_valid & ~ready_q;
-
-            assign hold_now[station]  = blind | (waiting & ((port_delta == 5'd16) | (port_delta == 5'd17)));
-            assign hold_next[station] = blind | (waiting & ((port_delta == 5'd17) | (port_delta == 5'd18)));
-
             // crossing extension of a candidate that goes into storage
             wire [4:0] delta = in_word_q[31:27] - in_newest_q[station*8 +: 5];
 
@@ -373,7 +383,7 @@ module road_gen (
     assign road_hi       = s3_hi_q;
     assign cands_count   = cands_q;
 
-    assign clock_enable = cand_valid | in_valid_q | accepted_q | stored | head_valid_q |
-                          s1_valid_q | s2_valid_q | s3_valid_q | (ready_d != ready_q);
+    assign clock_enable = cand_valid | sample_valid_q | in_valid_q | stored | head_valid_q |
+                          s1_valid_q | s2_valid_q | s3_valid_q | (ready_d != ready_q) | (sample_ready_q != ready_q);
 
 endmodule
