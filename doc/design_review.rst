@@ -147,8 +147,9 @@ plan, and row R7 from a reading of the registered duplicate test.
      - high
      - The crossing is extended at acceptance and the absolute count is
        carried with the candidate. While a waiting candidate's difference
-       against a link is -15 or -16, that link is held not ready, and every
-       link is held in the cycle after a take that fills the candidate FIFO.
+       against a link is -14, -15 or -16, that link is held not ready, and
+       every link is held in the second cycle after a take that leaves the
+       port not ready.
      - ``backpressure``: 40 candidates with ``seg0_ready`` low for 90 cycles,
        the last waiting until the links are 16 crossings ahead
    * - R2

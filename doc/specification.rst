@@ -271,13 +271,16 @@ the dispatch and of each queued road, and the current crossing of each walk.
 A match holds the link. This is the only road-related hold of a link, so a
 road that waits for its own window to close never blocks its link.
 
-The road generator holds a link while a candidate waiting at the port has a
-*d* of -15 or -16 against it. The hold is registered, so a marker taken in
-the candidate's first waiting cycle moves *d* from -15 to -16 at most, still
-in range. In the first cycle after a take that fills the candidate FIFO,
-every link is held, because the next candidate is not seen before its first
-waiting cycle. The next candidate of the same crossing can then wait at
--16, and the ``backpressure`` run fails without this hold. The remaining
+The link writers hold a link while a candidate waiting at the port has a
+*d* of -14, -15 or -16 against it. The candidate port is sampled into
+registers beside the north pins every cycle, because ``cand_data`` arrives
+4.5 ns into the cycle and the link writers sit up to 3 mm away, at the west
+ends of both channels. The hold therefore acts from the second cycle after a
+candidate is first offered, and markers taken in those two cycles move *d*
+by at most two, still in range. After a take that leaves ``cand_ready`` low,
+every link is held in the second cycle, because the next candidate is not
+yet seen. The next candidate of the same crossing can then wait at -16, and
+the ``backpressure`` run fails without this hold. The remaining
 holds (reset, resend and BIST) are listed in the Marsica-HX interface,
 section Hold of a link.
 
