@@ -12,7 +12,6 @@ module link_writer (
     input          cand_blind,
     input  [4:0]   cand_crossing,
     input          cutoff_event,
-    input          cutoff_now,
     input  [7:0]   cutoff_end,
     input          timeout_clear,
     output [7:0]   newest,
@@ -34,16 +33,21 @@ module link_writer (
     reg         word_valid_q;
     reg         word_started_q;
     reg  [7:0]  newest_q;
+    reg  [31:0] row_hot_q [0:1];
     reg         started_q;
     reg  [4:0]  fill_q [0:63];
     reg  [4:0]  current_q [0:1];
     reg  [31:0] opened_q;
     reg         cutoff_valid_q;
     reg  [7:0]  cutoff_q;
+    reg         late_held_q;
     reg         timeout_flag_q;
     reg  [15:0] overflow_q;
     reg  [15:0] late_q;
     reg  [15:0] linkerr_q;
+    reg         full_event_q;
+    reg         late_event_q;
+    reg         error_event_q;
 
     integer entry;
 
@@ -85,6 +89,22 @@ module link_writer (
         end
     end
 
+    // the open row as a one-hot, one copy per bank, for the fill-table enables
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_hot_q[0] <= 32'd1;
+            row_hot_q[1] <= 32'd1;
+        end else if (take_marker) begin
+            if (started_q) begin
+                row_hot_q[0] <= {row_hot_q[0][30:0], row_hot_q[0][31]};
+                row_hot_q[1] <= {row_hot_q[1][30:0], row_hot_q[1][31]};
+            end else begin
+                row_hot_q[0] <= 32'd1 << link_data[4:0];
+                row_hot_q[1] <= 32'd1 << link_data[4:0];
+            end
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid_q <= 1'b0;
@@ -106,16 +126,17 @@ module link_writer (
     wire [4:0] row        = newest_q[4:0];
     wire [4:0] slot_count = current_q[group];
 
-    wire [7:0] to_cutoff = newest_q - cutoff_q;
-    wire       late_held = cutoff_valid_q & (to_cutoff[7] | (to_cutoff == 8'd0));
-    wire       late_new  = cutoff_now;
+    // a time-out in this cycle drops the hit at once. The timed-out lane's window
+    // covered the open crossing a cycle ago, and a hit word means no marker
+    // moved the count since, so the event alone stands for the cover test.
+    wire       late_new  = cutoff_event;
 
     wire hit      = word_valid_q & ~is_marker;
     wire marker   = word_valid_q & is_marker;
     wire early    = hit & ~word_started_q;
-    wire late     = hit & word_started_q & (late_held | late_new);
-    wire full     = hit & word_started_q & ~late_held & ~late_new & slot_count[4];
-    wire write    = hit & word_started_q & ~late_held & ~late_new & ~slot_count[4];
+    wire late     = hit & word_started_q & (late_held_q | late_new);
+    wire full     = hit & word_started_q & ~late_held_q & ~late_new & slot_count[4];
+    wire write    = hit & word_started_q & ~late_held_q & ~late_new & ~slot_count[4];
     wire misorder = marker & word_started_q & (word_q[4:0] != row);
 
     assign a0_men = write & ~group & ~bist_mode;
@@ -129,7 +150,7 @@ module link_writer (
         if (!rst_n) begin
             opened_q <= 32'd0;
         end else if (marker) begin
-            opened_q[row] <= 1'b1;
+            opened_q <= opened_q | row_hot_q[0];
         end
     end
 
@@ -149,18 +170,21 @@ module link_writer (
 
     always @(posedge clk) begin
         for (entry = 0; entry < 64; entry = entry + 1) begin
-            if (marker && (entry[4:0] == row)) begin
+            if (marker && row_hot_q[entry[5]][entry[4:0]]) begin
                 fill_q[entry] <= 5'd0;
-            end else if (write && (entry[5] == group) && (entry[4:0] == row)) begin
+            end else if (write && (entry[5] == group) && row_hot_q[entry[5]][entry[4:0]]) begin
                 fill_q[entry] <= slot_count + 5'd1;
             end
         end
     end
 
     // late-hit cutoff after a road time-out
+    wire [7:0] to_cutoff  = newest_q - cutoff_q;
+    wire [7:0] to_end     = newest_q - cutoff_end;
     wire [7:0] event_over = cutoff_end - cutoff_q;
     wire       raise      = ~cutoff_valid_q | (~event_over[7] & (event_over != 8'd0));
     wire       passed     = ~to_cutoff[7] & (to_cutoff != 8'd0);
+    wire       within_end = to_end[7] | (to_end == 8'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -178,6 +202,18 @@ module link_writer (
         end
     end
 
+    // the late test for the next cycle, from the cutoff as it will be. A hit
+    // word follows no marker, so the count it is tested against is today's.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_held_q <= 1'b0;
+        end else if (cutoff_event) begin
+            late_held_q <= raise ? within_end : ~passed;
+        end else begin
+            late_held_q <= cutoff_valid_q & ~passed;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             timeout_flag_q <= 1'b0;
@@ -188,20 +224,32 @@ module link_writer (
         end
     end
 
-    // error counters
+    // error counters, a cycle behind their events
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            full_event_q  <= 1'b0;
+            late_event_q  <= 1'b0;
+            error_event_q <= 1'b0;
+        end else begin
+            full_event_q  <= full;
+            late_event_q  <= late;
+            error_event_q <= early | misorder;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             overflow_q <= 16'd0;
             late_q     <= 16'd0;
             linkerr_q  <= 16'd0;
         end else begin
-            if (full) begin
+            if (full_event_q) begin
                 overflow_q <= overflow_q + 16'd1;
             end
-            if (late) begin
+            if (late_event_q) begin
                 late_q <= late_q + 16'd1;
             end
-            if (early || misorder) begin
+            if (error_event_q) begin
                 linkerr_q <= linkerr_q + 16'd1;
             end
         end
@@ -221,6 +269,6 @@ module link_writer (
     assign overflow_count = overflow_q;
     assign late_count     = late_q;
     assign linkerr_count  = linkerr_q;
-    assign clock_enable   = link_valid | word_valid_q | cutoff_event | timeout_clear | (ready_d != ready_q);
+    assign clock_enable   = link_valid | word_valid_q | cutoff_event | timeout_clear | (ready_d != ready_q) | full_event_q | late_event_q | error_event_q;
 
 endmodule

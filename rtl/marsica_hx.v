@@ -286,7 +286,6 @@ module marsica_hx #(
     wire [3:0]           road_hold_now;
     wire [3:0]           road_hold_next;
     wire [3:0]           cutoff_event;
-    wire [3:0]           cutoff_now;
     wire [31:0]          cutoff_end;
     wire [3:0]           link_enable;
     wire [3:0]           link_clk;
@@ -338,7 +337,6 @@ module marsica_hx #(
     wire [2*LANES-1:0]   served;
     wire [18*LANES-1:0]  lane_need;
     wire [LANES-1:0]     lane_timeout;
-    wire [LANES-1:0]     lane_covers;
     wire [8*LANES-1:0]   lane_window_end;
     wire [LANES-1:0]     lane_out_valid;
     wire [48*LANES-1:0]  lane_out_data;
@@ -368,7 +366,6 @@ module marsica_hx #(
                 .cand_blind     (cand_blind),
                 .cand_crossing  (cand_crossing),
                 .cutoff_event   (cutoff_event[station]),
-                .cutoff_now     (cutoff_now[station]),
                 .cutoff_end     (cutoff_end[station*8 +: 8]),
                 .timeout_clear  (st_timeout_clear[station]),
                 .newest         (newest[station*8 +: 8]),
@@ -454,7 +451,6 @@ module marsica_hx #(
         .hold_now        (road_hold_now),
         .hold_next       (road_hold_next),
         .cutoff_event    (cutoff_event),
-        .cutoff_now      (cutoff_now),
         .cutoff_end      (cutoff_end),
         .lane_load       (lane_load),
         .load_bus        (load_bus),
@@ -464,7 +460,6 @@ module marsica_hx #(
         .served          (served),
         .lane_need       (lane_need),
         .lane_timeout    (lane_timeout),
-        .lane_covers     (lane_covers),
         .lane_window_end (lane_window_end),
         .b_men           (b_men),
         .b_addr          (b_addr),
@@ -629,7 +624,6 @@ module marsica_hx #(
                 .served        (served[lane*2 +: 2]),
                 .need          (lane_need[lane*18 +: 18]),
                 .timeout_event  (lane_timeout[lane]),
-                .timeout_covers (lane_covers[lane]),
                 .window_end    (lane_window_end[lane*8 +: 8]),
                 .in_valid      ({xbar_valid[(2*STATION+1)*LPS + INDEX], xbar_valid[(2*STATION)*LPS + INDEX]}),
                 .in_data       (xbar_data[2*STATION*35 +: 70]),

@@ -24,7 +24,6 @@ module read_sched #(
     output [3:0]                       hold_now,
     output [3:0]                       hold_next,
     output [3:0]                       cutoff_event,
-    output [3:0]                       cutoff_now,
     output [31:0]                      cutoff_end,
     output [4*LANES_PER_STATION-1:0]   lane_load,
     output [4*110-1:0]                 load_bus,
@@ -34,7 +33,6 @@ module read_sched #(
     output [8*LANES_PER_STATION-1:0]   served,
     input  [72*LANES_PER_STATION-1:0]  lane_need,
     input  [4*LANES_PER_STATION-1:0]   lane_timeout,
-    input  [4*LANES_PER_STATION-1:0]   lane_covers,
     input  [32*LANES_PER_STATION-1:0]  lane_window_end,
     output [7:0]                       b_men,
     output [71:0]                      b_addr,
@@ -458,8 +456,7 @@ module read_sched #(
     endgenerate
 
     // ------------------------------------------------------------------
-    // time-outs: the latest window end of the lanes timing out this cycle, and
-    // whether any of them covers the open crossing, which drops its hits at once
+    // time-outs: the latest window end of the lanes timing out this cycle
 
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_timeout
@@ -481,7 +478,6 @@ module read_sched #(
             end
 
             assign cutoff_event[station]      = any;
-            assign cutoff_now[station]        = |lane_covers[station*LPS +: LPS];
             assign cutoff_end[station*8 +: 8] = latest;
         end
     endgenerate

@@ -12,7 +12,6 @@ module road_lane (
     input  [1:0]   served,
     output [17:0]  need,
     output         timeout_event,
-    output         timeout_covers,
     output [7:0]   window_end,
     input  [1:0]   in_valid,
     input  [69:0]  in_data,
@@ -327,8 +326,7 @@ module road_lane (
     wire [38:0] head_fields = rd_ptr_q[0] ? odd_q[rd_ptr_q[3:1]] : even_q[rd_ptr_q[3:1]];
 
     assign busy          = busy_q;
-    assign timeout_event  = event_q;
-    assign timeout_covers = event_q & (end_behind[7] | (end_behind == 8'd0));
+    assign timeout_event = event_q;
     assign window_end    = end_q;
     assign out_valid     = count_q != 4'd0;
     assign out_data      = {head_end, end_stored_q ? end_tag_q : tag_q, head_fields};
