@@ -9,7 +9,6 @@ module hit_xbar #(
     input  [8*35-1:0]                 in_data,
     output [8*LANES_PER_STATION-1:0]  lane_valid,
     output [8*35-1:0]                 bank_data,
-    output [16*LANES_PER_STATION-1:0] lane_layer,
     output [7:0]                      late_hit,
     output [8*35-1:0]                 late_data,
     output [7:0]                      busy
@@ -18,7 +17,6 @@ module hit_xbar #(
     localparam LPS = LANES_PER_STATION;
 
     genvar bank;
-    genvar lane;
 
     // one data register per bank, one valid per lane of the bank's station
     generate
@@ -44,18 +42,6 @@ module hit_xbar #(
                 end
             end
 
-            // a copy of the layer for each lane, which selects the lane's predicted
-            // position; one shared register would drive every lane's select
-            reg [2*LPS-1:0] layer_q;
-
-            for (lane = 0; lane < LPS; lane = lane + 1) begin : g_lane
-                always @(posedge bank_clk[bank]) begin
-                    if (in_valid[bank] && in_mask[bank*LPS + lane]) begin
-                        layer_q[lane*2 +: 2] <= in_data[bank*35 + 28 +: 2];
-                    end
-                end
-            end
-
             // second copy for the lanes' residual stage, shared by the lanes of the station
             always @(posedge bank_clk[bank]) begin
                 if (|valid_q) begin
@@ -66,7 +52,6 @@ module hit_xbar #(
 
             assign lane_valid[bank*LPS +: LPS]     = valid_q;
             assign bank_data[bank*35 +: 35]        = data_q;
-            assign lane_layer[bank*2*LPS +: 2*LPS] = layer_q;
             assign late_hit[bank]                  = late_hit_q;
             assign late_data[bank*35 +: 35]        = late_data_q;
             assign busy[bank]                      = |valid_q;

@@ -324,7 +324,6 @@ module marsica_hx #(
     wire [7:0]           xbar_busy;
     wire [8*LPS-1:0]     xbar_valid;
     wire [279:0]         xbar_data;
-    wire [16*LPS-1:0]    xbar_layer;
     wire [7:0]           xbar_late_hit;
     wire [279:0]         xbar_late_data;
 
@@ -589,7 +588,6 @@ module marsica_hx #(
         .in_data    (stage_data),
         .lane_valid (xbar_valid),
         .bank_data  (xbar_data),
-        .lane_layer (xbar_layer),
         .late_hit   (xbar_late_hit),
         .late_data  (xbar_late_data),
         .busy       (xbar_busy)
@@ -626,8 +624,9 @@ module marsica_hx #(
                 .timeout_event  (lane_timeout[lane]),
                 .window_end    (lane_window_end[lane*8 +: 8]),
                 .in_valid      ({xbar_valid[(2*STATION+1)*LPS + INDEX], xbar_valid[(2*STATION)*LPS + INDEX]}),
+                .next_valid    ({stage_valid[2*STATION+1] & stage_mask[(2*STATION+1)*LPS + INDEX], stage_valid[2*STATION] & stage_mask[(2*STATION)*LPS + INDEX]}),
+                .next_layer    ({stage_data[(2*STATION+1)*35 + 28 +: 2], stage_data[(2*STATION)*35 + 28 +: 2]}),
                 .in_data       (xbar_data[2*STATION*35 +: 70]),
-                .in_layer      ({xbar_layer[((2*STATION+1)*LPS + INDEX)*2 +: 2], xbar_layer[((2*STATION)*LPS + INDEX)*2 +: 2]}),
                 .late_hit      (xbar_late_hit[2*STATION +: 2]),
                 .late_data     (xbar_late_data[2*STATION*35 +: 70]),
                 .out_valid     (lane_out_valid[lane]),

@@ -14,8 +14,9 @@ module road_lane (
     output         timeout_event,
     output [7:0]   window_end,
     input  [1:0]   in_valid,
+    input  [1:0]   next_valid,
+    input  [3:0]   next_layer,
     input  [69:0]  in_data,
-    input  [3:0]   in_layer,
     input  [1:0]   late_hit,
     input  [69:0]  late_data,
     output         out_valid,
@@ -197,12 +198,22 @@ module road_lane (
             assign req_addr[group*9 +: 9]     = {cross_q[4:0], slot_q};
             assign need[group*9 +: 9]         = {busy_q & ~done_q, back_q ? start_q : cross_q};
 
+            // predicted position for the hit's layer, picked as the hit enters the crossbar
+            reg  [23:0] aim_q;
+            reg         odd_layer_q;
+
+            always @(posedge clk) begin
+                if (next_valid[group]) begin
+                    aim_q       <= predicted_q[next_layer[group*2 +: 2]];
+                    odd_layer_q <= next_layer[group*2];
+                end
+            end
+
             // residual, first half: distance from the wire, and the window around the radius
-            wire [1:0]  layer    = in_layer[group*2 +: 2];
             wire [11:0] tube     = in_data[group*35 + 16 +: 12];
-            wire [23:0] wire_pos = {2'b00, tube, layer[0], 9'd0};
-            wire [23:0] ahead    = predicted_q[layer] - wire_pos;
-            wire [23:0] behind_w = wire_pos - predicted_q[layer];
+            wire [23:0] wire_pos = {2'b00, tube, odd_layer_q, 9'd0};
+            wire [23:0] ahead    = aim_q - wire_pos;
+            wire [23:0] behind_w = wire_pos - aim_q;
             wire [23:0] distance = ahead[23] ? behind_w : ahead;
             wire [17:0] clipped  = (distance[23:18] != 6'd0) ? 18'h3ffff : distance[17:0];
 
