@@ -67,7 +67,7 @@ set timing_driven 0
 # repair strings sg13g2_buf_1 up to nine deep on large fanouts, so it starts at the 2x buffer
 set place_dont_use {sg13g2_buf_1}
 set setup_margin 0.05
-set repair_passes 5
+set repair_passes 10
 set routing_layers Metal2-TopMetal1
 set modes {func shift bist}
 
