@@ -14,3 +14,6 @@ r09,2026-12-20,4c7303b,gplace/func,-8.617,-15119.1,,,,3458594,"global placement,
 r09,2026-12-20,4c7303b,place/func,-3.932,-2347.762,0.376,,,3477653,"setup repair in functional mode, 5 passes; road_gen FIFO read into the multiplies, candidate port to link writers, link fill table, duplicate test, lane FIFO write"
 r09,2026-12-20,4c7303b,place/shift,met,0.000,-0.502,,,3477653,""
 r09,2026-12-20,4c7303b,place/bist,-3.932,-2325.168,0.376,,,3477653,""
+r10,2026-12-20,fcfd97b,place/func,-0.845,-131.711,0.370,,,3546827,"registered candidate FIFO head, sampled candidate port, open-row fill counts in registers, rebalanced duplicate test, pass window in the lane; 80,087 logic cells; worst path lane busy to the next lane's walk through dispatch"
+r10,2026-12-20,fcfd97b,place/shift,met,0.000,-0.509,,,3546827,""
+r10,2026-12-20,fcfd97b,place/bist,-0.845,-131.777,0.370,,,3546827,""
