@@ -89,22 +89,6 @@ module link_writer (
         end
     end
 
-    // the open row as a one-hot, one copy per bank, for the fill-table enables
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            row_hot_q[0] <= 32'd1;
-            row_hot_q[1] <= 32'd1;
-        end else if (take_marker) begin
-            if (started_q) begin
-                row_hot_q[0] <= {row_hot_q[0][30:0], row_hot_q[0][31]};
-                row_hot_q[1] <= {row_hot_q[1][30:0], row_hot_q[1][31]};
-            end else begin
-                row_hot_q[0] <= 32'd1 << link_data[4:0];
-                row_hot_q[1] <= 32'd1 << link_data[4:0];
-            end
-        end
-    end
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid_q <= 1'b0;
@@ -144,13 +128,31 @@ module link_writer (
     assign a_addr = {row, slot_count[3:0]};
     assign a_din  = word_q;
 
+    // the open row as a one-hot, one copy per bank, for the fill-table enables.
+    // It moves on as the marker is processed, away from the port, so the
+    // marker itself uses the row it opens.
+    wire [31:0] open_hot [0:1];
+
+    assign open_hot[0] = word_started_q ? {row_hot_q[0][30:0], row_hot_q[0][31]} : 32'd1 << word_q[4:0];
+    assign open_hot[1] = word_started_q ? {row_hot_q[1][30:0], row_hot_q[1][31]} : 32'd1 << word_q[4:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_hot_q[0] <= 32'd1;
+            row_hot_q[1] <= 32'd1;
+        end else if (marker) begin
+            row_hot_q[0] <= open_hot[0];
+            row_hot_q[1] <= open_hot[1];
+        end
+    end
+
     // fill counts, one enable per entry. A row is read only once a marker has
     // opened it since reset, so the counts themselves need no reset.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             opened_q <= 32'd0;
         end else if (marker) begin
-            opened_q <= opened_q | row_hot_q[0];
+            opened_q <= opened_q | open_hot[0];
         end
     end
 
@@ -170,7 +172,7 @@ module link_writer (
 
     always @(posedge clk) begin
         for (entry = 0; entry < 64; entry = entry + 1) begin
-            if (marker && row_hot_q[entry[5]][entry[4:0]]) begin
+            if (marker && open_hot[entry[5]][entry[4:0]]) begin
                 fill_q[entry] <= 5'd0;
             end else if (write && (entry[5] == group) && row_hot_q[entry[5]][entry[4:0]]) begin
                 fill_q[entry] <= slot_count + 5'd1;
