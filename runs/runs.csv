@@ -17,3 +17,7 @@ r09,2026-12-20,4c7303b,place/bist,-3.932,-2325.168,0.376,,,3477653,""
 r10,2026-12-20,fcfd97b,place/func,-0.845,-131.711,0.370,,,3546827,"registered candidate FIFO head, sampled candidate port, open-row fill counts in registers, rebalanced duplicate test, pass window in the lane; 80,087 logic cells; worst path lane busy to the next lane's walk through dispatch"
 r10,2026-12-20,fcfd97b,place/shift,met,0.000,-0.509,,,3546827,""
 r10,2026-12-20,fcfd97b,place/bist,-0.845,-131.777,0.370,,,3546827,""
+r11,2026-12-20,afd4b76,gplace/func,-3.216,-2671.4,,,,3546000,"before setup repair; worst seg0_ready into the stream merge"
+r11,2026-12-20,afd4b76,place/func,-0.100,-0.100,0.375,,,3607729,"81,511 logic cells; one endpoint left (seg1_ready to a lane FIFO count); ten repair passes; placement target of -0.42 ns met; hold at ideal clocks -0.50 at SRAM inputs, left to the clock tree"
+r11,2026-12-20,afd4b76,place/shift,met,0.000,-0.498,,,3607729,"+10.70 ns"
+r11,2026-12-20,afd4b76,place/bist,-0.100,-0.100,0.375,,,3607729,""
