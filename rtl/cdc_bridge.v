@@ -25,8 +25,8 @@ module cdc_bridge (
     output [47:0] cfg_width_base,
     output [15:0] cfg_width_gain,
     output [63:0] cfg_t0,
-    output [7:0]  cal_wr_bank,
-    output [7:0]  cal_wr_start,
+    output        cal_wr_valid,
+    output [2:0]  cal_wr_ram,
     output [8:0]  cal_wr_addr,
     output [15:0] cal_wr_data,
     input         cal_wr_done,
@@ -95,8 +95,7 @@ module cdc_bridge (
     reg  [13:2] cap_addr;
     reg  [15:0] cap_wdata;
     reg  [31:0] c_rdata_q;
-    reg  [7:0]  cal_bank_q;
-    reg  [7:0]  cal_start_q;
+    reg         cal_valid_q;
     reg  [3:0]  timeout_clear_q;
 
     reg         dup_enable_q;
@@ -236,11 +235,9 @@ module cdc_bridge (
             arm_count       <= 4'd0;
             busy_q          <= 1'b0;
             ack_q           <= 1'b0;
-            cal_bank_q      <= 8'd0;
-            cal_start_q     <= 8'd0;
+            cal_valid_q     <= 1'b0;
             timeout_clear_q <= 4'd0;
         end else begin
-            cal_start_q     <= 8'd0;
             timeout_clear_q <= 4'd0;
 
             case (c_state)
@@ -262,8 +259,7 @@ module cdc_bridge (
 
                 C_EXEC: begin
                     if (cap_kind == KIND_CAL) begin
-                        cal_bank_q  <= 8'd1 << cap_addr[13:11];
-                        cal_start_q <= 8'd1 << cap_addr[13:11];
+                        cal_valid_q <= 1'b1;
                         c_state     <= C_CAL;
                     end else begin
                         ack_q   <= 1'b1;
@@ -276,7 +272,7 @@ module cdc_bridge (
 
                 C_CAL: begin
                     if (cal_wr_done) begin
-                        cal_bank_q  <= 8'd0;
+                        cal_valid_q <= 1'b0;
                         ack_q       <= 1'b1;
                         c_state     <= C_ACK;
                     end
@@ -394,8 +390,8 @@ module cdc_bridge (
     assign cfg_width_gain   = width_gain_q;
     assign cfg_t0           = t0_q;
 
-    assign cal_wr_bank      = cal_bank_q;
-    assign cal_wr_start     = cal_start_q;
+    assign cal_wr_valid     = cal_valid_q;
+    assign cal_wr_ram       = cap_addr[13:11];
     assign cal_wr_addr      = cap_addr[10:2];
     assign cal_wr_data      = cap_wdata[15:0];
     assign st_timeout_clear = timeout_clear_q;

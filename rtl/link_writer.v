@@ -60,14 +60,10 @@ module link_writer (
     wire       cand_next  = cand_blind | (cand_waiting & near_next);
 
     // port side
-    // Both ready values are formed ahead and link_valid only selects between
-    // them, to keep the input port a single gate away from ready_q.
-    wire take         = link_valid & ready_q;
-    wire take_marker  = take & link_data[31];
-    wire ready_idle   = cfg_valid & ~bist_mode & ~(hold_now | cand_now);
-    wire ready_marker = cfg_valid & ~bist_mode & ~(hold_next | cand_next);
-    wire ready_word   = (ready_q & link_data[31]) ? ready_marker : ready_idle;
-    wire ready_d      = link_valid ? ready_word : ready_idle;
+    wire take        = link_valid & ready_q;
+    wire take_marker = take & link_data[31];
+    wire hold        = take_marker ? (hold_next | cand_next) : (hold_now | cand_now);
+    wire ready_d     = cfg_valid & ~bist_mode & ~hold;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -275,6 +271,6 @@ module link_writer (
     assign overflow_count = overflow_q;
     assign late_count     = late_q;
     assign linkerr_count  = linkerr_q;
-    assign clock_enable   = ready_q | ready_idle | word_valid_q | cutoff_event | timeout_clear | full_event_q | late_event_q | error_event_q;
+    assign clock_enable   = link_valid | word_valid_q | cutoff_event | timeout_clear | (ready_d != ready_q) | full_event_q | late_event_q | error_event_q;
 
 endmodule

@@ -130,8 +130,8 @@ module marsica_hx #(
     wire [47:0]  cfg_width_base;
     wire [15:0]  cfg_width_gain;
     wire [63:0]  cfg_t0;
-    wire [7:0]   cal_wr_bank;
-    wire [7:0]   cal_wr_start;
+    wire         cal_wr_valid;
+    wire [2:0]   cal_wr_ram;
     wire [8:0]   cal_wr_addr;
     wire [15:0]  cal_wr_data;
     wire [7:0]   cal_done;
@@ -203,8 +203,8 @@ module marsica_hx #(
         .cfg_width_base   (cfg_width_base),
         .cfg_width_gain   (cfg_width_gain),
         .cfg_t0           (cfg_t0),
-        .cal_wr_bank      (cal_wr_bank),
-        .cal_wr_start     (cal_wr_start),
+        .cal_wr_valid     (cal_wr_valid),
+        .cal_wr_ram       (cal_wr_ram),
         .cal_wr_addr      (cal_wr_addr),
         .cal_wr_data      (cal_wr_data),
         .cal_wr_done      (|cal_done),
@@ -465,8 +465,8 @@ module marsica_hx #(
         .rd_valid        (rd_valid),
         .rd_mask         (rd_mask),
         .rd_bubble       (rd_bubble),
-        .cal_wr_bank     (cal_wr_bank),
-        .cal_wr_start    (cal_wr_start),
+        .cal_wr_valid    (cal_wr_valid),
+        .cal_wr_ram      (cal_wr_ram),
         .dup_count       (st_dup),
         .stale_count     (st_stale),
         .clock_enable    (sched_enable),

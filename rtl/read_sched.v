@@ -39,8 +39,8 @@ module read_sched #(
     output [7:0]                       rd_valid,
     output [8*LANES_PER_STATION-1:0]   rd_mask,
     output [7:0]                       rd_bubble,
-    input  [7:0]                       cal_wr_bank,
-    input  [7:0]                       cal_wr_start,
+    input                              cal_wr_valid,
+    input  [2:0]                       cal_wr_ram,
     output [15:0]                      dup_count,
     output [15:0]                      stale_count,
     output                             clock_enable,
@@ -59,6 +59,8 @@ module read_sched #(
     // ------------------------------------------------------------------
     // bank arbiters
 
+    reg [7:0] cal_issued_q;
+
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_arbiter
             wire [LPS-1:0]   request;
@@ -70,8 +72,7 @@ module read_sched #(
             end
 
             reg  [1:0]     pointer_q;
-            // the bubble is the registered first cycle of a calibration write
-            wire           bubble = cal_wr_start[bank];
+            wire           bubble = cal_wr_valid & (cal_wr_ram == bank) & ~cal_issued_q[bank];
 
             reg  [1:0]     winner;
             reg            found;
@@ -106,9 +107,17 @@ module read_sched #(
 
             always @(posedge bank_clk[bank] or negedge rst_n) begin
                 if (!rst_n) begin
-                    pointer_q <= 2'd0;
-                end else if (grant) begin
-                    pointer_q <= (winner == LPS - 1) ? 2'd0 : winner + 2'd1;
+                    pointer_q           <= 2'd0;
+                    cal_issued_q[bank]  <= 1'b0;
+                end else begin
+                    if (grant) begin
+                        pointer_q <= (winner == LPS - 1) ? 2'd0 : winner + 2'd1;
+                    end
+                    if (bubble) begin
+                        cal_issued_q[bank] <= 1'b1;
+                    end else if (!cal_wr_valid) begin
+                        cal_issued_q[bank] <= 1'b0;
+                    end
                 end
             end
 
@@ -116,7 +125,7 @@ module read_sched #(
             assign b_addr[bank*9 +: 9] = granted;
             assign rd_valid[bank]      = grant;
             assign rd_bubble[bank]     = bubble;
-            assign bank_enable[bank]   = (|request) | cal_wr_bank[bank];
+            assign bank_enable[bank]   = (|request) | (cal_wr_valid & (cal_wr_ram == bank)) | cal_issued_q[bank];
         end
     endgenerate
 

@@ -189,8 +189,7 @@ module road_gen (
     reg  [7:0]   s1_post_q;
     reg  [63:0]  s1_bend_centre_q;
     reg  [63:0]  s1_slope_q;
-    reg  [35:0]  s1_quality_width_q;
-    reg  [47:0]  s1_width_base_q;
+    reg  [47:0]  s1_width_q;
 
     wire        s2_free;
     wire        s1_move = s1_valid_q & s2_free;
@@ -201,7 +200,7 @@ module road_gen (
 
     wire [63:0] bend_centre;
     wire [63:0] slope;
-    wire [35:0] quality_widths;
+    wire [47:0] widths;
     wire [11:0] head_x_high;
 
     generate
@@ -212,7 +211,10 @@ module road_gen (
             assign bend_centre[station*16 +: 16] = centre_product;
             assign slope[station*16 +: 16]       = slope_product;
 
-            assign quality_widths[station*9 +: 9] = head_quality * cfg_width_gain[station*4 +: 4];
+            wire [8:0]  quality_width = head_quality * cfg_width_gain[station*4 +: 4];
+            wire [12:0] width_sum     = {1'b0, cfg_width_base[station*12 +: 12]} + {4'd0, quality_width};
+
+            assign widths[station*12 +: 12] = width_sum[12] ? 12'hfff : width_sum[11:0];
 
             // crossing extension against the newest crossing at acceptance
             wire [4:0] delta = head_word_q[31:27] - head_base_q[station*8 +: 5];
@@ -240,8 +242,7 @@ module road_gen (
             s1_post_q          <= cfg_post;
             s1_bend_centre_q   <= bend_centre;
             s1_slope_q         <= slope;
-            s1_quality_width_q <= quality_widths;
-            s1_width_base_q    <= cfg_width_base;
+            s1_width_q         <= widths;
         end
     end
 
@@ -265,7 +266,6 @@ module road_gen (
     wire [87:0] centre;
     wire [71:0] low_offset;
     wire [71:0] high_offset;
-    wire [47:0] widths;
 
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_road
@@ -275,11 +275,7 @@ module road_gen (
             assign centre[station*22 +: 22] = centre_sum[23] ? 22'd0 :
                                               centre_sum[22] ? 22'h3fffff : centre_sum[21:0];
 
-            // the width sum is taken here, beside the triple slope, to keep it off the head
-            wire [12:0] width_sum = {1'b0, s1_width_base_q[station*12 +: 12]} + {4'd0, s1_quality_width_q[station*9 +: 9]};
-            wire [11:0] width     = width_sum[12] ? 12'hfff : width_sum[11:0];
-
-            assign widths[station*12 +: 12] = width;
+            wire [11:0] width = s1_width_q[station*12 +: 12];
 
             // min and max of centre and centre + 3 x slope differ only by the sign of the slope
             wire signed [17:0] slope1   = {{2{s1_slope_q[station*16+15]}}, s1_slope_q[station*16 +: 16]};
@@ -308,7 +304,7 @@ module road_gen (
             s2_post_q     <= s1_post_q;
             s2_centre_q   <= centre;
             s2_slope_q    <= s1_slope_q;
-            s2_width_q    <= widths;
+            s2_width_q    <= s1_width_q;
             s2_low_q      <= low_offset;
             s2_high_q     <= high_offset;
         end

@@ -39,43 +39,24 @@ module seg_merge #(
         end
     end
 
-    // skid register behind the output stage
-    // The lane fifos are popped from registered state only, so seg_ready
-    // reaches nothing but the load selects of the two stages.
-    reg        skid_valid_q;
-    reg [47:0] skid_data_q;
-
     wire open = ~valid_q | seg_ready;
-    wire take = ~skid_valid_q & found;
+    wire take = open & found;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_q      <= 1'b0;
-            skid_valid_q <= 1'b0;
-            pointer_q    <= 2'd0;
-        end else begin
-            if (open) begin
-                valid_q <= skid_valid_q | take;
-            end
-            if (skid_valid_q) begin
-                skid_valid_q <= ~seg_ready;
-            end else begin
-                skid_valid_q <= take & valid_q & ~seg_ready;
-            end
-            if (take) begin
+            valid_q   <= 1'b0;
+            pointer_q <= 2'd0;
+        end else if (open) begin
+            valid_q <= found;
+            if (found) begin
                 pointer_q <= (winner == LPS - 1) ? 2'd0 : winner + 2'd1;
             end
         end
     end
 
-    wire [47:0] lane_word = lane_data[winner*48 +: 48];
-
     always @(posedge clk) begin
-        if (!skid_valid_q) begin
-            skid_data_q <= lane_word;
-        end
-        if (open) begin
-            data_q <= skid_valid_q ? skid_data_q : lane_word;
+        if (take) begin
+            data_q <= lane_data[winner*48 +: 48];
         end
     end
 
