@@ -21,3 +21,7 @@ r11,2026-12-20,afd4b76,gplace/func,-3.216,-2671.4,,,,3546000,"before setup repai
 r11,2026-12-20,afd4b76,place/func,-0.100,-0.100,0.375,,,3607729,"81,511 logic cells; one endpoint left (seg1_ready to a lane FIFO count); ten repair passes; placement target of -0.42 ns met; hold at ideal clocks -0.50 at SRAM inputs, left to the clock tree"
 r11,2026-12-20,afd4b76,place/shift,met,0.000,-0.498,,,3607729,"+10.70 ns"
 r11,2026-12-20,afd4b76,place/bist,-0.100,-0.100,0.375,,,3607729,""
+r12,2026-12-20,b0ee72e,gplace/func,-2.703,-4394.1,,,,3580000,"stream skid register, link ready formed ahead, width sum in stage 2, calibration bubble one-hot"
+r12,2026-12-20,b0ee72e,place/func,-0.801,-37.150,0.377,,,3632757,"83,868 logic cells; lane FIFO read pointer, road generator stage 2, link word register; worse than r11, so the RTL went back to afd4b76"
+r12,2026-12-20,b0ee72e,place/shift,met,0.000,-0.508,,,3632757,"+11.54 ns"
+r12,2026-12-20,b0ee72e,place/bist,-0.801,-37.543,0.377,,,3632757,""
