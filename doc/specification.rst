@@ -47,10 +47,10 @@ makes the crossbar a broadcast from a bank to its station's lanes. The
 parameter is 2 (8 lanes). It was chosen at trial synthesis, because 2 is the
 only value that comes near the size ceiling of the specification, which is
 1.5 times the 64,000 cells of the sign-off limits, or 96,000 cells. Three
-lanes a station gave about 115,000 logic cells (r04). Two gave about 94,000
-(r04) to 98,000 on the present RTL with the flow's synthesis, which maps for
-delay, and about 78,000 with plain ABC mapping. Each lane has a 10-entry
-output FIFO.
+lanes a station gave about 115,000 logic cells (r04, with the flow scripts'
+area script in ABC, since replaced). The flow now maps with ABC's own
+delay-driven script, which gave 77,780 logic cells for two lanes (r08) and
+81,511 after the timing fixes (r11). Each lane has a 10-entry output FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -129,9 +129,9 @@ output FIFO.
 
 The size is counted as synthesized standard cells without buffers and ties,
 plus the 16 SRAMs. The cells built are those of a synthesis of each module
-with plain ABC mapping at commit db60807, which totals 78,960. The flow's own
-synthesis of the flat design gives 97,824 logic cells for the same RTL, about
-a quarter more, with 14,893 flip-flops.
+with plain ABC mapping at commit db60807, which totals 78,960. The flow's
+synthesis of the flat design at commit afd4b76 gives 81,511 logic cells
+(r11).
 
 The plan's estimates total about 28,200 cells for two lanes a station, about
 a third of what was built. The estimates left out most of the storage and the
