@@ -540,19 +540,19 @@ derives the outline as follows:
      - 1,751,761
      - 1,375.92
      - 2,024.64 x 3,655.26
-   * - commit db60807, 2 lanes a station
-     - 1,584,276
-     - 1,273.86
-     - 2,024.64 x 3,451.14
+   * - r11, 2 lanes a station
+     - 1,531,444 (r08); r11 alike
+     - 1,239.84
+     - 2,024.64 x 3,383.10
 
-The last row is the floorplan of the present netlist, which has no run
-record yet. Its die is 2,044.80 x 3,609.90 um, and cells and SRAMs cover
-45.1% of the core before growth and 51.9% after it. Utilization is standard
+The last row is the floorplan of the present netlist. Its die is
+2,044.80 x 3,541.86 um, and cells and SRAMs cover about 45% of the core
+before growth and 52% after it. Utilization is standard
 cells and macros over the core, measured on the routed design without fill.
 The outline that the script gives at RTL freeze is fixed from then on.
 
 The width follows the SRAM rows, so a larger cell area makes the core taller,
-not wider. Each channel is about 1,270 um high against the 640 um of the
+not wider. Each channel is about 1,240 um high against the 640 um of the
 first estimate, and the gap through rows B and C is 457.38 um high. The
 grown cells fill about 40% of the two channels. This leaves room for the
 straps added at hot spots, for repeaters and for hold repair.
