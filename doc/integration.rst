@@ -187,8 +187,8 @@ Status of the hand-off
 The layout is not yet signed off, and none of the views above has been built.
 The outline is derived by the floorplan script from the synthesized cell
 area (Marsica-HX specification, section Sizes). The present netlist, with two
-lanes a station, gives a core of 2,024.64 x 3,383.10 um and a die of
-2,044.80 x 3,541.86 um (r11); the outline is fixed only at RTL freeze.
+lanes a station, gives a core of 2,024.64 x 3,526.74 um and a die of
+2,044.80 x 3,685.50 um (r11); the outline is fixed only at RTL freeze.
 Every other figure that the chip needs
 from the layout (timing, clock insertion delay, power, static drop, chain
 lengths) will come from the runs recorded in ``runs/``.

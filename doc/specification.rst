@@ -541,18 +541,18 @@ derives the outline as follows:
      - 1,375.92
      - 2,024.64 x 3,655.26
    * - r11, 2 lanes a station
-     - 1,531,444 (r08); r11 alike
-     - 1,239.84
-     - 2,024.64 x 3,383.10
+     - 1,650,222
+     - 1,311.66
+     - 2,024.64 x 3,526.74
 
 The last row is the floorplan of the present netlist. Its die is
-2,044.80 x 3,541.86 um, and cells and SRAMs cover about 45% of the core
+2,044.80 x 3,685.50 um, and cells and SRAMs cover about 45% of the core
 before growth and 52% after it. Utilization is standard
 cells and macros over the core, measured on the routed design without fill.
 The outline that the script gives at RTL freeze is fixed from then on.
 
 The width follows the SRAM rows, so a larger cell area makes the core taller,
-not wider. Each channel is about 1,240 um high against the 640 um of the
+not wider. Each channel is about 1,310 um high against the 640 um of the
 first estimate, and the gap through rows B and C is 457.38 um high. The
 grown cells fill about 40% of the two channels. This leaves room for the
 straps added at hot spots, for repeaters and for hold repair.
