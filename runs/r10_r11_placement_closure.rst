@@ -18,6 +18,7 @@ picked a cycle early. Both ran ``make place`` on 4 and 6 threads.
    r11   0* | ... |   -3.216 |  -624.8 |  -2671.4 | 3440 | g_station[0].u_seg_merge.data_q
    r11 final| ... |   -0.113 |  -177.9 |     -0.1 |    1 | u_read_sched.act_dup_q
    Design area 3607729 um^2 51% utilization.
+   r11 core_width_um 2024.64  core_height_um 3526.74  channel_height_um 1311.66
 
 .. list-table::
    :header-rows: 1
