@@ -34,7 +34,7 @@ as `signoff run --only design,bench` prints them.
 | Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | not yet run | |
 | Idle standard-cell power | 15% of full load | not yet measured | |
 | Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the RTL (10,253 cycles); fault test 7 of 7 | bench `test=bist`, `tests/bist_fault/run.sh` |
-| Testbench, mutants | sign-off bars | 10 of 10 runs; mutants caught 27 of 30 and 16 of 20 | `signoff run --only lock,design,bench,mutants` |
+| Testbench, mutants | sign-off bars | 10 of 10 runs; mutants caught 27 of 30 and 15 of 20 (bars 26 and 14) | `signoff run --only lock,design,bench,mutants` |
 | DRC and LVS | clean | not yet run | |
 
 ## Using the repository
