@@ -116,11 +116,23 @@ set stream_tech $platform_dir/sg13g2.lyt
 set stream_map $platform_dir/sg13g2.map
 
 # ECO on the routed database
-set eco_setup_margin 0.0
+# Setup margin: nets that the repairs change are timed on placement estimates
+# until the ECO's own routing and extraction.
+set eco_setup_margin 0.1
 # margin kept at the routed stage for the differences between estimate and
 # extraction (0.03 ns, from the sign-off tool's closing notes for this kit)
 set eco_hold_margin 0.03
-set eco_repair_passes 5
+set eco_repair_passes 10
+# percent below the Liberty limits, on extracted wires
+set eco_slew_margin 10
+set eco_cap_margin 10
+# the buffer put after the driver of each net over a limit at the start
+set eco_electrical_buffer sg13g2_buf_8
+# port registers: sign-off's limit from the mean clock arrival (ns), with
+# macros, and the margin kept from it; their clock buffers' full drive
+set port_skew_limit 0.5
+set port_skew_margin 0.1
+set port_clock_buffer sg13g2_buf_16
 set eco_antenna_rounds 3
 
 # extraction: each cut layer's resistance in ohms, as the kit's technology LEF gives it

@@ -1,7 +1,9 @@
-# ECO on the routed database: setup and hold repair against the routed
-# design, then the changed nets routed again. Global routing restarts from
-# the routes in the database and reroutes only what the repair and the
-# legalizer touched; detailed routing keeps every net that is still whole.
+# ECO on the routed database, judged on its own extraction: full drive on the
+# clock paths of port registers clocked late against the mean, a buffer after
+# each driver over the slew or capacitance limit, then setup and hold repair;
+# then the changed nets routed again. Global routing restarts from the routes
+# in the database and reroutes only what the repairs and the legalizer
+# touched; detailed routing keeps every net that is still whole.
 source flow/config.tcl
 source flow/config_backend.tcl
 set_thread_count $threads
@@ -34,16 +36,33 @@ proc report_state {label} {
   set hold [sta::worst_slack_cmd min]
   puts [format "eco %s: setup wns %.3f tns %.1f, hold wns %.3f (ns)" $label \
     [expr {$setup * 1e9}] [expr {$tns * 1e9}] [expr {$hold * 1e9}]]
+  puts [format "eco %s: pins over the slew limit %d, over the capacitance limit %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# The repairs work on the extracted parasitics, read into both corners, so
-# that they see what sign-off sees. Nets that the repair adds or changes carry
-# no wire parasitics until the extraction after the ECO's routing: short
-# delays, which hold repair errs safe on and which the final extraction checks.
-source flow/extract.tcl
-extract_all_corners $out/${design}_before.spef
-report_state extracted
+# Incremental global routing starts from the guides in the database and
+# routes again only the nets that the repairs and the legalizer touch.
 global_route -start_incremental
+
+# The repairs work on the extracted parasitics, read into both corners, so
+# that they see what sign-off sees; a net that a repair changes gets a
+# placement estimate until the extraction after the ECO's routing checks it.
+source flow/extract.tcl
+if {[info exists ::env(ECO_SPEF)]} {
+  # trials only: the extraction of an earlier session of the same database
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::env(ECO_SPEF)_$scene.spef
+  }
+} else {
+  extract_all_corners $out/${design}_before.spef
+}
+# Reading the extraction sets the source to detailed routing, which
+# rebuffering treats as global routes (RSZ-0074 at b_addr[49], "found route
+# to 1 pins, expected 3", in a trial on r22's routed database). Placement
+# estimates (Steiner trees) stand for the nets that the repairs change; every
+# other net keeps its extracted parasitics.
+est::set_parasitics_src placement
+report_state extracted
 
 # Each instance's cell, place and nets before the repairs. A net that the
 # repairs split, join or move a pin of keeps its old wire, which detailed
@@ -62,24 +81,185 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [inst_state $inst]
 }
 
-# No repair_design here: it counts the antenna diodes at the SRAM pins as
-# fanout and buffered 111 such nets in a trial on r15, for no limit that
-# sign-off holds.
+# Port registers clocked late. Sign-off holds each register on a port path
+# to within 0.5 ns of the mean clock arrival of all registers (with macros);
+# in r22, two road-generator input registers at the far leaf of a
+# candidate-port gate copy, three repeaters below the gate, were 0.526 ns
+# after it at the slow corner. The mean is the one that the port budgets
+# count from (the sign-off's SDC helper, sourced by the SDC). Each buffer on
+# a late register's clock path below its clock gate goes to full drive.
+proc port_registers {} {
+  set names [dict create]
+  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[sta::Pin_is_top_level_port $pin]} continue
+    dict set names [get_full_name [sta::Pin_instance $pin]] 1
+  }
+  return $names
+}
+proc late_port_registers {threshold} {
+  global clock_ports
+  set registers [port_registers]
+  set late {}
+  foreach clock $clock_ports {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means slow]} {
+      utl::error FLW 93 "no mean clock arrival of $clock at the slow corner"
+    }
+    set mean [dict get $means slow]
+    set worst -1.0
+    dict for {pin corners} $pins {
+      set inst_name [get_full_name [sta::Pin_instance $pin]]
+      if {![dict exists $registers $inst_name]} continue
+      set offset [expr {([dict get $corners slow] - $mean) * 1e9}]
+      set worst [expr {max($worst, $offset)}]
+      if {$offset > $threshold} {
+        lappend late $pin
+      }
+    }
+    puts [format "port registers of %s: latest %.3f ns after the mean at the slow corner" $clock $worst]
+  }
+  return $late
+}
+proc clock_path_buffers {clock_pin} {
+  set buffers {}
+  set iterm [lindex [sta::sta_to_db_pin $clock_pin] 0]
+  while {1} {
+    set driver {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver $other
+      }
+    }
+    if {$driver eq {}} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    lappend buffers $inst
+    set iterm [$inst findITerm A]
+  }
+  return $buffers
+}
+set late [late_port_registers [expr {$port_skew_limit - $port_skew_margin}]]
+set sized [dict create]
+foreach pin $late {
+  foreach inst [clock_path_buffers $pin] {
+    if {[[$inst getMaster] getName] eq $port_clock_buffer} continue
+    dict set sized [$inst getName] $inst
+  }
+}
+dict for {name inst} $sized {
+  puts "port register clock buffer $name: [[$inst getMaster] getName] to $port_clock_buffer"
+  $inst swapMaster [[ord::get_db] findMaster $port_clock_buffer]
+}
+puts "port registers late: [llength $late], clock buffers sized up: [dict size $sized]"
+late_port_registers [expr {$port_skew_limit - $port_skew_margin}]
+
+# Slew and capacitance on the extracted wires. r22's sign-off misses (13
+# pins over the slew limit, 6 over the capacitance limit at the slow corner)
+# lay on 8 nets, most of them driven by one-drive cells across the middle
+# SRAM rows, which the repair on the global routes had seen shorter. Each
+# such net gets a strong buffer right after its driver, which then drives
+# only the buffer's input; the buffer takes the routed wire. This is judged
+# on the extracted wires, before any repair changes a net.
+proc electrical_violator_nets {report} {
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      # the database keeps bus brackets in names escaped
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 91 "electrical violator $inst_name/$pin_name: no such instance"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    dict set nets [$net getName] $net
+  }
+  close $channel
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$count > 0 && [dict size $nets] == 0} {
+    utl::error FLW 92 "$count slew and capacitance violations, none read from $report"
+  }
+  return [dict values $nets]
+}
+set buffered 0
+foreach net [electrical_violator_nets $out/electrical_before.rpt] {
+  set drivers [lmap iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {[llength $drivers] != 1 || [$net getBTerms] ne {}} {
+    puts "electrical violator net [$net getName]: not driven by one cell alone, left to repair_design"
+    continue
+  }
+  set driver [lindex $drivers 0]
+  # named here: without names, insert_buffer stopped with a segmentation
+  # fault while making one (trial on r22's routed database)
+  incr buffered
+  insert_buffer -buffer_cell $eco_electrical_buffer -net [get_nets [$net getName]] \
+    -buffer_name eco_electrical_$buffered -net_name eco_electrical_net_$buffered
+  puts "electrical violator net [$net getName]: $eco_electrical_buffer after [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+puts "nets buffered for slew and capacitance: $buffered"
+
+# Then repair_design for what is left. The nets that carry antenna diodes
+# are left alone here: repair_design counts the diodes as fanout against the
+# Liberty limit of 8 (sign-off leaves diodes out of fanout), and buffered 111
+# such nets at the SRAM pins in a trial on r15.
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set sinks 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr sinks
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+      incr diodes
+    }
+  }
+  if {$diodes > 0 && $sinks > 8 && ![$net isDoNotTouch]} {
+    lappend diode_nets $net
+    $net setDoNotTouch 1
+  }
+}
+puts "nets with antenna diodes kept from repair_design: [llength $diode_nets]"
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
+  -max_utilization $repair_max_utilization
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
+report_state "after the electrical repair"
 
 # Setup repair, in the functional mode as after the tree, only where the
 # routed design misses; hold repair with the test ports free, for the shift
 # paths, and kept from spending setup slack.
+# No buffer is removed here: with incremental global routing active, the
+# router joins the routes of the two nets that a removed buffer drove and
+# was driven by, and stopped where a route had no segment at the buffer's pin
+# (GRT-0703 at the start of setup repair in a trial on r22's routed
+# database). So no unbuffering by repair_timing and no removal of rebuffer
+# chains, which the stages before do.
 set_case_analysis 0 [get_ports $test_ports]
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
-    -max_passes $eco_repair_passes -max_utilization $repair_max_utilization
-  source flow/chains.tcl
-  remove_buffer_chains "after the ECO's setup repair"
+    -max_passes $eco_repair_passes -max_utilization $repair_max_utilization \
+    -skip_buffer_removal
 }
 unset_case_analysis [get_ports $test_ports]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
   -max_utilization $repair_max_utilization
 report_state repaired
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repair"} {
+  # trials only: judge the repairs before legalization and routing
+  exit 0
+}
 
 # Only new and resized cells move in legalization: every other cell is
 # locked around it. Unlocked, it moved enough cells in r15 that 4,578 nets

@@ -1,9 +1,8 @@
 CTS_DB := build/cts/$(DESIGN).odb
 ROUTE_DB := build/route/$(DESIGN).odb
 ECO_DB := build/eco/$(DESIGN).odb
-# The ECO stage has not yet completed on any run, so the finish takes the
-# routed database unless ECO=1 is given.
-ECO ?= 0
+# The finish takes the ECO's database; ECO=0 takes the routed one instead.
+ECO ?= 1
 ROUTED_DB := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
 FINAL_DB := build/final/$(DESIGN).odb
 GDS := build/final/$(DESIGN).gds
@@ -39,7 +38,7 @@ $(ROUTE_DB): build/route/inputs.sha
 
 # ECO on the routed database
 build/eco/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(PORTS_SDC) flow/eco.tcl flow/chains.tcl flow/extract.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,timing global detailed ECO extraction))
+	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(PORTS_SDC) flow/eco.tcl flow/extract.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,timing global detailed ECO extraction))
 
 $(ECO_DB): build/eco/inputs.sha
 	DB=$(ROUTE_DB) OUT=build/eco SDC=$(FUNC_SDC) $(OPENROAD) -log build/eco/eco.log flow/eco.tcl
