@@ -27,6 +27,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+source flow/extract.tcl
+if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "extract"} {
+  extract_all_corners $out/${design}_before.spef
+  exit 0
+}
+
 proc report_state {label} {
   global test_ports
   set_case_analysis 0 [get_ports $test_ports]
@@ -47,14 +53,13 @@ global_route -start_incremental
 # The repairs work on the extracted parasitics, read into both corners, so
 # that they see what sign-off sees; a net that a repair changes gets a
 # placement estimate until the extraction after the ECO's routing checks it.
-source flow/extract.tcl
-if {[info exists ::env(ECO_SPEF)]} {
-  # trials only: the extraction of an earlier session of the same database
-  foreach scene [sta::scenes] {
-    read_spef -corner $scene $::env(ECO_SPEF)_$scene.spef
-  }
-} else {
-  extract_all_corners $out/${design}_before.spef
+# The extraction runs in a session of its own (ECO_PHASE=extract), and this
+# one reads its files: after an extraction in the same session, detailed
+# routing stopped on wires it read as non-orthogonal (DRT-1010 on nets at the
+# east edge and the SRAM rows that no repair had touched, in r23's first ECO),
+# where the same ECO on a read extraction routed.
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(ECO_SPEF)_$scene.spef
 }
 # Reading the extraction sets the source to detailed routing, which
 # rebuffering treats as global routes (RSZ-0074 at b_addr[49], "found route
@@ -347,6 +352,7 @@ if {[file exists $out/drc.rpt]} {
 }
 puts "detailed route violations after the ECO: $markers"
 
+# saved before the extraction, which is read here only for the report
+write_db $out/$design.odb
 extract_all_corners $out/${design}_after.spef
 report_state "extracted after the ECO"
-write_db $out/$design.odb

@@ -41,7 +41,8 @@ build/eco/inputs.sha: $(ROUTE_DB) FORCE
 	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(PORTS_SDC) flow/eco.tcl flow/extract.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,timing global detailed ECO extraction))
 
 $(ECO_DB): build/eco/inputs.sha
-	DB=$(ROUTE_DB) OUT=build/eco SDC=$(FUNC_SDC) $(OPENROAD) -log build/eco/eco.log flow/eco.tcl
+	ECO_PHASE=extract DB=$(ROUTE_DB) OUT=build/eco SDC=$(FUNC_SDC) $(OPENROAD) -log build/eco/extract.log flow/eco.tcl
+	DB=$(ROUTE_DB) OUT=build/eco SDC=$(FUNC_SDC) ECO_SPEF=build/eco/$(DESIGN)_before $(OPENROAD) -log build/eco/eco.log flow/eco.tcl
 
 # timing per mode at both corners, estimated after the tree and extracted after routing
 parasitics_cts := placement
