@@ -703,6 +703,55 @@ sign-off's setup figures exactly (-3.067 ns, -519.4 ns in all); on r22's it
 read -0.687 ns and -72.9 ns in all, against the sign-off's -0.687 ns and
 -72.66 ns.
 
+ECO on the routed database
+--------------------------
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) repairs the routed database on
+its own extraction, scaled as sign-off's, and routes the changes again. An
+OpenROAD session of its own extracts both corners; the ECO's session reads
+the files (with the extraction in the same session, detailed routing later
+stopped on wires that it read as non-orthogonal, DRT-1010). The repairs, in
+this order:
+
+- port registers clocked more than 0.4 ns after the mean clock arrival of
+  all registers at the slow corner (sign-off's limit is 0.5 ns with macros)
+  get every buffer on their clock path below their clock gate at full drive
+  (``sg13g2_buf_16``); the mean is the one that the port budgets count from,
+- each net over the Liberty slew or capacitance limit gets an
+  ``sg13g2_buf_8`` right after its driver, and ``repair_design`` (10% below
+  the limits) follows, with the nets that carry antenna diodes left out,
+  since it counts the diodes as fanout and sign-off does not,
+- setup repair in the functional mode, with a margin of 0.1 ns for the nets
+  that the repairs change, which carry placement estimates until the ECO's
+  own routing; no buffer is removed, since the global router, active for the
+  incremental routing, then joins two routes and stopped where one had no
+  segment at the buffer's pin (GRT-0703),
+- hold repair with the test ports free and a margin of 0.03 ns.
+
+Only new and resized cells move in legalization; each net that a repair
+split, joined or moved a pin of loses its wire and is routed again by
+incremental global routing and detailed routing, and rounds of antenna
+diodes follow. Reading the extraction sets the parasitics source to detailed
+routing, which the resizer's rebuffering treats as global routes and stopped
+on (RSZ-0074); the session therefore sets it to placement after reading.
+That let one round run through (trial t26 and run r23), but a second round on
+t26's result stopped on RSZ-0074 again in setup repair (trial t27), so
+rebuffering while the incremental global routing is active is not safe: a
+further round needs setup repair without rebuffering, or the repairs ahead of
+the incremental routing.
+
+On r22's routed database (trial t26, the same steps at 8 threads) the ECO took setup
+from -0.687 to -0.242 ns estimated, and the extraction after its routing
+read -0.458 ns (-3.2 ns in all), hold +0.019 ns, and no pin over the slew or
+capacitance limit. The worst path then ran through a three-input NAND that
+drives 0.127 pF after the ECO's routing (1.41 ns), a net whose placement
+estimate the setup repair had judged short: a second round on the new
+extraction is what the stage lacks. The full-drive clock buffers moved the
+latest port register only from 0.538 to 0.520 ns after the mean once routed
+(0.474 ns estimated): on the candidate-port gate's far leaf, three repeaters
+below the gate copy, larger buffers add input load about as much as they
+take off delay, so the gate copy's cluster extent is the place to act.
+
 Power grid
 ----------
 

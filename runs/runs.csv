@@ -66,3 +66,5 @@ r22,2026-12-21,160859b,cts/func,-0.590,-3.651,0.036,,,3879158,"515 gate copies, 
 r22,2026-12-21,160859b,route/global,-0.661,-16.387,0.026,0,,,"repair on the global routes: 168 buffers for slew, capacitance and fanout, setup -1.196 / -450.6 to -0.512 ns (226 buffers, 514 resized), 109 hold buffers; then placed and routed again incrementally, antennas; estimated"
 r22,2026-12-21,160859b,route/detail,,,,0,0,,"0 violations; antenna rounds after detailed routing: 103, then 15, then 3 nets, then 0; flow's extraction scaled as sign-off's: -0.687 / -72.9 ns, hold +0.039 ns"
 r22,2026-12-21,160859b,signoff/func,-0.687,-72.66,0.022,,0,2343390,"SIGNOFF FAIL, 26 passed; failed: slack (setup in func and bist, listed; the hold row had nothing under it) and record (r21's figures); open: clocks (port skew 0.526 ns), electrical (slew 13, capacitance 6 pins); DRC, LVS, antennas clean; own checks: scan flush and xprop pass, idle ratio 24.02% fails; see r22_clean_signoff.rst"
+t26,2026-12-22,c030aba,eco,-0.458,-3.2,0.019,,0,,"ECO on r22's routed database (extraction read from a file of an earlier session, 8 threads; the same steps as r23's ECO session): 7 clock buffers of the candidate-port gate to full drive, 8 buffers after slew and capacitance violators, setup -0.687 / -72.9 to -0.242 / -0.5 ns estimated (67 buffers, 82 resized, margin 0.1 ns), no hold buffer; 367 nets routed again, 0 violations, antenna rounds 6, 2, 1, 0 nets; the flow's extraction after it: -0.458 / -3.2 ns, hold +0.019 ns, 0 slew and 0 capacitance pins"
+t27,2026-12-22,414feb7,eco,,,,,,,"a second ECO round on t26's database and extraction (6 threads): port registers 0.520 ns after the mean before it; setup repair stopped on RSZ-0074 (a global route that reaches 1 of 2 pins) at 72 failing endpoints"
