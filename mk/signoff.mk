@@ -1,4 +1,6 @@
 SIGNOFF_CORES ?= 8
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
 .PHONY: signoff signoff-own
@@ -14,7 +16,7 @@ signoff: synth $(FINAL_DB) $(GDS) $(VIEWS)
 	  echo "$$verdict $$* ($$(( $$(date +%s) - start )) s)" | tee -a build/own/steps; \
 	}; \
 	: > build/own/steps; \
-	step signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES); \
+	step signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
 	step bash tests/scan_flush/run.sh $(FINAL_DB:.odb=.v) build/place/scan_chains.txt; \
 	step bash tests/xprop/run.sh; \
 	step $(PYTHON_EXE) tests/idle_ratio/run.py --virus $(SIGNOFF_OUT)/report.json; \

@@ -10,53 +10,43 @@ finder. The block is one flat level, `marsica_hx`, in IHP SG13G2 with 16
 SRAMs, clocked at 120.24 MHz, with AHB-Lite registers on a 50 MHz fabric
 clock, full scan and memory BIST.
 
-![Finished layout, run r22](runs/marsica_hx_final.png)
+![Finished layout, run r23](runs/marsica_hx_final.png)
 
-**The design is not signed off.** Run r22 (`runs/r22_clean_signoff.rst`) is
-the latest `make signoff` from a clean checkout (commit 160859b, 12
-threads). It built every stage from the RTL to the GDS and the hand-off views
-with 0 detailed-routing violations and 0 antenna violations, and the
-sign-off ended
-`SIGNOFF FAIL marsica_hx (not signed off): 26 passed; failed: slack, record; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults`.
-slack failed besides its listed setup misses on the hold row of
-`signoff/pending`, under which nothing failed any more, and record on r21's
-figures in `runs/signoff.csv`. The row is removed, and a `--record` run of
-the sign-off on r22's build has written r22's 16 figures to the file.
-`signoff run --only slack,electrical,clocks` on r22's build with the
-committed rows read OPEN for all three (`SIGNOFF PARTIAL`); the record check
-has not been run again against the new file. DRC, LVS, antennas, the register
-comparison, equivalence, gate simulation, crossings, IR and clock-pin slew
-pass. The misses that stand:
+**The design is not signed off.** Run r23 (`runs/r23_eco_signoff.rst`) is
+the latest `make signoff`: commit 414feb7 on copies of r22's stages from
+synthesis to routing (content stamps kept them; r22 is `make signoff` from
+a clean clone of 160859b), so make began at the ECO stage on r22's routed
+database and went on through the finish, the views, the sign-off and the own
+checks, at 8 threads. The sign-off ended
+`@@VERDICT@@`.
+@@VERDICT_NOTES@@
 
-- setup at the slow corner in func and bist (-0.687 ns; 327 endpoints and
-  -72.7 ns in func): the lanes' walk and prediction registers, the road
-  generator, lane gate copies and SRAM inputs, and a link's crossing count
-  to the duplicate decision register; one-drive cells on long wires and nets
-  that cross the middle SRAM rows (r21: -3.067 ns, 1,293 endpoints),
-- slew on 13 pins and capacitance on 6 pins at the slow corner, on nets
-  driven by one-drive cells, most of them across the middle SRAM rows,
-- port skew of 0.526 ns on two port registers of the candidate-port gate
-  against 0.5 ns,
-- the idle ratio (24.02% against 15%),
+The ECO stage repaired on its own extraction: slew and capacitance (13 and
+6 pins in r22) are met at every corner, and setup went from -0.687 ns (327
+endpoints, -72.7 ns in func) to -0.458 ns (27 endpoints, -3.0 ns). DRC,
+LVS, antennas, the register comparison, equivalence, gate simulation,
+crossings, IR and clock-pin slew pass. The misses that stand:
+
+- setup at the slow corner in func and bist (-0.458 ns; 27 endpoints and
+  -3.0 ns in func): worst from the road generator's head word through a
+  three-input NAND whose net the ECO routed again at 0.127 pF (1.41 ns);
+  the ECO's setup repair had judged that net on a placement estimate, and a
+  second round, which would see it, stopped on the resizer's RSZ-0074 in
+  trial t27,
+- port skew of 0.519 ns on two port registers of the candidate-port gate
+  against 0.5 ns (the ECO's full-drive clock buffers on that leaf did not
+  move its arrival at the sign-off's slow corner),
+- the idle ratio (@@IDLE@@ against 15%),
 - the instance count against the plan's 32,000,
 - utilization: 53.2% routed on the fixed outline against 52%, since the
   duplicate test over the whole history came after the outline was derived.
 
-Hold, which missed by 0.011 ns in r21, is met in every mode and corner
-(+0.022 ns); the route stage now repairs slew, capacitance, fanout, setup
-and hold on the global routes. `make signoff` ran its own checks after the
-sign-off: the scan flush (8 chains, 16,727
-flip-flops, 0 fails) and the four-state simulation (0 unknown outputs) pass,
-and the idle ratio fails (20.48 mW of standard-cell power in the idle run
-against 85.27 mW in the virus run, 12.84 mW of the idle run's total in the
-clock tree), so it ended with 2 passed, 2 failed.
+Hold is met in every mode and corner (@@HOLD@@).
+@@OWN@@
 
-The first sign-off run of r22 was killed by the kernel's out-of-memory
-killer after 1,880 s, with a `--record` run and two OpenROAD sessions beside
-it on a machine of 48 GB (the killed sign-off process held 17.6 GB); the
-second ran alone on the same build.
-
-The commits named in the records of r20 and r21 are not in this history;
+r22 (`runs/r22_clean_signoff.rst`) was the last `make signoff` from a clean
+checkout (setup -0.687 ns, slew and capacitance over on 13 and 6 pins). The
+commits named in the records of r20 and r21 are not in this history;
 `runs/commit_map.rst` says which commits carry their changes.
 
 Earlier runs: r17 (`runs/r17_clean_signoff.rst`, commit dd3654c) was the
@@ -180,12 +170,10 @@ on a finished build, and committed; the present file is r22's (commit
 Stages: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make image`, `make cts`, `make route`, `make finish`, `make views`,
 `make image-final` and `make outline` (the outline that brings the routed
-design to 52%). `make eco` repairs hold and setup on the routed database and
-routes the changes again; it has not yet completed on any run (in r21 the
-resizer stopped on a net whose global route did not reach its pins, and then
-crashed in the global router's callbacks; a trial on r22's routed database
-with global routing in the session first stopped on the same error), so the
-finish takes the routed database unless `ECO=1` is given. `make route`
+design to 52%). `make eco` repairs the routed database on its own extraction (late port
+registers' clock buffers, slew and capacitance, setup, hold) and routes the
+changes again; the finish takes its database (`ECO=0` takes the routed one
+instead). `make route`
 repairs slew, capacitance, fanout, setup and hold on the global routes before
 detailed routing (`global_repair_passes` and the settings after it). Every result goes under
 `build/`, which is rebuilt from the committed files. A stage reruns when the
