@@ -68,3 +68,5 @@ r22,2026-12-21,160859b,route/detail,,,,0,0,,"0 violations; antenna rounds after 
 r22,2026-12-21,160859b,signoff/func,-0.687,-72.66,0.022,,0,2343390,"SIGNOFF FAIL, 26 passed; failed: slack (setup in func and bist, listed; the hold row had nothing under it) and record (r21's figures); open: clocks (port skew 0.526 ns), electrical (slew 13, capacitance 6 pins); DRC, LVS, antennas clean; own checks: scan flush and xprop pass, idle ratio 24.02% fails; see r22_clean_signoff.rst"
 t26,2026-12-22,c030aba,eco,-0.458,-3.2,0.019,,0,,"ECO on r22's routed database (extraction read from a file of an earlier session, 8 threads; the same steps as r23's ECO session): 7 clock buffers of the candidate-port gate to full drive, 8 buffers after slew and capacitance violators, setup -0.687 / -72.9 to -0.242 / -0.5 ns estimated (67 buffers, 82 resized, margin 0.1 ns), no hold buffer; 367 nets routed again, 0 violations, antenna rounds 6, 2, 1, 0 nets; the flow's extraction after it: -0.458 / -3.2 ns, hold +0.019 ns, 0 slew and 0 capacitance pins"
 t27,2026-12-22,414feb7,eco,,,,,,,"a second ECO round on t26's database and extraction (6 threads): port registers 0.520 ns after the mean before it; setup repair stopped on RSZ-0074 (a global route that reaches 1 of 2 pins) at 72 failing endpoints"
+r23,2026-12-22,414feb7,eco,-0.458,-3.2,0.019,,0,,"ECO on r22's routed database in make signoff (8 threads): the same log as t26; 7 clock buffers to full drive, 8 electrical buffers, 67 setup buffers and 82 resized, 367 nets routed again, 0 violations, 17 diodes; the flow's extraction"
+r23,2026-12-22,414feb7,signoff/func,-0.458,-3.008,,,0,,"SIGNOFF FAIL, 26 passed; failed: electrical (stale slew and capacitance rows, nothing under them) and record (r22's figures); open: slack (27 endpoints in func, 18 in bist), clocks (port skew 0.519 ns); build folder lost before the own checks ended; see r23_eco_signoff.rst"

@@ -10,7 +10,7 @@ finder. The block is one flat level, `marsica_hx`, in IHP SG13G2 with 16
 SRAMs, clocked at 120.24 MHz, with AHB-Lite registers on a 50 MHz fabric
 clock, full scan and memory BIST.
 
-![Finished layout, run r23](runs/marsica_hx_final.png)
+![Finished layout, run r22](runs/marsica_hx_final.png)
 
 **The design is not signed off.** Run r23 (`runs/r23_eco_signoff.rst`) is
 the latest `make signoff`: commit 414feb7 on copies of r22's stages from
@@ -18,8 +18,16 @@ synthesis to routing (content stamps kept them; r22 is `make signoff` from
 a clean clone of 160859b), so make began at the ECO stage on r22's routed
 database and went on through the finish, the views, the sign-off and the own
 checks, at 8 threads. The sign-off ended
-`@@VERDICT@@`.
-@@VERDICT_NOTES@@
+`SIGNOFF FAIL marsica_hx (not signed off): 26 passed; failed: electrical, record; open: slack, clocks; not applicable: frozen, rebuilt, levels, faults`.
+electrical failed only because the slew and capacitance rows of
+`signoff/pending` were r22's and nothing failed under them any more (the
+sign-off fails a row with nothing under it); the rows are gone since. record
+failed because `runs/signoff.csv` held r22's figures (17 of 18 moved); the
+run that would renew it, with `--record`, did not end before its machine was
+shut down, and `make signoff SIGNOFF_FLAGS=--record` now renews the file in
+the same run as the whole sign-off. r23's build folder was lost with that
+machine: its figures here are those read from its report and logs when it
+ended, and its report excerpts are not in `runs/`.
 
 The ECO stage repaired on its own extraction: slew and capacitance (13 and
 6 pins in r22) are met at every corner, and setup went from -0.687 ns (327
@@ -36,13 +44,21 @@ crossings, IR and clock-pin slew pass. The misses that stand:
 - port skew of 0.519 ns on two port registers of the candidate-port gate
   against 0.5 ns (the ECO's full-drive clock buffers on that leaf did not
   move its arrival at the sign-off's slow corner),
-- the idle ratio (@@IDLE@@ against 15%),
+- the idle ratio (r22: 24.02% against 15%; r23's own checks had not ended
+  when its machine was shut down),
 - the instance count against the plan's 32,000,
 - utilization: 53.2% routed on the fixed outline against 52%, since the
   duplicate test over the whole history came after the outline was derived.
 
-Hold is met in every mode and corner (@@HOLD@@).
-@@OWN@@
+Hold is met in every mode and corner (the flow's extraction after the ECO
+read +0.019 ns at the fast corner; the sign-off's slack check passed its hold
+items).
+
+r24, `make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` from a
+clean clone of b172ee5, repeated r23's stages exactly up to the ECO (the
+same figures in the ECO's log: -0.687 ns extracted before it, port
+registers 0.538 ns after the mean, -0.242 ns after the setup repair, 367 nets
+routed again); its sign-off had not ended when this was written.
 
 r22 (`runs/r22_clean_signoff.rst`) was the last `make signoff` from a clean
 checkout (setup -0.687 ns, slew and capacitance over on 13 and 6 pins). The
@@ -86,30 +102,32 @@ point.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`. The sign-off figures are
-those of `signoff run signoff/marsica_hx.toml` in run r22 (commit 160859b,
-`make signoff` from a clean clone), whose record is
-`runs/r22_clean_signoff.rst`.
+Figures come from the runs named in `runs/runs.csv`. Setup, port skew,
+slew, capacitance and size are those of run r23 (commit 414feb7, the ECO
+stage on r22's routed database, then the whole sign-off), whose record is
+`runs/r23_eco_signoff.rst`; the rest are r22's (commit 160859b, `make
+signoff` from a clean clone, `runs/r22_clean_signoff.rst`), which r23 left
+unchanged or whose r23 figures were lost with its build folder.
 
 | Target (from the requirements) | Limit | Result | Source |
 |---|---|---|---|
 | Sustained rate, virus workload | one candidate per 48 cycles | 45 cycles | bench `test=virus` in r22's sign-off |
 | First accepted hit, no contention | 16 cycles | 14 with an empty duplicate history, 16 with a full one | bench `test=latency` and `test=latency_full` in r22's sign-off; doc/interface.rst, Latency and rate |
-| Size | about 32,000 instances; sign-off ceiling 96,000 logic cells | 94,558 logic cells and 16 SRAMs, 137,706 instances routed with 4,256 antenna diodes (open against the plan; the size check passes) | r22 sign-off and routed database |
-| Setup, slow corner, func and bist | met | -0.687 ns in func and bist; 327 of 35,540 endpoints and -72.7 ns in func (open) | r22 sign-off |
-| Setup, typical corner and shift mode | met | met | r22 sign-off |
-| Hold, every mode and corner | met | met, +0.022 ns | r22 sign-off |
+| Size | about 32,000 instances; sign-off ceiling 96,000 logic cells | 94,558 logic cells and 16 SRAMs, 137,798 instances routed with 4,273 antenna diodes (open against the plan; the size check passes) | r22 sign-off; r23's ECO database |
+| Setup, slow corner, func and bist | met | -0.458 ns in func and bist; 27 of 35,540 endpoints and -3.008 ns in func, 18 and -2.343 ns in bist (open; r22: -0.687 ns, 327 endpoints) | r23 sign-off |
+| Setup, typical corner and shift mode | met | met | r23 sign-off |
+| Hold, every mode and corner | met | met (r22: +0.022 ns; r23's flow extraction after the ECO: +0.019 ns) | r22 and r23 sign-off |
 | Clock-pin slew, typical corner | 150 ps | 92.6 ps | r22 sign-off |
-| Port skew | 0.5 ns | 0.526 ns at the slow corner, two port registers on the candidate-port gate (open) | r22 sign-off |
-| Slew and capacitance | Liberty limits | 13 pins over the slew limit and 6 over 300 fF at the slow corner (open) | r22 sign-off |
+| Port skew | 0.5 ns | 0.519 ns at the slow corner, two port registers on the candidate-port gate (open; r22: 0.526 ns) | r23 sign-off |
+| Slew and capacitance | Liberty limits | met at every corner (r22: 13 pins over the slew limit and 6 over 300 fF at the slow corner) | r23 sign-off |
 | Utilization | 52% routed | 53.2% routed on the derived outline (core 2,024.64 x 3,632.58 um); 50.7% placed, above the window for a routed 52% (open) | r22's routed database; CI's check of the placed design |
 | Static IR drop per rail | 1.6% at virus power | 0.456% on VDD, 0.449% on VSS (4.93 and 4.85 mV of 1.08 V) | r22 sign-off |
 | Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | no hot spot: the drop peaks near 5 mV in the middle of each channel (`runs/marsica_hx_ir_vdd.png`, `runs/marsica_hx_ir_vss.png`, drawn from r22's voltage tables); no strap added; timing not closed | r22 sign-off |
 | Idle standard-cell power | 15% of full load | 24.02% (20.48 mW idle against 85.27 mW virus), open: the tree above the 515 gate copies runs in idle (12.84 mW of clock power) | `tests/idle_ratio/run.py` in r22's `make signoff` |
 | Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the synthesized and final netlists | r22 sign-off, gate simulation (22 of 22) |
 | Testbench, mutants | sign-off bars | bench 15 of 15; mutants 93.3% over all modules and 85.0% in control logic (bars 85% and 70%), and the specification gives why its five survivors are invisible at the ports; coverage 98.6% of lines and 97.1% of branches | r22 sign-off |
-| DRC and LVS | clean | both clean (the extra DRC rules left out and density not checked, see below) | r22 sign-off |
-| Antennas | none | none, after the flow's rounds after detailed routing (103, then 15, then 3, then 0 nets) | r22 sign-off |
+| DRC and LVS | clean | both clean (the extra DRC rules left out and density not checked, see below) | r22 and r23 sign-off |
+| Antennas | none | none, after the flow's rounds after detailed routing (r22: 103, then 15, then 3, then 0 nets; r23's ECO: 6, 2, 1, 0) | r22 and r23 sign-off |
 
 ## Using the repository
 
@@ -139,8 +157,8 @@ listed item that fails reads OPEN and does not fail CI, and a listed item
 that passes fails until its row goes. On r22's placed database with an
 empty list (`PENDING=/dev/null`) the utilization item fails, and with a row
 for an item that passes (`halos`) that item fails. `.ci/run` on clean
-clones of 2e56e75 and of d8640da (r22's records) passed all 6 steps
-(`6 passed, 0 failed`).
+clones of 2e56e75, of d8640da (r22's records) and of b172ee5 (with the ECO
+stage) passed all 6 steps (`6 passed, 0 failed`).
 
 The whole sign-off, from a clean checkout:
 
@@ -164,8 +182,9 @@ nothing and took about 1.5 h of the 2.7 h drc check.
 `runs/signoff.csv` holds the main figures that the sign-off's record check
 compares with (within 2%). It is written by the sign-off itself, with
 `signoff run signoff/marsica_hx.toml --only bench,size,placement,routing,power,slack,exceptions,constrained --record --out DIR`
-on a finished build, and committed; the present file is r22's (commit
-160859b, 16 figures). A run whose figures move needs a new one.
+on a finished build, or with `make signoff SIGNOFF_FLAGS=--record`, and
+committed; the present file is r22's (commit 160859b), which r23's figures
+no longer match (17 of 18 moved). A run whose figures move needs a new one.
 
 Stages: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make image`, `make cts`, `make route`, `make finish`, `make views`,
