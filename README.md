@@ -10,7 +10,7 @@ finder. The block is one flat level, `marsica_hx`, in IHP SG13G2 with 16
 SRAMs, clocked at 120.24 MHz, with AHB-Lite registers on a 50 MHz fabric
 clock, full scan and memory BIST.
 
-![Finished layout, run r22](runs/marsica_hx_final.png)
+![Finished layout, run r24 (make image-final on its finished DEF)](runs/marsica_hx_final.png)
 
 **The design is not signed off.** Run r23 (`runs/r23_eco_signoff.rst`) is
 the latest `make signoff`: commit 414feb7 on copies of r22's stages from
