@@ -716,7 +716,11 @@ this order:
 - port registers clocked more than 0.4 ns after the mean clock arrival of
   all registers at the slow corner (sign-off's limit is 0.5 ns with macros)
   get every buffer on their clock path below their clock gate at full drive
-  (``sg13g2_buf_16``); the mean is the one that the port budgets count from,
+  (``sg13g2_buf_16``); the mean is the one that the port budgets count from;
+  a register still late then has its leaf buffer moved up its chain of
+  repeaters, one repeater per step and at most three steps, onto the net
+  that feeds the repeater above it (never past a fanout of 8), and a
+  repeater left without a load is removed (``flow/port_clock.tcl``),
 - each net over the Liberty slew or capacitance limit gets an
   ``sg13g2_buf_8`` right after its driver, and ``repair_design`` (10% below
   the limits) follows, with the nets that carry antenna diodes left out,
@@ -728,7 +732,10 @@ this order:
   segment at the buffer's pin (GRT-0703),
 - hold repair with the test ports free and a margin of 0.03 ns.
 
-Only new and resized cells move in legalization; each net that a repair
+Only new and resized cells move in legalization, and the stage reports how
+far each one moved; when setup misses on the legalized cells' estimates, a
+sizing-only repair (``-sequence sizeup,swap``, no new cell) follows and the
+resized cells are legalized again. Each net that a repair
 split, joined or moved a pin of loses its wire and is routed again by
 incremental global routing and detailed routing, and rounds of antenna
 diodes follow. Reading the extraction sets the parasitics source to detailed
@@ -749,8 +756,14 @@ estimate the setup repair had judged short: a second round on the new
 extraction is what the stage lacks. The full-drive clock buffers moved the
 latest port register only from 0.538 to 0.520 ns after the mean once routed
 (0.474 ns estimated): on the candidate-port gate's far leaf, three repeaters
-below the gate copy, larger buffers add input load about as much as they
-take off delay, so the gate copy's cluster extent is the place to act.
+below the gate copy, each repeater's delay is nearly all intrinsic, so full
+drive takes little off it. On r25's tree database (placement estimates, a
+trial of the steps above at a threshold of 0.3 ns) the repeaters of that
+gate copy's trunk sat at 4, 30 and 80 um from its driver, and moving the
+late leaves up the chain took the latest port register from 0.497 to
+0.293 ns after the mean, with one repeater removed. The same tree database
+with sizing-only setup repair (two passes) went from -0.590 to -0.155 ns
+estimated, which is why the legalized cells get such a pass.
 
 Power grid
 ----------

@@ -133,6 +133,8 @@ set eco_electrical_buffer sg13g2_buf_8
 set port_skew_limit 0.5
 set port_skew_margin 0.1
 set port_clock_buffer sg13g2_buf_16
+# steps in which a still-late register's leaf buffer skips one repeater
+set port_skip_steps 3
 set eco_antenna_rounds 3
 
 # extraction: each cut layer's resistance in ohms, as the kit's technology LEF gives it

@@ -90,60 +90,10 @@ foreach inst [$block getInsts] {
 # to within 0.5 ns of the mean clock arrival of all registers (with macros);
 # in r22, two road-generator input registers at the far leaf of a
 # candidate-port gate copy, three repeaters below the gate, were 0.526 ns
-# after it at the slow corner. The mean is the one that the port budgets
-# count from (the sign-off's SDC helper, sourced by the SDC). Each buffer on
-# a late register's clock path below its clock gate goes to full drive.
-proc port_registers {} {
-  set names [dict create]
-  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
-                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-    if {[sta::Pin_is_top_level_port $pin]} continue
-    dict set names [get_full_name [sta::Pin_instance $pin]] 1
-  }
-  return $names
-}
-proc late_port_registers {threshold} {
-  global clock_ports
-  set registers [port_registers]
-  set late {}
-  foreach clock $clock_ports {
-    lassign [::clock_arrival::measure $clock] name pins means
-    if {![dict exists $means slow]} {
-      utl::error FLW 93 "no mean clock arrival of $clock at the slow corner"
-    }
-    set mean [dict get $means slow]
-    set worst -1.0
-    dict for {pin corners} $pins {
-      set inst_name [get_full_name [sta::Pin_instance $pin]]
-      if {![dict exists $registers $inst_name]} continue
-      set offset [expr {([dict get $corners slow] - $mean) * 1e9}]
-      set worst [expr {max($worst, $offset)}]
-      if {$offset > $threshold} {
-        lappend late $pin
-      }
-    }
-    puts [format "port registers of %s: latest %.3f ns after the mean at the slow corner" $clock $worst]
-  }
-  return $late
-}
-proc clock_path_buffers {clock_pin} {
-  set buffers {}
-  set iterm [lindex [sta::sta_to_db_pin $clock_pin] 0]
-  while {1} {
-    set driver {}
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other getIoType] eq "OUTPUT"} {
-        set driver $other
-      }
-    }
-    if {$driver eq {}} break
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
-    lappend buffers $inst
-    set iterm [$inst findITerm A]
-  }
-  return $buffers
-}
+# after it at the slow corner. Each buffer on a late register's clock path
+# below its clock gate goes to full drive; then, for registers still late,
+# their leaf buffer skips one repeater at a time (flow/port_clock.tcl).
+source flow/port_clock.tcl
 set late [late_port_registers [expr {$port_skew_limit - $port_skew_margin}]]
 set sized [dict create]
 foreach pin $late {
@@ -157,6 +107,30 @@ dict for {name inst} $sized {
   $inst swapMaster [[ord::get_db] findMaster $port_clock_buffer]
 }
 puts "port registers late: [llength $late], clock buffers sized up: [dict size $sized]"
+# Full drive left r23's and r24's far leaf at the same arrival: the repeaters
+# above it are slow for their intrinsic delay, not their load. A still-late
+# register's leaf skips one repeater per step. The registers so clocked
+# earlier are timed by the setup and hold repairs below.
+set moved 0
+for {set step 1} {$step <= $port_skip_steps} {incr step} {
+  set late [late_port_registers [expr {$port_skew_limit - $port_skew_margin}]]
+  set leaves [dict create]
+  foreach pin $late {
+    set buffers [clock_path_buffers $pin]
+    if {[llength $buffers] < 3} continue
+    dict set leaves [[lindex $buffers 0] getName] $pin
+  }
+  if {[dict size $leaves] == 0} break
+  set changed 0
+  dict for {name pin} $leaves {
+    if {[skip_clock_repeaters $pin 1 $gate_leaf_fanout] ne {}} {
+      incr changed
+    }
+  }
+  incr moved $changed
+  if {$changed == 0} break
+}
+puts "port register leaf buffers moved up their chain of repeaters: $moved"
 late_port_registers [expr {$port_skew_limit - $port_skew_margin}]
 
 # Slew and capacitance on the extracted wires. r22's sign-off misses (13
@@ -269,17 +243,64 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repair"} {
 # Only new and resized cells move in legalization: every other cell is
 # locked around it. Unlocked, it moved enough cells in r15 that 4,578 nets
 # had to be routed again, and incremental global routing stalled on them.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  lappend locked [list $inst [$inst getPlacementStatus]]
-  $inst setPlacementStatus LOCKED
+# The cells that move are reported by their displacement: a buffer that the
+# repair put where there is no room (over a macro, in a full row) lands
+# away from the nets it was sized for.
+proc legalize_changed {before label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set locked {}
+  set free [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    } else {
+      dict set free $name [$inst getLocation]
+    }
+  }
+  detailed_placement
+  foreach entry $locked {
+    [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+  }
+  set moves {}
+  dict for {name location} $free {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    lassign $location x0 y0
+    lappend moves [list [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}] $name]
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  set far 0
+  foreach move $moves {
+    if {[lindex $move 0] >= 20.0} {
+      incr far
+    }
+  }
+  puts [format "eco %s: %d cells legalized, %d moved 20 um or more" $label [llength $moves] $far]
+  foreach move [lrange $moves 0 4] {
+    puts [format "eco %s: %s moved %.1f um" $label [lindex $move 1] [lindex $move 0]]
+  }
 }
-detailed_placement
-foreach entry $locked {
-  [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+legalize_changed $before legalized
+report_state legalized
+# Sizing only on the legalized cells' estimates, where the legalizer's moves
+# cost setup: no new cell, so the few resized ones are legalized again.
+set_case_analysis 0 [get_ports $test_ports]
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
+    -max_passes $eco_repair_passes -sequence sizeup,swap -skip_buffer_removal
+  unset_case_analysis [get_ports $test_ports]
+  legalize_changed $before "legalized after sizing"
+  report_state "legalized after sizing"
+} else {
+  unset_case_analysis [get_ports $test_ports]
+}
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "legalized"} {
+  # trials only: judge the legalized repairs before routing
+  exit 0
 }
 check_placement -verbose
 global_connect

@@ -38,7 +38,7 @@ $(ROUTE_DB): build/route/inputs.sha
 
 # ECO on the routed database
 build/eco/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(PORTS_SDC) flow/eco.tcl flow/extract.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,timing global detailed ECO extraction))
+	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(PORTS_SDC) flow/eco.tcl flow/port_clock.tcl flow/extract.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,timing global detailed ECO extraction))
 
 $(ECO_DB): build/eco/inputs.sha
 	ECO_PHASE=extract DB=$(ROUTE_DB) OUT=build/eco SDC=$(FUNC_SDC) $(OPENROAD) -log build/eco/extract.log flow/eco.tcl
