@@ -70,3 +70,5 @@ t26,2026-12-22,c030aba,eco,-0.458,-3.2,0.019,,0,,"ECO on r22's routed database (
 t27,2026-12-22,414feb7,eco,,,,,,,"a second ECO round on t26's database and extraction (6 threads): port registers 0.520 ns after the mean before it; setup repair stopped on RSZ-0074 (a global route that reaches 1 of 2 pins) at 72 failing endpoints"
 r23,2026-12-22,414feb7,eco,-0.458,-3.2,0.019,,0,,"ECO on r22's routed database in make signoff (8 threads): the same log as t26; 7 clock buffers to full drive, 8 electrical buffers, 67 setup buffers and 82 resized, 367 nets routed again, 0 violations, 17 diodes; the flow's extraction"
 r23,2026-12-22,414feb7,signoff/func,-0.458,-3.008,,,0,,"SIGNOFF FAIL, 26 passed; failed: electrical (stale slew and capacitance rows, nothing under them) and record (r22's figures); open: slack (27 endpoints in func, 18 in bist), clocks (port skew 0.519 ns); build folder lost before the own checks ended; see r23_eco_signoff.rst"
+r24,2026-12-22,b172ee5,eco,-0.458,-3.2,0.019,,0,,"make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record from a clean clone: the ECO's log the same as r23's and t26's, line for line in its figures; flow to routing 09:38 to 13:27, ECO to about 15:20"
+r24,2026-12-22,b172ee5,signoff/func,-0.458,,0.006,,0,2345220,"SIGNOFF OPEN, 27 passed; open: slack and clocks (port skew); electrical, DRC, LVS, antennas, IR, power, gate simulation 22 of 22 pass; runs/signoff.csv renewed in the same run (power 122.16 mW, 111,702 timed endpoints); build folder lost before its own checks were read; see r24_clean_signoff.rst"
