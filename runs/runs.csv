@@ -72,3 +72,6 @@ r23,2026-12-22,414feb7,eco,-0.458,-3.2,0.019,,0,,"ECO on r22's routed database i
 r23,2026-12-22,414feb7,signoff/func,-0.458,-3.008,,,0,,"SIGNOFF FAIL, 26 passed; failed: electrical (stale slew and capacitance rows, nothing under them) and record (r22's figures); open: slack (27 endpoints in func, 18 in bist), clocks (port skew 0.519 ns); build folder lost before the own checks ended; see r23_eco_signoff.rst"
 r24,2026-12-22,b172ee5,eco,-0.458,-3.2,0.019,,0,,"make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record from a clean clone: the ECO's log the same as r23's and t26's, line for line in its figures; flow to routing 09:38 to 13:27, ECO to about 15:20"
 r24,2026-12-22,b172ee5,signoff/func,-0.458,,0.006,,0,2345220,"SIGNOFF OPEN, 27 passed; open: slack and clocks (port skew); electrical, DRC, LVS, antennas, IR, power, gate simulation 22 of 22 pass; runs/signoff.csv renewed in the same run (power 122.16 mW, 111,702 timed endpoints); build folder lost before its own checks were read; see r24_clean_signoff.rst"
+r25,2026-12-22,60db40b,route/detail,,,,0,0,,"make signoff THREADS=12 from a clean clone, 18:13 to 21:09: the same stages as r22 and r24 (route repair 226 buffers, 514 resized, 109 hold buffers; 0 violations after 20 iterations in about 1 h; antenna rounds 103, 15, 3, 0 nets); stopped at the start of the ECO and taken on at e544b68"
+r25,2026-12-22,e544b68,eco,-0.529,-3.8,-0.004,,0,,"extraction read in -0.687 / -72.9 ns; port registers 0.538 ns after the mean, 0.474 after 7 clock buffers to full drive, 0.378 estimated after 3 leaves skipped one repeater (1 removed); 8 electrical buffers; setup repair 67 buffers, 82 resized, -0.242 estimated; legalization 162 cells, 6 moved 20 um or more (55.9 at most); sizing-only pass 13 resized, 17 pin swaps, -0.155 estimated; 395 nets routed again, 0 violations, antenna rounds 9, 2, 1, 0; the flow's extraction after it; 21:09 to 22:45"
+r25,2026-12-22,e544b68,signoff/func,-0.529,-3.622,-0.018,,0,2345317,"SIGNOFF FAIL, 27 passed; failed: slack (hold -0.018 ns on cand_data[30] to u_road_gen.head_word_q[22] at the fast corner, not yet listed; setup listed) and clocks (port skew met at 0.472 ns, its row left with nothing under it); DRC, LVS, antennas, electrical, IR 0.457%, power 122.16 mW pass; 3,343 s at -j 13; see r25_clean_signoff.rst"

@@ -10,69 +10,63 @@ finder. The block is one flat level, `marsica_hx`, in IHP SG13G2 with 16
 SRAMs, clocked at 120.24 MHz, with AHB-Lite registers on a 50 MHz fabric
 clock, full scan and memory BIST.
 
-![Finished layout, run r24 (make image-final on its finished DEF)](runs/marsica_hx_final.png)
+![Finished layout, run r25 (make image-final on its finished DEF)](runs/marsica_hx_final.png)
 
-**The design is not signed off.** Run r23 (`runs/r23_eco_signoff.rst`) is
-the latest `make signoff`: commit 414feb7 on copies of r22's stages from
-synthesis to routing (content stamps kept them; r22 is `make signoff` from
-a clean clone of 160859b), so make began at the ECO stage on r22's routed
-database and went on through the finish, the views, the sign-off and the own
-checks, at 8 threads. The sign-off ended
-`SIGNOFF FAIL marsica_hx (not signed off): 26 passed; failed: electrical, record; open: slack, clocks; not applicable: frozen, rebuilt, levels, faults`.
-electrical failed only because the slew and capacitance rows of
-`signoff/pending` were r22's and nothing failed under them any more (the
-sign-off fails a row with nothing under it); the rows are gone since. record
-failed because `runs/signoff.csv` held r22's figures (17 of 18 moved); the
-run that would renew it, with `--record`, did not end before its machine was
-shut down, and `make signoff SIGNOFF_FLAGS=--record` now renews the file in
-the same run as the whole sign-off. r23's build folder was lost with that
-machine: its figures here are those read from its report and logs when it
-ended, and its report excerpts are not in `runs/`.
+**The design is not signed off.** Run r25 (`runs/r25_clean_signoff.rst`)
+is the latest `make signoff`: from a clean clone of 60db40b through routing,
+then, with the stamps of those stages unchanged, at e544b68 from the ECO
+stage on (the ECO's port-clock steps), through the finish, the views, the
+whole sign-off with `--record` and the own checks, at 12 threads. The
+sign-off ended
+`SIGNOFF FAIL marsica_hx (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, rebuilt, levels, faults, record`.
 
-The ECO stage repaired on its own extraction: slew and capacitance (13 and
-6 pins in r22) are met at every corner, and setup went from -0.687 ns (327
-endpoints, -72.7 ns in func) to -0.458 ns (27 endpoints, -3.0 ns). DRC,
-LVS, antennas, the register comparison, equivalence, gate simulation,
-crossings, IR and clock-pin slew pass. The misses that stand:
+- clocks failed only on its pending row: port skew is met at 0.472 ns
+  against 0.5 ns (r24: 0.519 ns), so the row had nothing under it and is
+  removed. The ECO moved the far leaves of the candidate-port gate copy up
+  past one of the repeaters above them.
+- slack failed on hold: -0.018 ns at the fast corner in func, shift and
+  bist, on one endpoint, the input port path from `cand_data[30]` to the
+  road generator's head word register; the row is now in `signoff/pending`.
+  r24 met hold at +0.006 ns on that path. The ECO's hold repair ran before
+  its new sizing-only pass and judged the path on placement estimates.
+- setup at the slow corner in func and bist (listed): -0.529 ns, 30
+  endpoints and -3.6 ns in func (r24: -0.458 ns, 27 endpoints). The worst
+  path runs through a one-drive NAND that drives a 476 um wire of 0.124 pF
+  (1.41 ns), the same wire before the ECO and after it: the ECO's setup
+  repair times on placement estimates once it starts and took the wire for
+  far lighter.
+- DRC, LVS, antennas, electrical (28 of 28), IR, power, gate simulation
+  (22 of 22), equivalence, crossings, mutants and the rest pass.
 
-- setup at the slow corner in func and bist (-0.458 ns; 27 endpoints and
-  -3.0 ns in func): worst from the road generator's head word through a
-  three-input NAND whose net the ECO routed again at 0.127 pF (1.41 ns);
-  the ECO's setup repair had judged that net on a placement estimate, and a
-  second round, which would see it, stopped on the resizer's RSZ-0074 in
-  trial t27,
-- port skew of 0.519 ns on two port registers of the candidate-port gate
-  against 0.5 ns (the ECO's full-drive clock buffers on that leaf did not
-  move its arrival at the sign-off's slow corner),
-- the idle ratio (r22: 24.02% against 15%; r23's own checks had not ended
-  when its machine was shut down),
-- the instance count against the plan's 32,000,
-- utilization: 53.2% routed on the fixed outline against 52%, since the
-  duplicate test over the whole history came after the outline was derived.
+r24 (`runs/r24_clean_signoff.rst`, `make signoff` from a clean clone of
+b172ee5) was the first sign-off with nothing failed off the pending list
+(`SIGNOFF OPEN`: setup -0.458 ns and port skew 0.519 ns, both listed); its
+stages repeated r23's exactly. r25's stages through routing repeated r22's
+and r24's exactly as well (the same figures in the ECO's log up to its first
+new step).
 
-Hold is met in every mode and corner (the flow's extraction after the ECO
-read +0.019 ns at the fast corner; the sign-off's slack check passed its hold
-items).
+The misses that stand: hold on one input port path (-0.018 ns), setup
+(-0.529 ns), the idle ratio (own check), the instance count against the
+plan's 32,000, and utilization (53.2% routed on the derived outline against
+52%).
 
-r24, `make signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` from a
-clean clone of b172ee5, repeated r23's stages exactly up to the ECO (the
-same figures in the ECO's log: -0.687 ns extracted before it, port
-registers 0.538 ns after the mean, -0.242 ns after the setup repair, 367 nets
-routed again); its sign-off had not ended when this was written.
+The ECO as committed after r25 adds two steps that no run of the whole
+flow has used yet: a strong buffer after each weak driver of a slow stage
+(at least 0.6 ns and 0.06 pF) on the failing setup paths of the extraction,
+or the weak buffer sized up, and the hold repair after the sizing-only pass.
+Trial t28 runs that ECO on r25's routed database; its result is in
+`runs/runs.csv` only if it ended before this was written.
 
-r22 (`runs/r22_clean_signoff.rst`) was the last `make signoff` from a clean
-checkout (setup -0.687 ns, slew and capacitance over on 13 and 6 pins). The
-commits named in the records of r20 and r21 are not in this history;
-`runs/commit_map.rst` says which commits carry their changes.
-
-Earlier runs: r17 (`runs/r17_clean_signoff.rst`, commit dd3654c) was the
-first clean `make signoff`, with setup at -2.21 ns and hold at -1.27 ns; r18
-and r19 rebuilt the clock-gate tree, r20 (`runs/r20_clean_signoff.rst`)
-showed that timing-driven global routing took global-route setup from -1.27
-to -0.80 ns but did not converge in detailed routing at the middle SRAM
-rows, so the flow routes with the stock costs; r21
-(`runs/r21_clean_signoff.rst`) ended at -3.067 ns with the link gate enable
-worst, which the RTL and the repair on the global routes since then removed.
+Earlier runs: r22 (`runs/r22_clean_signoff.rst`, setup -0.687 ns, slew and
+capacitance over on 13 and 6 pins) and r23 (the first ECO, its build lost).
+The commits named in the records of r20 and r21 are not in this history;
+`runs/commit_map.rst` says which commits carry their changes. r17
+(`runs/r17_clean_signoff.rst`, commit dd3654c) was the first clean
+`make signoff`, with setup at -2.21 ns and hold at -1.27 ns; r18 and r19
+rebuilt the clock-gate tree, r20 (`runs/r20_clean_signoff.rst`) showed that
+timing-driven global routing did not converge in detailed routing at the
+middle SRAM rows, so the flow routes with the stock costs; r21
+(`runs/r21_clean_signoff.rst`) ended at -3.067 ns.
 
 ## RTL freeze
 
@@ -102,32 +96,30 @@ point.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`. Setup, port skew,
-slew, capacitance and size are those of run r23 (commit 414feb7, the ECO
-stage on r22's routed database, then the whole sign-off), whose record is
-`runs/r23_eco_signoff.rst`; the rest are r22's (commit 160859b, `make
-signoff` from a clean clone, `runs/r22_clean_signoff.rst`), which r23 left
-unchanged or whose r23 figures were lost with its build folder.
+Figures come from the runs named in `runs/runs.csv`; unless a row says
+otherwise they are run r25's (routing from a clean clone of 60db40b, the ECO
+and the sign-off at e544b68), read from its sign-off report
+(`runs/r25_clean_signoff.rst`, `runs/signoff.csv`).
 
 | Target (from the requirements) | Limit | Result | Source |
 |---|---|---|---|
-| Sustained rate, virus workload | one candidate per 48 cycles | 45 cycles | bench `test=virus` in r22's sign-off |
-| First accepted hit, no contention | 16 cycles | 14 with an empty duplicate history, 16 with a full one | bench `test=latency` and `test=latency_full` in r22's sign-off; doc/interface.rst, Latency and rate |
-| Size | about 32,000 instances; sign-off ceiling 96,000 logic cells | 94,558 logic cells and 16 SRAMs, 137,798 instances routed with 4,273 antenna diodes (open against the plan; the size check passes) | r22 sign-off; r23's ECO database |
-| Setup, slow corner, func and bist | met | -0.458 ns in func and bist; 27 of 35,540 endpoints and -3.008 ns in func, 18 and -2.343 ns in bist (open; r22: -0.687 ns, 327 endpoints) | r23 sign-off |
-| Setup, typical corner and shift mode | met | met | r23 sign-off |
-| Hold, every mode and corner | met | met (r22: +0.022 ns; r23's flow extraction after the ECO: +0.019 ns) | r22 and r23 sign-off |
-| Clock-pin slew, typical corner | 150 ps | 92.6 ps | r22 sign-off |
-| Port skew | 0.5 ns | 0.519 ns at the slow corner, two port registers on the candidate-port gate (open; r22: 0.526 ns) | r23 sign-off |
-| Slew and capacitance | Liberty limits | met at every corner (r22: 13 pins over the slew limit and 6 over 300 fF at the slow corner) | r23 sign-off |
-| Utilization | 52% routed | 53.2% routed on the derived outline (core 2,024.64 x 3,632.58 um); 50.7% placed, above the window for a routed 52% (open) | r22's routed database; CI's check of the placed design |
-| Static IR drop per rail | 1.6% at virus power | 0.456% on VDD, 0.449% on VSS (4.93 and 4.85 mV of 1.08 V) | r22 sign-off |
-| Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | no hot spot: the drop peaks near 5 mV in the middle of each channel (`runs/marsica_hx_ir_vdd.png`, `runs/marsica_hx_ir_vss.png`, drawn from r22's voltage tables); no strap added; timing not closed | r22 sign-off |
+| Sustained rate, virus workload | one candidate per 48 cycles | 45 cycles | bench `test=virus` in r25's sign-off |
+| First accepted hit, no contention | 16 cycles | 14 with an empty duplicate history, 16 with a full one | bench `test=latency` and `test=latency_full` in r25's sign-off; doc/interface.rst, Latency and rate |
+| Size | about 32,000 instances; sign-off ceiling 96,000 logic cells | 94,558 logic cells and 16 SRAMs, 137,785 placed cells in the routed layout with the tree, repair buffers and antenna diodes (open against the plan; the size check passes) | r25 sign-off |
+| Setup, slow corner, func and bist | met | -0.529 ns in func and bist; 30 of 35,540 endpoints and -3.622 ns in func, 21 and -2.998 ns in bist (open, listed; r24: -0.458 ns, 27 endpoints) | r25 sign-off |
+| Setup, typical corner and shift mode | met | met (+1.370 ns at typical in func and bist; shift +11.763 ns at the slow corner) | r25 sign-off |
+| Hold, every mode and corner | met | -0.018 ns at the fast corner in func, shift and bist, one input port path (`cand_data[30]` to the head word register; open, listed); met at typical (+0.036 ns) and slow (+0.140 ns); r24: +0.006 ns | r25 sign-off |
+| Clock-pin slew, typical corner | 150 ps | 92.6 ps | r25 sign-off |
+| Port skew | 0.5 ns | 0.472 ns at the slow corner (r24: 0.519 ns) | r25 sign-off |
+| Slew and capacitance | Liberty limits | met at every corner (electrical 28 of 28) | r25 sign-off |
+| Utilization | 52% routed | 53.2% routed on the derived outline (core 2,024.64 x 3,632.58 um); 50.7% placed, above the window for a routed 52% (open) | r25 sign-off; CI's check of the placed design |
+| Static IR drop per rail | 1.6% at virus power | 0.457% (4.93 mV of 1.08 V) worst rail | r25 sign-off |
+| Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | no hot spot: the drop peaks near 5 mV in the middle of each channel (`runs/marsica_hx_ir_vdd.png`, `runs/marsica_hx_ir_vss.png`, drawn from r22's voltage tables, whose worst drop r25 repeats); no strap added; timing not closed | r22 and r25 sign-off |
 | Idle standard-cell power | 15% of full load | 24.02% (20.48 mW idle against 85.27 mW virus), open: the tree above the 515 gate copies runs in idle (12.84 mW of clock power) | `tests/idle_ratio/run.py` in r22's `make signoff` |
-| Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the synthesized and final netlists | r22 sign-off, gate simulation (22 of 22) |
-| Testbench, mutants | sign-off bars | bench 15 of 15; mutants 93.3% over all modules and 85.0% in control logic (bars 85% and 70%), and the specification gives why its five survivors are invisible at the ports; coverage 98.6% of lines and 97.1% of branches | r22 sign-off |
-| DRC and LVS | clean | both clean (the extra DRC rules left out and density not checked, see below) | r22 and r23 sign-off |
-| Antennas | none | none, after the flow's rounds after detailed routing (r22: 103, then 15, then 3, then 0 nets; r23's ECO: 6, 2, 1, 0) | r22 and r23 sign-off |
+| Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the synthesized and final netlists | r25 sign-off, gate simulation (22 of 22) |
+| Testbench, mutants | sign-off bars | bench 15 of 15; mutants 93.3% over all modules and 85.0% in control logic (bars 85% and 70%), and the specification gives why its five survivors are invisible at the ports; coverage 98.6% of lines and 97.1% of branches | r25 sign-off |
+| DRC and LVS | clean | both clean (the extra DRC rules left out and density not checked, see below) | r25 sign-off |
+| Antennas | none | none, after the flow's rounds after detailed routing (routing: 103, then 15, then 3, then 0 nets; the ECO: 9, 2, 1, 0) | r25 sign-off |
 
 ## Using the repository
 
