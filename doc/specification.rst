@@ -725,12 +725,22 @@ this order:
   ``sg13g2_buf_8`` right after its driver, and ``repair_design`` (10% below
   the limits) follows, with the nets that carry antenna diodes left out,
   since it counts the diodes as fanout and sign-off does not,
+- each driver of a slow stage (at least 0.6 ns and 0.06 pF, a cell of at
+  most double drive) on the worst paths of up to 200 failing endpoints of
+  the extraction gets the same ``sg13g2_buf_8`` after it, or, if it is a
+  buffer, is sized to it: the repairs below time on placement estimates once
+  they start and took r25's worst wire (a one-drive NAND driving 476 um,
+  0.124 pF, 1.41 ns) for far lighter; on r25's routed database this step
+  picked 62 stages and took setup from -0.687 to -0.506 ns before any repair
+  (trial t28),
 - setup repair in the functional mode, with a margin of 0.1 ns for the nets
   that the repairs change, which carry placement estimates until the ECO's
   own routing; no buffer is removed, since the global router, active for the
   incremental routing, then joins two routes and stopped where one had no
   segment at the buffer's pin (GRT-0703),
-- hold repair with the test ports free and a margin of 0.03 ns.
+- hold repair with the test ports free and a margin of 0.03 ns, last,
+  after the sizing-only pass below (in r25 it came before that pass, and
+  sign-off read -0.018 ns on one input port path).
 
 Only new and resized cells move in legalization, and the stage reports how
 far each one moved; when setup misses on the legalized cells' estimates, a

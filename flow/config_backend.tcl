@@ -128,6 +128,11 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 # the buffer put after the driver of each net over a limit at the start
 set eco_electrical_buffer sg13g2_buf_8
+# slow stages on failing setup paths: the worst path of each of up to this
+# many failing endpoints, stages of at least this delay (ns) and load (pF)
+set eco_slow_stage_paths 200
+set eco_slow_stage_delay 0.6
+set eco_slow_stage_cap 0.06
 # port registers: sign-off's limit from the mean clock arrival (ns), with
 # macros, and the margin kept from it; their clock buffers' full drive
 set port_skew_limit 0.5

@@ -187,6 +187,65 @@ foreach net [electrical_violator_nets $out/electrical_before.rpt] {
 }
 puts "nets buffered for slew and capacitance: $buffered"
 
+# Slow stages on failing setup paths, on the extracted wires. In r25 the
+# worst path ran through a one-drive NAND driving a 476 um wire of 0.124 pF
+# to its single sink (1.41 ns on that stage), the same in the routed
+# database before the ECO and after it: the setup repair, which times on
+# placement estimates once it starts, saw that wire far lighter and left it.
+# Each driver of such a stage, of at most double drive, gets the same strong
+# buffer after it as the slew and capacitance violators, or, if it is a
+# buffer itself, is sized to that buffer.
+proc slow_stage_nets {report paths min_delay min_cap} {
+  global test_ports
+  set_case_analysis 0 [get_ports $test_ports]
+  sta::redirect_file_begin $report
+  report_checks -path_delay max -group_path_count $paths -endpoint_path_count 1 \
+    -slack_max 0 -fields {slew cap fanout} -digits 3
+  sta::redirect_file_end
+  unset_case_analysis [get_ports $test_ports]
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s+\d+\s+([0-9.]+)\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)} \
+            $line -> cap delay inst_name pin_name cell]} continue
+    if {$delay < $min_delay || $cap < $min_cap} continue
+    if {![regexp {_[12]$} $cell]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 94 "slow stage $inst_name/$pin_name: no such instance"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    dict set nets [$net getName] [list $net $inst_name/$pin_name $cell $cap $delay $inst]
+  }
+  close $channel
+  return [dict values $nets]
+}
+set slow 0
+foreach entry [slow_stage_nets $out/slow_stages_before.rpt $eco_slow_stage_paths \
+                 $eco_slow_stage_delay $eco_slow_stage_cap] {
+  lassign $entry net driver cell cap delay inst
+  if {[$net getBTerms] ne {} || [$net isDoNotTouch]} {
+    puts "slow stage $driver ($cell): net [$net getName] on a port or kept, left alone"
+    continue
+  }
+  incr slow
+  if {[string match sg13g2_buf_* $cell]} {
+    # a weak buffer (most are repair_design's fanout buffers) is sized up
+    # instead, which leaves its nets as they are
+    $inst swapMaster [[ord::get_db] findMaster $eco_electrical_buffer]
+    puts "slow stage $driver ($cell, $cap pF, $delay ns): sized to $eco_electrical_buffer"
+    continue
+  }
+  insert_buffer -buffer_cell $eco_electrical_buffer -net [get_nets [$net getName]] \
+    -buffer_name eco_slow_stage_$slow -net_name eco_slow_stage_net_$slow
+  puts "slow stage $driver ($cell, $cap pF, $delay ns): $eco_electrical_buffer after it"
+}
+puts "nets buffered after slow stages on failing paths: $slow"
+
 # Then repair_design for what is left. The nets that carry antenna diodes
 # are left alone here: repair_design counts the diodes as fanout against the
 # Liberty limit of 8 (sign-off leaves diodes out of fanout), and buffered 111
@@ -232,8 +291,6 @@ if {[sta::worst_slack_cmd max] < 0} {
     -skip_buffer_removal
 }
 unset_case_analysis [get_ports $test_ports]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
-  -max_utilization $repair_max_utilization
 report_state repaired
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repair"} {
   # trials only: judge the repairs before legalization and routing
@@ -298,6 +355,13 @@ if {[sta::worst_slack_cmd max] < 0} {
 } else {
   unset_case_analysis [get_ports $test_ports]
 }
+# Hold repair last, after the sizing, which speeds paths up (in r25 it came
+# before the sizing, and the extraction after the ECO read -0.004 ns on an
+# input port path to the road generator's head word at the fast corner).
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
+  -max_utilization $repair_max_utilization
+legalize_changed $before "legalized after hold repair"
+report_state "legalized after hold repair"
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "legalized"} {
   # trials only: judge the legalized repairs before routing
   exit 0
