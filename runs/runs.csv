@@ -75,3 +75,4 @@ r24,2026-12-22,b172ee5,signoff/func,-0.458,,0.006,,0,2345220,"SIGNOFF OPEN, 27 p
 r25,2026-12-22,60db40b,route/detail,,,,0,0,,"make signoff THREADS=12 from a clean clone, 18:13 to 21:09: the same stages as r22 and r24 (route repair 226 buffers, 514 resized, 109 hold buffers; 0 violations after 20 iterations in about 1 h; antenna rounds 103, 15, 3, 0 nets); stopped at the start of the ECO and taken on at e544b68"
 r25,2026-12-22,e544b68,eco,-0.529,-3.8,-0.004,,0,,"extraction read in -0.687 / -72.9 ns; port registers 0.538 ns after the mean, 0.474 after 7 clock buffers to full drive, 0.378 estimated after 3 leaves skipped one repeater (1 removed); 8 electrical buffers; setup repair 67 buffers, 82 resized, -0.242 estimated; legalization 162 cells, 6 moved 20 um or more (55.9 at most); sizing-only pass 13 resized, 17 pin swaps, -0.155 estimated; 395 nets routed again, 0 violations, antenna rounds 9, 2, 1, 0; the flow's extraction after it; 21:09 to 22:45"
 r25,2026-12-22,e544b68,signoff/func,-0.529,-3.622,-0.018,,0,2345317,"SIGNOFF FAIL, 27 passed; failed: slack (hold -0.018 ns on cand_data[30] to u_road_gen.head_word_q[22] at the fast corner, not yet listed; setup listed) and clocks (port skew met at 0.472 ns, its row left with nothing under it); DRC, LVS, antennas, electrical, IR 0.457%, power 122.16 mW pass; 3,343 s at -j 13; see r25_clean_signoff.rst"
+t28,2026-12-22,48756f0,eco,-0.172,-0.4,0.034,,,,"ECO trial on r25's routed database (4 threads, started 23:06): 62 slow stages on failing paths buffered or sized (_132166_ among them), setup -0.506 / -16.5 ns before any repair; setup repair 45 buffers, 56 resized, -0.252 estimated; sizing-only pass -0.172 / -0.4 estimated; hold repair after it added nothing at +0.034 ns estimated; figures estimated, read while its routing ran"
