@@ -122,3 +122,15 @@ What it decided
   of that ECO is trial t28.
 - The legalizer's moves (at most 55.9 um) are not what costs the ECO's
   setup: the worst path's wire is untouched by the ECO.
+
+Own checks (``make signoff`` after the sign-off)
+------------------------------------------------
+
+::
+
+    PASS bash tests/scan_flush/run.sh build/final/marsica_hx.v build/place/scan_chains.txt (248 s)
+    PASS bash tests/xprop/run.sh (27 s)
+
+The idle ratio (``tests/idle_ratio/run.py``, the sign-off's power check on
+``test=idle``) was still running when this record was written; its figure
+is r22's until a run's is read.
