@@ -131,6 +131,11 @@ Own checks (``make signoff`` after the sign-off)
     PASS bash tests/scan_flush/run.sh build/final/marsica_hx.v build/place/scan_chains.txt (248 s)
     PASS bash tests/xprop/run.sh (27 s)
 
-The idle ratio (``tests/idle_ratio/run.py``, the sign-off's power check on
-``test=idle``) was still running when this record was written; its figure
-is r22's until a run's is read.
+    virus     85.3037 mW standard cells (122.1641 mW total, 36.8604 mW macros, mode func, corner slow_1p08V_125C, build/signoff/marsica_hx/report.json)
+    idle      20.4903 mW standard cells (21.7517 mW total, 1.2614 mW macros, mode func, corner slow_1p08V_125C, build/idle_ratio/idle/report.json)
+    FAIL idle ratio 24.02% against at most 15%
+    FAIL /opt/eda/bin/python3 tests/idle_ratio/run.py --virus build/signoff/marsica_hx/report.json (673 s)
+    2 passed, 2 failed
+
+The idle ratio is r22's to the hundredth (24.02%): the ECOs since changed
+no clock gating.

@@ -115,7 +115,7 @@ and the sign-off at e544b68), read from its sign-off report
 | Utilization | 52% routed | 53.2% routed on the derived outline (core 2,024.64 x 3,632.58 um); 50.7% placed, above the window for a routed 52% (open) | r25 sign-off; CI's check of the placed design |
 | Static IR drop per rail | 1.6% at virus power | 0.457% (4.93 mV of 1.08 V) worst rail | r25 sign-off |
 | Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | no hot spot: the drop peaks near 5 mV in the middle of each channel (`runs/marsica_hx_ir_vdd.png`, `runs/marsica_hx_ir_vss.png`, drawn from r22's voltage tables, whose worst drop r25 repeats); no strap added; timing not closed | r22 and r25 sign-off |
-| Idle standard-cell power | 15% of full load | 24.02% (20.48 mW idle against 85.27 mW virus), open: the tree above the 515 gate copies runs in idle (12.84 mW of clock power) | `tests/idle_ratio/run.py` in r22's `make signoff` |
+| Idle standard-cell power | 15% of full load | 24.02% (20.49 mW idle against 85.30 mW virus), open: the tree above the 515 gate copies runs in idle (r22: 12.84 mW of clock power in idle) | `tests/idle_ratio/run.py` in r25's `make signoff` |
 | Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the synthesized and final netlists | r25 sign-off, gate simulation (22 of 22) |
 | Testbench, mutants | sign-off bars | bench 15 of 15; mutants 93.3% over all modules and 85.0% in control logic (bars 85% and 70%), and the specification gives why its five survivors are invisible at the ports; coverage 98.6% of lines and 97.1% of branches | r25 sign-off |
 | DRC and LVS | clean | both clean (the extra DRC rules left out and density not checked, see below) | r25 sign-off |
