@@ -140,6 +140,11 @@ set port_skew_margin 0.1
 set port_clock_buffer sg13g2_buf_16
 # steps in which a still-late register's leaf buffer skips one repeater
 set port_skip_steps 3
+# hold margin (ns) added to the SDC's hold uncertainty, in the ECO's hold
+# repair only, on registers whose clock arrival the port steps changed:
+# r25's estimate-to-extraction gap of 0.05 ns on one such path, and sign-off's
+# extraction 0.014 ns below the flow's
+set eco_clock_changed_hold_margin 0.08
 set eco_antenna_rounds 3
 
 # extraction: each cut layer's resistance in ohms, as the kit's technology LEF gives it

@@ -94,6 +94,7 @@ foreach inst [$block getInsts] {
 # below its clock gate goes to full drive; then, for registers still late,
 # their leaf buffer skips one repeater at a time (flow/port_clock.tcl).
 source flow/port_clock.tcl
+set arrivals_before [clock_arrivals]
 set late [late_port_registers [expr {$port_skew_limit - $port_skew_margin}]]
 set sized [dict create]
 foreach pin $late {
@@ -132,6 +133,13 @@ for {set step 1} {$step <= $port_skip_steps} {incr step} {
 }
 puts "port register leaf buffers moved up their chain of repeaters: $moved"
 late_port_registers [expr {$port_skew_limit - $port_skew_margin}]
+# Registers whose clock arrival these steps changed: their clock nets are
+# timed on placement estimates from here on, which in r25 read one such
+# register's clock (u_road_gen.head_word_q[22], on the net that three moved
+# leaves joined) 0.05 ns earlier at the fast corner than the extraction after
+# the ECO. The hold repair keeps a larger margin on them (below).
+set clock_changed [changed_clock_pins $arrivals_before [clock_arrivals] 0.001]
+puts "registers whose clock arrival the port steps changed: [llength $clock_changed]"
 
 # Slew and capacitance on the extracted wires. r22's sign-off misses (13
 # pins over the slew limit, 6 over the capacitance limit at the slow corner)
@@ -355,11 +363,32 @@ if {[sta::worst_slack_cmd max] < 0} {
 } else {
   unset_case_analysis [get_ports $test_ports]
 }
+# the worst setup paths as the ECO's estimates leave them, for the record
+set_case_analysis 0 [get_ports $test_ports]
+sta::redirect_file_begin $out/setup_legalized.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3
+sta::redirect_file_end
+unset_case_analysis [get_ports $test_ports]
 # Hold repair last, after the sizing, which speeds paths up (in r25 it came
 # before the sizing, and the extraction after the ECO read -0.004 ns on an
 # input port path to the road generator's head word at the fast corner).
+# The registers whose clock the port steps changed get a hold uncertainty
+# raised by eco_clock_changed_hold_margin over the SDC's for this repair
+# only: a pin's uncertainty replaces its clock's.
+if {[llength $clock_changed] > 0} {
+  set sdc_hold_uncertainty [sdc_hold_uncertainty $::env(SDC)]
+  set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $eco_clock_changed_hold_margin}] \
+    $clock_changed
+  puts [format "hold uncertainty on %d registers with a changed clock: %.3f ns" \
+    [llength $clock_changed] [expr {$sdc_hold_uncertainty + $eco_clock_changed_hold_margin}]]
+  report_state "clock-changed registers' hold margin set"
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
   -max_utilization $repair_max_utilization
+if {[llength $clock_changed] > 0} {
+  unset_clock_uncertainty -hold $clock_changed
+}
 legalize_changed $before "legalized after hold repair"
 report_state "legalized after hold repair"
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "legalized"} {

@@ -125,3 +125,49 @@ proc skip_clock_repeaters {pin count max_fanout} {
   }
   return [list [$leaf getName]]
 }
+
+# Every register clock pin's arrival at the slow corner (s), by the pin's
+# full name, from the sign-off's SDC helper.
+proc clock_arrivals {} {
+  global clock_ports
+  set arrivals [dict create]
+  foreach clock $clock_ports {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        utl::error FLW 95 "no slow-corner clock arrival at [get_full_name $pin]"
+      }
+      dict set arrivals [get_full_name $pin] [list $pin [dict get $corners slow]]
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    utl::error FLW 96 "no register clock arrivals measured"
+  }
+  return $arrivals
+}
+# Pins whose arrival differs by more than threshold (ns) between two
+# clock_arrivals results, or that are in only one of them.
+proc changed_clock_pins {before after threshold} {
+  set changed {}
+  dict for {name entry} $after {
+    lassign $entry pin time
+    if {![dict exists $before $name]
+        || abs($time - [lindex [dict get $before $name] 1]) * 1e9 > $threshold} {
+      lappend changed $pin
+    }
+  }
+  return $changed
+}
+# The hold uncertainty that an SDC sets on its clocks: one value for all of
+# them, else an error.
+proc sdc_hold_uncertainty {sdc} {
+  set channel [open $sdc]
+  set values [lsort -unique [lmap {line value} \
+    [regexp -all -inline -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} [read $channel]] \
+    {set value}]]
+  close $channel
+  if {[llength $values] != 1} {
+    utl::error FLW 97 "$sdc: expected one hold uncertainty on its clocks, read '$values'"
+  }
+  return [lindex $values 0]
+}
