@@ -740,7 +740,15 @@ this order:
   segment at the buffer's pin (GRT-0703),
 - hold repair with the test ports free and a margin of 0.03 ns, last,
   after the sizing-only pass below (in r25 it came before that pass, and
-  sign-off read -0.018 ns on one input port path).
+  sign-off read -0.018 ns on one input port path). Registers whose clock
+  arrival the port steps changed (by more than 1 ps at the slow corner)
+  carry, in this repair only, a hold uncertainty 0.08 ns above the SDC's:
+  their clock nets are timed on placement estimates, which in r25 read the
+  clock of the failing register (``u_road_gen.head_word_q[22]``, on the net
+  that three moved leaves had joined) 0.05 ns early at the fast corner
+  against the extraction after the ECO. In r26 that covered 25 registers,
+  the repair added 6 hold buffers, and sign-off met hold (+0.021 ns at the
+  fast corner).
 
 Only new and resized cells move in legalization, and the stage reports how
 far each one moved; when setup misses on the legalized cells' estimates, a

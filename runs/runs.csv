@@ -76,3 +76,6 @@ r25,2026-12-22,60db40b,route/detail,,,,0,0,,"make signoff THREADS=12 from a clea
 r25,2026-12-22,e544b68,eco,-0.529,-3.8,-0.004,,0,,"extraction read in -0.687 / -72.9 ns; port registers 0.538 ns after the mean, 0.474 after 7 clock buffers to full drive, 0.378 estimated after 3 leaves skipped one repeater (1 removed); 8 electrical buffers; setup repair 67 buffers, 82 resized, -0.242 estimated; legalization 162 cells, 6 moved 20 um or more (55.9 at most); sizing-only pass 13 resized, 17 pin swaps, -0.155 estimated; 395 nets routed again, 0 violations, antenna rounds 9, 2, 1, 0; the flow's extraction after it; 21:09 to 22:45"
 r25,2026-12-22,e544b68,signoff/func,-0.529,-3.622,-0.018,,0,2345317,"SIGNOFF FAIL, 27 passed; failed: slack (hold -0.018 ns on cand_data[30] to u_road_gen.head_word_q[22] at the fast corner, not yet listed; setup listed) and clocks (port skew met at 0.472 ns, its row left with nothing under it); DRC, LVS, antennas, electrical, IR 0.457%, power 122.16 mW pass; 3,343 s at -j 13; see r25_clean_signoff.rst"
 t28,2026-12-22,48756f0,eco,-0.172,-0.4,0.034,,,,"ECO trial on r25's routed database (4 threads, started 23:06): 62 slow stages on failing paths buffered or sized (_132166_ among them), setup -0.506 / -16.5 ns before any repair; setup repair 45 buffers, 56 resized, -0.252 estimated; sizing-only pass -0.172 / -0.4 estimated; hold repair after it added nothing at +0.034 ns estimated; figures estimated, read while its routing ran"
+r26,2026-12-23,a1cf3dd,eco,-0.437,-1.7,0.038,,0,,"make signoff THREADS=12 on a copy of r25's build folder (stamps held synthesis to routing): the ECO as in t28 to its hold repair, then 25 registers whose clock the port steps changed at 0.13 ns hold uncertainty, 6 hold buffers; 324 nets routed again, 0 violations, antenna rounds of 25 and 2 diodes; the flow's extraction after it; 02:16 to 03:34"
+r26,2026-12-23,a1cf3dd,signoff/func,,,,,,,"first sign-off killed by the out-of-memory handler after 2,213 s (trial t29's ECO, 11 GB, ran beside it); the checks that had ended passed except slack (pending hold row with nothing under it; setup listed); DRC, LVS and routing not ended; the idle ratio failed for want of the report"
+r26,2026-12-23,a46ec5f,signoff/func,-0.437,-1.443,0.021,,0,2346161,"SIGNOFF OPEN, 28 passed; open: slack (setup -0.437 ns, 14 endpoints in func, 11 in bist, listed); hold +0.021 ns at the fast corner, port skew 0.466 ns, DRC, LVS, antennas, electrical, IR 0.457%, power 122.17 mW pass; the same make signoff again, alone, 3,158 s at -j 13; runs/signoff.csv renewed; see r26_eco_signoff.rst"

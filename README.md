@@ -10,52 +10,38 @@ finder. The block is one flat level, `marsica_hx`, in IHP SG13G2 with 16
 SRAMs, clocked at 120.24 MHz, with AHB-Lite registers on a 50 MHz fabric
 clock, full scan and memory BIST.
 
-![Finished layout, run r25 (make image-final on its finished DEF)](runs/marsica_hx_final.png)
+![Finished layout, run r26 (make image-final on its finished DEF)](runs/marsica_hx_final.png)
 
-**The design is not signed off.** Run r25 (`runs/r25_clean_signoff.rst`)
-is the latest `make signoff`: from a clean clone of 60db40b through routing,
-then, with the stamps of those stages unchanged, at e544b68 from the ECO
-stage on (the ECO's port-clock steps), through the finish, the views, the
-whole sign-off with `--record` and the own checks, at 12 threads. The
-sign-off ended
-`SIGNOFF FAIL marsica_hx (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, rebuilt, levels, faults, record`.
+**The design is not signed off.** Run r26 (`runs/r26_eco_signoff.rst`) is
+the latest `make signoff`, on a copy of r25's build folder: the content
+stamps held every stage through routing (r25's, from a clean clone of
+60db40b), so make ran the ECO at a1cf3dd and the finish, the views, the
+whole sign-off with `--record` and the own checks, at 12 threads. Its first
+sign-off was killed by the out-of-memory handler while a trial ran beside it;
+the same `make signoff`, run again alone at a46ec5f (the pending hold row
+removed), ended
+`SIGNOFF OPEN marsica_hx (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record`.
 
-- clocks failed only on its pending row: port skew is met at 0.472 ns
-  against 0.5 ns (r24: 0.519 ns), so the row had nothing under it and is
-  removed. The ECO moved the far leaves of the candidate-port gate copy up
-  past one of the repeaters above them.
-- slack failed on hold: -0.018 ns at the fast corner in func, shift and
-  bist, on one endpoint, the input port path from `cand_data[30]` to the
-  road generator's head word register; the row is now in `signoff/pending`.
-  r24 met hold at +0.006 ns on that path. The ECO's hold repair ran before
-  its new sizing-only pass and judged the path on placement estimates.
-- setup at the slow corner in func and bist (listed): -0.529 ns, 30
-  endpoints and -3.6 ns in func (r24: -0.458 ns, 27 endpoints). The worst
-  path runs through a one-drive NAND that drives a 476 um wire of 0.124 pF
-  (1.41 ns), the same wire before the ECO and after it: the ECO's setup
-  repair times on placement estimates once it starts and took the wire for
-  far lighter.
-- DRC, LVS, antennas, electrical (28 of 28), IR, power, gate simulation
-  (22 of 22), equivalence, crossings, mutants and the rest pass.
+- Hold is met in every mode and corner (+0.021 ns at the fast corner;
+  r25: -0.018 ns on one input port path). The ECO's hold repair now keeps a
+  margin 0.08 ns larger on the registers whose clock its port steps changed.
+- Setup at the slow corner in func and bist (listed): -0.437 ns, 14
+  endpoints and -1.4 ns in func (r25: -0.529 ns, 30 endpoints). The worst
+  stage is a one-drive OR-AND-invert driving 55.6 fF into a repair buffer
+  (0.75 ns), below the load at which the ECO buffers slow stages.
+- Port skew 0.466 ns against 0.5 ns. DRC, LVS, antennas, electrical (28 of
+  28), IR, power, gate simulation (22 of 22), equivalence, crossings,
+  mutants and the rest pass.
 
-r24 (`runs/r24_clean_signoff.rst`, `make signoff` from a clean clone of
-b172ee5) was the first sign-off with nothing failed off the pending list
-(`SIGNOFF OPEN`: setup -0.458 ns and port skew 0.519 ns, both listed); its
-stages repeated r23's exactly. r25's stages through routing repeated r22's
-and r24's exactly as well (the same figures in the ECO's log up to its first
-new step).
+r25 (`runs/r25_clean_signoff.rst`) and r24 (`runs/r24_clean_signoff.rst`)
+were `make signoff` runs from clean clones; r24 was the first sign-off with
+nothing failed off the pending list (`SIGNOFF OPEN`: setup -0.458 ns and
+port skew 0.519 ns, both listed). Their stages through routing repeated
+r22's and r23's exactly.
 
-The misses that stand: hold on one input port path (-0.018 ns), setup
-(-0.529 ns), the idle ratio (own check), the instance count against the
-plan's 32,000, and utilization (53.2% routed on the derived outline against
-52%).
-
-The ECO as committed after r25 adds two steps that no run of the whole
-flow has used yet: a strong buffer after each weak driver of a slow stage
-(at least 0.6 ns and 0.06 pF) on the failing setup paths of the extraction,
-or the weak buffer sized up, and the hold repair after the sizing-only pass.
-Trial t28 runs that ECO on r25's routed database; its result is in
-`runs/runs.csv` only if it ended before this was written.
+The misses that stand: setup (-0.437 ns), the idle ratio (own check), the
+instance count against the plan's 32,000, and utilization (53.2% routed on
+the derived outline against 52%).
 
 Earlier runs: r22 (`runs/r22_clean_signoff.rst`, setup -0.687 ns, slew and
 capacitance over on 13 and 6 pins) and r23 (the first ECO, its build lost).
@@ -97,29 +83,29 @@ point.
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`; unless a row says
-otherwise they are run r25's (routing from a clean clone of 60db40b, the ECO
-and the sign-off at e544b68), read from its sign-off report
-(`runs/r25_clean_signoff.rst`, `runs/signoff.csv`).
+otherwise they are run r26's (r25's routed database from a clean clone of
+60db40b, the ECO at a1cf3dd, the sign-off at a46ec5f), read from its sign-off
+report (`runs/r26_eco_signoff.rst`, `runs/signoff.csv`).
 
 | Target (from the requirements) | Limit | Result | Source |
 |---|---|---|---|
-| Sustained rate, virus workload | one candidate per 48 cycles | 45 cycles | bench `test=virus` in r25's sign-off |
-| First accepted hit, no contention | 16 cycles | 14 with an empty duplicate history, 16 with a full one | bench `test=latency` and `test=latency_full` in r25's sign-off; doc/interface.rst, Latency and rate |
-| Size | about 32,000 instances; sign-off ceiling 96,000 logic cells | 94,558 logic cells and 16 SRAMs, 137,785 placed cells in the routed layout with the tree, repair buffers and antenna diodes (open against the plan; the size check passes) | r25 sign-off |
-| Setup, slow corner, func and bist | met | -0.529 ns in func and bist; 30 of 35,540 endpoints and -3.622 ns in func, 21 and -2.998 ns in bist (open, listed; r24: -0.458 ns, 27 endpoints) | r25 sign-off |
-| Setup, typical corner and shift mode | met | met (+1.370 ns at typical in func and bist; shift +11.763 ns at the slow corner) | r25 sign-off |
-| Hold, every mode and corner | met | -0.018 ns at the fast corner in func, shift and bist, one input port path (`cand_data[30]` to the head word register; open, listed); met at typical (+0.036 ns) and slow (+0.140 ns); r24: +0.006 ns | r25 sign-off |
-| Clock-pin slew, typical corner | 150 ps | 92.6 ps | r25 sign-off |
-| Port skew | 0.5 ns | 0.472 ns at the slow corner (r24: 0.519 ns) | r25 sign-off |
-| Slew and capacitance | Liberty limits | met at every corner (electrical 28 of 28) | r25 sign-off |
-| Utilization | 52% routed | 53.2% routed on the derived outline (core 2,024.64 x 3,632.58 um); 50.7% placed, above the window for a routed 52% (open) | r25 sign-off; CI's check of the placed design |
-| Static IR drop per rail | 1.6% at virus power | 0.457% (4.93 mV of 1.08 V) worst rail | r25 sign-off |
-| Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | no hot spot: the drop peaks near 5 mV in the middle of each channel (`runs/marsica_hx_ir_vdd.png`, `runs/marsica_hx_ir_vss.png`, drawn from r22's voltage tables, whose worst drop r25 repeats); no strap added; timing not closed | r22 and r25 sign-off |
-| Idle standard-cell power | 15% of full load | 24.02% (20.49 mW idle against 85.30 mW virus), open: the tree above the 515 gate copies runs in idle (r22: 12.84 mW of clock power in idle) | `tests/idle_ratio/run.py` in r25's `make signoff` |
-| Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the synthesized and final netlists | r25 sign-off, gate simulation (22 of 22) |
-| Testbench, mutants | sign-off bars | bench 15 of 15; mutants 93.3% over all modules and 85.0% in control logic (bars 85% and 70%), and the specification gives why its five survivors are invisible at the ports; coverage 98.6% of lines and 97.1% of branches | r25 sign-off |
-| DRC and LVS | clean | both clean (the extra DRC rules left out and density not checked, see below) | r25 sign-off |
-| Antennas | none | none, after the flow's rounds after detailed routing (routing: 103, then 15, then 3, then 0 nets; the ECO: 9, 2, 1, 0) | r25 sign-off |
+| Sustained rate, virus workload | one candidate per 48 cycles | 45 cycles | bench `test=virus` in r26's sign-off |
+| First accepted hit, no contention | 16 cycles | 14 with an empty duplicate history, 16 with a full one | bench `test=latency` and `test=latency_full` in r26's sign-off; doc/interface.rst, Latency and rate |
+| Size | about 32,000 instances; sign-off ceiling 96,000 logic cells | 94,558 logic cells and 16 SRAMs, 137,813 placed cells in the routed layout with the tree, repair buffers and antenna diodes (open against the plan; the size check passes) | r26 sign-off |
+| Setup, slow corner, func and bist | met | -0.437 ns in func and bist; 14 of 35,540 endpoints and -1.443 ns in func, 11 and -1.266 ns in bist (open, listed; r25: -0.529 ns, 30 endpoints) | r26 sign-off |
+| Setup, typical corner and shift mode | met | met (+1.380 ns at typical in func and bist; shift +11.757 ns at the slow corner) | r26 sign-off |
+| Hold, every mode and corner | met | met: +0.021 ns at the fast corner, +0.096 ns at typical, +0.213 ns at slow, in every mode (r25: -0.018 ns at the fast corner) | r26 sign-off |
+| Clock-pin slew, typical corner | 150 ps | 92.6 ps | r26 sign-off |
+| Port skew | 0.5 ns | 0.466 ns at the slow corner (r25: 0.472 ns) | r26 sign-off |
+| Slew and capacitance | Liberty limits | met at every corner (electrical 28 of 28) | r26 sign-off |
+| Utilization | 52% routed | 53.2% routed on the derived outline (core 2,024.64 x 3,632.58 um); 50.7% placed, above the window for a routed 52% (open) | r26 sign-off; CI's check of the placed design |
+| Static IR drop per rail | 1.6% at virus power | 0.457% (4.93 mV of 1.08 V) worst rail | r26 sign-off |
+| Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | no hot spot: the drop peaks near 5 mV in the middle of each channel (`runs/marsica_hx_ir_vdd.png`, `runs/marsica_hx_ir_vss.png`, drawn from r22's voltage tables, whose worst drop r26 repeats); no strap added; timing not closed | r22 and r26 sign-off |
+| Idle standard-cell power | 15% of full load | 24.02% (20.49 mW idle against 85.31 mW virus), open: the tree above the 515 gate copies runs in idle (r22: 12.84 mW of clock power in idle) | `tests/idle_ratio/run.py` in r26's `make signoff` |
+| Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the synthesized and final netlists | r26 sign-off, gate simulation (22 of 22) |
+| Testbench, mutants | sign-off bars | bench 15 of 15; mutants 93.3% over all modules and 85.0% in control logic (bars 85% and 70%), and the specification gives why its five survivors are invisible at the ports; coverage 98.6% of lines and 97.1% of branches | r26 sign-off |
+| DRC and LVS | clean | both clean (the extra DRC rules left out and density not checked, see below) | r26 sign-off |
+| Antennas | none | none, after the flow's rounds after detailed routing (routing: 103, then 15, then 3, then 0 nets; the ECO: two rounds, 25 and 2 diodes) | r26 sign-off |
 
 ## Using the repository
 
@@ -175,8 +161,8 @@ nothing and took about 1.5 h of the 2.7 h drc check.
 compares with (within 2%). It is written by the sign-off itself, with
 `signoff run signoff/marsica_hx.toml --only bench,size,placement,routing,power,slack,exceptions,constrained --record --out DIR`
 on a finished build, or with `make signoff SIGNOFF_FLAGS=--record`, and
-committed; the present file is r22's (commit 160859b), which r23's figures
-no longer match (17 of 18 moved). A run whose figures move needs a new one.
+committed; the present file is r26's (its sign-off at a46ec5f). A run whose
+figures move needs a new one.
 
 Stages: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make image`, `make cts`, `make route`, `make finish`, `make views`,
