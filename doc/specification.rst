@@ -783,6 +783,28 @@ late leaves up the chain took the latest port register from 0.497 to
 with sizing-only setup repair (two passes) went from -0.590 to -0.155 ns
 estimated, which is why the legalized cells get such a pass.
 
+A second pass (``make eco2``, ``ECO_PASS=2``) runs the same script on the
+first pass's database and reads the first pass's extraction after its
+routing, so that the nets the first pass changed, timed there on placement
+estimates, are judged on their routed wires. In that pass the slow-stage
+step takes stages from 0.04 pF (the first pass leaves r26's worst stage, a
+one-drive OR-AND-invert driving 55.6 fF for 0.75 ns, under its 0.06 pF), and
+the setup repair only sizes, swaps pins and splits loads
+(``-sequence sizeup,swap,split``), without rebuffering, for the reason
+above. The port steps run again as well: once routed, r26's latest port
+register was 0.466 ns after the mean, above the 0.4 ns at which they act.
+The finish takes the second pass's database (``ECO=1`` takes the first
+pass's, ``ECO=0`` the routed one).
+
+On r26's ECO database (trial t29, the second pass's settings in a copy of
+the scripts, 6 threads) the port steps sized two leaf buffers and moved
+five leaves past one more repeater (0.466 to 0.311 ns estimated), the
+slow-stage step buffered three stages (-0.437 to -0.178 ns), the setup
+repair resized 23 cells (-0.132 ns estimated), the hold repair added one
+buffer, 92 nets were routed again with 0 violations and no antenna round,
+and the extraction after it read -0.139 ns (-0.5 ns in all) and hold
++0.039 ns: estimate and extraction now agree within 0.01 ns.
+
 Power grid
 ----------
 

@@ -133,6 +133,11 @@ set eco_electrical_buffer sg13g2_buf_8
 set eco_slow_stage_paths 200
 set eco_slow_stage_delay 0.6
 set eco_slow_stage_cap 0.06
+# the second pass: the slow-stage load threshold (pF; r26's first pass left
+# a one-drive stage of 0.056 pF and 0.75 ns on its worst path) and the setup
+# repair's moves, without rebuffering
+set eco_second_slow_stage_cap 0.04
+set eco_second_setup_sequence sizeup,swap,split
 # port registers: sign-off's limit from the mean clock arrival (ns), with
 # macros, and the margin kept from it; their clock buffers' full drive
 set port_skew_limit 0.5

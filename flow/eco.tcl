@@ -27,6 +27,17 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The second pass (ECO_PASS=2) works on the first one's database and its
+# extraction after routing, with the settings of that pass below.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$eco_pass ni {1 2}} {
+  utl::error FLW 98 "ECO_PASS $eco_pass: 1 or 2"
+}
+if {$eco_pass == 2} {
+  set eco_slow_stage_cap $eco_second_slow_stage_cap
+}
+puts "eco pass $eco_pass"
+
 source flow/extract.tcl
 if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "extract"} {
   extract_all_corners $out/${design}_before.spef
@@ -292,11 +303,14 @@ report_state "after the electrical repair"
 # (GRT-0703 at the start of setup repair in a trial on r22's routed
 # database). So no unbuffering by repair_timing and no removal of rebuffer
 # chains, which the stages before do.
+# In the second pass the setup repair does not rebuffer: a second round of
+# rebuffering on a first round's result stopped on RSZ-0074 (trial t27).
+set setup_sequence [expr {$eco_pass == 2 ? [list -sequence $eco_second_setup_sequence] : {}}]
 set_case_analysis 0 [get_ports $test_ports]
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
     -max_passes $eco_repair_passes -max_utilization $repair_max_utilization \
-    -skip_buffer_removal
+    -skip_buffer_removal {*}$setup_sequence
 }
 unset_case_analysis [get_ports $test_ports]
 report_state repaired
@@ -366,7 +380,7 @@ if {[sta::worst_slack_cmd max] < 0} {
 # the worst setup paths as the ECO's estimates leave them, for the record
 set_case_analysis 0 [get_ports $test_ports]
 sta::redirect_file_begin $out/setup_legalized.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3
 sta::redirect_file_end
 unset_case_analysis [get_ports $test_ports]

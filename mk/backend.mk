@@ -1,9 +1,11 @@
 CTS_DB := build/cts/$(DESIGN).odb
 ROUTE_DB := build/route/$(DESIGN).odb
 ECO_DB := build/eco/$(DESIGN).odb
-# The finish takes the ECO's database; ECO=0 takes the routed one instead.
-ECO ?= 1
-ROUTED_DB := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
+ECO2_DB := build/eco2/$(DESIGN).odb
+# The finish takes the second ECO pass's database; ECO=1 takes the first
+# pass's, ECO=0 the routed one.
+ECO ?= 2
+ROUTED_DB := $(if $(filter 2,$(ECO)),$(ECO2_DB),$(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB)))
 FINAL_DB := build/final/$(DESIGN).odb
 GDS := build/final/$(DESIGN).gds
 VIEW_CORNERS := slow typ fast
@@ -15,10 +17,11 @@ VIEWS := build/views/$(DESIGN).lef \
 # sections of flow/config_backend.tcl, as settings does for flow/config.tcl
 backend_settings = $(foreach part,corners $(1),$(shell sed -n '/^$(hash) $(part)/,/^$$/p' flow/config_backend.tcl | sha256sum | cut -c1-16))
 
-.PHONY: cts route eco finish views image-final
+.PHONY: cts route eco eco2 finish views image-final
 cts: $(CTS_DB) $(foreach mode,$(MODES),build/cts/timing_$(mode).rpt)
 route: $(ROUTE_DB) $(foreach mode,$(MODES),build/route/timing_$(mode).rpt)
 eco: $(ECO_DB) $(foreach mode,$(MODES),build/eco/timing_$(mode).rpt)
+eco2: $(ECO2_DB) $(foreach mode,$(MODES),build/eco2/timing_$(mode).rpt)
 finish: $(FINAL_DB) $(GDS)
 views: $(VIEWS)
 
@@ -44,10 +47,20 @@ $(ECO_DB): build/eco/inputs.sha
 	ECO_PHASE=extract DB=$(ROUTE_DB) OUT=build/eco SDC=$(FUNC_SDC) $(OPENROAD) -log build/eco/extract.log flow/eco.tcl
 	DB=$(ROUTE_DB) OUT=build/eco SDC=$(FUNC_SDC) ECO_SPEF=build/eco/$(DESIGN)_before $(OPENROAD) -log build/eco/eco.log flow/eco.tcl
 
+# A second ECO pass on the first one's database, judged on the first one's
+# extraction after its routing: the nets that the first pass changed were
+# timed on placement estimates there.
+build/eco2/inputs.sha: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) build/eco/$(DESIGN)_after_slow.spef build/eco/$(DESIGN)_after_fast.spef $(FUNC_SDC) $(PORTS_SDC) flow/eco.tcl flow/port_clock.tcl flow/extract.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,timing global detailed ECO extraction))
+
+$(ECO2_DB): build/eco2/inputs.sha
+	ECO_PASS=2 DB=$(ECO_DB) OUT=build/eco2 SDC=$(FUNC_SDC) ECO_SPEF=build/eco/$(DESIGN)_after $(OPENROAD) -log build/eco2/eco.log flow/eco.tcl
+
 # timing per mode at both corners, estimated after the tree and extracted after routing
 parasitics_cts := placement
 parasitics_route := extract
 parasitics_eco := extract
+parasitics_eco2 := extract
 define stage_timing
 build/$(1)/timing_%.sha: build/$(1)/$(DESIGN).odb FORCE
 	$$(call stamp,build/$(1)/$(DESIGN).odb $$(call sdc,$$*) $(PORTS_SDC) flow/backend_timing.tcl flow/extract.tcl,$$(call sdc,$$*) $$(call backend_settings,extraction))
@@ -60,6 +73,7 @@ endef
 $(eval $(call stage_timing,cts))
 $(eval $(call stage_timing,route))
 $(eval $(call stage_timing,eco))
+$(eval $(call stage_timing,eco2))
 
 # fill, final netlist and GDS
 build/final/inputs.sha: $(ROUTED_DB) FORCE

@@ -43,6 +43,14 @@ The misses that stand: setup (-0.437 ns), the idle ratio (own check), the
 instance count against the plan's 32,000, and utilization (53.2% routed on
 the derived outline against 52%).
 
+The ECO as committed after r26 runs a second pass (`make eco2`, the finish's
+default) on the first pass's database and its extraction after routing,
+with slow stages taken from 0.04 pF and a setup repair that sizes, swaps
+pins and splits loads but does not rebuffer. No `make signoff` has used it
+yet. Trial t29 ran that pass on r26's ECO database with a copy of the
+scripts: the flow's extraction after it read setup -0.139 ns (-0.5 ns in
+all) and hold +0.039 ns, against -0.437 ns before it (`runs/runs.csv`).
+
 Earlier runs: r22 (`runs/r22_clean_signoff.rst`, setup -0.687 ns, slew and
 capacitance over on 13 and 6 pins) and r23 (the first ECO, its build lost).
 The commits named in the records of r20 and r21 are not in this history;
@@ -168,9 +176,11 @@ Stages: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make image`, `make cts`, `make route`, `make finish`, `make views`,
 `make image-final` and `make outline` (the outline that brings the routed
 design to 52%). `make eco` repairs the routed database on its own extraction (late port
-registers' clock buffers, slew and capacitance, setup, hold) and routes the
-changes again; the finish takes its database (`ECO=0` takes the routed one
-instead). `make route`
+registers' clock buffers, slew and capacitance, slow stages, setup, hold)
+and routes the changes again; `make eco2` runs it a second time on the first
+pass's database and extraction (the specification, ECO on the routed
+database); the finish takes the second pass's database (`ECO=1` takes the
+first pass's, `ECO=0` the routed one). `make route`
 repairs slew, capacitance, fanout, setup and hold on the global routes before
 detailed routing (`global_repair_passes` and the settings after it). Every result goes under
 `build/`, which is rebuilt from the committed files. A stage reruns when the
