@@ -49,7 +49,10 @@ with slow stages taken from 0.04 pF and a setup repair that sizes, swaps
 pins and splits loads but does not rebuffer. No `make signoff` has used it
 yet. Trial t29 ran that pass on r26's ECO database with a copy of the
 scripts: the flow's extraction after it read setup -0.139 ns (-0.5 ns in
-all) and hold +0.039 ns, against -0.437 ns before it (`runs/runs.csv`).
+all) and hold +0.039 ns, against -0.437 ns before it; a trial sign-off of
+its finished database (not `make signoff`, no `--record`) read setup
+-0.076 ns on 6 endpoints, hold +0.023 ns, and every other check passing but
+the record check, against r25's figures (`runs/t29_second_eco_pass.rst`).
 
 Earlier runs: r22 (`runs/r22_clean_signoff.rst`, setup -0.687 ns, slew and
 capacitance over on 13 and 6 pins) and r23 (the first ECO, its build lost).
