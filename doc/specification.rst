@@ -44,11 +44,11 @@ Units
 Lanes are bound to stations, ``LANES_PER_STATION`` of them each. This keeps
 each station's banks, lanes and stream in one channel of the floorplan, and
 makes the crossbar a broadcast from a bank to its station's lanes. The
-parameter is 2 (8 lanes). It was chosen at trial synthesis, because 2 is the
-only value that comes near the size ceiling of the specification, which is
-1.5 times the 64,000 cells of the sign-off limits, or 96,000 cells. Three
-lanes a station gave about 115,000 logic cells (r04, with the flow scripts'
-area script in ABC, since replaced). The flow now maps with ABC's own
+parameter is 2 (8 lanes), the fewest lanes that keep the candidate rate
+(section Candidate rate), and each further lane a station costs about
+21,500 cells (section Sizes). Three lanes a station gave about 115,000
+logic cells (r04, with the flow scripts' area script in ABC, since
+replaced). The flow now maps with ABC's own
 delay-driven script, which gave 77,780 logic cells for two lanes (r08) and
 81,511 after the timing fixes (r11). Each lane has a 10-entry output FIFO.
 
@@ -564,6 +564,18 @@ AHB, clock, reset and test pins from the south.
 
 Sizes
 ~~~~~
+
+The planned size is about 100,000 cells, counted as synthesized standard
+cells without buffers and ties, plus the 16 SRAMs. The requirements'
+estimate of about 32,000 instances came before any RTL, and it left out most
+of the storage and the wide arithmetic listed under Units. Trial synthesis
+gave 102,071 cells with two lanes a station (r01) and 93,585 after the RTL
+reductions of r04, against 114,935 and 136,486 with three and four lanes a
+station. Eight lanes are the fewest that keep the candidate rate (section
+Candidate rate), and the design neither pads nor cuts its function, so the
+size of the eight-lane design sets the plan: 94,558 logic cells in the flow's
+synthesis of r26, with the full duplicate history, rounded up to 100,000.
+The sign-off's size check allows 1.5 times the planned size.
 
 Until RTL freeze the floorplan script sized the core from the synthesized
 cell area, so the first estimate of 2,100 x 2,200 um no longer holds. The

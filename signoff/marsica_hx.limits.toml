@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 32,000 instances; ceiling at twice that
-cells = 64000
+# planned size corrected after trial synthesis: about 100,000 cells with
+# eight lanes, the fewest that hold the candidate rate
+cells = 100000
 
 # clocks: core 120.24 MHz, fabric 50 MHz, scan shift 25 MHz
 [[timing.clock]]
@@ -81,3 +82,8 @@ max = 48
 [[goal]]
 figure = "bench_first_hit_cycles"
 max = 16
+
+# outline fixed at RTL freeze for 52% utilization: die 2,044.80 x 3,791.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 7753000

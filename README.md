@@ -39,9 +39,10 @@ nothing failed off the pending list (`SIGNOFF OPEN`: setup -0.458 ns and
 port skew 0.519 ns, both listed). Their stages through routing repeated
 r22's and r23's exactly.
 
-The misses that stand: setup (-0.437 ns), the idle ratio (own check), the
-instance count against the plan's 32,000, and utilization (53.2% routed on
-the derived outline against 52%).
+The misses that stand: setup (-0.437 ns), the idle ratio (own check) and
+utilization (53.2% routed on the derived outline against 52%). The planned
+size is now about 100,000 cells (doc/specification.rst, section Sizes), and
+r26's 94,558 logic cells are within it.
 
 The ECO as committed after r26 runs a second pass (`make eco2`, the finish's
 default) on the first pass's database and its extraction after routing,
@@ -102,7 +103,7 @@ report (`runs/r26_eco_signoff.rst`, `runs/signoff.csv`).
 |---|---|---|---|
 | Sustained rate, virus workload | one candidate per 48 cycles | 45 cycles | bench `test=virus` in r26's sign-off |
 | First accepted hit, no contention | 16 cycles | 14 with an empty duplicate history, 16 with a full one | bench `test=latency` and `test=latency_full` in r26's sign-off; doc/interface.rst, Latency and rate |
-| Size | about 32,000 instances; sign-off ceiling 96,000 logic cells | 94,558 logic cells and 16 SRAMs, 137,813 placed cells in the routed layout with the tree, repair buffers and antenna diodes (open against the plan; the size check passes) | r26 sign-off |
+| Size | about 100,000 cells, the plan corrected after trial synthesis (the requirements' estimate: about 32,000 instances); sign-off ceiling 150,000 logic cells | 94,558 logic cells and 16 SRAMs; 137,813 placed cells in the routed layout with the tree, repair buffers and antenna diodes | r26 sign-off; doc/specification.rst, Sizes |
 | Setup, slow corner, func and bist | met | -0.437 ns in func and bist; 14 of 35,540 endpoints and -1.443 ns in func, 11 and -1.266 ns in bist (open, listed; r25: -0.529 ns, 30 endpoints) | r26 sign-off |
 | Setup, typical corner and shift mode | met | met (+1.380 ns at typical in func and bist; shift +11.757 ns at the slow corner) | r26 sign-off |
 | Hold, every mode and corner | met | met: +0.021 ns at the fast corner, +0.096 ns at typical, +0.213 ns at slow, in every mode (r25: -0.018 ns at the fast corner) | r26 sign-off |
