@@ -852,6 +852,32 @@ in current, so this is 2% / 1.25 = 1.6% at the virus power, or 17.3 mV of
 level, so no share of the limit goes to another level, and no flat-timing
 script across a hierarchy is needed.
 
+Hot spots
+~~~~~~~~~
+
+With taps only on the north and south buses, the drop grows with the
+distance from the nearest tap, and the middle of each channel is the worst
+place even on a uniform load. A hot spot is a place where the drop rises
+above that trend. ``flow/hotspots.py`` reads the sign-off's voltage table of
+each rail (every terminal of every cell, fill left out) and takes each
+instance's worst drop. The die is cut into windows of 50 x 50 um. The drop
+that distance alone explains is the median worst drop of the windows at the
+same distance from their nearest tap, in bins of 100 um. A window is hot
+when its worst drop exceeds that median by more than 25% and by more than
+1 mV.
+
+The floor follows from timing. Between the kit's slow corners at 1.08 V and
+1.35 V (both 125 C) the delay of ``sg13g2_inv_1``, ``sg13g2_nand2_1`` and
+``sg13g2_buf_4`` changes by 1.7 to 1.9% per 1% of supply, so 1 mV (0.09% of
+1.08 V) moves a path of a whole period by about 15 ps, under 4% of the 5%
+OCV that sign-off applies to it. The share keeps windows near the taps, where the drop is
+small, from counting on noise. Each hot window is reported with its worst
+instance and the cells of most power inside it, so that straps and via
+arrays can be added over them by query in ``flow/pdn.tcl`` and clock buffers
+spread by the tree script. The drop at 1.25 times the virus power is 1.25
+times the drop at the virus power, since the static solution is linear in
+current.
+
 Test
 ----
 

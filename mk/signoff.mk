@@ -23,3 +23,12 @@ signoff: synth $(FINAL_DB) $(GDS) $(VIEWS)
 	cat build/own/steps; \
 	echo "$$passed passed, $$failed failed" | tee build/own/summary; \
 	test $$failed -eq 0
+
+# Hot spots of the static drop: the virus run is the sign-off's own, the
+# idle run takes the power and drop checks again with the idle workload.
+HOTSPOTS := build/hotspots
+.PHONY: hotspots
+hotspots:
+	signoff run signoff/$(DESIGN).toml --only power,ir -D workload=idle -j $(SIGNOFF_CORES) --out $(HOTSPOTS)/idle
+	$(PYTHON_EXE) flow/hotspots.py $(SIGNOFF_OUT)/ir $(SIGNOFF_OUT)/power/instances.tsv $(HOTSPOTS) virus "virus run of the sign-off"
+	$(PYTHON_EXE) flow/hotspots.py $(HOTSPOTS)/idle/ir $(HOTSPOTS)/idle/power/instances.tsv $(HOTSPOTS) idle "idle run"
