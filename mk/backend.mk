@@ -10,7 +10,7 @@ FINAL_DB := build/final/$(DESIGN).odb
 GDS := build/final/$(DESIGN).gds
 VIEW_CORNERS := slow typ fast
 PORTS_SDC := $(wildcard constraints/$(DESIGN)_ports.sdc)
-VIEWS := build/views/$(DESIGN).lef \
+VIEWS := build/views/$(DESIGN).gds build/views/$(DESIGN).v build/views/$(DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),build/views/$(DESIGN)_$(corner).lib build/views/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(MODES),build/views/$(DESIGN)_$(mode).sdc)
 
@@ -84,7 +84,16 @@ $(FINAL_DB): build/final/inputs.sha
 
 $(GDS): $(FINAL_DB) ;
 
-# hand-off views: LEF, Liberty and SPEF a corner at a time, and the constraints
+# hand-off views: the finish's GDS and netlist, LEF, Liberty and SPEF a
+# corner at a time, and the constraints
+build/views/$(DESIGN).gds: $(GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+build/views/$(DESIGN).v: $(FINAL_DB)
+	@mkdir -p $(dir $@)
+	cp $(FINAL_DB:.odb=.v) $@
+
 build/views/inputs.sha: $(FINAL_DB) FORCE
 	$(call stamp,$(FINAL_DB) $(FUNC_SDC) $(PORTS_SDC) flow/views.tcl flow/extract.tcl,$(FUNC_SDC) $(call backend_settings,extraction))
 
