@@ -1,0 +1,170 @@
+Marsica-HX run history
+======================
+
+This is the course of the back-end runs from the first full pass to the
+latest sign-off. Each run has its rows in ``runs.csv``, and each run that
+decided something has a record of its own in this folder, with the tools'
+lines and the figures before and after.
+
+Sign-off figures by run
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Built from
+     - Verdict
+     - Setup, slow corner
+     - Hold, fast corner
+     - Port skew
+   * - r17
+     - clean clone of dd3654c
+     - FAIL
+     - -2.212 ns
+     - -1.269 ns
+     -
+   * - r21
+     - clean clone, sign-off at 8b22f94
+     - FAIL
+     - -3.067 ns, 1,293 endpoints
+     - -0.011 ns
+     - 0.501 ns
+   * - r22
+     - clean clone of 160859b
+     - FAIL
+     - -0.687 ns, 327 endpoints
+     - +0.022 ns
+     - 0.526 ns
+   * - r23
+     - r22's routing, the ECO at 414feb7
+     - FAIL
+     - -0.458 ns, 27 endpoints
+     - not read
+     - 0.519 ns
+   * - r24
+     - clean clone of b172ee5
+     - OPEN
+     - -0.458 ns, 27 endpoints
+     - +0.006 ns
+     - 0.519 ns
+   * - r25
+     - clean clone of 60db40b, the ECO at e544b68
+     - FAIL
+     - -0.529 ns, 30 endpoints
+     - -0.018 ns
+     - 0.472 ns
+   * - r26
+     - r25's routing, the ECO at a1cf3dd, sign-off at a46ec5f
+     - OPEN
+     - -0.437 ns, 14 endpoints
+     - +0.021 ns
+     - 0.466 ns
+   * - t29 (trial)
+     - r26's ECO database, the second ECO pass of 6c46891
+     - FAIL (record only)
+     - -0.076 ns, 6 endpoints
+     - +0.023 ns
+     - 0.383 ns
+
+The outline
+-----------
+
+Run r15 was routed on the outline of r11 (core 2,024.64 x 3,526.74 um),
+which its routed cells fill to 53.5%. From r16 on, the floorplan takes the
+channel height that ``make outline`` derived from r15's routed design,
+1,364.58 um (core 2,024.64 x 3,632.58 um, die 2,044.80 x 3,791.34 um, 51.93%
+for r15's cells). r17 was placed, routed and signed off on it. The
+duplicate test over the whole history came after the outline was fixed, so
+the placed design now reads 50.7% against a window of 44.9 to 50.5% for a
+routed 52%, and the routed one 53.2%.
+
+Clean sign-offs before the ECO (r17 to r22)
+-------------------------------------------
+
+r17 (commit dd3654c) was the first clean ``make signoff``, with setup at
+-2.21 ns and hold at -1.27 ns. r18 and r19 rebuilt the clock-gate tree. r20
+showed that timing-driven global routing did not converge in detailed
+routing at the middle SRAM rows, so the flow routes with the stock costs.
+r21 ended at -3.067 ns. The commits named in the records of r20 and r21 are
+not in this history, and ``commit_map.rst`` says which commits carry their
+changes.
+
+r22 was the first full run of the RTL with the duplicate test over the whole
+history and of the repair on the global routes. Setup came to -0.687 ns,
+and slew and capacitance were over on 13 and 6 pins.
+
+The sign-off configuration has left out the kit's extra DRC rules since the
+records of r21 (``[decks] extra_rules = false``), as a release of over
+10,000 cells does too. In r17 they marked nothing and took about 1.5 h of
+the 2.7 h drc check.
+
+The ECO on the routed database (r23 to r26)
+-------------------------------------------
+
+r23 was the first run with the ECO, on r22's routed database. Its build
+folder was lost after the sign-off. r24 and r25 were ``make signoff`` runs
+from clean clones, and their stages through routing repeated r22's and
+r23's exactly. r24 was the first sign-off with nothing failed off the
+pending list (``SIGNOFF OPEN``: setup -0.458 ns and port skew 0.519 ns, both
+listed). In r25 the ECO moved the far leaves of the candidate-port gate copy
+up its repeater chain, which met port skew (0.472 ns) but left one hold
+miss of -0.018 ns on an input port path at the fast corner.
+
+r26 is the latest ``make signoff``, on a copy of r25's build folder. The
+content stamps held every stage through routing (r25's, from a clean clone
+of 60db40b), so make ran the ECO at a1cf3dd and the finish, the views, the
+whole sign-off with ``--record`` and the own checks, at 12 threads. Its
+first sign-off was killed by the out-of-memory handler while trial t29 ran
+beside it. The same ``make signoff``, run again alone at a46ec5f (the
+pending hold row removed), ended::
+
+   SIGNOFF OPEN marsica_hx (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+- Hold is met in every mode and corner (+0.021 ns at the fast corner). The
+  ECO's hold repair now keeps a margin 0.08 ns larger on the registers whose
+  clock its port steps changed.
+- Setup at the slow corner in func and bist stays open and listed:
+  -0.437 ns, 14 endpoints and -1.443 ns in all in func (r25: -0.529 ns, 30
+  endpoints). The worst stage is a one-drive OR-AND-invert driving 55.6 fF
+  into a repair buffer (0.75 ns), below the load at which the ECO buffers
+  slow stages.
+- Port skew is 0.466 ns against 0.5 ns. DRC, LVS, antennas, electrical (28
+  of 28), IR, power, gate simulation (22 of 22), equivalence, crossings,
+  mutants and the rest pass.
+- The own checks passed the scan flush and the four-state reset simulation,
+  and failed the idle ratio at 24.02%, as in r22 and r25.
+
+The second ECO pass (t29)
+-------------------------
+
+The ECO as committed after r26 runs a second pass (``make eco2``, the
+finish's default) on the first pass's database and its extraction after
+routing. It takes slow stages from 0.04 pF and repairs setup by sizing,
+pin swaps and load splitting, without rebuffering. No ``make signoff`` has
+used it yet. Trial t29 ran that pass on r26's ECO database with a copy of
+the scripts. The flow's extraction after it read setup -0.139 ns (-0.5 ns in
+all) and hold +0.039 ns, against -0.437 ns before it. A trial sign-off of
+its finished database (not ``make signoff``, no ``--record``) read setup
+-0.076 ns on 6 endpoints, hold +0.023 ns and every other check passing but
+the record check, which compared with r25's figures.
+
+CI on clean clones
+------------------
+
+``.ci/run`` on clean clones of 2e56e75, of d8640da (r22's records) and of
+b172ee5 (with the ECO stage) passed all 6 steps (``6 passed, 0 failed``).
+The check of the placed design reads ``signoff/pending`` as the sign-off
+does. On r22's placed database with an empty list (``PENDING=/dev/null``)
+its utilization item failed, and with a row for an item that passes
+(``halos``) that item failed.
+
+Figures for the record check
+----------------------------
+
+``signoff.csv`` holds the main figures that the sign-off's record check
+compares with, within 2%. The sign-off writes it itself, with
+``make signoff SIGNOFF_FLAGS=--record`` or, on a finished build, with
+``signoff run signoff/marsica_hx.toml --only bench,size,placement,routing,power,slack,exceptions,constrained --record --out DIR``.
+The present file is r26's (its sign-off at a46ec5f). A run whose figures
+move needs a new one, as a ``make signoff`` of the second ECO pass will.
