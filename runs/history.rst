@@ -159,6 +159,49 @@ does. On r22's placed database with an empty list (``PENDING=/dev/null``)
 its utilization item failed, and with a row for an item that passes
 (``halos``) that item failed.
 
+Hand-off views of r26 without the clock ports' driver
+-----------------------------------------------------
+
+The port constraints drive every input from ``sg13g2_buf_4``, clock ports
+included, and ``write_timing_model`` counts a clock port's driver into every
+arc. ``make views`` (``THREADS=4``, one session a corner, 10 min 44 s, at
+most 2.0 GB) was run at dc02077 on a copy of r26's finished database, with
+the finish held (``-o``). Its view sessions read a copy of the port
+constraints that drives the data inputs only. The same ``flow/views.tcl``
+as r26's, run by hand on that database at the slow corner, gave r26's
+Liberty and LEF byte for byte. The figures with the driver are r26's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc of the model, rising ``core_clk``
+     - r26's views, driver on the clock ports
+     - without it
+   * - ``link0_data[31]`` setup, slow
+     - -1.488 ns
+     - -1.418 ns
+   * - ``link0_data[31]`` hold, slow
+     - 2.509 ns
+     - 2.438 ns
+   * - ``core_clk`` latest clock pin, slow
+     - 4.519 ns
+     - 4.449 ns
+   * - ``link0_data[31]`` setup, typical
+     - -1.061 ns
+     - -1.022 ns
+   * - ``link0_data[31]`` setup, fast
+     - -0.801 ns
+     - -0.779 ns
+
+Every arc on a rising clock moved by the driver's delay at that corner
+(``core_clk`` 70, 40 and 22 ps, ``hclk`` 86, 48 and 27 ps at slow, typical
+and fast). The LEF and the SPEF did not change, and the GDS, the netlist and
+the SDC files are copies. Both checks of the view session stopped it on a
+bad input: a port constraint file with no driving cell on all inputs
+(FLW-0072), and a mode SDC that drives ``core_clk`` after the port
+constraints (FLW-0073). The models were not read at chip level, since no
+chip exists in this repository.
+
 Figures for the record check
 ----------------------------
 
