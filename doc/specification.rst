@@ -849,8 +849,9 @@ Drop budget
 The limit is 2% per rail at 1.25 times the virus power. Static drop is linear
 in current, so this is 2% / 1.25 = 1.6% at the virus power, or 17.3 mV of
 1.08 V at the slow corner, and sign-off checks 1.6%. The block is one flat
-level, so no share of the limit goes to another level, and no flat-timing
-script across a hierarchy is needed.
+level, so none of the limit is shared with a partition inside it, and no
+flat-timing script across a hierarchy is needed. The chip's own drop from
+its pads to the six taps adds to the block's (Marsica-HX integration).
 
 Hot spots
 ~~~~~~~~~
