@@ -1031,6 +1031,68 @@ def timeout_round(s):
     s.drain()
 
 
+# A lane holds the road of a candidate taken in cycle 0 from cycle 6 (Marsica-HX
+# specification, section First-hit latency), and the road times out TIMEOUT
+# cycles later. A hit taken on its link in that cycle is the first one dropped
+# as late, and the one taken in the cycle before is the last one read.
+EDGE_TIMEOUT = 120
+EDGE_CYCLES = 6
+EDGE_STORED = 6
+EDGE_LATE = 6
+
+
+def case_timeout_edge():
+    # A hit taken on a link in the same cycle as its station's time-out. The
+    # timed road waits on its link's newest crossing, which gets a hit in
+    # every cycle from six before the time-out to five after it, so one of
+    # them meets the time-out at the link writer. Only the words before it
+    # are read, the rest are counted in LATE, and a later road over the same
+    # crossing reads exactly what the timed road read. Every station and both
+    # tube groups take the coincident hit, once with the window ending at
+    # the newest crossing and once a crossing later.
+    s = Script('timeout_edge')
+    s.setup(ctrl=0, timeout=EDGE_TIMEOUT)
+    calibrate_all(s)
+    s.markers(3, idle=0)
+    s.drain()
+    for number in range(16):
+        edge_round(s, number % mm.STATIONS, (number // 4) & 1, number // 8, 1000 + 40 * number)
+    s.counters(('CANDS', 'STATUS', 'LATE', 'OVERFLOW', 'LINKERR'))
+    return s
+
+
+def edge_round(s, station, group, beyond, tube):
+    # the other links close the window at once, the timed link stays on its
+    # newest crossing until the burst is over
+    s.markers(1)
+    newest = s.count[station]
+    s.markers(1 + beyond, idle=0, stations=[link for link in range(mm.STATIONS) if link != station])
+    s.drain()
+
+    crossing = newest - 1 + beyond
+    s.cand(crossing, 4 * tube)
+    first = EDGE_TIMEOUT + EDGE_CYCLES - EDGE_STORED
+    for index in range(EDGE_STORED + EDGE_LATE):
+        if index == EDGE_STORED:
+            s.emit(mm.EXPIRE, station, EDGE_TIMEOUT + EDGE_CYCLES)
+        s.hit(station, (group + index - EDGE_STORED) & 1, index & 3, tube - 1 + index // 4,
+              DRIFTS[index % 4], idle=first if index == 0 else 0)
+    s.wait(EDGE_TIMEOUT + 100)
+    s.read(mm.STATUS)
+    s.write(mm.STATUS, 1 << station)
+    s.read(mm.LATE + 4 * station)
+
+    # one hit in the crossing after, late only while the window reaches it,
+    # then a second road over the timed crossings
+    s.marker(station)
+    s.hit(station, group, 1, tube, DRIFTS[1])
+    s.marker(station)
+    s.drain()
+    s.read(mm.LATE + 4 * station)
+    s.cand(crossing, 4 * tube)
+    s.drain()
+
+
 def case_backpressure():
     s = Script('backpressure', allow=(r'crossings after its window start',))
     s.setup()
@@ -1231,7 +1293,7 @@ def case_virus():
 
 
 CASES = [case_idle, case_latency, case_latency_full, case_ahb, case_bist, case_reset_core, case_reset_hclk,
-         case_review, case_stall, case_backpressure, case_virus]
+         case_review, case_stall, case_timeout_edge, case_backpressure, case_virus]
 
 
 def build():

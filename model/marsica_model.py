@@ -27,6 +27,7 @@ RATE = 0x0E
 BISTRUN = 0x0F
 LINKCHK = 0x10
 MARK = 0x11
+EXPIRE = 0x12
 
 END_OF_SCRIPT = (1 << 96) - 1
 END_OF_EXPECT = (1 << 64) - 1
@@ -434,10 +435,13 @@ class Model:
             per_station = [sum(1 for road in self.waiting if road.station == s) for s in range(STATIONS)]
             if max(per_station) > self.lanes:
                 self.note('more waiting roads than lanes at a time-out')
-            self.waiting = [road for road in self.waiting if road not in expired]
-            for road in expired:
-                self.read_road(road, timed_out=True)
-            self.dispatch()
+            self.expire(expired)
+
+    def expire(self, roads):
+        self.waiting = [road for road in self.waiting if road not in roads]
+        for road in roads:
+            self.read_road(road, timed_out=True)
+        self.dispatch()
 
     def finish_resend(self):
         self.resend = 'done'
@@ -582,6 +586,13 @@ class Model:
             for s in range(STATIONS):
                 for crossing, groups in self.store[s].items():
                     self.store[s][crossing] = [[Garbage() for _ in group] for group in groups]
+        elif opcode == EXPIRE:
+            # the script has fixed by its timing that the station's one waiting
+            # road times out between the link words before and after this command
+            roads = [road for road in self.waiting if road.station == channel]
+            if len(roads) != 1:
+                raise ModelError('EXPIRE with %d roads waiting in station %d' % (len(roads), channel))
+            self.expire(roads)
         elif opcode in (SEGREADY, CHECK, LATENCY, RATE, LINKCHK, MARK):
             pass
         else:

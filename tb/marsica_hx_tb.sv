@@ -38,6 +38,7 @@ module marsica_hx_tb;
   localparam logic [7:0] OP_BISTRUN = 8'h0F;
   localparam logic [7:0] OP_LINKCHK = 8'h10;
   localparam logic [7:0] OP_MARK = 8'h11;
+  localparam logic [7:0] OP_EXPIRE = 8'h12;
 
   // clocks
   real period_ns = 8.316;
@@ -197,6 +198,13 @@ module marsica_hx_tb;
   int cand_wait = -1;
   bit cand_offer = 1'b0;
 
+  // A time-out point is placed by the script's timing alone, so the link word after it must be
+  // taken exactly the given number of cycles after the candidate queued before it.
+  longint cand_cycle [LINES];
+  int expire_word [STATIONS];
+  int expire_cand [STATIONS];
+  int expire_cycles [STATIONS];
+
   initial begin
     for (int s = 0; s < STATIONS; s++) begin
       link_head[s] = 0;
@@ -204,6 +212,7 @@ module marsica_hx_tb;
       link_wait[s] = -1;
       link_offer[s] = 1'b0;
       link_paused[s] = 1'b0;
+      expire_word[s] = -1;
     end
   end
 
@@ -219,10 +228,22 @@ module marsica_hx_tb;
       link_head[s] = link_tail[s];
       link_wait[s] = -1;
       link_offer[s] = 1'b0;
+      expire_word[s] = -1;
     end
     cand_head = cand_tail;
     cand_wait = -1;
     cand_offer = 1'b0;
+  endtask
+
+  task automatic check_expire(input int s);
+    if (link_head[s] != expire_word[s])
+      return;
+    expire_word[s] = -1;
+    if (expire_cand[s] >= cand_head)
+      fail($sformatf("link%0d: word after the time-out point taken before its candidate", s));
+    else if (cycle - cand_cycle[expire_cand[s]] != longint'(expire_cycles[s]))
+      fail($sformatf("link%0d: word after the time-out point taken %0d cycles after its candidate, the script needs %0d",
+                     s, cycle - cand_cycle[expire_cand[s]], expire_cycles[s]));
   endtask
 
   // segment ready patterns
@@ -520,12 +541,14 @@ module marsica_hx_tb;
     // transfers
     for (int s = 0; s < STATIONS; s++) begin
       if (link_offer[s] && link_ready[s]) begin
+        check_expire(s);
         link_head[s]++;
         link_offer[s] = 1'b0;
         link_wait[s] = -1;
       end
     end
     if (cand_offer && cand_ready) begin
+      cand_cycle[cand_head] = cycle;
       cand_head++;
       cand_offer = 1'b0;
       cand_wait = -1;
@@ -983,8 +1006,8 @@ module marsica_hx_tb;
         fail($sformatf("stimulus has no end line after command %0d", pc));
         break;
       end
-      if ((opcode == OP_LINK || opcode == OP_PAUSE || opcode == OP_RESUME || opcode == OP_LINKCHK)
-          && link >= STATIONS) begin
+      if ((opcode == OP_LINK || opcode == OP_PAUSE || opcode == OP_RESUME || opcode == OP_LINKCHK
+           || opcode == OP_EXPIRE) && link >= STATIONS) begin
         fail($sformatf("command %0d: no link %0d", pc + 1, link));
         pc++;
         continue;
@@ -1063,6 +1086,15 @@ module marsica_hx_tb;
             fail($sformatf("command %0d: link%0d_ready %b, expected %b", pc + 1, link, link_ready[link], data[0]));
         end
         OP_MARK: $display("MARK %0d at cycle %0d", arg, cycle);
+        OP_EXPIRE: begin
+          if (cand_tail == 0)
+            fail($sformatf("command %0d: time-out point with no candidate before it", pc + 1));
+          else begin
+            expire_word[link] = link_tail[link];
+            expire_cand[link] = cand_tail - 1;
+            expire_cycles[link] = int'(arg);
+          end
+        end
         default: fail($sformatf("command %0d: unknown command %024h", pc + 1, command));
       endcase
       pc++;
@@ -1113,6 +1145,9 @@ module marsica_hx_tb;
       fail("LATENCY: no hit word of the timed candidate");
     if (rate_active)
       fail($sformatf("RATE: candidates %0d and %0d did not both finish", rate_first, rate_last));
+    for (int s = 0; s < STATIONS; s++)
+      if (expire_word[s] >= 0)
+        fail($sformatf("link%0d: no word taken after the last time-out point", s));
 
     $display("checked %0d output words, %0d epoch(s), %0d cycles", words_checked, epoch + 1, cycle);
     if (failures != 0)

@@ -62,11 +62,19 @@ def mutate(name):
                 self.history.append(roads)
             return found
         mm.Model.duplicate = duplicate
+    elif name == 'late':
+        original = mm.Model.link_word
+
+        def link_word(self, station, word):
+            if self.late_end[station] is not None and self.newest[station] == self.late_end[station]:
+                self.late_end[station] -= 1
+            original(self, station, word)
+        mm.Model.link_word = link_word
     else:
         raise SystemExit('unknown mutation ' + name)
 
 
-MUTATIONS = ('threshold', 'extension', 'walk', 'residual', 'span', 'history')
+MUTATIONS = ('threshold', 'extension', 'walk', 'residual', 'span', 'history', 'late')
 
 
 # road arithmetic
@@ -220,6 +228,36 @@ def check_stale():
     expect('window start 31 behind', model.counter['STALE'], 1)
 
 
+def check_timeout():
+    # road of crossing 9 (window 8 to 10) waits on link 2 at crossing 9, two
+    # hits before the time-out point and one after, then one in crossing 10
+    model = configured_model()
+    for number in range(10):
+        open_all(model, number)
+    model.candidate(mm.candidate_word(9, 400))
+    model.link_word(2, mm.hit_word(0, 0, 100, 5))
+    model.link_word(2, mm.hit_word(1, 0, 100, 6))
+    model.apply(mm.command(mm.EXPIRE, 2))
+    model.link_word(2, mm.hit_word(0, 1, 100, 7))
+    words = [word for station, word in model.epochs[-1] if station == 2]
+    expect('timed road', [word >> 47 for word in words], [0, 0, 1])
+    expect('time-out end', words[-1], mm.output_end(0, 9, 2, True))
+    expect('status', model.link_timeout, 0x4)
+    expect('late at the time-out', model.counter[('LATE', 2)], 1)
+    model.link_word(2, mm.marker_word(10))
+    model.link_word(2, mm.hit_word(0, 0, 100, 8))
+    expect('late up to the window end', model.counter[('LATE', 2)], 2)
+    model.link_word(2, mm.marker_word(11))
+    model.link_word(2, mm.hit_word(0, 0, 100, 9))
+    expect('stored past the window end', model.counter[('LATE', 2)], 2)
+    expect('stored hits', [len(model.store[2][crossing][0]) for crossing in (9, 10, 11)], [1, 0, 1])
+    try:
+        model.apply(mm.command(mm.EXPIRE, 2))
+        failures.append('time-out point with no road waiting: accepted')
+    except mm.ModelError:
+        pass
+
+
 def main():
     parser = argparse.ArgumentParser(description='Hand-computed checks of the reference model.')
     parser.add_argument('--mutate', choices=MUTATIONS, help='break one rule of the model first')
@@ -227,7 +265,7 @@ def main():
     if args.mutate:
         mutate(args.mutate)
     for check in (check_roads, check_residual, check_threshold, check_walk, check_extension,
-                  check_duplicates, check_walk_output, check_links, check_stale):
+                  check_duplicates, check_walk_output, check_links, check_stale, check_timeout):
         try:
             check()
         except mm.ModelError as error:
