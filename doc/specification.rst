@@ -934,7 +934,7 @@ clock edges, when a wait limit set by a run passes without the expected word
 or is set while no road is in flight, when a timed candidate is taken while
 words of earlier candidates or link words are still to come, and when a BIST
 run ends sooner than the 10,240 accesses of March C- or later than 11,016
-cycles. The eleven runs take about 2 s together on Verilator.
+cycles. The twelve runs take about 2 s together on Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -1003,6 +1003,15 @@ cycles. The eleven runs take about 2 s together on Verilator.
        running on, and a candidate made stale. Three roads time out in every
        station with every link paused, so every lane's timer is used, with
        window ends of both parities and a late hit at each.
+   * - ``timeout_edge``
+     - A hit taken on a link in exactly the cycle in which its station's
+       road times out, 126 cycles after the candidate at a ``TIMEOUT`` of
+       120, in 16 rounds over every link, both tube groups and window ends
+       at the newest crossing and one beyond. The road sends only the hits
+       before the time-out, the coincident hit and the ones after it are
+       counted in ``LATE``, and the ``STATUS`` time-out bit is set and
+       cleared. The bench checks that the first link word after the marked
+       point is taken at the stated cycle, so the coincidence cannot drift.
    * - ``ahb``
      - Reset values, every configuration register, ERROR responses (byte and
        halfword sizes among them), writes to read-only registers,
