@@ -2,6 +2,7 @@
   "top": "marsica_hx",
   "files": [
     "rtl/clock_gate.v",
+    "rtl/root_clock_gate.v",
     "rtl/sync_2ff.v",
     "rtl/reset_sync.v",
     "rtl/mbist_collar.v",

@@ -89,6 +89,7 @@ module ahb_regs (
     reg  [1:0]                wait_kind;
     reg  [15:0]               wait_addr;
 
+    wire                      config_root_clk;
     wire                      config_clk;
     wire [REGISTERS*32-1:0]   config_flat;
     wire [31:0]               write_value;
@@ -129,14 +130,31 @@ module ahb_regs (
     // configuration registers
     assign write_value = hwdata;
 
+    // a write in the address phase opens the root gate for its data phase,
+    // and the reset sets the root gate's enable
+    root_clock_gate u_config_root_gate (
+        .clk         (hclk),
+        .rst_n       (hresetn),
+        .next_enable (write_pending | (access & hwrite)),
+        .test_enable (scan_en),
+        .gated_clk   (config_root_clk)
+    );
+
     // open in reset as well, because a simulation that starts with the reset
     // already low has no falling edge to load the reset values
     clock_gate u_config_clock_gate (
-        .clk         (hclk),
+        .clk         (config_root_clk),
         .enable      (write_pending | !hresetn),
         .test_enable (scan_en),
         .gated_clk   (config_clk)
     );
+
+    // the root gate is open in every cycle that the leaf gate opens
+    always @(posedge hclk) begin
+        if (hresetn) begin
+            assert (!write_pending || u_config_root_gate.enable_q);
+        end
+    end
 
     generate
         for (g = 0; g < REGISTERS; g = g + 1) begin : g_register

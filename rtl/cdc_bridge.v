@@ -41,7 +41,8 @@ module cdc_bridge (
     input  [63:0] st_outtime,
     input         st_bist_done,
     input         st_bist_fail,
-    input  [15:0] st_bist_ram_fail
+    input  [15:0] st_bist_ram_fail,
+    output        cal_wr_next
 );
 
     localparam KIND_WRITE    = 2'd0;
@@ -395,5 +396,8 @@ module cdc_bridge (
     assign cal_wr_addr      = cap_addr[10:2];
     assign cal_wr_data      = cap_wdata[15:0];
     assign st_timeout_clear = timeout_clear_q;
+
+    // the calibration write starts next cycle
+    assign cal_wr_next      = (c_state == C_EXEC) && (cap_kind == KIND_CAL);
 
 endmodule

@@ -1,5 +1,6 @@
 module link_writer (
     input          clk,
+    input          port_clk,
     input          free_clk,
     input          rst_n,
     input          cfg_valid,
@@ -26,7 +27,9 @@ module link_writer (
     output [15:0]  overflow_count,
     output [15:0]  late_count,
     output [15:0]  linkerr_count,
-    output         clock_enable
+    output         clock_enable,
+    output         port_enable,
+    output         next_enable
 );
 
     reg         ready_q;
@@ -77,9 +80,14 @@ module link_writer (
         end
     end
 
+    // The registers that take the port in the cycle of a take run on
+    // port_clk, a gate whose enable has link_valid, and word_valid_q on the
+    // free clock. The rest runs on clk from the cycle after, so that the gate
+    // above it can be told a cycle ahead.
+
     // the crossing count moves on when the marker is taken, so that closure,
     // extension and the hold all see the port order
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge port_clk or negedge rst_n) begin
         if (!rst_n) begin
             newest_q  <= 8'd0;
             started_q <= 1'b0;
@@ -93,7 +101,7 @@ module link_writer (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge free_clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid_q <= 1'b0;
         end else begin
@@ -101,7 +109,7 @@ module link_writer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge port_clk) begin
         if (take) begin
             word_q         <= link_data;
             word_started_q <= started_q;
@@ -278,6 +286,10 @@ module link_writer (
     assign overflow_count = overflow_q;
     assign late_count     = late_q;
     assign linkerr_count  = linkerr_q;
-    assign clock_enable   = link_valid | word_valid_q | full_event_q | late_event_q | error_event_q;
+    assign clock_enable   = word_valid_q | full_event_q | late_event_q | error_event_q;
+    assign port_enable    = link_valid;
+
+    // the words that set the events next cycle: a take, a hit, a marker out of order
+    assign next_enable    = take | hit | misorder;
 
 endmodule

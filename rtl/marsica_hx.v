@@ -131,6 +131,7 @@ module marsica_hx #(
     wire [15:0]  cfg_width_gain;
     wire [63:0]  cfg_t0;
     wire         cal_wr_valid;
+    wire         cal_wr_next;
     wire [2:0]   cal_wr_ram;
     wire [8:0]   cal_wr_addr;
     wire [15:0]  cal_wr_data;
@@ -219,7 +220,8 @@ module marsica_hx #(
         .st_outtime       (st_outtime),
         .st_bist_done     (bist_done),
         .st_bist_fail     (bist_fail),
-        .st_bist_ram_fail (ram_fail)
+        .st_bist_ram_fail (ram_fail),
+        .cal_wr_next      (cal_wr_next)
     );
 
     // memory bist bus
@@ -235,46 +237,80 @@ module marsica_hx #(
     wire       bist_cmp;
     wire       bist_exp;
 
+    wire       bist_root_clk;
+    wire       bist_next_enable;
     wire       bist_clk;
     wire       bist_enable;
+    wire       collar_root_clk;
+    wire       collar_next_enable;
     wire       collar_clk;
 
-    clock_gate u_bist_clock_gate (
+    // Every gated group has a root gate near the clock root above its own
+    // gate, so that the whole tree of an idle group stops. The root gate's
+    // enable is registered, so each group forms next_enable a cycle ahead.
+    root_clock_gate u_bist_root_gate (
         .clk         (core_clk),
+        .rst_n       (core_rst_n_sync),
+        .next_enable (bist_next_enable),
+        .test_enable (scan_en),
+        .gated_clk   (bist_root_clk)
+    );
+
+    clock_gate u_bist_clock_gate (
+        .clk         (bist_root_clk),
         .enable      (bist_enable),
         .test_enable (scan_en),
         .gated_clk   (bist_clk)
     );
 
     mbist_ctrl u_mbist_ctrl (
-        .clk          (bist_clk),
-        .rst_n        (core_rst_n_sync),
-        .bist_mode    (bist_mode),
-        .bist_start   (bist_start),
-        .bist_active  (bist_active),
-        .bist_clear   (bist_clear),
-        .bist_en_a    (bist_en_a),
-        .bist_en_b    (bist_en_b),
-        .bist_men     (bist_men),
-        .bist_wen     (bist_wen),
-        .bist_ren     (bist_ren),
-        .bist_addr    (bist_addr),
-        .bist_wdata   (bist_wdata),
-        .bist_cmp     (bist_cmp),
-        .bist_exp     (bist_exp),
-        .ram_fail     (ram_fail),
-        .bist_done    (bist_done),
-        .bist_fail    (bist_fail),
-        .clock_enable (bist_enable)
+        .clk                (bist_clk),
+        .free_clk           (core_clk),
+        .rst_n              (core_rst_n_sync),
+        .bist_mode          (bist_mode),
+        .bist_start         (bist_start),
+        .bist_active        (bist_active),
+        .bist_clear         (bist_clear),
+        .bist_en_a          (bist_en_a),
+        .bist_en_b          (bist_en_b),
+        .bist_men           (bist_men),
+        .bist_wen           (bist_wen),
+        .bist_ren           (bist_ren),
+        .bist_addr          (bist_addr),
+        .bist_wdata         (bist_wdata),
+        .bist_cmp           (bist_cmp),
+        .bist_exp           (bist_exp),
+        .ram_fail           (ram_fail),
+        .bist_done          (bist_done),
+        .bist_fail          (bist_fail),
+        .clock_enable       (bist_enable),
+        .next_enable        (bist_next_enable),
+        .collar_next_enable (collar_next_enable)
     );
 
     // the collars see the clock only during a run
-    clock_gate u_collar_clock_gate (
+    root_clock_gate u_collar_root_gate (
         .clk         (core_clk),
+        .rst_n       (core_rst_n_sync),
+        .next_enable (collar_next_enable),
+        .test_enable (scan_en),
+        .gated_clk   (collar_root_clk)
+    );
+
+    clock_gate u_collar_clock_gate (
+        .clk         (collar_root_clk),
         .enable      (bist_active),
         .test_enable (scan_en),
         .gated_clk   (collar_clk)
     );
+
+    // each root gate is open in every cycle that the gate below it opens
+    always @(posedge core_clk) begin
+        if (core_rst_n_sync) begin
+            assert (!bist_enable || u_bist_root_gate.enable_q);
+            assert (!bist_active || u_collar_root_gate.enable_q);
+        end
+    end
 
     // core nets between the units
     wire [31:0]          newest;
@@ -288,11 +324,13 @@ module marsica_hx #(
     wire [3:0]           cutoff_event;
     wire [31:0]          cutoff_end;
     wire [3:0]           link_enable;
+    wire [3:0]           link_next_enable;
     wire [3:0]           link_clk;
     wire [7:0]           a_men;
     wire [35:0]          a_addr;
     wire [127:0]         a_din;
 
+    wire                 road_root_clk;
     wire                 road_clk;
     wire                 cand_clk;
     wire                 cand_enable;
@@ -312,6 +350,7 @@ module marsica_hx #(
 
     wire [7:0]           bank_clk;
     wire [7:0]           bank_enable;
+    wire [3:0]           load_next;
     wire [7:0]           b_men;
     wire [71:0]          b_addr;
     wire [255:0]         b_dout;
@@ -342,19 +381,42 @@ module marsica_hx #(
     wire [LANES-1:0]     lane_out_valid;
     wire [48*LANES-1:0]  lane_out_data;
     wire [LANES-1:0]     lane_pop;
+    wire [LANES-1:0]     lane_out_next;
 
     // link writers
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_link
-            clock_gate u_clock_gate (
+            wire root_clk;
+            wire port_clk;
+            wire port_enable;
+
+            root_clock_gate u_root_gate (
                 .clk         (core_clk),
+                .rst_n       (core_rst_n_sync),
+                .next_enable (link_next_enable[station]),
+                .test_enable (scan_en),
+                .gated_clk   (root_clk)
+            );
+
+            clock_gate u_clock_gate (
+                .clk         (root_clk),
                 .enable      (link_enable[station]),
                 .test_enable (scan_en),
                 .gated_clk   (link_clk[station])
             );
 
+            // the port registers take link_valid in the cycle it arrives, so
+            // their gate sits on the ungated clock
+            clock_gate u_port_clock_gate (
+                .clk         (core_clk),
+                .enable      (port_enable),
+                .test_enable (scan_en),
+                .gated_clk   (port_clk)
+            );
+
             link_writer u_link_writer (
                 .clk            (link_clk[station]),
+                .port_clk       (port_clk),
                 .free_clk       (core_clk),
                 .rst_n          (core_rst_n_sync),
                 .cfg_valid      (cfg_valid),
@@ -381,8 +443,16 @@ module marsica_hx #(
                 .overflow_count (st_overflow[station*16 +: 16]),
                 .late_count     (st_late[station*16 +: 16]),
                 .linkerr_count  (st_linkerr[station*16 +: 16]),
-                .clock_enable   (link_enable[station])
+                .clock_enable   (link_enable[station]),
+                .port_enable    (port_enable),
+                .next_enable    (link_next_enable[station])
             );
+
+            always @(posedge core_clk) begin
+                if (core_rst_n_sync) begin
+                    assert (!link_enable[station] || u_root_gate.enable_q);
+                end
+            end
         end
     endgenerate
 
@@ -397,12 +467,28 @@ module marsica_hx #(
         .gated_clk   (cand_clk)
     );
 
-    clock_gate u_road_clock_gate (
+    // A candidate taken now reaches the head register and moves on to stage 1
+    // in the next cycle, so the take is the one term from the pins.
+    root_clock_gate u_road_root_gate (
         .clk         (core_clk),
+        .rst_n       (core_rst_n_sync),
+        .next_enable (road_enable | sched_enable | (cand_valid & cand_ready)),
+        .test_enable (scan_en),
+        .gated_clk   (road_root_clk)
+    );
+
+    clock_gate u_road_clock_gate (
+        .clk         (road_root_clk),
         .enable      (road_enable | sched_enable),
         .test_enable (scan_en),
         .gated_clk   (road_clk)
     );
+
+    always @(posedge core_clk) begin
+        if (core_rst_n_sync) begin
+            assert (!(road_enable | sched_enable) || u_road_root_gate.enable_q);
+        end
+    end
 
     road_gen u_road_gen (
         .clk             (road_clk),
@@ -485,7 +571,8 @@ module marsica_hx #(
         .dup_count       (st_dup),
         .stale_count     (st_stale),
         .clock_enable    (sched_enable),
-        .bank_enable     (bank_enable)
+        .bank_enable     (bank_enable),
+        .load_next       (load_next)
     );
 
     // banks: bank = 2 x chamber + tube group
@@ -497,9 +584,28 @@ module marsica_hx #(
             wire [15:0] cal_din;
             wire [15:0] cal_dout;
 
-            clock_gate u_clock_gate (
+            wire           root_clk;
+            wire           gate_enable = bank_enable[bank] | stage_busy[bank] | xbar_busy[bank];
+            wire [LPS-1:0] walking;
+
+            // lanes of the station still walking this bank's tube group
+            for (lane = 0; lane < LPS; lane = lane + 1) begin : g_walking
+                assign walking[lane] = lane_need[(((bank/2)*LPS + lane)*2 + bank%2)*9 + 8];
+            end
+
+            // a request next cycle comes from a lane walking the bank or about
+            // to be loaded, and a calibration write from the bridge
+            root_clock_gate u_root_gate (
                 .clk         (core_clk),
-                .enable      (bank_enable[bank] | stage_busy[bank] | xbar_busy[bank]),
+                .rst_n       (core_rst_n_sync),
+                .next_enable (gate_enable | (|walking) | load_next[bank/2] | (cal_wr_next & (cal_wr_ram == bank))),
+                .test_enable (scan_en),
+                .gated_clk   (root_clk)
+            );
+
+            clock_gate u_clock_gate (
+                .clk         (root_clk),
+                .enable      (gate_enable),
                 .test_enable (scan_en),
                 .gated_clk   (bank_clk[bank])
             );
@@ -589,6 +695,12 @@ module marsica_hx #(
                     assert (a_addr[(bank/2)*9 +: 9] != b_addr[bank*9 +: 9]);
                 end
             end
+
+            always @(posedge core_clk) begin
+                if (core_rst_n_sync) begin
+                    assert (!gate_enable || u_root_gate.enable_q);
+                end
+            end
         end
     endgenerate
 
@@ -614,10 +726,20 @@ module marsica_hx #(
             localparam STATION = lane / LPS;
             localparam INDEX   = lane % LPS;
 
+            wire root_clk;
             wire lane_enable;
+            wire next_enable;
+
+            root_clock_gate u_root_gate (
+                .clk         (core_clk),
+                .rst_n       (core_rst_n_sync),
+                .next_enable (next_enable),
+                .test_enable (scan_en),
+                .gated_clk   (root_clk)
+            );
 
             clock_gate u_clock_gate (
-                .clk         (core_clk),
+                .clk         (root_clk),
                 .enable      (lane_enable),
                 .test_enable (scan_en),
                 .gated_clk   (lane_clk[lane])
@@ -636,7 +758,7 @@ module marsica_hx #(
                 .req_addr      (req_addr[lane*18 +: 18]),
                 .served        (served[lane*2 +: 2]),
                 .need          (lane_need[lane*18 +: 18]),
-                .timeout_event  (lane_timeout[lane]),
+                .timeout_event (lane_timeout[lane]),
                 .window_end    (lane_window_end[lane*8 +: 8]),
                 .in_valid      ({xbar_valid[(2*STATION+1)*LPS + INDEX], xbar_valid[(2*STATION)*LPS + INDEX]}),
                 .next_valid    ({stage_valid[2*STATION+1] & stage_mask[(2*STATION+1)*LPS + INDEX], stage_valid[2*STATION] & stage_mask[(2*STATION)*LPS + INDEX]}),
@@ -647,19 +769,37 @@ module marsica_hx #(
                 .out_valid     (lane_out_valid[lane]),
                 .out_data      (lane_out_data[lane*48 +: 48]),
                 .out_pop       (lane_pop[lane]),
-                .clock_enable  (lane_enable)
+                .load_next     (load_next[STATION]),
+                .clock_enable  (lane_enable),
+                .next_enable   (next_enable),
+                .out_next      (lane_out_next[lane])
             );
+
+            always @(posedge core_clk) begin
+                if (core_rst_n_sync) begin
+                    assert (!lane_enable || u_root_gate.enable_q);
+                end
+            end
         end
     endgenerate
 
     // output streams
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_station
+            wire root_clk;
             wire merge_clk;
             wire merge_enable;
 
-            clock_gate u_clock_gate (
+            root_clock_gate u_root_gate (
                 .clk         (core_clk),
+                .rst_n       (core_rst_n_sync),
+                .next_enable (merge_enable | (|lane_out_next[station*LPS +: LPS])),
+                .test_enable (scan_en),
+                .gated_clk   (root_clk)
+            );
+
+            clock_gate u_clock_gate (
+                .clk         (root_clk),
                 .enable      (merge_enable),
                 .test_enable (scan_en),
                 .gated_clk   (merge_clk)
@@ -680,6 +820,12 @@ module marsica_hx #(
             );
 
             assign st_outtime[station*16 +: 16] = bank_outtime[(2*station)*16 +: 16] + bank_outtime[(2*station+1)*16 +: 16];
+
+            always @(posedge core_clk) begin
+                if (core_rst_n_sync) begin
+                    assert (!merge_enable || u_root_gate.enable_q);
+                end
+            end
         end
     endgenerate
 

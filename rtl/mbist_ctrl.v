@@ -1,5 +1,6 @@
 module mbist_ctrl (
     input         clk,
+    input         free_clk,
     input         rst_n,
     input         bist_mode,
     input         bist_start,
@@ -17,7 +18,9 @@ module mbist_ctrl (
     input  [15:0] ram_fail,
     output        bist_done,
     output        bist_fail,
-    output        clock_enable
+    output        clock_enable,
+    output        next_enable,
+    output        collar_next_enable
 );
 
     localparam IDLE  = 3'd0;
@@ -31,6 +34,7 @@ module mbist_ctrl (
     localparam LAST_ELEMENT = 3'd5;
 
     wire [1:0] pins_sync;
+    reg  [1:0] pins_q;
     wire       mode;
     wire       start_level;
     reg        start_level_q;
@@ -68,26 +72,30 @@ module mbist_ctrl (
     wire       element_end;
     wire [2:0] next_element;
 
-    // start edge
+    // start edge. The pins are taken on the free clock and go through one
+    // more register after the synchronizer, so that the gate above the
+    // sequencer sees bist_mode a cycle before the sequencer does.
     sync_2ff #(
         .WIDTH (2)
     ) u_sync_pins (
-        .clk   (clk),
+        .clk   (free_clk),
         .rst_n (rst_n),
         .d     ({bist_mode, bist_start}),
         .q     (pins_sync)
     );
 
-    assign mode        = pins_sync[1];
-    assign start_level = pins_sync[0];
-
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge free_clk or negedge rst_n) begin
         if (!rst_n) begin
+            pins_q        <= 2'd0;
             start_level_q <= 1'b0;
         end else begin
+            pins_q        <= pins_sync;
             start_level_q <= start_level;
         end
     end
+
+    assign mode        = pins_q[1];
+    assign start_level = pins_q[0];
 
     assign start = mode & start_level & ~start_level_q;
 
@@ -251,9 +259,10 @@ module mbist_ctrl (
     assign bist_done   = done_q;
     assign bist_fail   = fail_q;
 
-    // bist_mode is static and opens the gate straight from the pin. The gate
-    // stays open until the synchronizer has seen the pin fall and any run
-    // has wound down, and bist_start is only followed while it is open.
-    assign clock_enable = bist_mode | mode | active_q;
+    // the gate stays open while the synchronized mode is set and until any
+    // run has wound down, and bist_start is only followed while it is open
+    assign clock_enable       = mode | active_q;
+    assign next_enable        = pins_sync[1] | mode | active_q;
+    assign collar_next_enable = start | active_q;
 
 endmodule

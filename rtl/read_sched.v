@@ -44,7 +44,8 @@ module read_sched #(
     output [15:0]                      dup_count,
     output [15:0]                      stale_count,
     output                             clock_enable,
-    output [7:0]                       bank_enable
+    output [7:0]                       bank_enable,
+    output [3:0]                       load_next
 );
 
     localparam LPS    = LANES_PER_STATION;
@@ -467,5 +468,9 @@ module read_sched #(
     assign dup_count    = dup_q;
     assign stale_count  = stale_q;
     assign clock_enable = road_valid | (|queue_valid_0) | (|history_valid_q);
+
+    // a station's lanes can be loaded next cycle only from a road waiting for
+    // its decision, a dispatch or a queued road
+    assign load_next    = {4{waiting | act_dispatch_q}} | queue_valid_0;
 
 endmodule

@@ -22,7 +22,10 @@ module road_lane (
     output         out_valid,
     output [47:0]  out_data,
     input          out_pop,
-    output         clock_enable
+    input          load_next,
+    output         clock_enable,
+    output         next_enable,
+    output         out_next
 );
 
     localparam DEPTH = 10;
@@ -347,5 +350,13 @@ module road_lane (
     assign out_valid     = count_q != 4'd0;
     assign out_data      = {head_end, end_stored_q ? end_tag_q : tag_q, head_fields};
     assign clock_enable  = busy_q | load | (|in_valid) | (|resolved) | (count_q != 4'd0) | event_q;
+
+    // The gate's enable a cycle ahead. load_next covers the load of this
+    // cycle and of the next, and every word in flight to the lane keeps it
+    // busy, because a road only finishes with none left.
+    assign next_enable   = busy_q | load_next | (|in_valid) | (|resolved) | (count_q != 4'd0) | event_q;
+
+    // a test result or the end word can reach the fifo next cycle
+    assign out_next      = (|resolved) | (busy_q & (&done));
 
 endmodule

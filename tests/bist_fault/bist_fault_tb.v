@@ -36,6 +36,7 @@ module bist_fault_tb;
 
     mbist_ctrl u_ctrl (
         .clk         (clk),
+        .free_clk    (clk),
         .rst_n       (rst_n),
         .bist_mode   (bist_mode),
         .bist_start  (bist_start),
