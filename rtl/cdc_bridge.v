@@ -41,7 +41,8 @@ module cdc_bridge (
     input  [63:0] st_outtime,
     input         st_bist_done,
     input         st_bist_fail,
-    input  [15:0] st_bist_ram_fail
+    input  [15:0] st_bist_ram_fail,
+    input         test_enable
 );
 
     localparam KIND_WRITE    = 2'd0;
@@ -189,7 +190,18 @@ module cdc_bridge (
     // the image, the software accesses their word in the low bits
     assign take = (h_state == H_IDLE) && xfer_req && !done_q && ready_sync && !busy_sync && !ack_sync;
 
-    always @(posedge hclk) begin
+    // hclk registers of a transfer, clocked as it starts and as its read data returns
+    wire read_back = (h_state == H_WAIT) && ack_sync;
+    wire h_transfer_clk;
+
+    clock_gate u_hclk_clock_gate (
+        .clk         (hclk),
+        .enable      (take | read_back),
+        .test_enable (test_enable),
+        .gated_clk   (h_transfer_clk)
+    );
+
+    always @(posedge h_transfer_clk) begin
         if (take) begin
             send_kind <= xfer_kind;
             send_addr <= xfer_addr[13:2];
@@ -203,8 +215,8 @@ module cdc_bridge (
 
     assign xfer_taken = take;
 
-    always @(posedge hclk) begin
-        if ((h_state == H_WAIT) && ack_sync) begin
+    always @(posedge h_transfer_clk) begin
+        if (read_back) begin
             h_rdata_q <= c_rdata_q;
         end
     end
@@ -289,8 +301,23 @@ module cdc_bridge (
         end
     end
 
-    always @(posedge core_clk) begin
-        if ((c_state == C_IDLE) && ready_q && req_sync) begin
+    // core registers of a transfer
+    // The write mask comes from hclk, so it selects the configuration
+    // registers in their data enables and stays off the gating check.
+    wire capture      = (c_state == C_IDLE) && ready_q && req_sync;
+    wire config_write = (c_state == C_EXEC) && (cap_kind == KIND_WRITE);
+    wire status_read  = (c_state == C_EXEC) && (cap_kind == KIND_STATUS);
+    wire c_transfer_clk;
+
+    clock_gate u_core_clock_gate (
+        .clk         (core_clk),
+        .enable      (capture | config_write | status_read),
+        .test_enable (test_enable),
+        .gated_clk   (c_transfer_clk)
+    );
+
+    always @(posedge c_transfer_clk) begin
+        if (capture) begin
             cap_kind  <= send_kind;
             cap_addr  <= send_addr;
             cap_wdata <= send_wdata[15:0];
@@ -310,14 +337,14 @@ module cdc_bridge (
             core_up_q <= ready_q && !cfg_needed_q;
 
             // only a whole image ends a resend, so one cut short by a core reset is refused
-            if ((c_state == C_EXEC) && (cap_kind == KIND_WRITE) && (&write_mask)) begin
+            if (config_write && (&write_mask)) begin
                 cfg_needed_q <= 1'b0;
             end
         end
     end
 
-    always @(posedge core_clk) begin
-        if ((c_state == C_EXEC) && (cap_kind == KIND_WRITE)) begin
+    always @(posedge c_transfer_clk) begin
+        if (config_write) begin
             if (write_mask[0]) begin
                 dup_enable_q <= send_wdata[0];
             end
@@ -373,8 +400,8 @@ module cdc_bridge (
     end
 
     // read data held while ack is high, so no reset
-    always @(posedge core_clk) begin
-        if ((c_state == C_EXEC) && (cap_kind == KIND_STATUS)) begin
+    always @(posedge c_transfer_clk) begin
+        if (status_read) begin
             c_rdata_q <= status_word;
         end
     end

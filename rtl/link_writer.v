@@ -26,7 +26,8 @@ module link_writer (
     output [15:0]  overflow_count,
     output [15:0]  late_count,
     output [15:0]  linkerr_count,
-    output         clock_enable
+    output         clock_enable,
+    input          test_enable
 );
 
     reg         ready_q;
@@ -34,9 +35,9 @@ module link_writer (
     reg         word_valid_q;
     reg         word_started_q;
     reg  [7:0]  newest_q;
-    reg  [31:0] row_hot_q [0:1];
+    reg  [63:0] row_hot_q;
     reg         started_q;
-    reg  [4:0]  fill_q [0:63];
+    reg  [319:0] fill_q;
     reg  [4:0]  current_q [0:1];
     reg  [31:0] opened_q;
     reg         cutoff_valid_q;
@@ -49,8 +50,6 @@ module link_writer (
     reg         full_event_q;
     reg         late_event_q;
     reg         error_event_q;
-
-    integer entry;
 
     // a candidate waiting at the port with d of -14 to -16 holds the link, and
     // d is taken against the count after a marker of this cycle
@@ -132,37 +131,33 @@ module link_writer (
     assign a_addr = {row, slot_count[3:0]};
     assign a_din  = word_q;
 
+    // The gate enables leave out the lanes' time-out, which arrives late from
+    // across the die. A hit dropped by a time-out in its own cycle still
+    // clocks its registers, and their data enables hold them.
+    wire may_write = hit & word_started_q & ~late_held_q & ~slot_count[4];
+
     // the open row as a one-hot, one copy per bank, for the fill-table enables.
     // It moves on as the marker is processed, away from the port, so the
     // marker itself uses the row it opens.
-    wire [31:0] open_hot [0:1];
+    wire [63:0] open_hot;
 
-    assign open_hot[0] = word_started_q ? {row_hot_q[0][30:0], row_hot_q[0][31]} : 32'd1 << word_q[4:0];
-    assign open_hot[1] = word_started_q ? {row_hot_q[1][30:0], row_hot_q[1][31]} : 32'd1 << word_q[4:0];
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            row_hot_q[0] <= 32'd1;
-            row_hot_q[1] <= 32'd1;
-        end else if (marker) begin
-            row_hot_q[0] <= open_hot[0];
-            row_hot_q[1] <= open_hot[1];
-        end
-    end
-
-    // fill counts, one enable per entry. A row is read only once a marker has
-    // opened it since reset, so the counts themselves need no reset.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            opened_q <= 32'd0;
-        end else if (marker) begin
-            opened_q <= opened_q | open_hot[0];
-        end
-    end
+    assign open_hot[31:0]  = word_started_q ? {row_hot_q[30:0], row_hot_q[31]} : 32'd1 << word_q[4:0];
+    assign open_hot[63:32] = word_started_q ? {row_hot_q[62:32], row_hot_q[63]} : 32'd1 << word_q[4:0];
 
     // the open crossing's counts are kept apart from the table, which is spread
     // out towards its readers, so that the write decision does not read the table
-    always @(posedge clk or negedge rst_n) begin
+    wire current_busy   = (current_q[0] != 5'd0) | (current_q[1] != 5'd0);
+    wire current_enable = may_write | (marker & current_busy);
+    wire current_clk;
+
+    clock_gate u_current_clock_gate (
+        .clk         (free_clk),
+        .enable      (current_enable),
+        .test_enable (test_enable),
+        .gated_clk   (current_clk)
+    );
+
+    always @(posedge current_clk or negedge rst_n) begin
         if (!rst_n) begin
             current_q[0] <= 5'd0;
             current_q[1] <= 5'd0;
@@ -174,15 +169,67 @@ module link_writer (
         end
     end
 
-    always @(posedge clk) begin
-        for (entry = 0; entry < 64; entry = entry + 1) begin
-            if (marker && open_hot[entry[5]][entry[4:0]]) begin
-                fill_q[entry] <= 5'd0;
-            end else if (write && (entry[5] == group) && row_hot_q[entry[5]][entry[4:0]]) begin
-                fill_q[entry] <= slot_count + 5'd1;
-            end
+    // no load while the gate is closed
+    always @(posedge free_clk) begin
+        if (rst_n) begin
+            assert (current_enable || !(write || (marker && current_busy)));
         end
     end
+
+    // fill table by row
+    // One gate clocks a row's entries in both banks with its open-row and
+    // opened bits. A marker clocks the row it clears and the row it leaves, a
+    // hit only the open row. A row is read only once a marker has opened it
+    // since reset, so the counts themselves need no reset.
+    genvar index;
+    genvar bank;
+    generate
+        for (index = 0; index < 32; index = index + 1) begin : g_row
+            wire row_enable = (marker & open_hot[index]) | (row_hot_q[index] & (marker | may_write));
+            wire row_clk;
+
+            clock_gate u_clock_gate (
+                .clk         (free_clk),
+                .enable      (row_enable),
+                .test_enable (test_enable),
+                .gated_clk   (row_clk)
+            );
+
+            always @(posedge row_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    row_hot_q[index]      <= (index == 0);
+                    row_hot_q[32 + index] <= (index == 0);
+                    opened_q[index]       <= 1'b0;
+                end else if (marker) begin
+                    row_hot_q[index]      <= open_hot[index];
+                    row_hot_q[32 + index] <= open_hot[32 + index];
+                    opened_q[index]       <= opened_q[index] | open_hot[index];
+                end
+            end
+
+            for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
+                localparam ENTRY = 32 * bank + index;
+
+                always @(posedge row_clk) begin
+                    if (marker && open_hot[ENTRY]) begin
+                        fill_q[ENTRY*5 +: 5] <= 5'd0;
+                    end else if (write && (group == bank) && row_hot_q[ENTRY]) begin
+                        fill_q[ENTRY*5 +: 5] <= slot_count + 5'd1;
+                    end
+                end
+            end
+
+            // every load of the row, in either bank, finds its gate open
+            always @(posedge free_clk) begin
+                if (rst_n) begin
+                    assert (row_enable || !(marker && (open_hot[index] || open_hot[32 + index] || row_hot_q[index] || row_hot_q[32 + index])));
+                    assert (row_enable || !(write && row_hot_q[32 * group + index]));
+                end
+            end
+        end
+    endgenerate
+
+    assign fill = fill_q;
 
     // late-hit cutoff after a road time-out. These registers take the lanes'
     // time-out in the cycle it happens, which arrives late from lanes across
@@ -246,7 +293,19 @@ module link_writer (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // one gate for the three counters, opened by any of their events, so that
+    // they add one sink to the clock tree and not three
+    wire counter_enable = full_event_q | late_event_q | error_event_q;
+    wire counter_clk;
+
+    clock_gate u_counter_clock_gate (
+        .clk         (free_clk),
+        .enable      (counter_enable),
+        .test_enable (test_enable),
+        .gated_clk   (counter_clk)
+    );
+
+    always @(posedge counter_clk or negedge rst_n) begin
         if (!rst_n) begin
             overflow_q <= 16'd0;
             late_q     <= 16'd0;
@@ -263,13 +322,6 @@ module link_writer (
             end
         end
     end
-
-    genvar index;
-    generate
-        for (index = 0; index < 64; index = index + 1) begin : g_fill
-            assign fill[index*5 +: 5] = fill_q[index];
-        end
-    endgenerate
 
     assign link_ready     = ready_q;
     assign newest         = newest_q;
