@@ -221,7 +221,8 @@ module marsica_hx #(
         .st_bist_done     (bist_done),
         .st_bist_fail     (bist_fail),
         .st_bist_ram_fail (ram_fail),
-        .cal_wr_next      (cal_wr_next)
+        .cal_wr_next      (cal_wr_next),
+        .test_enable      (scan_en)
     );
 
     // memory bist bus
@@ -445,7 +446,9 @@ module marsica_hx #(
                 .linkerr_count  (st_linkerr[station*16 +: 16]),
                 .clock_enable   (link_enable[station]),
                 .port_enable    (port_enable),
-                .next_enable    (link_next_enable[station])
+                .next_enable    (link_next_enable[station]),
+                .test_enable    (scan_en),
+                .root_clk       (root_clk)
             );
 
             always @(posedge core_clk) begin
