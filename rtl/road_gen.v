@@ -193,42 +193,119 @@ module road_gen (
         end
     end
 
-    // stage 1: products, with the road configuration taken as the candidate leaves the fifo
+    // three rows to two, returned as {carry, sum}
+    function [47:0] compress;
+        input [23:0] a;
+        input [23:0] b;
+        input [23:0] c;
+        reg   [23:0] carry;
+        begin
+            carry    = (a & b) | (a & c) | (b & c);
+            compress = {carry[22:0], 1'b0, a ^ b ^ c};
+        end
+    endfunction
+
+    // nine rows to two in four levels
+    function [47:0] reduce_nine;
+        input [215:0] rows;
+        reg   [47:0]  first;
+        reg   [47:0]  second;
+        reg   [47:0]  third;
+        reg   [47:0]  fourth;
+        reg   [47:0]  fifth;
+        reg   [47:0]  sixth;
+        begin
+            first       = compress(rows[23:0], rows[47:24], rows[71:48]);
+            second      = compress(rows[95:72], rows[119:96], rows[143:120]);
+            third       = compress(rows[167:144], rows[191:168], rows[215:192]);
+            fourth      = compress(first[23:0], first[47:24], second[23:0]);
+            fifth       = compress(second[47:24], third[23:0], third[47:24]);
+            sixth       = compress(fourth[23:0], fourth[47:24], fifth[23:0]);
+            reduce_nine = compress(sixth[23:0], sixth[47:24], fifth[47:24]);
+        end
+    endfunction
+
+    // Rows of a signed 8 x 8 product (modified Baugh-Wooley). The correction
+    // 2^8 - 2^15 sits in free bits of rows 0 and 7, so the rows add up to the
+    // product modulo 2^24.
+    function [191:0] product_rows;
+        input [7:0] bend;
+        input [7:0] gain;
+        integer row;
+        begin
+            product_rows[23:0] = {15'd0, 1'b1, ~(bend[0] & gain[7]), gain[6:0] & {7{bend[0]}}};
+            for (row = 1; row < 7; row = row + 1) begin
+                product_rows[row*24 +: 24] = {16'd0, ~(bend[row] & gain[7]), gain[6:0] & {7{bend[row]}}} << row;
+            end
+            product_rows[191:168] = {9'h1ff, bend[7] & gain[7], ~(gain[6:0] & {7{bend[7]}}), 7'd0};
+        end
+    endfunction
+
+    // Stage 1: products and widths, with the road configuration taken as the
+    // candidate leaves the fifo. The head is clocked late by the port gate, so
+    // the products are only reduced to a sum row and a carry row here, and
+    // stage 2 adds the rows.
     reg          s1_valid_q;
     reg  [7:0]   s1_tag_q;
     reg  [4:0]   s1_crossing_q;
-    reg  [13:0]  s1_position_q;
     reg  [11:0]  s1_x_high_q;
     reg  [7:0]   s1_pre_q;
     reg  [7:0]   s1_post_q;
-    reg  [63:0]  s1_bend_centre_q;
-    reg  [63:0]  s1_slope_q;
-    reg  [47:0]  s1_width_q;
+    reg  [35:0]  s1_centre_low_q;
+    reg  [63:0]  s1_centre_sum_q;
+    reg  [63:0]  s1_centre_carry_q;
+    reg  [63:0]  s1_slope_sum_q;
+    reg  [63:0]  s1_slope_carry_q;
+    reg  [3:0]   s1_falling_q;
+    reg  [39:0]  s1_width_low_q;
+    reg  [11:0]  s1_width_high_q;
 
     wire        s2_free;
     wire        s1_move = s1_valid_q & s2_free;
     assign      s1_free = ~s1_valid_q | s1_move;
 
-    wire signed [7:0] head_bend    = head_word_q[12:5];
-    wire        [4:0] head_quality = head_word_q[4:0];
+    wire [7:0]  head_bend     = head_word_q[12:5];
+    wire [4:0]  head_quality  = head_word_q[4:0];
+    wire [23:0] head_position = {2'b00, head_word_q[26:13], 8'd0};
 
-    wire [63:0] bend_centre;
-    wire [63:0] slope;
-    wire [47:0] widths;
+    wire [35:0] centre_low;
+    wire [63:0] centre_sum;
+    wire [63:0] centre_carry;
+    wire [63:0] slope_sum;
+    wire [63:0] slope_carry;
+    wire [3:0]  falling;
+    wire [39:0] width_low;
+    wire [11:0] width_high;
     wire [11:0] head_x_high;
 
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_product
-            wire signed [15:0] centre_product = head_bend * $signed(cfg_center_gain[station*8 +: 8]);
-            wire signed [15:0] slope_product  = head_bend * $signed(cfg_slope_gain[station*8 +: 8]);
+            wire [7:0] centre_gain = cfg_center_gain[station*8 +: 8];
+            wire [7:0] slope_gain  = cfg_slope_gain[station*8 +: 8];
+            wire [3:0] width_gain  = cfg_width_gain[station*4 +: 4];
 
-            assign bend_centre[station*16 +: 16] = centre_product;
-            assign slope[station*16 +: 16]       = slope_product;
+            // the position is the centre's ninth row
+            wire [47:0] centre_rows = reduce_nine({head_position, product_rows(head_bend, centre_gain)});
+            wire [47:0] slope_rows  = reduce_nine({24'd0, product_rows(head_bend, slope_gain)});
 
-            wire [8:0]  quality_width = head_quality * cfg_width_gain[station*4 +: 4];
-            wire [12:0] width_sum     = {1'b0, cfg_width_base[station*12 +: 12]} + {4'd0, quality_width};
+            // the low byte has few rows, so it is added here with its carry out
+            assign centre_low[station*9 +: 9]     = {1'b0, centre_rows[7:0]} + {1'b0, centre_rows[31:24]};
+            assign centre_sum[station*16 +: 16]   = centre_rows[23:8];
+            assign centre_carry[station*16 +: 16] = centre_rows[47:32];
+            assign slope_sum[station*16 +: 16]    = slope_rows[15:0];
+            assign slope_carry[station*16 +: 16]  = slope_rows[39:24];
 
-            assign widths[station*12 +: 12] = width_sum[12] ? 12'hfff : width_sum[11:0];
+            // sign of the slope product
+            assign falling[station] = (|head_bend) & (|slope_gain) & (head_bend[7] ^ slope_gain[7]);
+
+            // Only the low nine bits of the base take the quality term, which
+            // stays below 512. Stage 2 adds the carry to the high three bits
+            // and limits the width to 4095.
+            wire [11:0] base          = cfg_width_base[station*12 +: 12];
+            wire [8:0]  quality_width = head_quality * width_gain;
+
+            assign width_low[station*10 +: 10] = {1'b0, base[8:0]} + {1'b0, quality_width};
+            assign width_high[station*3 +: 3]  = base[11:9];
 
             // crossing extension against the newest crossing at acceptance
             wire [4:0] delta = head_word_q[31:27] - head_base_q[station*8 +: 5];
@@ -248,19 +325,23 @@ module road_gen (
 
     always @(posedge clk) begin
         if (leave) begin
-            s1_tag_q           <= out_tag_q;
-            s1_crossing_q      <= head_word_q[31:27];
-            s1_position_q      <= head_word_q[26:13];
-            s1_x_high_q        <= head_x_high;
-            s1_pre_q           <= cfg_pre;
-            s1_post_q          <= cfg_post;
-            s1_bend_centre_q   <= bend_centre;
-            s1_slope_q         <= slope;
-            s1_width_q         <= widths;
+            s1_tag_q          <= out_tag_q;
+            s1_crossing_q     <= head_word_q[31:27];
+            s1_x_high_q       <= head_x_high;
+            s1_pre_q          <= cfg_pre;
+            s1_post_q         <= cfg_post;
+            s1_centre_low_q   <= centre_low;
+            s1_centre_sum_q   <= centre_sum;
+            s1_centre_carry_q <= centre_carry;
+            s1_slope_sum_q    <= slope_sum;
+            s1_slope_carry_q  <= slope_carry;
+            s1_falling_q      <= falling;
+            s1_width_low_q    <= width_low;
+            s1_width_high_q   <= width_high;
         end
     end
 
-    // stage 2: centre, width and the span offsets
+    // stage 2: centre, slope, width and the span offsets
     reg          s2_valid_q;
     reg  [7:0]   s2_tag_q;
     reg  [4:0]   s2_crossing_q;
@@ -278,26 +359,48 @@ module road_gen (
     assign      s2_free = ~s2_valid_q | s2_move;
 
     wire [87:0] centre;
+    wire [63:0] slope;
+    wire [47:0] width;
     wire [71:0] low_offset;
     wire [71:0] high_offset;
 
     generate
         for (station = 0; station < 4; station = station + 1) begin : g_road
-            wire signed [23:0] centre_sum = $signed({2'b00, s1_position_q, 8'd0}) +
-                                            $signed({{8{s1_bend_centre_q[station*16+15]}}, s1_bend_centre_q[station*16 +: 16]});
+            wire [8:0]  centre_byte  = s1_centre_low_q[station*9 +: 9];
+            wire [15:0] centre_upper = s1_centre_sum_q[station*16 +: 16] + s1_centre_carry_q[station*16 +: 16] +
+                                       {15'd0, centre_byte[8]};
+            wire [23:0] centre_total = {centre_upper, centre_byte[7:0]};
 
-            assign centre[station*22 +: 22] = centre_sum[23] ? 22'd0 :
-                                              centre_sum[22] ? 22'h3fffff : centre_sum[21:0];
+            assign centre[station*22 +: 22] = centre_total[23] ? 22'd0 :
+                                              centre_total[22] ? 22'h3fffff : centre_total[21:0];
 
-            wire [11:0] width = s1_width_q[station*12 +: 12];
+            wire [15:0] slope_total = s1_slope_sum_q[station*16 +: 16] + s1_slope_carry_q[station*16 +: 16];
+            wire        negative    = s1_falling_q[station];
 
-            // min and max of centre and centre + 3 x slope differ only by the sign of the slope
-            wire signed [17:0] slope1   = {{2{s1_slope_q[station*16+15]}}, s1_slope_q[station*16 +: 16]};
-            wire signed [17:0] slope3   = slope1 + (slope1 <<< 1);
-            wire signed [17:0] width16  = {2'b00, width, 4'd0};
+            assign slope[station*16 +: 16] = slope_total;
 
-            assign low_offset[station*18 +: 18]  = (slope3[17] ? slope3 : 18'sd0) - width16;
-            assign high_offset[station*18 +: 18] = (slope3[17] ? 18'sd0 : slope3) + width16;
+            wire [9:0]  width_part  = s1_width_low_q[station*10 +: 10];
+            wire [2:0]  width_base  = s1_width_high_q[station*3 +: 3];
+            wire        width_full  = (&width_base) & width_part[9];
+            wire [2:0]  width_top   = width_base + {2'd0, width_part[9]};
+            wire [11:0] width_limit = width_full ? 12'hfff : {width_top, width_part[8:0]};
+
+            assign width[station*12 +: 12] = width_limit;
+
+            // Min and max of centre and centre + 3 x slope differ only by the
+            // sign of the slope, so each offset adds the slope and twice the
+            // slope on its own side only. The product fits in 16 bits, so its
+            // sign extends it.
+            wire [23:0] slope_once   = {{8{negative}}, slope_total};
+            wire [23:0] slope_twice  = {{7{negative}}, slope_total, 1'b0};
+            wire [23:0] width16      = {8'd0, width_limit, 4'd0};
+            wire [23:0] falling_mask = {24{negative}};
+            wire [47:0] low_rows     = compress(slope_once & falling_mask, slope_twice & falling_mask, ~width16);
+            wire [47:0] high_rows    = compress(slope_once & ~falling_mask, slope_twice & ~falling_mask, width16);
+
+            // the free low bit of the carry row takes the one that completes -width16
+            assign low_offset[station*18 +: 18]  = low_rows[17:0] + {low_rows[41:25], 1'b1};
+            assign high_offset[station*18 +: 18] = high_rows[17:0] + high_rows[41:24];
         end
     endgenerate
 
@@ -317,8 +420,8 @@ module road_gen (
             s2_pre_q      <= s1_pre_q;
             s2_post_q     <= s1_post_q;
             s2_centre_q   <= centre;
-            s2_slope_q    <= s1_slope_q;
-            s2_width_q    <= s1_width_q;
+            s2_slope_q    <= slope;
+            s2_width_q    <= width;
             s2_low_q      <= low_offset;
             s2_high_q     <= high_offset;
         end
