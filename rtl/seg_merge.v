@@ -16,6 +16,8 @@ module seg_merge #(
 
     reg        valid_q;
     reg [47:0] data_q;
+    reg        skid_valid_q;
+    reg [47:0] skid_data_q;
     reg [1:0]  pointer_q;
 
     reg [1:0] winner;
@@ -39,24 +41,38 @@ module seg_merge #(
         end
     end
 
-    wire open = ~valid_q | seg_ready;
-    wire take = open & found;
+    // A lane word is popped whenever the skid register is empty, so the pops
+    // and the round robin depend on registers only. The ready input, which
+    // arrives late from the east pins, only decides whether the output
+    // register takes the word. The skid register loads the lane word in every
+    // cycle it is empty and is marked valid only when the output register keeps
+    // its own word, so its 48 enables do not wait for the ready either.
+    wire        take      = found & ~skid_valid_q;
+    wire        open      = ~valid_q | seg_ready;
+    wire [47:0] lane_word = lane_data[winner*48 +: 48];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_q   <= 1'b0;
-            pointer_q <= 2'd0;
-        end else if (open) begin
-            valid_q <= found;
-            if (found) begin
+            valid_q      <= 1'b0;
+            skid_valid_q <= 1'b0;
+            pointer_q    <= 2'd0;
+        end else begin
+            if (open) begin
+                valid_q <= skid_valid_q | take;
+            end
+            skid_valid_q <= ~open & (skid_valid_q | take);
+            if (take) begin
                 pointer_q <= (winner == LPS - 1) ? 2'd0 : winner + 2'd1;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (take) begin
-            data_q <= lane_data[winner*48 +: 48];
+        if (open && (skid_valid_q || found)) begin
+            data_q <= skid_valid_q ? skid_data_q : lane_word;
+        end
+        if (!skid_valid_q) begin
+            skid_data_q <= lane_word;
         end
     end
 
@@ -69,6 +85,6 @@ module seg_merge #(
 
     assign seg_valid    = valid_q;
     assign seg_data     = data_q;
-    assign clock_enable = (|lane_valid) | valid_q;
+    assign clock_enable = (|lane_valid) | valid_q | skid_valid_q;
 
 endmodule
