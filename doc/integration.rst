@@ -432,7 +432,7 @@ chains of the final netlist. The chains are stitched by placement, so their
 lengths and order change with each layout.
 
 BIST runs at the functional ``core_clk`` frequency and holds the links and
-the candidate port not ready. A run takes 10,253 ``core_clk`` cycles from
+the candidate port not ready. A run takes 10,254 ``core_clk`` cycles from
 the ``bist_start`` edge to ``bist_done`` (Marsica-HX specification, section
 Test), and the testbench fails a run outside 10,240 to 11,016 cycles. It
 overwrites every SRAM, so software must rewrite the calibration RAMs before

@@ -191,6 +191,41 @@ next cycle. From then on each word read goes through the pipeline below.
 A calibration write from AHB takes the cycle of a withheld grant of its bank,
 so it never meets a read in C3.
 
+Road generator stages
+~~~~~~~~~~~~~~~~~~~~~
+
+The head register of the candidate FIFO loads straight from ``cand_data``
+when the FIFO is empty, so it is a port register, clocked by the candidate
+port's gate. The first stage therefore holds no carry chain longer than ten
+bits. It forms each gain product as the rows of a signed 8 x 8
+multiplication (modified Baugh-Wooley, with the correction 2^8 - 2^15 in
+free bits of the first and last row) and reduces them to a sum row and a
+carry row in four levels of 3:2 compressors, with the position as the ninth
+row of the centre. It adds only the low byte of the centre, whose columns
+hold few rows, and the quality term into the low nine bits of the width
+base, which stays below 512, and it registers the sign of each slope product
+from the signs of bend and gain. The second stage adds the rows, limits the
+width to 4095, and forms each span offset from the slope, twice the slope
+and sixteen times the width in one compressor and one adder, with the slope
+counted only on the side of its sign. Road values and their cycles are those
+of the plain products.
+
+Station merge
+~~~~~~~~~~~~~
+
+Each merge unit has an output register, which drives ``segS_valid`` and
+``segS_data``, and a skid register behind it. The round robin pops a lane
+word in every cycle in which the skid register is empty. ``segS_ready``
+decides only where that word goes: into the output register when that
+register is empty or its word is taken in the same cycle, or else into the
+skid register. A freed output register takes the word in the skid register
+first. With ``segS_ready`` high the skid register stays empty, one word is
+sent each cycle, and a word popped into an empty output register is offered
+in the next cycle, as with a single register. A stopped stream holds two
+words in the unit. The ready input, which arrives 3.7 ns into the cycle from
+the east pins, reaches only the output register and the two valid bits, not
+the lane FIFOs.
+
 Duplicate test
 ~~~~~~~~~~~~~~
 
@@ -415,85 +450,177 @@ Clock gating
 
 Idle (clocks running, one marker per crossing on every link, no hits and no
 candidates) must draw at most 15% of the standard-cell power of the virus run.
-Each gate uses ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable.
+Every gate is an ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so
+that every register is clocked in scan shift.
 
-===================================================  =====  ==========
-Gated group                                          Gates  Clock
-===================================================  =====  ==========
-road lane                                            8      core_clk
-bank read pipeline, arbiter, crossbar share          8      core_clk
-link writer                                          4      core_clk
-road generator's candidate port                      1      core_clk
-road generator and dispatch                          1      core_clk
-station merge                                        4      core_clk
-BIST controller                                      1      core_clk
-BIST collars                                         1      core_clk
-register file configuration                          1      hclk
-===================================================  =====  ==========
+Each gated group has two gates in series. The root gate
+(``root_clock_gate``) is placed near the clock root, with its enable held in
+a register beside it, and stops the whole tree of its group. The leaf gate
+below it carries the group's exact enable and is copied at the registers by
+the flow (section Gate copies).
 
-The link writers' fill counts have one enable per entry, so a marker writes
-only the entry that it clears.
+.. list-table::
+   :header-rows: 1
 
-The link writers' late-hit cutoff registers (the cutoff, its valid flag, the
-held late test and the time-out flag, 11 registers a link) take the lanes'
-time-out in the cycle it happens, and run on ``core_clk`` ungated, so that
-the link gates' enables leave the time-out out. In run r19 the time-out ran
-from a lane's register through the window comparison and across the die to
-the link gate copies, and missed their gating check by 2.09 ns at global
-route.
+   * - Group
+     - Root gate
+     - Leaf gates
+     - Clock
+   * - road lane (8)
+     - ``g_lane[i].u_root_gate``
+     - ``g_lane[i].u_clock_gate``
+     - ``core_clk``
+   * - bank read pipeline, arbiter share, calibration stage, crossbar slice (8)
+     - ``g_bank[i].u_root_gate``
+     - ``g_bank[i].u_clock_gate``
+     - ``core_clk``
+   * - road generator and dispatch
+     - ``u_road_root_gate``
+     - ``u_road_clock_gate``
+     - ``core_clk``
+   * - station merge (4)
+     - ``g_station[i].u_root_gate``
+     - ``g_station[i].u_clock_gate``
+     - ``core_clk``
+   * - link writer (4)
+     - ``g_link[i].u_root_gate``
+     - ``g_link[i].u_clock_gate``, one per fill-table row (32), open counts,
+       error counters
+     - ``core_clk``
+   * - BIST controller
+     - ``u_bist_root_gate``
+     - ``u_bist_clock_gate``
+     - ``core_clk``
+   * - BIST collars
+     - ``u_collar_root_gate``
+     - ``u_collar_clock_gate``
+     - ``core_clk``
+   * - register file configuration
+     - ``u_ahb_regs.u_config_root_gate``
+     - ``u_config_clock_gate``
+     - ``hclk``
+   * - candidate port
+     - none
+     - ``u_cand_clock_gate``
+     - ``core_clk``
+   * - link port registers (4)
+     - none
+     - ``g_link[i].u_port_clock_gate``
+     - ``core_clk``
+   * - bridge transfer registers
+     - none
+     - ``u_cdc_bridge.u_core_clock_gate``, ``u_cdc_bridge.u_hclk_clock_gate``
+     - ``core_clk``, ``hclk``
 
-The link's ready register runs on ``core_clk`` ungated as well, and the link
-gates' enables leave out the idle ready test. While the link is idle the
-ready follows the duplicate and candidate holds, which come from the read
-scheduler's comparisons against the crossing counts of all four links. In
-run r21 that path ran from a link's crossing count across the die and back
-to the link gate copies, and missed their gating check by 1.58 ns at global
-route.
+Enable timing
+^^^^^^^^^^^^^
 
-The road generator's candidate port (the samples of the port, the ready, the
-input register, the FIFO head and the candidate count, 154 registers) has a
-gate of its own, whose enable takes ``cand_valid`` from the pin. The gate of
-the road generator's other registers and the dispatch forms its enable from
-registers alone. With one gate for both (run r19), the enable ran from the
-``cand_valid`` pin through a buffer tree to 144 gate copies across the die,
-and 108 gating checks missed after the tree, by up to 1.34 ns.
+The root enable register is set while its domain's reset is asserted, so
+every clock runs in reset. Otherwise it loads the group's ``next_enable`` on
+every edge of the ungated clock. The edge that ends cycle *t* reaches a
+register behind both gates only when ``next_enable`` was high in cycle *t*-1
+and the leaf enable is high in cycle *t*. The gating is therefore correct
+when, in every cycle, the leaf enable implies the root enable register, and
+``next_enable`` must be the leaf enable of the next cycle, or a superset of
+it, formed in the present cycle.
 
-In run r15 the idle run's standard cells drew 36.88 mW against 92.4 mW in
-the virus run, about 40%, and 29.20 mW of the idle figure is clock power.
-The gate copies of that run sat at the leaves, 2,232 of them, so the whole
-tree above them toggled in idle.
+A register behind a leaf gate changes only in a cycle that its gate opens,
+so the present leaf enable covers activity that continues. Activity that
+starts is covered by the next state of the registers outside the group that
+start it:
 
-Before the clock tree is built, each gate's registers are split by placement
-into clusters of at most 8 registers within 100 um, and the clusters into
-groups of at most 8 within 300 um. Each group gets its own copy of the gate
-at the group's centre, with an ``sg13g2_buf_8`` beside it that drives one
-``sg13g2_buf_4`` per cluster. Every copy takes the same clock, enable and
-test enable, so the function is unchanged. Registers on no gate (the
-synchronizers, the bridge and the reset stages) are grouped the same way
-behind copies of a gate whose enable is tied high. Every register then sits
-behind the same three cells, and the trees built from the clock ports balance
-only gate copies.
+.. list-table::
+   :header-rows: 1
 
-The limits come from earlier runs. A single gate for the road generator
-(4,514 registers) was reached 2.3 ns before its registers, because the tree
-below it spanned a millimetre, and its enable missed the gating check by
-2.2 ns (run r14). Copies driving seven registers with no buffer (run r15)
-gave 548 ps of clock-pin slew at the typical corner against the 150 ps that
-sign-off allows. Copies of 64 registers with no bound on extent put one group
-across two banks, whose registers were clocked 1.3 ns after the rest (r18
-trial).
+   * - Group
+     - ``next_enable`` beside the present leaf enable
+     - Levels
+   * - road lane
+     - the road of stage 3 waiting for its decision, a dispatch, or a
+       queued road of the lane's station; words in the crossbar registers
+     - 4
+   * - bank
+     - the station's lanes still walking this tube group, the lane wake-up
+       above, and a calibration write of the bridge to this RAM
+     - 5
+   * - road generator and dispatch
+     - the take of a candidate (``cand_valid`` and ``cand_ready``)
+     - 4, 2 from the pin
+   * - station merge
+     - each lane's result valid, or a lane busy with both walks done
+     - 4
+   * - link writer
+     - exactly the take of a link word, a hit word, or a misordered marker
+     - 5, 2 from the pin
+   * - BIST controller, collars
+     - the synchronized mode and start edge, a run in progress
+     - 2
+   * - register file configuration
+     - a pending write, or an AHB write in its address phase
+     - 2
 
-With these copies run r21 had 528 gate copies and 2,841 leaf buffers, 93 ps
-of clock-pin slew at the typical corner, and an idle ratio of 24.36% (20.61
-mW against 84.60 mW, 12.99 mW of the idle figure in the clock tree). The
-tree from the root down to the gate copies and their drivers still toggles
-in idle, and the ceiling of 15% is not met.
+Registers that take an input pin in the cycle it arrives cannot be behind a
+root gate, because their wake-up would need the pin a cycle early. The
+candidate port and the link writers' port registers (crossing count, started
+flag and word, 42 registers a link) therefore sit on leaf gates directly on
+``core_clk``, and the root-gated part of those units acts from the cycle
+after the take. The take of a candidate or of a link word is then the only
+pin term of any ``next_enable``. The BIST pins are synchronized on the free
+clock and pass one more register, so the root gate opens a cycle before the
+sequencer sees the mode, and a BIST run takes 10,254 cycles.
 
-On the placed design of run r17, the tree of the r18 trial has 501 copies and
-2,793 leaf buffers. The registers' clock arrivals at the slow corner, as
-estimated after the tree, span 3.75 to 4.44 ns on ``core_clk`` (5th to 95th
-percentile 3.91 to 4.26 ns), against 2.63 to 5.11 ns in r17, and 1.58 to
-1.91 ns on ``hclk``. The idle ratio of this tree has not been measured.
+The root enable register is clocked from the trunk, about 2 ns before the
+leaf registers at the slow corner, and its gate beside it has nearly the
+whole period for its gating check. A ``next_enable`` path starts at a leaf
+register and can cross 2 mm of the die, which leaves about 4 ns for its
+logic at the slow corner, and no ``next_enable`` is deeper than five gate
+levels. An RTL assertion for each group checks, on the ungated clock in
+every cycle out of reset, that the leaf enable implies the root enable
+register. In the ``virus`` run the root gates are open in 62 to 69% of
+cycles, within about 0.5% of their leaf gates' edges (the merges' within
+20%). In the ``idle`` run only the link writers' root gates open, in 25.6%
+of cycles; every other root gate opens only in the first cycle after reset.
+
+Finer gates
+^^^^^^^^^^^
+
+Below its root gate each link writer gates its storage by row. The fill
+table has one gate for each row, which clocks the row's fill counts in both
+banks (10 registers) with its two open-row bits and its opened bit. It opens
+when a marker clears the row or leaves it, and when a hit may be written to
+it, so a marker clocks two rows and a hit one. The open crossing's counts (10
+registers) have a gate that opens for a hit that may be written and for a
+marker while a count is not zero, and the three error counters (48 registers)
+share a gate that opens on any of their events. These enables are formed from
+the writer's own registers and leave out the lanes' time-out, which arrives
+late from across the die: a hit dropped by a time-out in its own cycle still
+clocks its row, and the data enables hold the row's contents. All of them lie
+inside the writer's leaf enable (the registered word and the event
+registers), so the root gate's assertion covers them, and RTL assertions
+check on the ungated clock that no register of these groups loads while its
+gate is closed.
+
+The bridge has one gate on each clock. On ``hclk`` it clocks the send
+registers (kind, address and data) and the returned read data when a
+transfer is taken or its read data returns. On ``core_clk`` it clocks the
+capture registers, the configuration copy and the status read data in the
+cycle of a capture, a configuration write or a status read. The write mask
+comes from ``hclk``, so it selects the configuration registers through their
+data enables and is kept off the gating check.
+
+Registers on no gate
+^^^^^^^^^^^^^^^^^^^^
+
+These registers run in idle on the ungated clocks: the 27 root enable
+registers on ``core_clk`` and one on ``hclk``, the link writers' late-hit
+cutoff registers (the cutoff, its valid flag, the held late test and the
+time-out flag, 11 a link), their ready and word-valid registers, the
+synchronizers (core reset 3, bridge request 2, BIST pins 4), the BIST pin
+registers, and the bridge's handshake flags and state machines (20 registers
+on ``core_clk``, 16 on ``hclk``). The cutoff registers take the lanes'
+time-out in the cycle it happens, which arrives late from lanes across the
+die, and the ready follows the duplicate and candidate holds from the read
+scheduler, so neither may wait for a gate.
 
 SRAM clocking
 ~~~~~~~~~~~~~
@@ -914,7 +1041,7 @@ database, which the scan shift simulation reads.
 Memory BIST runs March C- on all 16 SRAMs at once at ``core_clk``, port A and
 then port B of each bank, through the macros' BIST pins. March C- makes 10
 accesses per word, 5,120 per port of a 512-word RAM, so a bank takes 10,240
-cycles plus its entry, exit and flush. A run takes 10,253 cycles from the
+cycles plus its entry, exit and flush. A run takes 10,254 cycles from the
 start edge to ``bist_done``. Each collar registers each port's read data
 beside the RAM and compares it a cycle later, so the 6.6 ns read does not
 feed the compare tree. The sequencer adds a flush state before it reads the

@@ -140,3 +140,18 @@ testbench run `latency_full`, in which the first hit with a full history
 left in cycle 19 against the requirement of 16). It costs about 11,600 logic
 cells and raises the routed utilization on the fixed outline by about one
 point.
+Every gated group has a root gate near the clock root with a registered
+enable formed a cycle ahead, the link writers' and candidate port's pin
+registers sit on gates of their own on the ungated clock, the link writers'
+fill table, open counts and error counters have gates of their own, and the
+bridge's transfer registers are gated on both clocks (reason: the idle ratio
+of run r26, 24.02% against 15%, with 12.84 mW of the idle power in the clock
+tree above 515 gate copies, 4.57 mW in the link writers' registers and
+1.63 mW in the bridge's).
+The road generator's first stage leaves its gain products as sum and carry
+rows, added in the second stage (reason: run r26's sign-off timing report,
+whose worst setup paths ran from the head register through the products,
+22 logic levels, -0.437 ns).
+Each station merge has a skid register behind its output register, so that
+`segS_ready` reaches no lane FIFO (reason: the same report, whose paths from
+`seg3_ready` ran into the merge and the lanes' FIFO counts).
