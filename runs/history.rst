@@ -202,6 +202,63 @@ bad input: a port constraint file with no driving cell on all inputs
 constraints (FLW-0073). The models were not read at chip level, since no
 chip exists in this repository.
 
+Clock gates at the leaves (r14 to r26)
+--------------------------------------
+
+Until the root gates, every gate of the RTL was copied at its registers and
+hung on the tree from the clock ports, so the whole tree above the copies ran
+in idle. These runs set the copies' limits and the enables as they stand.
+
+The link writers' late-hit cutoff registers (the cutoff, its valid flag, the
+held late test and the time-out flag, 11 registers a link) take the lanes'
+time-out in the cycle it happens, and run on ``core_clk`` ungated, so that
+the link gates' enables leave the time-out out. In run r19 the time-out ran
+from a lane's register through the window comparison and across the die to
+the link gate copies, and missed their gating check by 2.09 ns at global
+route.
+
+The link's ready register runs on ``core_clk`` ungated as well, and the link
+gates' enables leave out the idle ready test. While the link is idle the
+ready follows the duplicate and candidate holds, which come from the read
+scheduler's comparisons against the crossing counts of all four links. In
+run r21 that path ran from a link's crossing count across the die and back
+to the link gate copies, and missed their gating check by 1.58 ns at global
+route.
+
+The road generator's candidate port (the samples of the port, the ready, the
+input register, the FIFO head and the candidate count, 154 registers) has a
+gate of its own, whose enable takes ``cand_valid`` from the pin. The gate of
+the road generator's other registers and the dispatch forms its enable from
+registers alone. With one gate for both (run r19), the enable ran from the
+``cand_valid`` pin through a buffer tree to 144 gate copies across the die,
+and 108 gating checks missed after the tree, by up to 1.34 ns.
+
+In run r15 the idle run's standard cells drew 36.88 mW against 92.4 mW in
+the virus run, about 40%, and 29.20 mW of the idle figure is clock power.
+The gate copies of that run sat at the leaves, 2,232 of them, so the whole
+tree above them toggled in idle.
+
+The limits come from earlier runs. A single gate for the road generator
+(4,514 registers) was reached 2.3 ns before its registers, because the tree
+below it spanned a millimetre, and its enable missed the gating check by
+2.2 ns (run r14). Copies driving seven registers with no buffer (run r15)
+gave 548 ps of clock-pin slew at the typical corner against the 150 ps that
+sign-off allows. Copies of 64 registers with no bound on extent put one group
+across two banks, whose registers were clocked 1.3 ns after the rest (r18
+trial).
+
+With these copies run r21 had 528 gate copies and 2,841 leaf buffers, 93 ps
+of clock-pin slew at the typical corner, and an idle ratio of 24.36% (20.61
+mW against 84.60 mW, 12.99 mW of the idle figure in the clock tree). The
+tree from the root down to the gate copies and their drivers still toggles
+in idle, and the ceiling of 15% is not met.
+
+On the placed design of run r17, the tree of the r18 trial has 501 copies and
+2,793 leaf buffers. The registers' clock arrivals at the slow corner, as
+estimated after the tree, span 3.75 to 4.44 ns on ``core_clk`` (5th to 95th
+percentile 3.91 to 4.26 ns), against 2.63 to 5.11 ns in r17, and 1.58 to
+1.91 ns on ``hclk``. The idle ratio of this tree has not been measured.
+
 Figures for the record check
 ----------------------------
 
