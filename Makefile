@@ -63,7 +63,7 @@ $(FLOORPLAN_DB): build/floorplan/inputs.sha
 
 # global placement, electrical repair and legalization
 build/gplace/inputs.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/gplace.tcl,$(FUNC_SDC) $(call settings,placement))
+	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/gplace.tcl flow/ties.tcl,$(FUNC_SDC) $(call settings,placement))
 
 $(GPLACE_DB): build/gplace/inputs.sha
 	SDC=$(FUNC_SDC) $(OPENROAD) -log build/gplace/gplace.log flow/gplace.tcl

@@ -77,6 +77,12 @@ set timing_driven 0
 set place_dont_use {sg13g2_buf_1}
 # long wires split for slew, such as the BIST address bus across the SRAM rows
 set max_wire_length 800
+# Tie cells are shared after global placement, at most tie_fanout pins on one
+# (the kit's fanout limit) within a square of tie_span um. A static net needs
+# no drive, and at this span a tie net holds far less metal than the
+# antenna rule allows a single flip-flop reset gate (about 300 um of Metal2).
+set tie_fanout 8
+set tie_span 40.0
 set setup_margin 0.05
 set repair_passes 10
 set routing_layers Metal2-TopMetal1

@@ -18,6 +18,9 @@ link_design $design
 read_sdc $::env(SDC)
 
 # buffers from abc, tie fanout
+# Each tie pin gets its own tie cell here, since nothing is placed yet. Global
+# placement puts each one beside its pin, and the tie cells are then shared
+# by placement before legalization.
 remove_buffers
 repair_tie_fanout -separation $tie_separation [get_lib_pins */[join $tie_low /]]
 repair_tie_fanout -separation $tie_separation [get_lib_pins */[join $tie_high /]]

@@ -25,6 +25,9 @@ if {$timing_driven} {
 }
 global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$placement_args
 
+# tie cells shared by placement
+source flow/ties.tcl
+
 estimate_parasitics -placement
 
 # electrical repair and port buffers
