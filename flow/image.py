@@ -1,56 +1,126 @@
 import os
 import struct
 import zlib
+
 import klayout.db as db
-import klayout.lay as lay
+import numpy
 
 platform = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
 sram = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef")
 lefs = [f"{platform}/lef/sg13g2_tech.lef", f"{platform}/lef/sg13g2_stdcell.lef",
         f"{sram}/RM_IHPSG13_2P_512x32_c2_bm_bist.lef", f"{sram}/RM_IHPSG13_1P_512x16_c2_bm_bist.lef"]
+# um per pixel, and the window over which cell area is averaged: 80 um wide
+# and twenty cell rows high, so that the rows don't show as stripes
+PIXEL_UM = 5.0
+ROW_UM = 3.78
+WINDOW_UM = 80.0
+WINDOW_ROWS = 20
 
+# Cells, macros and port pins only: the nets and the power grid are not read,
+# so that the grid's straps can't hide the placement.
 options = db.LoadLayoutOptions()
+options.warn_level = 0
 lefdef = options.lefdef_config
 lefdef.macro_resolution_mode = 1
 lefdef.lef_files = lefs
 lefdef.read_lef_with_def = False
 lefdef.produce_cell_outlines = True
+lefdef.produce_routing = False
+lefdef.produce_special_routing = False
+lefdef.produce_via_geometry = False
+lefdef.produce_fills = False
+layout = db.Layout()
+layout.read(os.environ["DEF"], options)
+top = layout.top_cell()
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.load_layout(os.environ["DEF"], options, True)
-view.max_hier()
+die = top.dbbox()
+width = int(numpy.ceil(die.width() / PIXEL_UM))
+height = int(numpy.ceil(die.height() / PIXEL_UM))
 
-# outlines of cells and macros, the upper grid and the signal pins
-styles = {"Metal5": (0xf0e2b0, 0), "OUTLINE": (0x505050, 0), "TopMetal1": (0x4080e0, 1),
-          "Metal2.PIN": (0xe01010, 0), "Metal3.PIN": (0xe01010, 0)}
-layout = view.cellview(0).layout()
-names = {layout.get_info(index).name: layout.get_info(index) for index in layout.layer_indexes()}
-view.clear_layers()
-# the die outline would hide everything
-layout.top_cell().shapes(layout.find_layer(names["OUTLINE"])).clear()
-for name, (colour, dither) in styles.items():
-    if name not in names:
+
+def pixel_range(low, high, size):
+    first = int(numpy.clip(numpy.floor(low / PIXEL_UM), 0, size - 1))
+    last = int(numpy.clip(numpy.ceil(high / PIXEL_UM), first + 1, size))
+    return first, last
+
+
+# standard-cell area by cell row and um, filler and decap cells left out
+columns, bottoms, areas = [], [], []
+macros = []
+for instance in top.each_inst():
+    name = instance.cell.name
+    box = instance.dbbox().moved(-die.left, -die.bottom)
+    if name.startswith("RM_IHPSG13"):
+        macros.append(box)
+    elif not name.startswith(("sg13g2_fill", "sg13g2_decap")):
+        columns.append(box.center().x)
+        bottoms.append(box.bottom)
+        areas.append(box.area())
+bottoms = numpy.array(bottoms)
+offset = float(numpy.min(bottoms)) % ROW_UM
+grid_width = int(numpy.ceil(die.width()))
+grid_rows = int(numpy.ceil(die.height() / ROW_UM))
+area = numpy.zeros((grid_rows, grid_width))
+numpy.add.at(area, (numpy.clip(numpy.round((bottoms - offset) / ROW_UM).astype(int), 0, grid_rows - 1),
+                    numpy.clip(numpy.array(columns).astype(int), 0, grid_width - 1)),
+             areas)
+
+# density over the window around each pixel's centre
+sums = numpy.zeros((grid_rows + 1, grid_width + 1))
+sums[1:, 1:] = area.cumsum(0).cumsum(1)
+centres_y = (numpy.arange(height) + 0.5) * PIXEL_UM
+centres_x = (numpy.arange(width) + 0.5) * PIXEL_UM
+low_rows = numpy.clip(numpy.round((centres_y - offset) / ROW_UM).astype(int) - WINDOW_ROWS // 2, 0, grid_rows)
+high_rows = numpy.clip(low_rows + WINDOW_ROWS, 0, grid_rows)
+low_columns = numpy.clip((centres_x - WINDOW_UM / 2).astype(int), 0, grid_width)
+high_columns = numpy.clip((centres_x + WINDOW_UM / 2).astype(int), 0, grid_width)
+window = (sums[numpy.ix_(high_rows, high_columns)] - sums[numpy.ix_(low_rows, high_columns)]
+          - sums[numpy.ix_(high_rows, low_columns)] + sums[numpy.ix_(low_rows, low_columns)])
+density = numpy.clip(window / (WINDOW_UM * WINDOW_ROWS * ROW_UM), 0.0, 1.0)
+
+# white for no cells to dark grey at full rows
+grey = 255 - density * 200
+pixels = numpy.repeat(grey[:, :, None], 3, axis=2)
+
+# SRAMs in pale blue with a dark edge
+for box in macros:
+    left, right = pixel_range(box.left, box.right, width)
+    bottom, top_row = pixel_range(box.bottom, box.top, height)
+    pixels[bottom:top_row, left:right] = (196, 214, 240)
+    pixels[bottom:top_row, [left, right - 1]] = (40, 70, 140)
+    pixels[[bottom, top_row - 1], left:right] = (40, 70, 140)
+
+# signal pins in red and supply pins in black, a pixel wider than drawn
+for index in layout.layer_indexes():
+    name = layout.get_info(index).name
+    if not name.endswith(".PIN"):
         continue
-    info = names[name]
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{info.layer}/{info.datatype}@1"
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = dither
-    view.insert_layer(view.end_layers(), properties)
-view.zoom_fit()
-box = layout.top_cell().dbbox()
-view.save_image(os.environ["IMAGE"], round(700 * box.width() / box.height()), 700)
+    colour = (0, 0, 0) if name.startswith("TopMetal") else (220, 20, 20)
+    for shape in top.shapes(index).each():
+        box = shape.dbbox().moved(-die.left, -die.bottom)
+        left, right = pixel_range(box.left, box.right, width)
+        bottom, top_row = pixel_range(box.bottom, box.top, height)
+        pixels[max(bottom - 1, 0):top_row + 1, max(left - 1, 0):right + 1] = colour
 
-# mark the picture as generated, in a text chunk after the header
-with open(os.environ["IMAGE"], "rb") as stream:
-    png = stream.read()
+# die edge
+pixels[:, [0, -1]] = (80, 80, 80)
+pixels[[0, -1], :] = (80, 80, 80)
+
+# north up, marked as generated in a text chunk after the header
+pixels = pixels[::-1].astype(numpy.uint8)
+raw = b"".join(b"\0" + pixels[row].tobytes() for row in range(height))
 source = os.environ.get("IMAGE_SOURCE", "the placed DEF")
-text = f"Comment\0Generated by make from {source}; do not edit.".encode()
-chunk = b"tEXt" + text
-chunk = struct.pack(">I", len(text)) + chunk + struct.pack(">I", zlib.crc32(chunk))
+comment = f"Comment\0Generated by make from {source}; do not edit.".encode()
+
+
+def chunk(kind, data):
+    body = kind + data
+    return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body))
+
+
 with open(os.environ["IMAGE"], "wb") as stream:
-    stream.write(png[:33] + chunk + png[33:])
+    stream.write(b"\x89PNG\r\n\x1a\n")
+    stream.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    stream.write(chunk(b"tEXt", comment))
+    stream.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+    stream.write(chunk(b"IEND", b""))
