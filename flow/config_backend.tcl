@@ -100,6 +100,8 @@ set global_repair_hold_margin 0.08
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30
+# SRAM inputs that get a diode before routing
+set sram_antenna_pins *ADDR*
 # rounds of diodes and rerouting after detailed routing; r17's two rounds
 # took the nets over the ratio from 120 to 5 to 1, so a third round follows
 set route_antenna_rounds 3

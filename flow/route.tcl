@@ -17,47 +17,38 @@ unset_case_analysis [get_ports $test_ports]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-# The SRAM abstracts carry no antenna figures, so check_antennas can't judge
-# nets that cross their edges. Each SRAM input and each gate that an SRAM
-# drives gets a diode beside it before routing.
+# Diodes at the SRAM address inputs before routing. check_antennas judges
+# the nets into the SRAMs by their LEFs, but leaves out the ratio that an
+# input already has inside the macro. The address inputs state up to 82
+# there, more than the 60 that the repair's margin keeps under the limit of
+# 200. The other inputs state 24 or less and every output has diffusion, so
+# their nets are left to the repair.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
-proc add_diode {net x y} {
-  global block diode_master diodes
-  set diode [odb::dbInst_create $block $diode_master macro_antenna_$diodes]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr diodes
-}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set macro_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
-        set y [expr {[$macro_box yMin] - round(4 * $dbu)}]
-      } else {
-        set y [$macro_box yMax]
-      }
-      add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        set load_inst [$load getInst]
-        if {![$load isInputSignal] || [[$load_inst getMaster] isBlock]} continue
-        lassign [$load_inst getLocation] x y
-        add_diode $net $x $y
-      }
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    if {![string match $sram_antenna_pins [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
+      set y [expr {[$macro_box yMin] - round(4 * $dbu)}]
+    } else {
+      set y [$macro_box yMax]
     }
+    set diode [odb::dbInst_create $block $diode_master macro_antenna_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
   }
 }
-puts "antenna diodes at the SRAMs: $diodes"
+puts "antenna diodes at the SRAM address inputs: $diodes"
 detailed_placement
 check_placement -verbose
 global_connect
