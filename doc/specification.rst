@@ -622,6 +622,41 @@ time-out in the cycle it happens, which arrives late from lanes across the
 die, and the ready follows the duplicate and candidate holds from the read
 scheduler, so neither may wait for a gate.
 
+Gate copies
+^^^^^^^^^^^
+
+Before the clock tree is built, each leaf gate's registers are split by
+placement into clusters of at most 8 registers within 100 um, and the
+clusters into groups of at most 8 within 300 um. Each group gets its own copy
+of the gate at the group's centre, with an ``sg13g2_buf_8`` beside it that
+drives one ``sg13g2_buf_4`` per cluster. Every copy takes the same clock,
+enable and test enable, so the function is unchanged. Registers on no gate
+are grouped the same way behind copies of a gate whose enable is tied high,
+so every register sits behind the same three cells. A root gate is never
+copied, since its copies would only repeat the trunk that it stops.
+
+The root gates stand in a table in the spine gap through rows B and C, on
+the spine's centre line, each on a row of its own with its drive buffer, its
+enable logic and its enable register, fixed before the tree is built. The
+groups whose gates lie furthest west take the west column, the others the
+east one, and each column runs from north to south in the order of the
+groups' centres, so that every subtree leaves the table on its own side.
+Each clock port feeds two ``sg13g2_buf_16`` in the table's middle: one for
+the root gates, and one that spreads the ungated clock to the tied-on and
+candidate-port copies and to the enable registers
+(``flow/root_gates.tcl``).
+
+TritonCTS builds each given net as a tree of its own and counts a gate's
+clock pin as a register's, so it balances no tree against another. The
+tree stage therefore measures each group's register clock arrival at the
+slow corner and puts delay cells (``sg13g2_buf_2`` and the
+``sg13g2_dlygate4sd`` cells) between an early group's root gate and its
+drive buffer, where they stop with the group in idle, until every group
+lies within 0.05 ns of the latest (``flow/clock_balance.tcl``). The same
+script bounds the clock buffers of drive 8 and 16 within 200 um of the
+root to four in any 50 um bin, so that they do not gather where the virus
+run loads the grid hardest.
+
 SRAM clocking
 ~~~~~~~~~~~~~
 

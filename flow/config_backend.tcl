@@ -33,8 +33,29 @@ set cts_cluster_diameter 60
 # at 100 um the tree was 45 buffers deep and 6.4 ns long at the slow corner
 set cts_buffer_distance 200
 set clock_trunk_repeater_distance 300
+# no load below a gate copy further than this (um) along the wire from its
+# driver, so that repair_clock_nets puts no repeater there
+set gate_trunk_length 250
 set clock_ports {core_clk hclk}
 set test_ports {test_mode scan_en bist_mode}
+# the root table: slot rows apart (cell rows), the middle channel for the
+# root buffers and the space between cells (um)
+set root_buffer sg13g2_buf_16
+set root_slot_rows 5
+set root_channel_width 30.0
+set root_cell_gap 0.96
+# latency balancing (ns): delay cells with their delay at the slow corner
+# on a light load, shortest first
+set balance_tolerance 0.05
+set balance_rounds 10
+set balance_delays {sg13g2_buf_2 0.13 sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd3_1 0.61}
+# Clock buffers of drive 8 and 16 around the root, for the virus run's IR
+# drop there: at most this many in a bin of this size (um) within the
+# window (um either way). The table's slot pitch of 5 rows (18.9 um) keeps
+# its own drive buffers at 3 a column in a bin.
+set root_area_window 200.0
+set root_area_bin 50.0
+set root_area_bin_buffers 4
 
 # SRAM clocks
 set sram_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}

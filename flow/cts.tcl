@@ -54,10 +54,13 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins held off the tree: [llength $sram_clock_terms]"
 
 source flow/gate_clone.tcl
-set root_nets [lmap port_name $clock_ports {[[$block findBTerm $port_name] getNet] getName}]
+source flow/root_gates.tcl
 
-# clock trees
-clock_tree_synthesis -clk_nets $root_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
+# Clock trees: from each root's buffers to the root gates and to the ungated
+# copies, and from each root gate to its leaf copies. The root gates are
+# fixed, which keeps TritonCTS from cloning them.
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
+  -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance
@@ -67,15 +70,20 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# clock root
+# clock root: the trunk's last repeater
 foreach port_name $clock_ports {
-  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
+  set trunk [[[$block findInst ${port_name}_root_gates] findITerm A] getNet]
+  foreach iterm [$trunk getITerms] {
+    if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
-    puts [format "%s root %s (%s) at %.1f %.1f um" $port_name [$inst getName] [[$inst getMaster] getName] \
+    puts [format "%s trunk ends at %s (%s) at %.1f %.1f um" $port_name [$inst getName] [[$inst getMaster] getName] \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }
+
+source flow/clock_balance.tcl
+latency_table "after balancing"
 
 # The SRAM clock pins are clocked early at the slow corner to cover their long
 # input hold. Each SRAM gets its own buffer beside its clock pins, fed by a
@@ -122,7 +130,9 @@ set register_latency [expr {$register_latency / [llength $core_sinks]}]
 set sram_target [expr {$register_latency - $sram_clock_early}]
 puts [format "core_clk mean register latency %.3f ns, SRAM clock target %.3f ns" $register_latency $sram_target]
 
-# taps: nets of the core_clk tree above its clock gates
+# Taps: the nets of core_clk's trunk, up to the root's buffers. Taps in the
+# balanced trees below them (r26's way) slowed the branches that they loaded:
+# a tied-on register's clock went from 5.08 to 6.03 ns in a trial.
 set taps {}
 set frontier [list $core_clock_net]
 while {$frontier ne {}} {
@@ -131,6 +141,7 @@ while {$frontier ne {}} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      if {[string match core_clk_root_* [$inst getName]]} continue
       set output [cell_term $inst OUTPUT]
       # dummy loads from latency balancing drive nothing
       if {[$output getNet] eq "NULL"} continue
@@ -295,4 +306,20 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 unset_case_analysis [get_ports $test_ports]
 report_worst_slack -min -digits 3
+latency_table "after repair"
+
+# slowest register clock pin, at the slow corner
+set worst_slew 0.0
+set worst_pin {}
+foreach family [balance_families] {
+  foreach iterm [lindex $family 2] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+puts [format "register clock-pin slew at most %.3f ns at the slow corner (%s)" $worst_slew $worst_pin]
 write_db $out/$design.odb

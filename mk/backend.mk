@@ -27,7 +27,7 @@ views: $(VIEWS)
 
 # clock tree and timing repair
 build/cts/inputs.sha: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(PORTS_SDC) flow/cts.tcl flow/gate_clone.tcl flow/chains.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,clock SRAM timing))
+	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(PORTS_SDC) flow/cts.tcl flow/gate_clone.tcl flow/root_gates.tcl flow/clock_balance.tcl flow/chains.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,clock SRAM timing))
 
 $(CTS_DB): build/cts/inputs.sha
 	DB=$(PLACE_DB) OUT=build/cts SDC=$(FUNC_SDC) $(OPENROAD) -log build/cts/cts.log flow/cts.tcl
@@ -123,3 +123,15 @@ $(FINAL_IMAGE): build/final/image.sha
 outline: build/route/outline.txt
 build/route/outline.txt: $(ROUTE_DB) flow/outline.tcl
 	DB=$(ROUTE_DB) OUT=$@ $(OPENROAD) -log build/route/outline.log flow/outline.tcl
+
+# Clock-network power of a tree database on the clock activity of the last
+# sign-off's power runs (flow/clock_power.tcl says what it counts).
+CLOCK_POWER_DB ?= $(CTS_DB)
+CLOCK_POWER_OUT ?= build/cts/clock_power.txt
+IDLE_ACTIVITY ?= build/idle_ratio/idle/activity/activity.tcl
+VIRUS_ACTIVITY ?= build/signoff/$(DESIGN)/activity/activity.tcl
+.PHONY: clock-power
+clock-power: $(CLOCK_POWER_DB)
+	@mkdir -p $(dir $(CLOCK_POWER_OUT))
+	DB=$(CLOCK_POWER_DB) SDC=$(FUNC_SDC) OUT=$(CLOCK_POWER_OUT) ACTIVITY="idle=$(IDLE_ACTIVITY) virus=$(VIRUS_ACTIVITY)" \
+	  $(OPENROAD) -log $(basename $(CLOCK_POWER_OUT)).log flow/clock_power.tcl

@@ -1,0 +1,78 @@
+t30: root clock gates and the RTL timing fixes, judged after the tree
+=====================================================================
+
+Trial t30 ran ``make synth floorplan gplace place`` (10 threads) and
+``make cts`` (12 threads) on the merged RTL and flow of this commit's parent
+work: root gates with registered enables above every gated group, the link
+writers' and bridge's finer gates, the road generator's first stage in sum
+and carry rows, the merge units' skid registers, tie cells shared by
+placement, antenna diodes before routing only at the SRAM address inputs,
+and the tree stage's root table and latency balancing. It stopped after the
+tree; nothing was routed and no power or sign-off check ran.
+
+Size and placement
+------------------
+
+Synthesis gives 96,110 logic cells (size 96,126 with the SRAMs; r26:
+94,558). The shared tie cells take the placed design from 16,661 tie-high
+cells to 3,165 (8 pins a cell at most, the farthest pin 39.3 um away) and
+272 tie-low pins to 104 cells. Placement timing reads -0.845 ns, -1.74 ns in
+all, on the duplicate test's second stage (``u_read_sched.size_q`` to
+``dup_found_q``), whose wires across the spine carry weak gates (an
+``sg13g2_a221oi_1`` into 49 fF, 1.0 ns of slew).
+
+The tree
+--------
+
+The tree stage made 542 gate copies and 2,996 leaf buffers. The 27 root
+enable registers are clocked at 2.61 to 2.68 ns at the slow corner, about
+1.7 ns before the registers they gate, whose group means lie between 4.12
+and 4.45 ns::
+
+  group                                        registers     min    mean     max
+  u_cand_clock_gate.u_cell (core_clk)             154   4.005   4.228   4.437
+  core_clk_balance_gate (core_clk)                 82   3.959   4.327   4.554
+  enable registers (core_clk)                      27   2.608   2.641   2.678
+  g_lane\[5\].u_root_gate                         821   3.952   4.314   4.693
+  u_road_root_gate                               4530   4.135   4.387   4.577
+  u_collar_root_gate                              660   4.053   4.367   4.582
+
+The candidate port's registers, which launched r26's worst paths 0.9 ns
+after the first-stage registers, now have a mean 0.16 ns before the road
+generator's. The highest register clock-pin slew is 133 ps at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree, slow corner (the tree stage's own estimate)
+     - r25 and r26 (one tree database)
+     - t30
+   * - worst setup slack
+     - -0.590 ns
+     - -0.784 ns
+   * - worst hold slack
+     - +0.036 ns
+     - +0.041 ns
+   * - road generator head to stage 1
+     - among the worst (-0.437 ns routed in r26)
+     - not among the failing paths
+
+The per-mode reports of ``make cts`` read setup -0.727 ns in func (6.1 ns
+in all) and -0.513 ns in bist at the slow corner, and hold +0.021 ns at the
+fast corner.
+
+The worst path now runs from ``link0_valid`` to the link writer's
+``ready_q``, a register on the ungated clock that the tree reaches at
+3.61 ns, about 0.7 ns before the mean arrival from which the port budgets
+count, so the input loses that much. The ungated registers of the spread net
+need the same balancing as the gated groups. Next come the duplicate test's
+second stage (-0.513 ns) and the crossbar's late data into lane 6
+(-0.30 ns).
+
+Not checked
+-----------
+
+Global and detailed routing, the ECO, the sign-off, the idle ratio and the
+hot-spot analysis did not run on this design. The idle power was not
+measured, so the aim of 12% is not yet shown.
