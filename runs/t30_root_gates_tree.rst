@@ -74,5 +74,9 @@ Not checked
 -----------
 
 Global and detailed routing, the ECO, the sign-off, the idle ratio and the
-hot-spot analysis did not run on this design. The idle power was not
+hot-spot analysis did not run on this design. ``make clock-power`` on the
+tree database, with r26's idle and virus activity, stopped (FLW-0060: no
+rate for ``u_cdc_bridge.u_core_clock_gate.u_cell_copy_12``), because r26's
+netlist has none of the bridge's and link writers' new gates; the estimate
+needs activity from a run of this design. The idle power was not
 measured, so the aim of 12% is not yet shown.

@@ -26,16 +26,26 @@ testbench, coverage, mutants, size and the rate and latency goals. Of the
 project's own checks, the scan shift simulation and the four-state reset
 simulation passed.
 
-These misses stand in `signoff/pending`:
+These misses stand in `signoff/pending`, or are open without a listed row:
 
 | Item | Figure in r26 | Limit |
 |---|---|---|
 | Setup at the slow corner, func and bist | -0.437 ns, 14 endpoints in func, 11 in bist | 0 |
 | Idle standard-cell power (own check) | 24.02% of full load | 15% |
-| Utilization (own check of the placed design) | 53.2% routed, 50.7% placed | 52% routed |
+| Utilization, routed | 53.2% routed (r26) | 52% routed |
 
-The second ECO pass, now the finish's default, took setup to -0.076 ns on 6
-endpoints in trial t29 on r26's ECO database. No `make signoff` has run it yet.
+**The figures above and in the table below are r26's, whose RTL and tree
+are no longer the committed ones.** Since r26 every gated group has a root
+clock gate with a registered enable, the link writers and the bridge have
+finer gates, the road generator's first stage and the merge units changed
+for timing, tie cells are shared and the tree balances the gated groups
+(RTL freeze, below). Trial t30 (`runs/t30_root_gates_tree.rst`) took this
+design through the tree only: setup -0.727 ns in func and -0.513 ns in bist
+after the tree, hold +0.021 ns, the placed design at 50.0% (inside the
+window for a routed 52%, so CI's check now passes). It has not been
+routed, and neither its idle ratio nor its routed utilization is measured.
+The next `make signoff` from a clean clone decides them.
+
 The Marsica-HX run history in `runs/` gives the course of the runs, and
 each run that decided something has its own record there.
 
@@ -86,8 +96,7 @@ placement (which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, the check of the placed design against the
 floorplan and scan targets, the same check on a database with a planted
-fault, which must fail, and the memory BIST fault test. The placed design's
-utilization reads OPEN there, as listed in `signoff/pending`.
+fault, which must fail, and the memory BIST fault test.
 
 The whole sign-off, from a clean checkout, takes hours:
 
