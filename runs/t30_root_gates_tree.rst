@@ -80,3 +80,19 @@ rate for ``u_cdc_bridge.u_core_clock_gate.u_cell_copy_12``), because r26's
 netlist has none of the bridge's and link writers' new gates; the estimate
 needs activity from a run of this design. The idle power was not
 measured, so the aim of 12% is not yet shown.
+
+Bench, coverage and mutants
+---------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the merged RTL
+passed: the bench 16 of 16 items (45 cycles per candidate, first hit 14 and
+16 cycles), coverage 3 of 3, mutants 2 of 2. Five mutants survived:
+
+- 11, a fill-row gate's test enable stuck at 1, which only costs power,
+- 17, ``A_BIST_CLK`` of a calibration RAM inverted,
+- 30, ``marker`` stuck at 1 in the fill table's clear (new with the row
+  gates, whose enable makes the term redundant; not proven equivalent),
+- 94, ``resend_pending`` in the register file,
+- 99, ``cal_issued_q`` in the read scheduler not reset.
+
+Survivor 30 is new; the others stood before. None has a better test yet.
