@@ -81,4 +81,4 @@ r26,2026-12-23,a1cf3dd,signoff/func,,,,,,,"first sign-off killed by the out-of-m
 r26,2026-12-23,a46ec5f,signoff/func,-0.437,-1.443,0.021,,0,2346161,"SIGNOFF OPEN, 28 passed; open: slack (setup -0.437 ns, 14 endpoints in func, 11 in bist, listed); hold +0.021 ns at the fast corner, port skew 0.466 ns, DRC, LVS, antennas, electrical, IR 0.457%, power 122.17 mW pass; the same make signoff again, alone, 3,158 s at -j 13; runs/signoff.csv renewed; see r26_eco_signoff.rst"
 t29,2026-12-23,6c46891,eco2,-0.139,-0.5,0.039,,0,,"second ECO pass on r26's ECO database and its extraction after routing (a copy of the scripts with the settings and steps that 6c46891 commits for the second pass, 6 threads, 03:43 to 04:35): port steps again (latest port register 0.466 ns after the mean once routed; 2 leaf buffers to full drive, 5 leaves past one more repeater, 0.311 ns estimated); 3 slow stages from 0.04 pF (_132160_ among them), -0.178 ns; setup repair without rebuffering, 23 resized, -0.132 ns estimated; 1 hold buffer; 92 nets routed again, 0 violations, no antenna round; the flow's extraction after it"
 t29,2026-12-23,6c46891,signoff/func,-0.076,-0.316,0.023,,0,2346480,"trial sign-off (signoff run, no --record) of t29's database finished by hand in a worktree at a46ec5f with the second pass's changes: SIGNOFF FAIL, 27 passed; failed: record (setup moved from r25's recorded -0.529 ns); open: slack (setup -0.076 ns, 6 endpoints in func and in bist); hold +0.023 ns, port skew 0.383 ns, DRC, LVS, IR, power pass; 2,990 s at -j 13; see t29_second_eco_pass.rst"
-t30,2026-12-23,0ccdb81,cts/func,-0.727,-6.129,0.021,,,,"trial on the merged root gates, finer link and bridge gates, road generator sum and carry rows, merge skid registers, shared tie cells and root table with latency balancing (synth and place at 10 threads, cts at 12): 96,110 logic cells, 3,165 tie-high cells (was 16,661), placement -0.845 ns; 542 gate copies, enable registers 1.7 ns before their groups, groups balanced to means of 4.12 to 4.45 ns; worst link0_valid to the ungated ready_q clocked 0.7 ns early, then the duplicate test (-0.513 ns in bist); not routed, see t30_root_gates_tree.rst"
+t30,2026-12-23,0ccdb81,cts/func,-0.727,-6.129,0.021,,,,"trial on the merged root gates, finer link and bridge gates, road generator sum and carry rows, merge skid registers, shared tie cells and root table with latency balancing (synth and place at 10 threads, cts at 12): 96,110 logic cells, 3,165 tie-high cells (was 16,661), placement -0.845 ns; 542 gate copies, enable registers 1.7 ns before their groups, groups balanced to means of 4.12 to 4.45 ns; worst link0_valid to the ungated ready_q clocked 0.7 ns early, then the duplicate test (-0.513 ns in bist); global route without overflow (12.70 m), stopped before its timing; not routed in detail, see t30_root_gates_tree.rst"

@@ -70,10 +70,23 @@ need the same balancing as the gated groups. Next come the duplicate test's
 second stage (-0.513 ns) and the crossbar's late data into lane 6
 (-0.30 ns).
 
+Global route
+------------
+
+``flow/route.tcl`` with ``ROUTE_STOP=global`` (6 threads) on the tree
+database placed 432 diodes at the SRAM address inputs before routing, and
+global routing ended after 16 extra iterations with no overflow on any layer
+(Metal2 51.3%, Metal3 37.6%, Metal4 34.0%, Metal5 9.3%, TopMetal1 8.0%),
+12.70 m of wire in 8 min 7 s. The 16 overflows of its first pass, one track
+each, lay in the spine near the root table (``hclk`` and ``core_clk`` spread
+nets among them). The session was stopped in the antenna and timing repair
+after global routing, about 30 minutes in, so its timing after global
+routing was not read.
+
 Not checked
 -----------
 
-Global and detailed routing, the ECO, the sign-off, the idle ratio and the
+Detailed routing, the ECO, the sign-off, the idle ratio and the
 hot-spot analysis did not run on this design. ``make clock-power`` on the
 tree database, with r26's idle and virus activity, stopped (FLW-0060: no
 rate for ``u_cdc_bridge.u_core_clock_gate.u_cell_copy_12``), because r26's
