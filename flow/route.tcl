@@ -116,8 +116,12 @@ if {$global_repair_passes > 0} {
   global_connect
 }
 
-# antennas
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# Antennas. The incremental routing of the repair above can end with some
+# congestion (GRT-0115), and without -allow_congestion the antenna repair
+# then leaves no routes for estimate_parasitics (EST-0005, in a global-route
+# trial on r26's tree database with the diodes only at the address inputs).
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin \
+  -allow_congestion
 check_antennas -report_file $out/antenna_global.rpt
 global_connect
 
