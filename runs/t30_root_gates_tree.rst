@@ -109,3 +109,27 @@ passed: the bench 16 of 16 items (45 cycles per candidate, first hit 14 and
 - 99, ``cal_issued_q`` in the read scheduler not reset.
 
 Survivor 30 is new; the others stood before. None has a better test yet.
+
+Later findings not yet in a run
+-------------------------------
+
+- The tree scripts that t30 ran are an intermediate state. A later version
+  (flow/clock_balance.tcl, clock_power.tcl, root_gates.tcl and cts.tcl,
+  kept apart and not committed here) also splits each subtree into a
+  northern and a southern part at the root, and gives a delay cell to any
+  copy clocked 0.15 ns or more before its group. On a provisional netlist
+  with the root gates, that version estimated idle clock power at 6.91 mW
+  against 11.90 mW for r26's tree, from r26's activity. Projected onto r26's
+  sign-off figures, the idle ratio would be about 18%. That estimate left
+  out the link writers' and bridge's finer gates, which came after it. The
+  same trial needed 940 hold buffers against r26's 153, mostly on scan-shift
+  paths between groups.
+- Shared tie cells and diodes only at the SRAM address inputs, tried on
+  r26's tree database, gave 51.55% utilization at global route (r26:
+  53.16%) and 550 diodes (r26: 4,023). Setup at global route read
+  -2.056 ns against r26's -0.661 ns, on bridge t0_q paths to the
+  calibration RAMs' A_MEN and on a one-drive NAND driving 0.139 pF. The
+  cause is not found; one net crossing an SRAM row was routed 3.5 mm where
+  r26 had 1.65 mm. The global-route antenna repair now allows congestion,
+  because without it an incremental route ended congested (GRT-0115) and
+  estimate_parasitics stopped (EST-0005).
