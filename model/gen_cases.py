@@ -815,6 +815,8 @@ def case_review():
     s.drain()
     s.cand(x, 4 * 1400)
     s.drain()
+
+    gain_sweep(s)
     s.write(mm.CTRL, 1)
     s.counters(('CANDS', 'DUP', 'STALE', 'LINKERR', 'OVERFLOW', 'OUTTIME', 'LATE', 'STATUS'))
     return s
@@ -822,6 +824,122 @@ def case_review():
 
 CAL_WALK_BASE = 0xAA
 OUT_OF_TIME_WALK = (4, -1, 12, 512, 4, 4, -300, 12, 600, 600, 4)
+
+
+# Gain sweep. Over six rounds every station takes each bend against each of
+# six slope gains and six centre gains, with the extremes of both signs.
+# They change some product whenever one bit of a partial product, or a sum or
+# carry of its adders, is forced or inverted in any station. Each road
+# reads one crossing, which holds for every layer a hit with a residual of
+# exactly 16 x width (passes) and one of 16 x width + 1 (fails), so a centre,
+# slope or width that is off by any amount changes the words on the stream.
+GAIN_BENDS = (-128, 127, -1, 1, 0, -97, 85, -86, 51, -52, 3, -3, -34, 71, -113, -120)
+SLOPE_GAINS = (-128, 127, 85, -86, -25, 115)
+CENTRE_GAINS = (127, -86, -128, 85, 115, -25)
+GAIN_WIDTHS = ((8, 1), (100, 3), (0x1F0, 15), (0x5F0, 7))
+
+# candidates sent together, so that none is more than 8 crossings behind its links
+GAIN_BATCH = 8
+
+
+def edge_hits(shape, layer, side, inner):
+    """A hit on the residual limit of the layer and one just past it, on
+    the wire below the predicted position (side 0) or above it (side 1).
+    Returned as (tube, radius passing, radius failing)."""
+    predicted = shape['centre'] + shape['slope'] * layer
+    limit = 16 * shape['width']
+    offset = 512 if layer & 1 else 0
+
+    # the inner branch has the wire nearer than the radius, the outer one
+    # farther, and off the ends of the chamber the end wire is taken
+    reach = 0 if inner else limit + 1
+    for below in (side == 0, side != 0):
+        if below:
+            tube = min(4095, (predicted - offset - reach) // 1024)
+        else:
+            tube = max(0, -((offset - predicted - reach) // 1024))
+        distance = abs(predicted - (1024 * tube + offset))
+        if inner:
+            radii = (distance + limit, distance + limit + 1)
+        else:
+            radii = (distance - limit, distance - limit - 1)
+        if not 0 <= tube <= 4095 or distance < reach or radii[1] > 0xFFFF:
+            continue
+        if (mm.residual(shape['centre'], shape['slope'], layer, tube, radii[0]) != limit
+                or mm.residual(shape['centre'], shape['slope'], layer, tube, radii[1]) != limit + 1):
+            raise mm.ModelError('edge hit of layer %d misplaced' % layer)
+        return tube, radii[0], radii[1]
+    raise mm.ModelError('no wire for the edge hits of layer %d' % layer)
+
+
+def gain_sweep(s):
+    rng = random.Random(81)
+    drifts = [dict() for _ in range(8)]
+    for round_number in range(len(SLOPE_GAINS)):
+        for station in range(mm.STATIONS):
+            index = (round_number + station) % len(SLOPE_GAINS)
+            centre_gain = CENTRE_GAINS[(round_number - station) % len(CENTRE_GAINS)]
+            s.write(mm.ROAD + 4 * station, mm.road_register(0, 0, centre_gain, SLOPE_GAINS[index]))
+            s.write(mm.WIDTH + 4 * station, mm.width_register(*GAIN_WIDTHS[index % len(GAIN_WIDTHS)]))
+
+        # the first candidate of a round lies on an end of the position
+        # range, so its centre is clamped in the stations where the product
+        # points off the chamber
+        candidates = []
+        for number, bend in enumerate(GAIN_BENDS):
+            position = rng.randrange(64, 16320)
+            if number == 0:
+                position = 16383 if round_number & 1 else 0
+            candidates.append((position, bend, rng.randrange(32)))
+        for batch in range(0, len(candidates), GAIN_BATCH):
+            gain_batch(s, candidates[batch:batch + GAIN_BATCH], drifts)
+
+
+def gain_batch(s, candidates, drifts):
+    # every layer gets both sides of the prediction and both branches of
+    # the residual over four candidates
+    plan = []
+    for number, (position, bend, quality) in enumerate(candidates):
+        hits = []
+        for station in range(mm.STATIONS):
+            shape = mm.road_shape(position, bend, quality, s.model.hclk_config[mm.ROAD + 4 * station],
+                                  s.model.hclk_config[mm.WIDTH + 4 * station])
+            for layer in range(4):
+                tube, passing, failing = edge_hits(shape, layer, (layer + number) & 1,
+                                                   ((layer >> 1) + (number >> 1)) & 1)
+                group = (layer + number) & 1
+                hits.append((station, group, layer, tube, passing))
+                hits.append((station, 1 - group, layer, tube, failing))
+        plan.append(hits)
+
+    # each radius gets a drift of its own bank
+    for hits in plan:
+        for station, group, layer, tube, radius in hits:
+            table = drifts[2 * station + group]
+            if radius not in table:
+                table[radius] = len(table)
+                if len(table) > 512:
+                    raise mm.ModelError('%s: more than 512 radii in bank %d' % (s.name, 2 * station + group))
+                s.write(mm.CAL + 0x800 * (2 * station + group) + 4 * table[radius], radius)
+    s.wait(50)
+
+    if len(set(s.count)) != 1:
+        raise mm.ModelError('%s: links on different crossings' % s.name)
+    first = s.count[0] + 1
+    for hits in plan:
+        for station in range(mm.STATIONS):
+            s.marker(station)
+        for station, group, layer, tube, radius in hits:
+            s.hit(station, group, layer, tube, drifts[2 * station + group][radius])
+    s.markers(1, idle=0)
+    s.drain()
+    for number, (position, bend, quality) in enumerate(candidates):
+        s.cand(first + number, position, bend, quality)
+
+    # a drain counts from the last output word, so the wait covers the
+    # dispatch of the whole batch before the next writes
+    s.wait(150)
+    s.drain()
 
 
 # Near-duplicates against every history entry in every station. A target

@@ -53,6 +53,14 @@ def mutate(name):
             shape['hi'] = min(4095, shape['hi'] + 1)
             return shape
         mm.road_shape = road_shape
+    elif name == 'product':
+        original = mm.road_shape
+
+        def road_shape(*args):
+            shape = original(*args)
+            shape['slope'] = mm.signed(shape['slope'], 15)
+            return shape
+        mm.road_shape = road_shape
     elif name == 'history':
         original = mm.Model.duplicate
 
@@ -74,7 +82,7 @@ def mutate(name):
         raise SystemExit('unknown mutation ' + name)
 
 
-MUTATIONS = ('threshold', 'extension', 'walk', 'residual', 'span', 'history', 'late')
+MUTATIONS = ('threshold', 'extension', 'walk', 'residual', 'span', 'product', 'history', 'late')
 
 
 # road arithmetic
@@ -94,6 +102,20 @@ def check_roads():
     expect('centre clamped high', shape['centre'], (1 << 22) - 1)
     expect('width limited', shape['width'], 4095)
     expect('span clamped high', shape['hi'], 4095)
+
+
+def check_products():
+    shape = mm.road_shape(1000, -128, 0, mm.road_register(0, 0, 127, -128), mm.width_register(8, 1))
+    expect('largest slope', shape['slope'], 16384)
+    expect('centre of the largest bend', shape['centre'], 239744)
+    shape = mm.road_shape(1000, 127, 0, mm.road_register(0, 0, -128, -128), mm.width_register(8, 1))
+    expect('most negative slope', shape['slope'], -16256)
+    expect('centre of a negative product', shape['centre'], 239744)
+    shape = mm.road_shape(16383, -128, 0, mm.road_register(0, 0, -128, 0), mm.width_register(8, 1))
+    expect('largest centre clamped', shape['centre'], (1 << 22) - 1)
+    shape = mm.road_shape(0, -1, 0, mm.road_register(0, 0, 1, 85), mm.width_register(8, 1))
+    expect('centre just below zero', shape['centre'], 0)
+    expect('slope of bend -1', shape['slope'], -85)
 
 
 def check_residual():
@@ -264,7 +286,7 @@ def main():
     args = parser.parse_args()
     if args.mutate:
         mutate(args.mutate)
-    for check in (check_roads, check_residual, check_threshold, check_walk, check_extension,
+    for check in (check_roads, check_products, check_residual, check_threshold, check_walk, check_extension,
                   check_duplicates, check_walk_output, check_links, check_stale, check_timeout):
         try:
             check()
