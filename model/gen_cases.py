@@ -1337,22 +1337,39 @@ def hold_round(s, earliest, parity, hits):
         s.linkchk(station, 1)
 
 
+# A lane holds 10 words in its output FIFO and the merge unit two more, in
+# its output and skid registers. The spacer makes a round 1 word longer than
+# a whole number of FIFO turns.
 FILL_ROUNDS = 4
-FILL_HITS = 10
+LANE_FIFO_DEPTH = 10
+MERGE_WORDS = 2
+FILL_HITS = LANE_FIFO_DEPTH + MERGE_WORDS - 1
+SPACER_HITS = (1 - (FILL_HITS + 1)) % LANE_FIFO_DEPTH - 1
 
 
 def fill_round(s, tube):
-    """One road alone, with 10 passing hits in each station, while every
-    stream is stopped. Its 11 words fill the stream register and the lane's
-    10-entry output FIFO exactly, the end word last, and the FIFO stays full
-    for the wait. The place where the full FIFO wraps moves by 11 slots from
-    one round to the next, so it lies on a slot of each parity."""
+    """One road alone, with 11 passing hits in each station, while every
+    stream is stopped. Its 12 words fill the merge unit's output and skid
+    registers and the lane's 10-entry output FIFO exactly, the end word
+    last, and the FIFO stays full for the wait. A road of 9 words runs
+    through the same lane first with the streams open, so the lane takes 21
+    words a round and the place where the full FIFO wraps moves by one slot
+    from one round to the next, onto slots of both parities."""
+    for station in range(mm.STATIONS):
+        s.marker(station)
+        for slot in range(SPACER_HITS):
+            s.hit(station, slot & 1, slot & 3, tube + 20, DRIFTS[(slot >> 1) & 1])
+    spacer = s.count[0]
+    s.markers(2, idle=0)
     for station in range(mm.STATIONS):
         s.marker(station)
         for slot in range(FILL_HITS):
             s.hit(station, slot & 1, slot & 3, tube, DRIFTS[(slot >> 1) & 1])
     crossing = s.count[0]
     s.markers(2, idle=0)
+    s.drain()
+    s.cand(spacer, 4 * (tube + 20))
+    s.wait(100)
     s.drain()
     s.segready(0)
     s.cand(crossing, 4 * tube)
