@@ -1096,7 +1096,7 @@ clock edges, when a wait limit set by a run passes without the expected word
 or is set while no road is in flight, when a timed candidate is taken while
 words of earlier candidates or link words are still to come, and when a BIST
 run ends sooner than the 10,240 accesses of March C- or later than 11,016
-cycles. The twelve runs take about 2 s together on Verilator.
+cycles. The twelve runs take about 10 s together on Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -1159,6 +1159,13 @@ cycles. The twelve runs take about 2 s together on Verilator.
        own ``ROAD`` and ``WIDTH`` values, with hits in every crossing of the
        widest window. A calibration address walk in every RAM (a drift and its nine one-bit neighbours, each with
        its own radius).
+       Six rounds of a gain sweep, in which every station reads one
+       crossing a road and takes 16 bends, among them -128, 127, -1, 1 and
+       0, against six slope gains and six centre gains of both signs, with
+       the centre clamped at both ends of the position range. For every
+       layer the crossing holds one hit whose residual is exactly 16 x
+       width and one whose residual is one more, on both sides of the
+       prediction.
    * - ``stall``
      - One link stopped and restarted: time-out end words, late hits dropped
        and counted, the status bit set and cleared, the other stations
@@ -1185,9 +1192,11 @@ cycles. The twelve runs take about 2 s together on Verilator.
        lane and tube group holds with a window start on both sides of 128,
        counts pass 256, the place where a full lane FIFO wraps moves, and
        each road's first word must leave within 4 cycles once the streams
-       run. Four rounds of one road of 11 words with every stream stopped,
-       which fill the stream register and the lane's output FIFO exactly, so
-       that the full FIFO wraps on four successive slots.
+       run. Four rounds of one road of 12 words (11 hits and the end word)
+       with every stream stopped, which fill the merge unit's output and
+       skid registers and the lane's output FIFO exactly. Each follows a
+       road of 9 words with the streams running, so that the full FIFO
+       wraps on four successive slots.
 
 .. list-table::
    :header-rows: 1
