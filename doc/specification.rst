@@ -574,7 +574,16 @@ leaf registers at the slow corner, and its gate beside it has nearly the
 whole period for its gating check. A ``next_enable`` path starts at a leaf
 register and can cross 2 mm of the die, which leaves about 4 ns for its
 logic at the slow corner, and no ``next_enable`` is deeper than five gate
-levels. An RTL assertion for each group checks, on the ungated clock in
+levels. Where ``next_enable`` takes the take of a link word or of a
+candidate (the link writers and the road generator), the enable register
+sits on a port path, and sign-off holds every such register within 0.5 ns
+of the mean clock arrival of all registers. The tree stage therefore puts a
+chain of delay cells at its clock pin (about 1.7 ns at the slow corner) that
+brings it to the mean. It then launches about 4 ns into the cycle, and its
+gate, clocked about 1.8 ns into the next one, keeps about 5 ns for the
+enable's wire and setup. The same step delays every other register on a
+port path clocked more than 0.2 ns before the mean, to 0.05 ns before it
+(``flow/clock_balance.tcl``). An RTL assertion for each group checks, on the ungated clock in
 every cycle out of reset, that the leaf enable implies the root enable
 register. In the ``virus`` run the root gates are open in 62 to 69% of
 cycles, within about 0.5% of their leaf gates' edges (the merges' within

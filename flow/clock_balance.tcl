@@ -165,6 +165,78 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 puts "clock balance delay cells: $delay_count"
 
+# Port registers clocked early. Sign-off holds every register on a port path
+# to within port_skew_limit of the mean clock arrival of all registers (the
+# sign-off's SDC helper, ::clock_arrival::measure, which the port budgets
+# count from too), early as well as late. Trial t30's tree broke that two
+# ways: the enable registers of the link and road root gates, which take the
+# link ports' valid into the group's next-cycle activity, sat on the trunk
+# above the gates 1.6 ns before the mean; and the link writers' ready and
+# word registers on the spread net's copies came 0.35 ns early, which with the
+# link ports' 3.3 ns budget made link0_valid to ready_q the worst setup path
+# (-0.727 ns at the slow corner). Each register on a port path clocked more
+# than port_early_limit before the mean at the slow corner gets a chain of
+# delay cells at its own clock pin, longest first, up to port_early_keep
+# before the mean. An enable register so delayed still launches about 6 ns
+# before its gate's next clock edge (gating check in the specification).
+source flow/port_clock.tcl
+set port_delay_count 0
+set port_delayed 0
+# which registers sit on port paths is taken as in the functional mode, with
+# the test ports held at 0 (this stage lifts their case analysis otherwise)
+set_case_analysis 0 [get_ports $test_ports]
+set port_registers_all [port_registers]
+unset_case_analysis [get_ports $test_ports]
+foreach port_name $clock_ports {
+  lassign [::clock_arrival::measure $port_name] name pins means
+  if {![dict exists $means slow]} {
+    utl::error FLW 99 "no mean clock arrival of $port_name at the slow corner"
+  }
+  set mean [expr {[dict get $means slow] * 1e9}]
+  dict for {pin corners} $pins {
+    set inst_name [get_full_name [sta::Pin_instance $pin]]
+    if {![dict exists $port_registers_all $inst_name]} continue
+    set arrival [expr {[dict get $corners slow] * 1e9}]
+    if {$mean - $arrival <= $port_early_limit} continue
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm eq "" || [[$iterm getInst] isBlock]} continue
+    set shortfall [expr {$mean - $port_early_keep - $arrival}]
+    set chain {}
+    while {1} {
+      set master {}
+      foreach {cell delay} $balance_delays {
+        if {$delay <= $shortfall + $balance_tolerance} {
+          set master $cell
+          set step $delay
+        }
+      }
+      if {$master eq {}} break
+      insert_delay $iterm $master port_delay_$port_delay_count
+      incr port_delay_count
+      lappend chain $master
+      set shortfall [expr {$shortfall - $step}]
+    }
+    incr port_delayed
+    puts [format "port register %s (%s): %.3f ns before the mean of %.3f, delay cells %s" \
+      $inst_name $port_name [expr {$mean - $arrival}] $mean $chain]
+  }
+}
+puts "port registers delayed: $port_delayed with $port_delay_count delay cells"
+estimate_parasitics -placement
+foreach port_name $clock_ports {
+  lassign [::clock_arrival::measure $port_name] name pins means
+  set mean [expr {[dict get $means slow] * 1e9}]
+  set low 1e9
+  set high -1e9
+  dict for {pin corners} $pins {
+    if {![dict exists $port_registers_all [get_full_name [sta::Pin_instance $pin]]]} continue
+    set offset [expr {[dict get $corners slow] * 1e9 - $mean}]
+    set low [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+  }
+  puts [format "%s port registers against the mean at the slow corner: %.3f to %.3f ns" $port_name $low $high]
+}
+
 # Root area: within root_area_window of a clock root, no square bin of
 # root_area_bin holds more than root_area_bin_buffers clock buffers of drive
 # 8 or 16. The ones created last in a full bin move to the nearest bin with

@@ -49,6 +49,11 @@ set root_cell_gap 0.96
 set balance_tolerance 0.05
 set balance_rounds 10
 set balance_delays {sg13g2_buf_2 0.13 sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd3_1 0.61}
+# registers on port paths clocked more than this before the mean arrival at
+# the slow corner (ns) get delay cells up to port_early_keep before it; the
+# sign-off limit on either side is 0.5 ns with macros
+set port_early_limit 0.2
+set port_early_keep 0.05
 # Clock buffers of drive 8 and 16 around the root, for the virus run's IR
 # drop there: at most this many in a bin of this size (um) within the
 # window (um either way). The table's slot pitch of 5 rows (18.9 um) keeps
@@ -153,12 +158,13 @@ set eco_cap_margin 10
 set eco_electrical_buffer sg13g2_buf_8
 # slow stages on failing setup paths: the worst path of each of up to this
 # many failing endpoints, stages of at least this delay (ns) and load (pF)
+# (r26's first pass at 0.06 pF left a one-drive stage of 0.056 pF and
+# 0.75 ns on its worst path, which its second pass took at 0.04 pF)
 set eco_slow_stage_paths 200
 set eco_slow_stage_delay 0.6
-set eco_slow_stage_cap 0.06
-# the second pass: the slow-stage load threshold (pF; r26's first pass left
-# a one-drive stage of 0.056 pF and 0.75 ns on its worst path) and the setup
-# repair's moves, without rebuffering
+set eco_slow_stage_cap 0.04
+# a second pass for trials (ECO=2): the same load threshold and the setup
+# repair's moves without rebuffering
 set eco_second_slow_stage_cap 0.04
 set eco_second_setup_sequence sizeup,swap,split
 # port registers: sign-off's limit from the mean clock arrival (ns), with

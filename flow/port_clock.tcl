@@ -2,7 +2,8 @@
 # paths, which of them are clocked late against the mean clock arrival that
 # the port budgets count from (the sign-off's SDC helper, sourced by the SDC),
 # and the buffers on a register's clock path below its clock gate. Sourced by
-# flow/eco.tcl.
+# flow/eco.tcl, and by flow/clock_balance.tcl for the port registers clocked
+# early.
 
 proc port_registers {} {
   set names [dict create]

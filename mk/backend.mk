@@ -2,9 +2,10 @@ CTS_DB := build/cts/$(DESIGN).odb
 ROUTE_DB := build/route/$(DESIGN).odb
 ECO_DB := build/eco/$(DESIGN).odb
 ECO2_DB := build/eco2/$(DESIGN).odb
-# The finish takes the second ECO pass's database; ECO=1 takes the first
-# pass's, ECO=0 the routed one.
-ECO ?= 2
+# The finish takes the ECO pass's database; ECO=0 takes the routed one, and
+# ECO=2 a second pass on the first one's (r23 to r26's way, kept for trials
+# while routed setup before the ECO was worse than -0.1 ns).
+ECO ?= 1
 ROUTED_DB := $(if $(filter 2,$(ECO)),$(ECO2_DB),$(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB)))
 FINAL_DB := build/final/$(DESIGN).odb
 GDS := build/final/$(DESIGN).gds
@@ -27,7 +28,7 @@ views: $(VIEWS)
 
 # clock tree and timing repair
 build/cts/inputs.sha: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(PORTS_SDC) flow/cts.tcl flow/gate_clone.tcl flow/root_gates.tcl flow/clock_balance.tcl flow/chains.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,clock SRAM timing))
+	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(PORTS_SDC) flow/cts.tcl flow/gate_clone.tcl flow/root_gates.tcl flow/clock_balance.tcl flow/port_clock.tcl flow/chains.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,clock SRAM timing))
 
 $(CTS_DB): build/cts/inputs.sha
 	DB=$(PLACE_DB) OUT=build/cts SDC=$(FUNC_SDC) $(OPENROAD) -log build/cts/cts.log flow/cts.tcl
