@@ -107,7 +107,8 @@ delay-driven script, which gave 77,780 logic cells for two lanes (r08) and
      - 4,330 each
    * - ``seg_merge``
      - 4
-     - round-robin merge of a station's lanes onto its stream
+     - round-robin merge of a station's lanes, output register driving the
+       stream, skid register behind it
      - 300 each
      - 260 each
    * - ``ahb_regs``, ``cdc_bridge``
@@ -129,9 +130,10 @@ delay-driven script, which gave 77,780 logic cells for two lanes (r08) and
 
 The size is counted as synthesized standard cells without buffers and ties,
 plus the 16 SRAMs. The cells built are those of a synthesis of each module
-with plain ABC mapping at commit db60807, which totals 78,960. The flow's
-synthesis of the flat design at commit afd4b76 gives 81,511 logic cells
-(r11).
+with plain ABC mapping at commit db60807, which totals 78,960. The merge
+unit's count at that commit has no skid register, which adds 49 flip-flops
+to each unit. The flow's synthesis of the flat design at commit afd4b76
+gives 81,511 logic cells (r11).
 
 The plan's estimates total about 28,200 cells for two lanes a station, about
 a third of what was built. The estimates left out most of the storage and the
@@ -186,7 +188,10 @@ next cycle. From then on each word read goes through the pipeline below.
      - Difference to the radius and the width test on both signs in one
        adder, lane output FIFO write.
    * - C7
-     - Station merge into the stream register.
+     - Round robin over the station's lanes, lane word into the merge unit's
+       output register, which offers it on the stream in the next cycle. Only
+       when the stream is stopped does the word go to the skid register
+       instead (section Station merge).
 
 A calibration write from AHB takes the cycle of a withheld grant of its bank,
 so it never meets a read in C3.
@@ -269,10 +274,11 @@ total                              14             16
 =================================  =============  =======================
 
 The road is valid at the dispatch in cycle 4. With an empty history the lane
-requests in cycle 6 (C0), and the stream register offers the hit in cycle
-14, where it is taken. With at least one valid history entry the duplicate
-test takes cycles 4 and 5, and the hit is taken in cycle 16, which meets the
-requirement with a full history. The ``latency`` run measures 14 cycles with
+requests in cycle 6 (C0), and the merge unit's output register offers the
+hit in cycle 14, where it is taken. The skid register stays empty while the
+stream is ready, so it adds no cycle. With at least one valid history entry
+the duplicate test takes cycles 4 and 5, and the hit is taken in cycle 16,
+which meets the requirement with a full history. The ``latency`` run measures 14 cycles with
 an empty history and the ``latency_full`` run 16 cycles with all eight
 entries valid, against the limit of 16.
 
@@ -1063,11 +1069,15 @@ design repair must be free to buffer the wire that feeds it; whether each
 port is still driven by a buffer at the end is the sign-off's port-buffer
 check.
 
+Placement of the present RTL (trial t30) stitched 17,048 flip-flops into
+the eight chains. The longest chains, and so the length of a scan load, are
+the seven on ``core_clk`` at 2,348 flip-flops each.
+
 ==========  ==========  ============
 Chains      Clock       Flip-flops
 ==========  ==========  ============
-0 to 6      core_clk    2,264 each, 2,265 in chain 3
-7           hclk        611
+0 to 6      core_clk    2,348 each
+7           hclk        612
 ==========  ==========  ============
 
 The stage writes the order of each chain to ``scan_chains.txt`` beside its
@@ -1218,22 +1228,31 @@ cycles. The twelve runs take about 10 s together on Verilator.
      - 16
      - 16
 
-Sign-off's mutant check (``signoff run --only mutants`` on this bench and the
-current RTL) catches 28 of the 30 mutants over all modules and 17 of the 20 in
-control logic. Five mutants that survived this or an earlier draw change
-nothing at the ports that the interface fixes, so the bench cannot catch
-them:
+Sign-off's mutant check (``signoff run --only mutants`` on this bench)
+passes on the present RTL in both of its draws, over all modules and in
+control logic (trial t30), with five survivors. The share caught was last
+recorded as 28 of the 30 mutants over all modules and 17 of the 20 in
+control logic in run r22, on the RTL before the root gates, and is not yet
+recorded for the present RTL. The five survivors change nothing at the
+ports that the interface fixes, so the bench cannot catch them:
 
-- a bank's clock gate held open by its test enable clocks only registers
-  whose values are not used while the gate would be closed,
-- an inverted BIST clock at a calibration RAM moves its accesses by half a
-  cycle, which changes a compare only on a faulty RAM,
-- a lost reset on the scheduler's calibration-slot flag or on a link
-  writer's word flag is cleared in the first cycle of the reset, because the
-  clocks run during reset and the flag's input is then low,
-- a resend flag that is never set makes the ``hclk`` side send one more full
-  copy of the same values after a resend, which delays a status read at that
-  moment by one handshake, within its 24-cycle wait.
+- a clock gate held open by its test enable (mutant 11) costs only power,
+  because the registers behind it either keep their value through their own
+  load enables or are not read while the gate would be closed,
+- an inverted BIST clock at a calibration RAM (mutant 17) moves its
+  accesses by half a cycle, which changes a compare only on a faulty RAM,
+- a fill-table clear without its marker term (mutant 30) acts only in a
+  cycle in which the row's gate is open, and without a marker that gate
+  opens only for a hit to the open row, when the open-row pointer selects
+  the next row, so the clear never fires, although the check did not prove
+  the mutant equivalent,
+- a resend flag that is never set (mutant 94) makes the ``hclk`` side send
+  one more full copy of the same values after a resend, which delays a
+  status read at that moment by one handshake, within its 24-cycle wait,
+- a lost reset on the scheduler's calibration-slot flag (mutant 99) is
+  cleared in the first cycle of the reset, because the clocks run during
+  reset and the flag's input is then low. A lost reset on a link writer's
+  word flag, which survived an earlier draw, is cleared the same way.
 
 With the eight-entry duplicate test, the first stage's upper-bound
 comparison for entry 3 in station 3 survived, and the check caught 27 of 30
@@ -1278,13 +1297,13 @@ for utilization) reads OPEN while it fails and fails once it passes, so a
 known miss is listed once and no row outlives its miss. ``make signoff`` runs the sign-off and
 the other three after it. The scan shift simulation (``tests/scan_flush``)
 shifts a pattern through all eight chains of the final netlist in Verilator
-and compares every bit at ``scan_out``; on r15 it compared all 16,460
+and compares every bit at ``scan_out``; on r26 it compared all 16,727
 flip-flops with no failure, and with ``--fault`` (two scan inputs swapped) it
 fails. The four-state simulation (``tests/xprop``) runs the synthesized
 netlist in Icarus from an all-unknown state through reset and counts the
-control outputs still unknown: none on r15, and 1,046 with ``--fault`` (the
-reset of the BIST controller's done flag tied off). The idle ratio
-(``tests/idle_ratio``) takes standard-cell power (total less macros) of the
+control outputs still unknown: none on r26, and 1,046 on r15 with
+``--fault`` (the reset of the BIST controller's done flag tied off). The
+idle ratio (``tests/idle_ratio``) takes standard-cell power (total less macros) of the
 sign-off's power check on the ``idle`` and ``virus`` runs at the locked
 corner, and fails when a report is missing, its power check did not pass or
 a figure is absent. Results are recorded in ``runs/``.
@@ -1315,3 +1334,15 @@ testbench run ``latency_full``, in which the first hit with a full history
 left in cycle 19 against the requirement of 16). It costs about 11,600 logic
 cells and raises the routed utilization on the fixed outline by about one
 point.
+Every gated group has a root gate near the clock root with a registered
+enable, and the link writers' storage and the bridge's transfer registers
+have gates of their own (reason: the idle ratio of run r26, 24.02% against
+the limit of 15%).
+The road generator's first stage leaves its gain products as sum and carry
+rows, added in the second stage (reason: run r26's sign-off timing report,
+whose worst setup paths ran from the head register through the products,
+-0.437 ns).
+Each station merge has a skid register behind its output register, so that
+``segS_ready`` reaches no lane FIFO (reason: the same report, whose paths
+from ``seg3_ready`` ran through the merge unit's pop into the lanes' FIFO
+counts).
