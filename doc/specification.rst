@@ -1238,11 +1238,9 @@ cycles. The twelve runs take about 10 s together on Verilator.
      - 16
 
 Sign-off's mutant check (``signoff run --only mutants`` on this bench)
-passes on the present RTL in both of its draws, over all modules and in
-control logic (trial t30), with five survivors. The share caught was last
-recorded as 28 of the 30 mutants over all modules and 17 of the 20 in
-control logic in run r22, on the RTL before the root gates, and is not yet
-recorded for the present RTL. The five survivors change nothing at the
+passes on the present RTL (trial t30): it catches 27 of the 30 mutants
+over all modules and 18 of the 20 in control logic. The five survivors of
+its two draws change nothing at the
 ports that the interface fixes, so the bench cannot catch them:
 
 - a clock gate held open by its test enable (mutant 11) costs only power,
