@@ -5,7 +5,9 @@ The plan was checked by working concrete cases through it. The table lists
 every fault shown that way, with the fix now in the specification or the
 interface and the test or run that covers it. Rows 1 to 11 come from the
 design review of the plan, rows R1 to R6 from a second reading of the fixed
-plan, and row R7 from a reading of the registered duplicate test.
+plan, row R7 from a reading of the registered duplicate test, and rows G1
+to G5 from a reading of the specification's clock gating section against
+the RTL that implements it.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +215,86 @@ plan, and row R7 from a reading of the registered duplicate test.
        registered stages, so any history costs two cycles and the first hit
        is taken in cycle 16.
      - ``latency_full``, figure ``first_hit_full_cycles`` 16 against 16
+   * - G1
+     - The register file's root gate takes ``hsel``, ``htrans``, ``hready``
+       and ``hwrite`` in its ``next_enable``, so its enable register
+       (``u_ahb_regs.u_config_root_gate.enable_q``) lies on AHB port paths.
+       The specification says that the candidate and link takes are the only
+       pin terms of any ``next_enable``, and the flow change that moves
+       enable registers on port paths to the mean clock arrival covers only
+       the link writers' and the road generator's. This one stays at the
+       ``hclk`` root, ahead of the ``hclk`` mean by the depth of that tree
+       (not yet measured), where sign-off bounds every register on a port
+       path.
+     - medium
+     - Open. The register needs the same treatment as the other five, and
+       the specification needs the AHB term.
+     - none
+   * - G2
+     - Candidates are dispatched and then link 0 sends no markers, as link 2
+       does in the ``stall`` run. A history entry expires only once link 0's
+       crossing count is 64 past it, so ``history_valid_q`` stays set and
+       holds ``u_road_root_gate`` open in every cycle with no candidate. That
+       group had 4,530 registers in t30. In the ``review`` run, where link
+       0's root gate opens in only 1.4% of cycles, the road gate was open in
+       97.9% of 78,624 cycles and in 96.0% for the history alone. The
+       ``idle`` run starts with an empty history and does not show it.
+     - medium
+     - Open. Ageing the history against a crossing count that runs without
+       the links would let the gate close.
+     - none
+   * - G3
+     - ``hresetn`` rises and the master starts a write to ``TIMEOUT`` in the
+       next ``hclk`` cycle, as AHB-Lite allows. The reset synchronizer keeps
+       the register file in reset for three more cycles with ``hreadyout``
+       high and ``hresp`` OKAY, so the write completes and is lost. An RTL
+       simulation read ``TIMEOUT`` back as 0x400 after address phases in the
+       first three cycles and as the written value from the fourth. The
+       bench's AHB reset waits out these cycles, and the interface gives the
+       delay but not that transfers in it are dropped.
+     - medium
+     - Open. Either the interface forbids transfers before the fourth
+       ``hclk`` cycle after ``hresetn`` rises, or the port refuses them.
+     - none
+   * - G4
+     - The ``misorder`` term of the link writer's ``next_enable`` is covered
+       by no test. With it removed, all 12 bench runs pass, because each
+       link error in the ``review`` run has another word taken right behind
+       it, and that take opens the gate.
+     - low
+     - Open. A test needs a misordered marker as a link's last word before a
+       pause.
+     - none
+   * - G5
+     - The list of registers on no gate leaves out the register file's bus
+       and transfer registers (about 110, among them ``hrdata_q``,
+       ``dirty``, ``addr_q`` and ``wdata_q``) and the ``hclk`` reset
+       synchronizer, which all run on the ungated ``hclk`` in idle.
+     - low
+     - Open. The list needs these registers.
+     - none
+
+The reading of the clock gating section found these cases sound. Every
+wake-up term of a root gate is needed: the candidate take, the link word
+take, the bridge's calibration write, a lane load, a lane still walking its
+bank, a lane's result or end word, the synchronized BIST mode, the BIST start
+and an AHB write in its address phase. With any one removed from a copy of
+the RTL, the root gate assertion fails in ``latency``, ``idle``, ``review``,
+``bist``, ``ahb`` or ``reset_hclk``. In ``idle`` only the link writers' root
+gates open, in 25.6% of cycles, and the others only in the first cycle after
+reset. In ``virus`` they are open in 62.0 to 68.9% of cycles, and the first
+hit still leaves in 14 and 16 cycles (``latency``, ``latency_full``). The
+link writer's finer gates lie inside its leaf enable, and every gate takes
+``scan_en`` as its test enable. The enable register is set from its own
+domain's synchronized reset, so the set follows a clock edge and the gate's
+latch holds it off the gated clock until the next one. Once the link
+writers' and road generator's enable registers sit at the mean clock
+arrival, about 1.7 ns after their gates at the slow corner (t30), the gating
+check keeps about 5.5 ns (estimate) and its hold gains 1.7 ns. Hold on
+their ``next_enable`` paths and removal of the set lose the same 1.7 ns, and
+sign-off times both. All 12 bench runs pass on the present RTL, built with
+Verilator and a latch model of the gate cell. The scan and four-state checks
+did not run.
 
 The review also noted two risks that are not faults of the plan. SRAM input
 hold with the clock skew first planned left about 50 to 90 ps at the slow
@@ -220,7 +302,7 @@ corner, so the SRAM clock pins are now about 1.1 ns early from their own
 buffers. Idle power with fewer clock gates was estimated at 12 to 16% of the
 virus run, so the plan gated the arbiters, crossbar, BIST collars and
 register file as well. The RTL gates the arbiters and crossbar shares with
-the bank read pipelines, while the BIST and register file gates remain an
-open item of the Marsica-HX specification, section Clock gating. BIST entry and exit against the SRAM datasheet's rule for the cycle
-before and after ``BIST_EN`` changes is now stated and is covered by the
-``bist`` run.
+the bank read pipelines, and the BIST controller, the collars and the
+register file configuration now have their own gates. BIST entry and exit
+against the SRAM datasheet's rule for the cycle before and after ``BIST_EN``
+changes is now stated and is covered by the ``bist`` run.
