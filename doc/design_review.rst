@@ -227,9 +227,13 @@ the RTL that implements it.
        (not yet measured), where sign-off bounds every register on a port
        path.
      - medium
-     - Open. The register needs the same treatment as the other five, and
-       the specification needs the AHB term.
-     - none
+     - The tree stage's step for registers on port paths measures every
+       register that the functional mode's port paths reach, this one
+       included: in run r27's tree it lay 0.674 ns before the ``hclk`` mean
+       at the slow corner and got one ``sg13g2_dlygate4sd3_1``, after which
+       the ``hclk`` port registers lay within 0.125 ns of the mean. The
+       specification names the AHB term (section Enable timing).
+     - port skew check of run r27's sign-off
    * - G2
      - Candidates are dispatched and then link 0 sends no markers, as link 2
        does in the ``stall`` run. A history entry expires only once link 0's
@@ -253,9 +257,12 @@ the RTL that implements it.
        bench's AHB reset waits out these cycles, and the interface gives the
        delay but not that transfers in it are dropped.
      - medium
-     - Open. Either the interface forbids transfers before the fourth
-       ``hclk`` cycle after ``hresetn`` rises, or the port refuses them.
-     - none
+     - The interface now states that no transfer is taken in the three
+       ``hclk`` cycles after ``hresetn`` rises and that the first transfer
+       must start in the fourth (section Resets of one domain). The port
+       does not refuse them, so a master that breaks the rule loses the
+       write.
+     - none; the bench's AHB reset keeps the rule
    * - G4
      - The ``misorder`` term of the link writer's ``next_enable`` is covered
        by no test. With it removed, all 12 bench runs pass, because each
@@ -271,7 +278,7 @@ the RTL that implements it.
        ``dirty``, ``addr_q`` and ``wdata_q``) and the ``hclk`` reset
        synchronizer, which all run on the ungated ``hclk`` in idle.
      - low
-     - Open. The list needs these registers.
+     - The list names them (section Registers on no gate).
      - none
 
 The reading of the clock gating section found these cases sound. Every

@@ -547,7 +547,11 @@ Core reset alone (``core_rst_n`` low, ``hresetn`` high):
 
 AHB reset alone (``hresetn`` low, ``core_rst_n`` high):
 
-- ``hreadyout`` is high and ``hresp`` OKAY, and no transfer is taken.
+- ``hreadyout`` is high and ``hresp`` OKAY, and no transfer is taken. This
+  holds for three more ``hclk`` cycles after ``hresetn`` rises, while the
+  reset synchronizer releases the register file, so the master must start
+  its first transfer in the fourth cycle or later. A write in those cycles
+  ends OKAY and is lost.
 - The hclk copy of the configuration returns to its reset values. The core
   runs on with its own copy, which changes again only register by register
   as software rewrites it, or all at once if the core later asks for a

@@ -571,7 +571,9 @@ candidate port and the link writers' port registers (crossing count, started
 flag and word, 42 registers a link) therefore sit on leaf gates directly on
 ``core_clk``, and the root-gated part of those units acts from the cycle
 after the take. The take of a candidate or of a link word is then the only
-pin term of any ``next_enable``. The BIST pins are synchronized on the free
+pin term of any ``next_enable`` on ``core_clk``. On ``hclk`` the register
+file's takes an AHB write in its address phase (``hsel``, ``htrans``,
+``hready`` and ``hwrite``). The BIST pins are synchronized on the free
 clock and pass one more register, so the root gate opens a cycle before the
 sequencer sees the mode, and a BIST run takes 10,254 cycles.
 
@@ -581,11 +583,11 @@ whole period for its gating check. A ``next_enable`` path starts at a leaf
 register and can cross 2 mm of the die, which leaves about 4 ns for its
 logic at the slow corner, and no ``next_enable`` is deeper than five gate
 levels. Where ``next_enable`` takes the take of a link word or of a
-candidate (the link writers and the road generator), the enable register
-sits on a port path, and sign-off holds every such register within 0.5 ns
+candidate (the link writers and the road generator) or an AHB write (the
+register file), the enable register sits on a port path, and sign-off holds every such register within 0.5 ns
 of the mean clock arrival of all registers. The tree stage therefore puts a
-chain of delay cells at its clock pin (about 1.7 ns at the slow corner) that
-brings it to the mean. It then launches about 4 ns into the cycle, and its
+chain of delay cells at its clock pin (about 1.7 ns at the slow corner on
+``core_clk``, 0.67 ns on ``hclk``) that brings it to the mean. It then launches about 4 ns into the cycle, and its
 gate, clocked about 1.8 ns into the next one, keeps about 5 ns for the
 enable's wire and setup. The same step delays every other register on a
 port path clocked more than 0.2 ns before the mean, to 0.05 ns before it
@@ -631,8 +633,10 @@ registers on ``core_clk`` and one on ``hclk``, the link writers' late-hit
 cutoff registers (the cutoff, its valid flag, the held late test and the
 time-out flag, 11 a link), their ready and word-valid registers, the
 synchronizers (core reset 3, bridge request 2, BIST pins 4), the BIST pin
-registers, and the bridge's handshake flags and state machines (20 registers
-on ``core_clk``, 16 on ``hclk``). The cutoff registers take the lanes'
+registers, the bridge's handshake flags and state machines (20 registers
+on ``core_clk``, 16 on ``hclk``), and on ``hclk`` the register file's bus
+and transfer registers (about 110, among them ``hrdata_q``, ``addr_q`` and
+``wdata_q``) with its reset synchronizer. The cutoff registers take the lanes'
 time-out in the cycle it happens, which arrives late from lanes across the
 die, and the ready follows the duplicate and candidate holds from the read
 scheduler, so neither may wait for a gate.
