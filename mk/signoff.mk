@@ -32,3 +32,9 @@ hotspots:
 	signoff run signoff/$(DESIGN).toml --only power,ir -D workload=idle -j $(SIGNOFF_CORES) --out $(HOTSPOTS)/idle
 	$(PYTHON_EXE) flow/hotspots.py $(SIGNOFF_OUT)/ir $(SIGNOFF_OUT)/power/instances.tsv $(HOTSPOTS) virus "virus run of the sign-off"
 	$(PYTHON_EXE) flow/hotspots.py $(HOTSPOTS)/idle/ir $(HOTSPOTS)/idle/power/instances.tsv $(HOTSPOTS) idle "idle run"
+
+# Idle power by register group and clock cell class, from the idle run of
+# the idle-ratio check
+.PHONY: idle-power
+idle-power:
+	$(PYTHON_EXE) flow/idle_power.py build/idle_ratio/idle/power/instances.tsv --run "$(RUN)" --out build/idle_power/idle_power.csv
