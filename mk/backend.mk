@@ -136,3 +136,9 @@ clock-power: $(CLOCK_POWER_DB)
 	@mkdir -p $(dir $(CLOCK_POWER_OUT))
 	DB=$(CLOCK_POWER_DB) SDC=$(FUNC_SDC) OUT=$(CLOCK_POWER_OUT) ACTIVITY="idle=$(IDLE_ACTIVITY) virus=$(VIRUS_ACTIVITY)" \
 	  $(OPENROAD) -log $(basename $(CLOCK_POWER_OUT)).log flow/clock_power.tcl
+
+# nets routed round the SRAM rows, from the global routes
+.PHONY: detours
+detours: build/route/detours.txt
+build/route/detours.txt: build/route/$(DESIGN)_global.odb flow/detours.tcl
+	DB=$< OUT=$@ $(OPENROAD) -log build/route/detours.log flow/detours.tcl
