@@ -82,3 +82,6 @@ r26,2026-12-23,a46ec5f,signoff/func,-0.437,-1.443,0.021,,0,2346161,"SIGNOFF OPEN
 t29,2026-12-23,6c46891,eco2,-0.139,-0.5,0.039,,0,,"second ECO pass on r26's ECO database and its extraction after routing (a copy of the scripts with the settings and steps that 6c46891 commits for the second pass, 6 threads, 03:43 to 04:35): port steps again (latest port register 0.466 ns after the mean once routed; 2 leaf buffers to full drive, 5 leaves past one more repeater, 0.311 ns estimated); 3 slow stages from 0.04 pF (_132160_ among them), -0.178 ns; setup repair without rebuffering, 23 resized, -0.132 ns estimated; 1 hold buffer; 92 nets routed again, 0 violations, no antenna round; the flow's extraction after it"
 t29,2026-12-23,6c46891,signoff/func,-0.076,-0.316,0.023,,0,2346480,"trial sign-off (signoff run, no --record) of t29's database finished by hand in a worktree at a46ec5f with the second pass's changes: SIGNOFF FAIL, 27 passed; failed: record (setup moved from r25's recorded -0.529 ns); open: slack (setup -0.076 ns, 6 endpoints in func and in bist); hold +0.023 ns, port skew 0.383 ns, DRC, LVS, IR, power pass; 2,990 s at -j 13; see t29_second_eco_pass.rst"
 t30,2026-12-23,0ccdb81,cts/func,-0.727,-6.129,0.021,,,,"trial on the merged root gates, finer link and bridge gates, road generator sum and carry rows, merge skid registers, shared tie cells and root table with latency balancing (synth and place at 10 threads, cts at 12): 96,110 logic cells, 3,165 tie-high cells (was 16,661), placement -0.845 ns; 542 gate copies, enable registers 1.7 ns before their groups, groups balanced to means of 4.12 to 4.45 ns; worst link0_valid to the ungated ready_q clocked 0.7 ns early, then the duplicate test (-0.513 ns in bist); global route without overflow (12.70 m), stopped before its timing; not routed in detail, see t30_root_gates_tree.rst"
+r27,2026-12-23,ac861ae,cts/func,-0.468,-5.504,0.009,,,,"tree rebuilt with the port-register step (flow of 26243a4, 8 threads): 119 registers on port paths given 134 delay cells, the six enable registers on port paths from 1.6 ns before the mean to within 0.23 ns; worst path the duplicate test (dup_found_q[5]); bist -0.468 ns"
+r27,2026-12-23,ac861ae,route/global,-2.305,-222.501,-1.034,0,,,"make signoff at 12 threads, stopped by hand 23 min into detailed routing: global route 12.73 m without overflow; repair -2.329 to -1.077 ns (14 endpoints), hold 884 endpoints -0.224 to -0.117 ns in 1 h 40 min; antenna step (722 jumpers on 461 nets, 278 diodes) then -2.305 ns setup, -1.034 ns hold; see r27_port_registers_global_route.rst"
+t31,2026-12-23,ac861ae,route/global,-3.023,-692.249,-0.420,0,,,"global route of r27's tree without repair (3 threads): hold paths from the link ports clocked late through the spread net's southern feed routed round row C (0.344 pF, 0.536 ns at the fast corner); 302 clock nets more than 300 um over their half-perimeter"

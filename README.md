@@ -39,12 +39,15 @@ are no longer the committed ones.** Since r26 every gated group has a root
 clock gate with a registered enable, the link writers and the bridge have
 finer gates, the road generator's first stage and the merge units changed
 for timing, tie cells are shared and the tree balances the gated groups
-(RTL freeze, below). Trial t30 (`runs/t30_root_gates_tree.rst`) took this
-design through the tree only: setup -0.727 ns in func and -0.513 ns in bist
-after the tree, hold +0.021 ns, the placed design at 50.0% (inside the
-window for a routed 52%, so CI's check now passes). It has not been
-routed, and neither its idle ratio nor its routed utilization is measured.
-The next `make signoff` from a clean clone decides them.
+(RTL freeze, below). Run r27 (`runs/r27_port_registers_global_route.rst`)
+took this design to global routing and was stopped there: after the tree,
+setup -0.468 ns in func and bist and hold +0.009 ns, with every register on
+a port path within 0.23 ns of the mean clock arrival; after global routing,
+its repair and the antenna step, setup -2.305 ns and hold -1.034 ns. The
+cause found is routes that go round the SRAM rows, among them the feed of a
+clock buffer that the tree had put across row C, which the tree stage now
+keeps in the spine gap. Neither the idle ratio nor the routed utilization
+of this design has been measured.
 
 The Marsica-HX run history in `runs/` gives the course of the runs, and
 each run that decided something has its own record there.
