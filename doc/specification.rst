@@ -663,7 +663,12 @@ groups' centres, so that every subtree leaves the table on its own side.
 Each clock port feeds two ``sg13g2_buf_16`` in the table's middle: one for
 the root gates, and one that spreads the ungated clock to the tied-on and
 candidate-port copies and to the enable registers
-(``flow/root_gates.tcl``).
+(``flow/root_gates.tcl``). Each root gate's subtree and the spread net split
+at the root into the gates north of it and those south of it. Each part has
+its own ``sg13g2_buf_16`` in the spine gap, level with the part's centre, so
+that the feed from the root runs down the gap and never across an SRAM row,
+where only TopMetal1 runs north to south and a global route goes round the
+macros.
 
 TritonCTS builds each given net as a tree of its own and counts a gate's
 clock pin as a register's, so it balances no tree against another. The

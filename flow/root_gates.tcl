@@ -67,7 +67,7 @@ proc gate_loads {net} {
 # over 0.9 ns. Registers on the net, the enable registers at the root, form
 # a third part. Returns the parts' nets that need a tree.
 proc split_regions {net root_y name} {
-  global root_buffer
+  global root_buffer spine_x
   set block [ord::get_db_block]
   set parts [dict create]
   foreach iterm [gate_loads $net] {
@@ -77,11 +77,15 @@ proc split_regions {net root_y name} {
   }
   set nets {}
   dict for {part iterms} $parts {
-    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
     set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
-    set buffer [place_new $root_buffer ${name}_$part \
-      [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
-      [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]]
+    # The part's buffer stands in the spine gap, level with the part's
+    # centre, so that its feed from the root runs down the gap. In run r27
+    # the spread net's southern buffer stood at its copies' centre, 390 um
+    # west of the gap, and the repeated feed to it crossed row C there and
+    # was routed round the SRAMs: 0.34 pF, 0.54 ns at the fast corner and
+    # hold -0.41 ns at the link ports' registers once routed globally.
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    set buffer [place_new $root_buffer ${name}_$part $spine_x $y]
     set part_net [new_clock_net ${name}_$part]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $part_net

@@ -48,6 +48,13 @@ Hold, fast corner                         +0.021 ns      +0.009 ns
 Enable registers on port paths            -1.65 ns       within 0.23 ns
 =======================================  =============  =============
 
+The tree stage's hold repair, with the test ports free, found 994 endpoints
+from -0.968 ns (``u_road_gen.s2_low_q[34]`` at its scan input) and put in
+1,046 hold buffers, 0.4% of the cell area, nearly all on scan shift paths
+between neighbours in a chain that sit under different gates. The chains are
+stitched at placement, before the tree exists, so their order does not see
+the gate groups.
+
 Global routing
 --------------
 
@@ -103,3 +110,33 @@ the gap (``flow/root_gates.tcl``). A first version that moved only buffers
 over an SRAM row left this one where it was, since its centre lies in a
 channel. Trial t32 judges the fix at global routing (below). The signal
 nets' detours and the antenna step's effect on timing are not fixed.
+
+Trial t32
+---------
+
+t32 rebuilt the tree from r27's placement with the part buffers in the spine
+gap (12 threads) and routed it globally without the repair, as t31 did, with
+the antenna step (``ROUTE_STOP=global``, a copy of the scripts with the
+repair passes at 0):
+
+=======================================  =============  =============
+Global route, no repair                  t31 (r27 tree) t32
+=======================================  =============  =============
+Overflow                                 0              0
+Wire length                              12.73 m        12.74 m
+Antenna step                             529 nets,      502 nets,
+                                         722 jumpers    646 jumpers
+Setup, slow corner                       -3.023 ns      -2.108 ns
+Setup TNS                                -692.2 ns      -504.4 ns
+Hold, fast corner                        -0.420 ns      -0.226 ns
+Clock nets over 300 um beyond HPWL       302            302
+=======================================  =============  =============
+
+The spread net's feed no longer crosses row C, and hold at the link ports'
+registers recovered. The worst hold path is now from
+``g_link[2].u_root_gate.enable_q`` to ``g_link[2].u_link_writer.newest_q[2]``
+(-0.226 ns), whose clock passes the enable register's own delay cells. The
+other 301 clock nets with detours (the SRAM clock feeds, root gate subtrees
+of the stations and banks, copies' trunks) and the signal nets round the
+SRAM rows remain, and the worst setup paths at global routing were not
+read. These are the next causes to take, before a whole run.

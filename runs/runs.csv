@@ -85,3 +85,4 @@ t30,2026-12-23,0ccdb81,cts/func,-0.727,-6.129,0.021,,,,"trial on the merged root
 r27,2026-12-23,ac861ae,cts/func,-0.468,-5.504,0.009,,,,"tree rebuilt with the port-register step (flow of 26243a4, 8 threads): 119 registers on port paths given 134 delay cells, the six enable registers on port paths from 1.6 ns before the mean to within 0.23 ns; worst path the duplicate test (dup_found_q[5]); bist -0.468 ns"
 r27,2026-12-23,ac861ae,route/global,-2.305,-222.501,-1.034,0,,,"make signoff at 12 threads, stopped by hand 23 min into detailed routing: global route 12.73 m without overflow; repair -2.329 to -1.077 ns (14 endpoints), hold 884 endpoints -0.224 to -0.117 ns in 1 h 40 min; antenna step (722 jumpers on 461 nets, 278 diodes) then -2.305 ns setup, -1.034 ns hold; see r27_port_registers_global_route.rst"
 t31,2026-12-23,ac861ae,route/global,-3.023,-692.249,-0.420,0,,,"global route of r27's tree without repair (3 threads): hold paths from the link ports clocked late through the spread net's southern feed routed round row C (0.344 pF, 0.536 ns at the fast corner); 302 clock nets more than 300 um over their half-perimeter"
+t32,2026-12-23,872839f,route/global,-2.108,-504.362,-0.226,0,,,"r27's placement, tree with every part buffer in the spine gap (12 threads), global route without repair plus the antenna step (502 nets, 646 jumpers, 208 diodes in the first round): setup -3.023 to -2.108 ns and hold -0.420 to -0.226 ns against t31; 302 clock nets still over 300 um beyond HPWL; see r27_port_registers_global_route.rst"
