@@ -138,5 +138,22 @@ registers recovered. The worst hold path is now from
 (-0.226 ns), whose clock passes the enable register's own delay cells. The
 other 301 clock nets with detours (the SRAM clock feeds, root gate subtrees
 of the stations and banks, copies' trunks) and the signal nets round the
-SRAM rows remain, and the worst setup paths at global routing were not
-read. These are the next causes to take, before a whole run.
+SRAM rows remain.
+
+The setup paths of t32's global routes were read afterwards, in a session
+that took the routes back from the database (``global_route
+-start_incremental``, the same -2.108 ns). The worst are data paths with
+long wires, not clock skew::
+
+  u_road_gen.s1_centre_sum_q[48] -> s2_centre_q[78]          -2.108 ns
+  u_road_gen.head_word_q[1] -> s1_width_low_q[17]             -1.890 ns
+  g_bank[2].u_cal_stage.c3_valid_q -> outtime_q[15]           -1.867 ns
+  u_core_reset_sync.stage3_q -> g_lane[7].u_root_gate.enable_q -0.693 ns
+
+The first runs 9.6 ns from clock to data with a repair buffer into 0.546 pF
+and a repeated wire of 0.59 ns, so the road generator's stage 1 and stage 2
+registers lie far apart. The last group is the synchronized core reset
+reaching the enable registers that are not on port paths, which still sit
+on the trunk 1.7 ns before the mean. Their gating check would keep about
+5 ns at the mean, so the port-register step could take them too. These are
+the next causes to take, before a whole run.
