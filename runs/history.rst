@@ -259,6 +259,25 @@ estimated after the tree, span 3.75 to 4.44 ns on ``core_clk`` (5th to 95th
 percentile 3.91 to 4.26 ns), against 2.63 to 5.11 ns in r17, and 1.58 to
 1.91 ns on ``hclk``. The idle ratio of this tree has not been measured.
 
+The ECO is now one pass by default, at the second pass's slow-stage
+threshold of 0.04 pF (``ECO=2`` keeps the second pass for trials).
+
+Root gates to global routing (t30 to t32, r27)
+----------------------------------------------
+
+Trial t30 took the RTL with root clock gates through the tree
+(``t30_root_gates_tree.rst``). Run r27, a ``make signoff`` from t30's build
+with the registers on port paths moved to the mean clock arrival, was
+stopped in detailed routing after its global-route timing read -2.305 ns
+setup and -1.034 ns hold, against -0.468 ns and +0.009 ns after the tree.
+Trial t31 found a cause in the tree's spread net, whose southern feed
+crossed row C and was routed round the SRAMs, and trial t32, with every
+part buffer of the tree in the spine gap, read -2.108 ns and -0.226 ns at
+global routing before any repair, against t31's -3.023 ns and -0.420 ns.
+The remaining setup misses at global routing are long data wires in the
+road generator and the calibration stage and the reset into the enable
+registers off port paths (``r27_port_registers_global_route.rst``).
+
 Figures for the record check
 ----------------------------
 

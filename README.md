@@ -46,8 +46,10 @@ a port path within 0.23 ns of the mean clock arrival; after global routing,
 its repair and the antenna step, setup -2.305 ns and hold -1.034 ns. The
 cause found is routes that go round the SRAM rows, among them the feed of a
 clock buffer that the tree had put across row C, which the tree stage now
-keeps in the spine gap. Neither the idle ratio nor the routed utilization
-of this design has been measured.
+keeps in the spine gap. Trial t32 with that fix read -2.108 ns setup and
+-0.226 ns hold at global routing before any repair (-3.023 and -0.420 ns
+without it). Neither the idle ratio nor the routed utilization of this
+design has been measured.
 
 The Marsica-HX run history in `runs/` gives the course of the runs, and
 each run that decided something has its own record there.
@@ -109,7 +111,9 @@ It builds every stage from the RTL to the GDS and the hand-off views, runs
 `signoff run signoff/marsica_hx.toml` and then the own checks (scan shift
 simulation, four-state reset simulation, idle ratio). The stages can be run
 one at a time with `make synth`, `floorplan`, `gplace`, `place`, `cts`,
-`route`, `eco`, `eco2` and `finish`, and `make image-final` draws the
+`route`, `eco` (one pass; `ECO=2` adds a second for trials) and `finish`,
+`make detours` lists the global routes that go round the SRAM rows, `make
+idle-power` splits the idle run's power by register group, and `make image-final` draws the
 finished layout. Every result goes under `build/`, and a stage reruns when
 the content of its inputs or settings changes. `python3 model/gen_cases.py`
 regenerates the test cases, and with `--check` compares them with the
