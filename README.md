@@ -111,10 +111,10 @@ It builds every stage from the RTL to the GDS and the hand-off views, runs
 `signoff run signoff/marsica_hx.toml` and then the own checks (scan shift
 simulation, four-state reset simulation, idle ratio). The stages can be run
 one at a time with `make synth`, `floorplan`, `gplace`, `place`, `cts`,
-`route`, `eco` (one pass; `ECO=2` adds a second for trials) and `finish`,
-`make detours` lists the global routes that go round the SRAM rows, `make
-idle-power` splits the idle run's power by register group, and `make image-final` draws the
-finished layout. Every result goes under `build/`, and a stage reruns when
+`route`, `eco` (one pass, or two with `ECO=2` for trials) and `finish`.
+`make image-final` draws the finished layout, `make detours` lists the
+global routes that go round the SRAM rows, and `make idle-power` splits the
+idle run's power by register group. Every result goes under `build/`, and a stage reruns when
 the content of its inputs or settings changes. `python3 model/gen_cases.py`
 regenerates the test cases, and with `--check` compares them with the
 committed ones.
