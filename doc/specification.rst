@@ -577,21 +577,21 @@ file's takes an AHB write in its address phase (``hsel``, ``htrans``,
 clock and pass one more register, so the root gate opens a cycle before the
 sequencer sees the mode, and a BIST run takes 10,254 cycles.
 
-The root enable register is clocked from the trunk, about 2 ns before the
-leaf registers at the slow corner, and its gate beside it has nearly the
-whole period for its gating check. A ``next_enable`` path starts at a leaf
-register and can cross 2 mm of the die, which leaves about 4 ns for its
-logic at the slow corner, and no ``next_enable`` is deeper than five gate
-levels. Where ``next_enable`` takes the take of a link word or of a
-candidate (the link writers and the road generator) or an AHB write (the
-register file), the enable register sits on a port path, and sign-off holds every such register within 0.5 ns
-of the mean clock arrival of all registers. The tree stage therefore puts a
-chain of delay cells at its clock pin (about 1.7 ns at the slow corner on
-``core_clk``, 0.67 ns on ``hclk``) that brings it to the mean. It then launches about 4 ns into the cycle, and its
-gate, clocked about 1.8 ns into the next one, keeps about 5 ns for the
-enable's wire and setup. The same step delays every other register on a
-port path clocked more than 0.2 ns before the mean, to 0.05 ns before it
-(``flow/clock_balance.tcl``). An RTL assertion for each group checks, on the ungated clock in
+The root enable register sits beside its gate on the trunk above the gates
+and is brought by a chain of delay cells at its clock pin to the mean clock
+arrival of all registers (about 1.7 ns of delay at the slow corner on
+``core_clk``, 0.67 ns on ``hclk``). Where ``next_enable`` takes the take of
+a link word or of a candidate (the link writers and the road generator) or
+an AHB write (the register file), the enable register sits on a port path,
+and sign-off holds every such register within 0.5 ns of the mean. The others
+would have their ``next_enable`` paths, which start at leaf registers and
+can cross 2 mm of the die, shortened by the same 1.7 ns on the trunk. At the
+mean the register launches about 4 ns into the cycle, and its gate, clocked
+about 1.8 ns into the next one, keeps about 5 ns for the enable's wire and
+setup. No ``next_enable`` is deeper than five gate levels. The same step
+delays every other register on a port path clocked more than 0.2 ns before
+the mean, to 0.05 ns before it (``flow/clock_balance.tcl``).
+An RTL assertion for each group checks, on the ungated clock in
 every cycle out of reset, that the leaf enable implies the root enable
 register. In the ``virus`` run the root gates are open in 62 to 69% of
 cycles, within about 0.5% of their leaf gates' edges (the merges' within

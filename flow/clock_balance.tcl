@@ -165,9 +165,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 puts "clock balance delay cells: $delay_count"
 
-# Port registers clocked early. Sign-off holds every register on a port path
-# to within port_skew_limit of the mean clock arrival of all registers (the
-# sign-off's SDC helper, ::clock_arrival::measure, which the port budgets
+# Port registers clocked early, and the root enable registers. Sign-off
+# holds every register on a port path to within port_skew_limit of the mean
+# clock arrival of all registers (the sign-off's SDC helper, ::clock_arrival::measure, which the port budgets
 # count from too), early as well as late. Trial t30's tree broke that two
 # ways: the enable registers of the link and road root gates, which take the
 # link ports' valid into the group's next-cycle activity, sat on the trunk
@@ -187,6 +187,12 @@ set port_delayed 0
 set_case_analysis 0 [get_ports $test_ports]
 set port_registers_all [port_registers]
 unset_case_analysis [get_ports $test_ports]
+# The other root enable registers go to the mean too. On the trunk they
+# missed setup by up to 0.69 ns from the synchronized core reset at global
+# routing (trial t32), and at the mean their gating check keeps about 5 ns.
+dict for {gate entry} $enable_registers {
+  dict set port_registers_all [string map {\\ {}} [[lindex $entry 0] getName]] 1
+}
 foreach port_name $clock_ports {
   lassign [::clock_arrival::measure $port_name] name pins means
   if {![dict exists $means slow]} {

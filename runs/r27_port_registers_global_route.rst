@@ -157,3 +157,10 @@ reaching the enable registers that are not on port paths, which still sit
 on the trunk 1.7 ns before the mean. Their gating check would keep about
 5 ns at the mean, so the port-register step could take them too. These are
 the next causes to take, before a whole run.
+
+Trial t33 then rebuilt the tree with every root enable register brought to
+the mean (8 threads): 142 registers and 224 delay cells, port registers at
+-0.239 to +0.311 ns of the mean on ``core_clk``, setup -0.529 ns and hold
++0.041 ns after the tree as in t32 (placement estimates), 1,005 hold buffers
+against 1,045. Its global routing was not run, so the gain on the reset
+paths into the enable registers is not measured.

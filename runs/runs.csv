@@ -86,3 +86,4 @@ r27,2026-12-23,ac861ae,cts/func,-0.468,-5.504,0.009,,,,"tree rebuilt with the po
 r27,2026-12-23,ac861ae,route/global,-2.305,-222.501,-1.034,0,,,"make signoff at 12 threads, stopped by hand 23 min into detailed routing: global route 12.73 m without overflow; repair -2.329 to -1.077 ns (14 endpoints), hold 884 endpoints -0.224 to -0.117 ns in 1 h 40 min; antenna step (722 jumpers on 461 nets, 278 diodes) then -2.305 ns setup, -1.034 ns hold; see r27_port_registers_global_route.rst"
 t31,2026-12-23,ac861ae,route/global,-3.023,-692.249,-0.420,0,,,"global route of r27's tree without repair (3 threads): hold paths from the link ports clocked late through the spread net's southern feed routed round row C (0.344 pF, 0.536 ns at the fast corner); 302 clock nets more than 300 um over their half-perimeter"
 t32,2026-12-23,872839f,route/global,-2.108,-504.362,-0.226,0,,,"r27's placement, tree with every part buffer in the spine gap (12 threads), global route without repair plus the antenna step (502 nets, 646 jumpers, 208 diodes in the first round): setup -3.023 to -2.108 ns and hold -0.420 to -0.226 ns against t31; 302 clock nets still over 300 um beyond HPWL; see r27_port_registers_global_route.rst"
+t33,2026-12-23,8e8216f,cts,-0.529,-5.574,0.041,,,,"t32's tree with every root enable register at the mean clock arrival (8 threads): 142 registers, 224 delay cells, 1,005 hold buffers; worst slack and hold from cts.tcl's own report on placement estimates, as t32's; not routed"
