@@ -30,7 +30,10 @@ Clocks and resets
      - in
      - AHB reset, active low, asynchronous to both clocks.
 
-Both clocks must run while their reset is asserted. Each reset is taken
+Both clocks must run while their reset is asserted. At other times, except
+during a resend, ``hclk`` may stop. The core runs on its copy of the
+configuration, and copies and AHB accesses wait until ``hclk`` runs again.
+Each reset is taken
 into its own domain through a synchronizer that delays both its assertion and
 its release by three cycles of that domain's clock, so that no register and
 no SRAM pin changes between clock edges. A reset must be held low for at
@@ -60,7 +63,8 @@ of chamber *s*.
      - The word is taken in this cycle if ``linkS_valid`` is high. Registered.
 
 A transfer happens on a rising edge of ``core_clk`` where valid and ready are
-both high. Ready does not depend on valid or data in the same cycle.
+both high. Ready does not depend on valid or data in the same cycle. Valid
+may fall before the word is taken.
 
 Link word:
 
@@ -132,6 +136,8 @@ Candidates (north edge)
      - out
      - The candidate is taken in this cycle if ``cand_valid`` is high. Registered.
 
+Valid may fall before the candidate is taken.
+
 .. list-table::
    :header-rows: 1
 
@@ -150,6 +156,8 @@ Candidates (north edge)
 
 Each accepted candidate gets a tag, the number of candidates accepted since
 reset modulo 256, starting at 0. Dropped candidates use up their tag too.
+Tags repeat every 256 candidates, so a road still in flight 256 candidates
+later shares its tag with a newer one.
 
 Crossing extension
 ~~~~~~~~~~~~~~~~~~
@@ -169,7 +177,8 @@ offered. Markers taken in the first two cycles move *d* down by up to two. A
 candidate must therefore be first offered no more than 14 crossings behind
 the newest crossing of each link (*d* of -14 or more). A candidate first
 offered at -15 or -16 can be taken into the wrong crossing if markers arrive
-in those cycles.
+in those cycles. A candidate offered again after valid fell counts as first offered
+in that cycle.
 
 When ``cand_ready`` is low in the cycle after a take, every link is held low
 in the cycle after that. A candidate first offered in the cycle after a take
@@ -259,7 +268,8 @@ at that moment), later crossings of the window are taken as empty and are not
 read, and the road ends with a time-out end word. At the same moment the
 link's time-out flag (``STATUS.link_timeout``) is set, and from then on every
 hit that its link sends for a crossing up to that road's window end is
-dropped and counted in ``LATE``. A later road that reads such a crossing sees
+dropped and counted in ``LATE``. A late hit is counted in ``LATE`` only,
+even when its group already holds 16 hits. A later road that reads such a crossing sees
 only the hits stored before the time-out.
 
 Hold of a link
@@ -535,7 +545,10 @@ Core reset alone (``core_rst_n`` low, ``hresetn`` high):
   contents.
 - A status read or calibration write waiting for the core ends with ERROR,
   and later accesses to the core's resources get ERROR until the resend has
-  finished. Configuration registers stay readable and writable.
+  finished. The ``hclk`` side sees the end of the resend up to three ``hclk``
+  cycles after the ports reopen, and accesses to the core's resources get
+  ERROR until then. A calibration write that ends with ERROR this way may
+  have been written. Configuration registers stay readable and writable.
 - After the reset ends, the hclk side sends every configuration register
   again. ``linkS_ready`` and ``cand_ready`` stay low until that has finished,
   at most 512 ``core_clk`` cycles after ``core_rst_n`` rises, with ``hclk``
