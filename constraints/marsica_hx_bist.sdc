@@ -13,8 +13,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 # memory test runs at speed with scan off, so reset synchronizers and clock gates work as in functional mode
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# memory test mode: the collars drive the SRAM test pins and the functional side keeps every enable low
+# memory test mode
 set_case_analysis 1 [get_ports bist_mode]
+
+# The pin reaches only the synchronizer in mbist_ctrl, so no functional enable is constant here. No case
+# analysis is put on the synchronized mode, because the functional side runs at speed until that mode
+# arrives and again once the collars release the SRAMs, on the same paths and period as in functional mode.
 
 # edge budgets
 set link_delay 3.3

@@ -4,7 +4,7 @@ module link_writer (
     input          free_clk,
     input          rst_n,
     input          cfg_valid,
-    input          bist_mode,
+    input          bist_hold,
     input          link_valid,
     input  [31:0]  link_data,
     output         link_ready,
@@ -67,7 +67,7 @@ module link_writer (
     wire take        = link_valid & ready_q;
     wire take_marker = take & link_data[31];
     wire hold        = take_marker ? (hold_next | cand_next) : (hold_now | cand_now);
-    wire ready_d     = cfg_valid & ~bist_mode & ~hold;
+    wire ready_d     = cfg_valid & ~bist_hold & ~hold;
 
     // the ready follows the duplicate and candidate holds while the link is
     // idle, and those arrive late from across the die, so it runs on the free
@@ -135,8 +135,8 @@ module link_writer (
     wire write    = hit & word_started_q & ~late_held_q & ~late_new & ~slot_count[4];
     wire misorder = marker & word_started_q & (word_q[4:0] != row);
 
-    assign a0_men = write & ~group & ~bist_mode;
-    assign a1_men = write & group & ~bist_mode;
+    assign a0_men = write & ~group & ~bist_hold;
+    assign a1_men = write & group & ~bist_hold;
     assign a_addr = {row, slot_count[3:0]};
     assign a_din  = word_q;
 

@@ -226,6 +226,7 @@ module marsica_hx #(
     );
 
     // memory bist bus
+    wire       bist_hold;
     wire       bist_active;
     wire       bist_clear;
     wire       bist_en_a;
@@ -284,6 +285,7 @@ module marsica_hx #(
         .ram_fail           (ram_fail),
         .bist_done          (bist_done),
         .bist_fail          (bist_fail),
+        .bist_hold          (bist_hold),
         .clock_enable       (bist_enable),
         .next_enable        (bist_next_enable),
         .collar_next_enable (collar_next_enable)
@@ -421,7 +423,7 @@ module marsica_hx #(
                 .free_clk       (core_clk),
                 .rst_n          (core_rst_n_sync),
                 .cfg_valid      (cfg_valid),
-                .bist_mode      (bist_mode),
+                .bist_hold      (bist_hold),
                 .link_valid     (link_valid[station]),
                 .link_data      (link_data[station*32 +: 32]),
                 .link_ready     (link_ready[station]),
@@ -498,7 +500,7 @@ module marsica_hx #(
         .port_clk        (cand_clk),
         .rst_n           (core_rst_n_sync),
         .cfg_valid       (cfg_valid),
-        .bist_mode       (bist_mode),
+        .bist_hold       (bist_hold),
         .cand_valid      (cand_valid),
         .cand_data       (cand_data),
         .cand_ready      (cand_ready),
@@ -534,7 +536,7 @@ module marsica_hx #(
         .clk             (road_clk),
         .bank_clk        (bank_clk),
         .rst_n           (core_rst_n_sync),
-        .bist_mode       (bist_mode),
+        .bist_hold       (bist_hold),
         .cfg_dup_enable  (cfg_dup_enable),
         .cfg_timeout     (cfg_timeout),
         .road_valid      (road_valid),
@@ -644,7 +646,7 @@ module marsica_hx #(
             ) u_cal_stage (
                 .clk           (bank_clk[bank]),
                 .rst_n         (core_rst_n_sync),
-                .bist_mode     (bist_mode),
+                .bist_hold     (bist_hold),
                 .rd_valid      (rd_valid[bank]),
                 .rd_mask       (rd_mask[bank*LPS +: LPS]),
                 .rd_addr       (b_addr[bank*9 +: 9]),

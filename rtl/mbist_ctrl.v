@@ -18,6 +18,7 @@ module mbist_ctrl (
     input  [15:0] ram_fail,
     output        bist_done,
     output        bist_fail,
+    output        bist_hold,
     output        clock_enable,
     output        next_enable,
     output        collar_next_enable
@@ -258,6 +259,11 @@ module mbist_ctrl (
     assign bist_exp    = exp_q;
     assign bist_done   = done_q;
     assign bist_fail   = fail_q;
+
+    // The functional side stays off from the synchronized mode until the
+    // collars have let go of the SRAMs, so that on exit no functional enable
+    // rises while a RAM is still in its BIST cycle.
+    assign bist_hold   = mode | active_q;
 
     // the gate stays open while the synchronized mode is set and until any
     // run has wound down, and bist_start is only followed while it is open

@@ -3,7 +3,7 @@ module road_gen (
     input          port_clk,
     input          rst_n,
     input          cfg_valid,
-    input          bist_mode,
+    input          bist_hold,
     input          cand_valid,
     input  [39:0]  cand_data,
     output         cand_ready,
@@ -53,7 +53,7 @@ module road_gen (
     wire [5:0] queued    = {1'b0, count_q} + {5'd0, in_valid_q};
     wire       room_one  = queued <= 6'd15;
     wire       room_two  = queued <= 6'd14;
-    wire       ready_d   = cfg_valid & ~bist_mode & (take ? room_two : room_one);
+    wire       ready_d   = cfg_valid & ~bist_hold & (take ? room_two : room_one);
 
     // The registers that take the port in the cycle of a take (the samples,
     // ready, the input register and the head) run on port_clk, a gate of their
@@ -502,7 +502,7 @@ module road_gen (
 
     // without a candidate at the port the ready update needs no take, so the
     // gate sees cand_valid through one OR and not through the room test
-    wire ready_idle = cfg_valid & ~bist_mode & room_one;
+    wire ready_idle = cfg_valid & ~bist_hold & room_one;
 
     assign port_enable  = cand_valid | sample_valid_q | in_valid_q | stored | head_valid_q |
                           (ready_idle != ready_q) | (sample_ready_q != ready_q);

@@ -68,12 +68,12 @@ reason = "held on core_clk while the acknowledge is high, and taken by the hclk 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_start"]
-reason = "outside pin, taken into core_clk by u_sync_pins in mbist_ctrl"
+from = ["bist_start", "bist_mode"]
+reason = "outside pins, taken into core_clk by u_sync_pins in mbist_ctrl"
 
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en", "bist_mode"]
+from = ["test_mode", "scan_en"]
 reason = "set by the tester before the test starts and held for all of it"
 
 [[inserted]]
