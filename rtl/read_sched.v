@@ -164,6 +164,7 @@ module read_sched #(
     reg  [63:0]  size_q;
     reg  [7:0]   dup_found_q;
     reg          act_q;
+    reg          in_force_q;
     reg          act_dispatch_q;
     reg          act_stale_q;
     reg          act_dup_q;
@@ -173,9 +174,16 @@ module read_sched #(
     reg  [15:0]  stale_q;
 
     wire [3:0] can_accept;
+    wire       stale   = |road_stale;
     wire       waiting = road_valid & ~act_q;
     wire       issue   = waiting & cfg_dup_enable & ~tested_q & (|history_valid_q);
-    wire       decide  = waiting & ~issue & ~compare_q & (&can_accept);
+
+    // The road's hold acts on the links a cycle after its need entry, so a
+    // road is dispatched only once its hold was in force in the previous
+    // cycle, and the stale test then counts every marker that got past it.
+    // A stale road is dropped at once.
+    wire       send    = (&can_accept) & in_force_q;
+    wire       decide  = waiting & ~issue & ~compare_q & (stale | send);
 
     wire [511:0] shared;
     wire [7:0]   entry_dup;
@@ -233,7 +241,6 @@ module read_sched #(
         end
     endgenerate
 
-    wire stale    = |road_stale;
     wire dup      = cfg_dup_enable & (|dup_found_q);
     wire dispatch = act_dispatch_q;
 
@@ -244,6 +251,7 @@ module read_sched #(
             compare_valid_q <= 8'd0;
             dup_found_q     <= 8'd0;
             act_q           <= 1'b0;
+            in_force_q      <= 1'b0;
             act_dispatch_q  <= 1'b0;
             act_stale_q     <= 1'b0;
             act_dup_q       <= 1'b0;
@@ -253,6 +261,7 @@ module read_sched #(
             compare_q       <= issue;
             compare_valid_q <= history_valid_q & {8{issue}};
             act_q           <= decide;
+            in_force_q      <= waiting;
             act_dispatch_q  <= decide & ~stale & ~dup;
             act_stale_q     <= decide & stale;
             act_dup_q       <= decide & ~stale & dup;
