@@ -10,9 +10,6 @@ module link_writer (
     output         link_ready,
     input          hold_now,
     input          hold_next,
-    input          cand_waiting,
-    input          cand_blind,
-    input  [4:0]   cand_crossing,
     input          cutoff_event,
     input  [7:0]   cutoff_end,
     input          timeout_clear,
@@ -55,23 +52,15 @@ module link_writer (
     reg         late_event_q;
     reg         error_event_q;
 
-    // a candidate waiting at the port with d of -14 to -16 holds the link, and
-    // d is taken against the count after a marker of this cycle
-    wire [4:0] port_delta = cand_crossing - newest_q[4:0];
-    wire       near_now   = (port_delta == 5'd16) | (port_delta == 5'd17) | (port_delta == 5'd18);
-    wire       near_next  = (port_delta == 5'd17) | (port_delta == 5'd18) | (port_delta == 5'd19);
-    wire       cand_now   = cand_blind | (cand_waiting & near_now);
-    wire       cand_next  = cand_blind | (cand_waiting & near_next);
-
     // port side
     wire take        = link_valid & ready_q;
     wire take_marker = take & link_data[31];
-    wire hold        = take_marker ? (hold_next | cand_next) : (hold_now | cand_now);
+    wire hold        = take_marker ? hold_next : hold_now;
     wire ready_d     = cfg_valid & ~bist_hold & ~hold;
 
-    // the ready follows the duplicate and candidate holds while the link is
-    // idle, and those arrive late from across the die, so it runs on the free
-    // clock and the gate's enable leaves the hold out
+    // the ready follows the scheduler's holds while the link is idle, and
+    // those arrive late from across the die, so it runs on the free clock and
+    // the gate's enable leaves the hold out
     always @(posedge free_clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_q <= 1'b0;

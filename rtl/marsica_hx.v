@@ -319,9 +319,6 @@ module marsica_hx #(
     wire [31:0]          newest;
     wire [1279:0]        fill;
     wire [127:0]         opened;
-    wire                 cand_waiting;
-    wire                 cand_blind;
-    wire [4:0]           cand_crossing;
     wire [3:0]           road_hold_now;
     wire [3:0]           road_hold_next;
     wire [3:0]           cutoff_event;
@@ -429,9 +426,6 @@ module marsica_hx #(
                 .link_ready     (link_ready[station]),
                 .hold_now       (road_hold_now[station]),
                 .hold_next      (road_hold_next[station]),
-                .cand_waiting   (cand_waiting),
-                .cand_blind     (cand_blind),
-                .cand_crossing  (cand_crossing),
                 .cutoff_event   (cutoff_event[station]),
                 .cutoff_end     (cutoff_end[station*8 +: 8]),
                 .timeout_clear  (st_timeout_clear[station]),
@@ -505,9 +499,6 @@ module marsica_hx #(
         .cand_data       (cand_data),
         .cand_ready      (cand_ready),
         .newest          (newest),
-        .cand_waiting    (cand_waiting),
-        .cand_blind      (cand_blind),
-        .cand_crossing   (cand_crossing),
         .cfg_pre         (cfg_pre),
         .cfg_post        (cfg_post),
         .cfg_center_gain (cfg_center_gain),

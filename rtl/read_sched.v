@@ -165,6 +165,8 @@ module read_sched #(
     reg  [7:0]   dup_found_q;
     reg          act_q;
     reg          in_force_q;
+    reg          same_q;
+    reg          unsafe_q;
     reg          act_dispatch_q;
     reg          act_stale_q;
     reg          act_dup_q;
@@ -174,15 +176,22 @@ module read_sched #(
     reg  [15:0]  stale_q;
 
     wire [3:0] can_accept;
+    wire [3:0] unsafe;
     wire       stale   = |road_stale;
     wire       waiting = road_valid & ~act_q;
     wire       issue   = waiting & cfg_dup_enable & ~tested_q & (|history_valid_q);
+
+    // A waiting road that would never get a lane under its own hold takes its
+    // need entry out of the holds, so that its links move on and it goes
+    // stale. Nothing joins the entries ahead of a waiting road, so its unsafe
+    // flag only falls and the registered copy may be used.
+    wire       mask    = same_q & unsafe_q;
 
     // The road's hold acts on the links a cycle after its need entry, so a
     // road is dispatched only once its hold was in force in the previous
     // cycle, and the stale test then counts every marker that got past it.
     // A stale road is dropped at once.
-    wire       send    = (&can_accept) & in_force_q;
+    wire       send    = (&can_accept) & in_force_q & ~unsafe_q;
     wire       decide  = waiting & ~issue & ~compare_q & (stale | send);
 
     wire [511:0] shared;
@@ -252,6 +261,8 @@ module read_sched #(
             dup_found_q     <= 8'd0;
             act_q           <= 1'b0;
             in_force_q      <= 1'b0;
+            same_q          <= 1'b0;
+            unsafe_q        <= 1'b0;
             act_dispatch_q  <= 1'b0;
             act_stale_q     <= 1'b0;
             act_dup_q       <= 1'b0;
@@ -261,7 +272,9 @@ module read_sched #(
             compare_q       <= issue;
             compare_valid_q <= history_valid_q & {8{issue}};
             act_q           <= decide;
-            in_force_q      <= waiting;
+            in_force_q      <= waiting & ~mask;
+            same_q          <= waiting;
+            unsafe_q        <= |unsafe;
             act_dispatch_q  <= decide & ~stale & ~dup;
             act_stale_q     <= decide & stale;
             act_dup_q       <= decide & ~stale & dup;
@@ -334,6 +347,7 @@ module read_sched #(
     // road queues and lane loading, per station
 
     wire [4*16-1:0] queue_start;
+    wire [4*16-1:0] queue_end;
     wire [3:0]      queue_valid_0;
     wire [3:0]      queue_valid_1;
 
@@ -406,6 +420,8 @@ module read_sched #(
 
             assign queue_start[station*16 +: 8]   = entry_q[0][23:16];
             assign queue_start[station*16+8 +: 8] = entry_q[1][23:16];
+            assign queue_end[station*16 +: 8]     = entry_q[0][31:24];
+            assign queue_end[station*16+8 +: 8]   = entry_q[1][31:24];
             assign queue_valid_0[station] = count_q != 2'd0;
             assign queue_valid_1[station] = count_q == 2'd2;
         end
@@ -431,7 +447,7 @@ module read_sched #(
             assign need_crossing[2*LPS*8 +: 8]    = queue_start[station*16 +: 8];
             assign need_valid[2*LPS+1]            = queue_valid_1[station];
             assign need_crossing[(2*LPS+1)*8 +: 8] = queue_start[station*16+8 +: 8];
-            assign need_valid[2*LPS+2]            = road_valid;
+            assign need_valid[2*LPS+2]            = road_valid & ~mask;
             assign need_crossing[(2*LPS+2)*8 +: 8] = road_start[station*8 +: 8];
 
             wire [2*LPS+2:0] at_now;
@@ -444,8 +460,55 @@ module read_sched #(
 
             assign hold_now[station]  = |at_now;
             assign hold_next[station] = |at_next;
+
+            // The road at the dispatch holds the link at its window start + 31,
+            // and an entry ahead ends only once the link is past its window end.
+            // An entry that ends at the start + 31 or later therefore keeps its
+            // lane under that hold, and with as many such entries as lanes the
+            // road never gets one.
+            wire [LPS+1:0]     ahead_valid;
+            wire [8*LPS+15:0]  ahead_end;
+            wire [LPS+1:0]     ahead_late;
+            reg  [2:0]         late_count;
+            integer            entry;
+
+            for (index = 0; index < LPS; index = index + 1) begin : g_lane_ahead
+                assign ahead_valid[index]        = lane_busy[station*LPS + index];
+                assign ahead_end[index*8 +: 8]   = lane_window_end[(station*LPS + index)*8 +: 8];
+            end
+
+            assign ahead_valid[LPS]              = queue_valid_0[station];
+            assign ahead_end[LPS*8 +: 8]         = queue_end[station*16 +: 8];
+            assign ahead_valid[LPS+1]            = queue_valid_1[station];
+            assign ahead_end[(LPS+1)*8 +: 8]     = queue_end[station*16+8 +: 8];
+
+            for (index = 0; index < LPS + 2; index = index + 1) begin : g_ahead
+                wire [7:0] gap = ahead_end[index*8 +: 8] - road_start[station*8 +: 8];
+
+                assign ahead_late[index] = ahead_valid[index] & ~gap[7] & (gap[6:0] >= 7'd31);
+            end
+
+            always @(*) begin
+                late_count = 3'd0;
+                for (entry = 0; entry < LPS + 2; entry = entry + 1) begin
+                    late_count = late_count + {2'd0, ahead_late[entry]};
+                end
+            end
+
+            assign unsafe[station] = late_count >= LPS;
         end
     endgenerate
+
+    // no entry joins those ahead of a waiting road, and no marker gets past
+    // the hold of a road that is being dispatched
+    always @(posedge clk) begin
+        if (rst_n && same_q && waiting) begin
+            assert (unsafe_q || !(|unsafe));
+        end
+        if (rst_n && act_dispatch_q) begin
+            assert (!stale);
+        end
+    end
 
     // ------------------------------------------------------------------
     // time-outs: the latest window end of the lanes timing out this cycle

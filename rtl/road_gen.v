@@ -8,9 +8,6 @@ module road_gen (
     input  [39:0]  cand_data,
     output         cand_ready,
     input  [31:0]  newest,
-    output         cand_waiting,
-    output         cand_blind,
-    output [4:0]   cand_crossing,
     input  [7:0]   cfg_pre,
     input  [7:0]   cfg_post,
     input  [31:0]  cfg_center_gain,
@@ -43,8 +40,8 @@ module road_gen (
     reg  [31:0] in_newest_q;
     reg  [7:0]  out_tag_q;
     reg         sample_valid_q;
-    reg  [4:0]  sample_crossing_q;
     reg         sample_ready_q;
+    reg  [31:0] offer_base_q;
 
     reg  [4:0]  count_q;
 
@@ -60,8 +57,7 @@ module road_gen (
     // own whose enable has cand_valid. The rest runs on clk, whose enable holds
     // only registers, since it fans out to gate copies across the die.
 
-    // the link holds are formed from copies of the port taken every cycle, so
-    // that no link ready depends on the north pins
+    // copies of the port taken every cycle
     always @(posedge port_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_valid_q <= 1'b0;
@@ -72,16 +68,18 @@ module road_gen (
         end
     end
 
-    always @(posedge port_clk) begin
-        sample_crossing_q <= cand_data[39:35];
-    end
+    // A candidate is extended against the newest crossings of the cycle in
+    // which it was first offered, however long it then waits, so that the
+    // links need not be held for it. A candidate whose window start is
+    // discarded while it waits is dropped as stale at the dispatch.
+    wire        cand_waiting = sample_valid_q & ~sample_ready_q;
+    wire [31:0] offer_base   = cand_waiting ? offer_base_q : newest;
 
-    // a candidate seen waiting holds the links whose d it is near. After a take
-    // with the port not ready, the next candidate is not seen before its second
-    // cycle, so every link is held in the cycle after the one that follows the take
-    assign cand_waiting  = sample_valid_q & ~sample_ready_q;
-    assign cand_blind    = sample_valid_q & sample_ready_q & ~ready_q;
-    assign cand_crossing = sample_crossing_q;
+    always @(posedge port_clk) begin
+        if (!cand_waiting) begin
+            offer_base_q <= newest;
+        end
+    end
 
     // candidate fifo: storage behind a head register. A candidate for an empty
     // fifo goes from the port straight into the head
@@ -118,7 +116,7 @@ module road_gen (
     always @(posedge port_clk) begin
         if (ready_q) begin
             in_word_q   <= cand_data[39:8];
-            in_newest_q <= newest;
+            in_newest_q <= offer_base;
         end
     end
 
@@ -188,7 +186,7 @@ module road_gen (
                 head_base_q <= in_newest_q;
             end else begin
                 head_word_q <= cand_data[39:8];
-                head_base_q <= newest;
+                head_base_q <= offer_base;
             end
         end
     end
