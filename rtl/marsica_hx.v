@@ -226,6 +226,7 @@ module marsica_hx #(
     );
 
     // memory bist bus
+    wire       bist_hold;
     wire       bist_active;
     wire       bist_clear;
     wire       bist_en_a;
@@ -284,6 +285,7 @@ module marsica_hx #(
         .ram_fail           (ram_fail),
         .bist_done          (bist_done),
         .bist_fail          (bist_fail),
+        .bist_hold          (bist_hold),
         .clock_enable       (bist_enable),
         .next_enable        (bist_next_enable),
         .collar_next_enable (collar_next_enable)
@@ -317,9 +319,6 @@ module marsica_hx #(
     wire [31:0]          newest;
     wire [1279:0]        fill;
     wire [127:0]         opened;
-    wire                 cand_waiting;
-    wire                 cand_blind;
-    wire [4:0]           cand_crossing;
     wire [3:0]           road_hold_now;
     wire [3:0]           road_hold_next;
     wire [3:0]           cutoff_event;
@@ -421,15 +420,12 @@ module marsica_hx #(
                 .free_clk       (core_clk),
                 .rst_n          (core_rst_n_sync),
                 .cfg_valid      (cfg_valid),
-                .bist_mode      (bist_mode),
+                .bist_hold      (bist_hold),
                 .link_valid     (link_valid[station]),
                 .link_data      (link_data[station*32 +: 32]),
                 .link_ready     (link_ready[station]),
                 .hold_now       (road_hold_now[station]),
                 .hold_next      (road_hold_next[station]),
-                .cand_waiting   (cand_waiting),
-                .cand_blind     (cand_blind),
-                .cand_crossing  (cand_crossing),
                 .cutoff_event   (cutoff_event[station]),
                 .cutoff_end     (cutoff_end[station*8 +: 8]),
                 .timeout_clear  (st_timeout_clear[station]),
@@ -498,14 +494,11 @@ module marsica_hx #(
         .port_clk        (cand_clk),
         .rst_n           (core_rst_n_sync),
         .cfg_valid       (cfg_valid),
-        .bist_mode       (bist_mode),
+        .bist_hold       (bist_hold),
         .cand_valid      (cand_valid),
         .cand_data       (cand_data),
         .cand_ready      (cand_ready),
         .newest          (newest),
-        .cand_waiting    (cand_waiting),
-        .cand_blind      (cand_blind),
-        .cand_crossing   (cand_crossing),
         .cfg_pre         (cfg_pre),
         .cfg_post        (cfg_post),
         .cfg_center_gain (cfg_center_gain),
@@ -534,7 +527,7 @@ module marsica_hx #(
         .clk             (road_clk),
         .bank_clk        (bank_clk),
         .rst_n           (core_rst_n_sync),
-        .bist_mode       (bist_mode),
+        .bist_hold       (bist_hold),
         .cfg_dup_enable  (cfg_dup_enable),
         .cfg_timeout     (cfg_timeout),
         .road_valid      (road_valid),
@@ -644,7 +637,7 @@ module marsica_hx #(
             ) u_cal_stage (
                 .clk           (bank_clk[bank]),
                 .rst_n         (core_rst_n_sync),
-                .bist_mode     (bist_mode),
+                .bist_hold     (bist_hold),
                 .rd_valid      (rd_valid[bank]),
                 .rd_mask       (rd_mask[bank*LPS +: LPS]),
                 .rd_addr       (b_addr[bank*9 +: 9]),
