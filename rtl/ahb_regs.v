@@ -68,6 +68,16 @@ module ahb_regs (
         end
     endfunction
 
+    wire                      window_transfer;
+    reg  [2:0]                held_age;
+    reg  [15:0]               held_addr;
+    reg                       held_write;
+    reg  [2:0]                held_size;
+    wire                      held;
+    wire [15:0]               phase_addr;
+    wire                      phase_write;
+    wire [2:0]                phase_size;
+
     wire                      access;
     wire                      size_ok;
     wire                      config_hit;
@@ -114,18 +124,49 @@ module ahb_regs (
 
     genvar  g;
 
-    // address phase decode
-    assign access  = hsel && htrans[1] && hready;
-    assign size_ok = (hsize == 3'b010) && (haddr[1:0] == 2'b00);
+    // transfer held over the reset release
+    // A master may start a transfer in its first cycle after hresetn rises,
+    // while the synchronizer still holds this block in reset. Its address
+    // phase is kept, with hreadyout low, and decoded at the first edge out of
+    // reset as if it had just arrived.
+    assign window_transfer = !hresetn && hready && hsel && htrans[1];
 
-    assign config_hit   = (haddr[15:6] == 10'd0) && !((haddr[5:4] == 2'd0) && haddr[3]);
-    assign config_index = (haddr[5:4] == 2'd0) ? {3'd0, haddr[2]} : ({2'd0, haddr[5:4]} * 4'd4) - 4'd2 + {2'd0, haddr[3:2]};
-    assign status_hit   = (haddr[15:8] == 8'h01) && (haddr[7:2] <= 6'd20);
-    assign cal_hit      = (haddr[15:14] == 2'b10);
+    // The release follows within three cycles, so a transfer still held after
+    // that came while the pin was low again and is dropped. No reset here,
+    // because the master drives IDLE in reset and that clears the bits within
+    // three edges of power-up, even with hready fed from this hreadyout.
+    always @(posedge hclk) begin
+        held_age[0] <= window_transfer;
+        held_age[1] <= !hresetn && !hready && held_age[0];
+        held_age[2] <= !hresetn && !hready && held_age[1];
+    end
+
+    always @(posedge hclk) begin
+        if (window_transfer) begin
+            held_addr  <= haddr;
+            held_write <= hwrite;
+            held_size  <= hsize;
+        end
+    end
+
+    assign held = |held_age;
+
+    assign phase_addr  = held ? held_addr : haddr;
+    assign phase_write = held ? held_write : hwrite;
+    assign phase_size  = held ? held_size : hsize;
+
+    // address phase decode
+    assign access  = held || (hsel && htrans[1] && hready);
+    assign size_ok = (phase_size == 3'b010) && (phase_addr[1:0] == 2'b00);
+
+    assign config_hit   = (phase_addr[15:6] == 10'd0) && !((phase_addr[5:4] == 2'd0) && phase_addr[3]);
+    assign config_index = (phase_addr[5:4] == 2'd0) ? {3'd0, phase_addr[2]} : ({2'd0, phase_addr[5:4]} * 4'd4) - 4'd2 + {2'd0, phase_addr[3:2]};
+    assign status_hit   = (phase_addr[15:8] == 8'h01) && (phase_addr[7:2] <= 6'd20);
+    assign cal_hit      = (phase_addr[15:14] == 2'b10);
 
     assign core_access  = status_hit || cal_hit;
-    assign bad_access   = !size_ok || !(config_hit || core_access) || (cal_hit && !hwrite) || (core_access && !core_up);
-    assign needs_core   = (status_hit && !hwrite) || (cal_hit && hwrite) || (status_hit && (haddr[7:2] == 6'd0));
+    assign bad_access   = !size_ok || !(config_hit || core_access) || (cal_hit && !phase_write) || (core_access && !core_up);
+    assign needs_core   = (status_hit && !phase_write) || (cal_hit && phase_write) || (status_hit && (phase_addr[7:2] == 6'd0));
 
     // configuration registers
     assign write_value = hwdata;
@@ -135,7 +176,7 @@ module ahb_regs (
     root_clock_gate u_config_root_gate (
         .clk         (hclk),
         .rst_n       (hresetn),
-        .next_enable (write_pending | (access & hwrite)),
+        .next_enable (write_pending | (access & phase_write)),
         .test_enable (scan_en),
         .gated_clk   (config_root_clk)
     );
@@ -224,10 +265,10 @@ module ahb_regs (
                     hreadyout_q <= 1'b0;
                     hresp_q     <= 1'b0;
                     wait_q      <= 1'b1;
-                    wait_addr   <= haddr;
+                    wait_addr   <= phase_addr;
                     if (cal_hit) begin
                         wait_kind <= KIND_CAL;
-                    end else if (hwrite) begin
+                    end else if (phase_write) begin
                         wait_kind <= KIND_CLEAR;
                     end else begin
                         wait_kind <= KIND_STATUS;
@@ -235,7 +276,7 @@ module ahb_regs (
                 end else begin
                     hreadyout_q <= 1'b1;
                     hresp_q     <= 1'b0;
-                    if (config_hit && hwrite) begin
+                    if (config_hit && phase_write) begin
                         write_pending <= 1'b1;
                         write_index   <= config_index;
                     end else if (config_hit) begin
@@ -249,7 +290,7 @@ module ahb_regs (
         end
     end
 
-    assign hreadyout = hreadyout_q;
+    assign hreadyout = hreadyout_q && !held;
     assign hresp     = hresp_q;
     assign hrdata    = hrdata_q;
 
