@@ -34,8 +34,8 @@
     "data": ["tests/cases"],
     "seconds": 10,
     "plusargs": ["+test=virus", "+test=idle", "+test=latency", "+test=latency_full", "+test=bist",
-                 "+test=reset_core", "+test=reset_hclk", "+test=review", "+test=stall", "+test=timeout_edge",
-                 "+test=ahb", "+test=backpressure"]
+                 "+test=reset_core,reset_hclk", "+test=review,backpressure", "+test=stall,timeout_edge",
+                 "+test=ahb"]
   },
   "spec": "doc/interface.rst",
   "model": "model/marsica_model.py",

@@ -46,10 +46,11 @@ def canonical(model):
 
 
 class Script:
-    def __init__(self, name, allow=()):
+    def __init__(self, name, allow=(), capacities=CAPACITIES, capacity=8):
         self.name = name
         self.allow = [re.compile(pattern) for pattern in allow]
-        self.model = mm.Model()
+        self.capacities = capacities
+        self.model = mm.Model(dispatch_capacity=capacity)
         self.commands = []
         self.count = [None] * mm.STATIONS
         self.t0 = [0] * mm.STATIONS
@@ -79,9 +80,11 @@ class Script:
         time = (self.t0[station] if t0 is None else t0) + drift
         self.link(station, mm.hit_word(group, layer, tube, time), idle)
 
-    def cand(self, crossing, position, bend=0, quality=0, source=0, idle=0):
+    def cand(self, crossing, position, bend=0, quality=0, source=0, idle=0, optional=False):
+        """An optional candidate may be dropped as stale instead of sending
+        the words that the model gives it."""
         word = mm.candidate_word(crossing, position, bend, quality, source)
-        self.emit(mm.CAND, 0, idle, word)
+        self.emit(mm.CAND, 1 if optional else 0, idle, word)
         return word
 
     # script control
@@ -109,6 +112,10 @@ class Script:
     def linkchk(self, station, level):
         self.emit(mm.LINKCHK, station, 0, level)
 
+    def candchk(self, level):
+        """cand_ready must be at this level, with every queued candidate taken."""
+        self.emit(mm.CANDCHK, 0, 0, level)
+
     # data of a BIST run: bit 0 bist_fail expected, bit 1 bist_start toggled every
     # cycle through the run, bit 2 its first pulse two cycles long
     def bist(self, toggle=False, late=False):
@@ -125,26 +132,49 @@ class Script:
     def hreset(self, cycles=10):
         self.emit(mm.HRESET, 0, cycles)
 
+    def hreset_at(self, cycles, offset, start):
+        """hresetn released offset ns after an hclk edge, and the next AHB
+        transfer in the start-th cycle after the release."""
+        self.emit(mm.HRESET, 1, cycles, offset | start << 8)
+
     # AHB
 
     # arg of an AHB command: bit 3 makes bits 2:0 the hsize, bits 15:8 are
     # cycles for which another slave holds hready low before the address phase
-    def write(self, address, data, size=None, stall=0):
+    # channel of an AHB command: bit 0 ERROR expected, bit 1 read data not
+    # compared, bit 2 ERROR allowed as well, bit 3 a read expects data[63:48]
+    # if the last write with ERROR allowed got ERROR, bit 4 a read expects the
+    # value plus the optional candidates of the epoch that sent nothing
+    def write(self, address, data, size=None, stall=0, error_allowed=False):
         arg = (0 if size is None else 0x8 | size) | stall << 8
         error, _ = self.emit(mm.AHBW, 0, arg, address << 32 | data)
         if error:
             self.commands[-1] |= 1 << 80
+        if error_allowed:
+            if error:
+                raise mm.ModelError('%s: write %04x with ERROR allowed is an ERROR anyway' % (self.name, address))
+            self.commands[-1] |= 4 << 80
         return error
 
-    def read(self, address, dont_care=False, size=None, stall=0):
+    def read(self, address, dont_care=False, size=None, stall=0, error_allowed=False, alternative=None,
+             plus_dropped=False):
         arg = (0 if size is None else 0x8 | size) | stall << 8
         error, value = self.emit(mm.AHBR, 0, arg, address << 32)
         flags = 1 if error else 0
         if value is None or dont_care:
             flags |= 2
             value = 0
+        if error_allowed:
+            flags |= 4
+        if alternative is not None:
+            if alternative >> 16:
+                raise mm.ModelError('%s: alternative read value %x wider than 16 bits' % (self.name, alternative))
+            flags |= 8
+            value |= alternative << 48
+        if plus_dropped:
+            flags |= 16
         self.commands[-1] = mm.command(mm.AHBR, flags, arg, address << 32 | value)
-        return error, value
+        return error, value & 0xFFFFFFFF
 
     def setup(self, ctrl=1, timeout=FOREVER, road=None, width=None, t0=DEFAULT_T0):
         """Writes every configuration register after the power-up resend."""
@@ -184,7 +214,7 @@ class Script:
             raise mm.ModelError('%s: %s' % (self.name, '; '.join(unexpected[:5])))
         stim = [HEADER] + ['%024X' % value for value in self.commands] + ['%024X' % mm.END_OF_SCRIPT]
         expect = [HEADER] + self.model.expectation_lines()
-        for capacity in CAPACITIES:
+        for capacity in self.capacities:
             model, mismatches = mm.run_script(self.commands, dispatch_capacity=capacity)
             if mismatches or canonical(model) != canonical(self.model):
                 raise mm.ModelError('%s: outcome depends on the dispatch capacity (%d)'

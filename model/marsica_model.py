@@ -28,6 +28,7 @@ BISTRUN = 0x0F
 LINKCHK = 0x10
 MARK = 0x11
 EXPIRE = 0x12
+CANDCHK = 0x13
 
 END_OF_SCRIPT = (1 << 96) - 1
 END_OF_EXPECT = (1 << 64) - 1
@@ -231,6 +232,8 @@ class Model:
         self.core_config = dict(CONFIG_RESET)
         self.cal = [[None] * 512 for _ in range(8)]
         self.epochs = [[]]
+        # tags per epoch whose candidate may also be dropped as stale
+        self.optional = [set()]
         self.fragile = []
         self.paused = [False] * STATIONS
         self.paused_words = [[] for _ in range(STATIONS)]
@@ -302,9 +305,11 @@ class Model:
 
     # candidates
 
-    def candidate(self, word):
+    def candidate(self, word, optional=False):
         fields = decode_candidate(word)
         tag = self.tag
+        if optional:
+            self.optional[-1].add(tag)
         self.tag = (self.tag + 1) % 256
         self.counter['CANDS'] += 1
         positions = []
@@ -330,6 +335,8 @@ class Model:
                                   self.config(TIMEOUT)))
             ages = [self.newest[s] - roads[s].first for s in range(STATIONS)]
             if max(ages) >= 32:
+                if tag in self.optional[-1]:
+                    raise ModelError('candidate tag %d may be stale, but its dispatched form is needed' % tag)
                 self.counter['STALE'] += 1
                 if max(ages) < 36:
                     self.note('candidate tag %d stale by a margin of %d' % (tag, max(ages) - 32))
@@ -462,7 +469,7 @@ class Model:
             else:
                 self.link_word(channel, value)
         else:
-            self.candidate(value)
+            self.candidate(value, optional=bool(channel & 1))
 
     # AHB
 
@@ -532,7 +539,7 @@ class Model:
         if opcode == LINK:
             self.port_event('link', channel, data & 0xFFFFFFFF)
         elif opcode == CAND:
-            self.port_event('cand', 0, data & ((1 << 40) - 1))
+            self.port_event('cand', channel, data & ((1 << 40) - 1))
         elif opcode == WAIT:
             self.pass_time(arg, decisive=True)
         elif opcode == DRAIN:
@@ -555,6 +562,7 @@ class Model:
             return result
         elif opcode == CRESET:
             self.epochs.append([])
+            self.optional.append(set())
             self.reset_core()
             self.closed_events = []
             self.resend = 'certain'
@@ -593,19 +601,22 @@ class Model:
             if len(roads) != 1:
                 raise ModelError('EXPIRE with %d roads waiting in station %d' % (len(roads), channel))
             self.expire(roads)
-        elif opcode in (SEGREADY, CHECK, LATENCY, RATE, LINKCHK, MARK):
+        elif opcode in (SEGREADY, CHECK, LATENCY, RATE, LINKCHK, MARK, CANDCHK):
             pass
         else:
             raise ModelError('unknown opcode %02x' % opcode)
         return None
 
     def expectation_lines(self):
+        """Kind 0 is a word, 1 an epoch end, and 2 a word of a candidate
+        that may instead be dropped as stale with none of its words sent."""
         lines = []
         for index, epoch in enumerate(self.epochs):
             if index:
                 lines.append('%016X' % (1 << 60))
             for station, word in epoch:
-                lines.append('%016X' % (station << 48 | word))
+                kind = 2 if (word >> 39) & 0xFF in self.optional[index] else 0
+                lines.append('%016X' % (kind << 60 | station << 48 | word))
         lines.append('%016X' % END_OF_EXPECT)
         return lines
 

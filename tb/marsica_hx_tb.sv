@@ -39,6 +39,7 @@ module marsica_hx_tb;
   localparam logic [7:0] OP_LINKCHK = 8'h10;
   localparam logic [7:0] OP_MARK = 8'h11;
   localparam logic [7:0] OP_EXPIRE = 8'h12;
+  localparam logic [7:0] OP_CANDCHK = 8'h13;
 
   // clocks
   real period_ns = 8.316;
@@ -266,6 +267,12 @@ module marsica_hx_tb;
   int station_first [STATIONS];
   bit exp_taken [LINES];
 
+  // Words of kind 2 belong to a candidate that may also be dropped as stale: all of its words
+  // come, or none.
+  bit exp_optional [LINES];
+  int optional_words [256];
+  int optional_taken [256];
+
   function automatic bit exp_stop(input int index);
     return index >= LINES || exp_mem[index] == EXP_END || exp_mem[index] == EXP_NONE;
   endfunction
@@ -279,7 +286,8 @@ module marsica_hx_tb;
     epoch_end = epoch_start;
     while (!exp_stop(epoch_end) && exp_mem[epoch_end][63:60] != 4'd1) begin
       station = int'(exp_mem[epoch_end][51:48]);
-      if (exp_mem[epoch_end][63:60] != 4'd0 || station >= STATIONS)
+      exp_optional[epoch_end] = exp_mem[epoch_end][63:60] == 4'd2;
+      if ((exp_mem[epoch_end][63:60] != 4'd0 && !exp_optional[epoch_end]) || station >= STATIONS)
         fail($sformatf("expectation %0d is not a segment word: %016h", epoch_end + 1, exp_mem[epoch_end]));
       else begin
         station_list[station][station_count[station]] = epoch_end;
@@ -290,13 +298,38 @@ module marsica_hx_tb;
     end
   endtask
 
+  function automatic void count_optional();
+    for (int tag = 0; tag < 256; tag++) begin
+      optional_words[tag] = 0;
+      optional_taken[tag] = 0;
+    end
+    for (int index = epoch_start; index < epoch_end; index++) begin
+      if (exp_optional[index]) begin
+        optional_words[exp_mem[index][46:39]]++;
+        if (exp_taken[index])
+          optional_taken[exp_mem[index][46:39]]++;
+      end
+    end
+  endfunction
+
+  // candidates of the epoch that may be dropped as stale and have sent no word
+  function automatic int optional_dropped();
+    int dropped = 0;
+    count_optional();
+    for (int tag = 0; tag < 256; tag++)
+      if (optional_words[tag] != 0 && optional_taken[tag] == 0)
+        dropped++;
+    return dropped;
+  endfunction
+
   task automatic check_epoch(input string when);
     int missing = 0;
     int index;
+    count_optional();
     for (int s = 0; s < STATIONS; s++) begin
       for (int i = station_first[s]; i < station_count[s]; i++) begin
         index = station_list[s][i];
-        if (!exp_taken[index]) begin
+        if (!exp_taken[index] && !(exp_optional[index] && optional_taken[exp_mem[index][46:39]] == 0)) begin
           if (missing < 16)
             $display("  missing on seg%0d: %s (expectation %0d)", s, describe(exp_mem[index][47:0]), index + 1);
           missing++;
@@ -727,9 +760,16 @@ module marsica_hx_tb;
     logic [2:0] size;
     logic [31:0] data;
     bit error_expected;
+    bit error_allowed;
     bit compare;
+    bit after_write;
+    logic [15:0] alternative;
+    bit plus_dropped;
     int command;
   } ahb_transfer_t;
+
+  // response of the last write that was allowed to end with ERROR
+  bit allowed_write_okay = 1'b1;
 
   localparam bit DOMAIN_CORE = 1'b0;
   localparam bit DOMAIN_HCLK = 1'b1;
@@ -774,18 +814,32 @@ module marsica_hx_tb;
 
   task automatic ahb_complete(input ahb_transfer_t transfer);
     string kind = "read";
+    logic [31:0] expected = transfer.data;
     if (transfer.write)
       kind = "write";
-    if (hresp != transfer.error_expected)
+    if (transfer.after_write && !allowed_write_okay)
+      expected = {16'h0, transfer.alternative};
+    if (transfer.plus_dropped)
+      expected = expected + 32'(optional_dropped());
+
+    if (transfer.error_allowed && hresp) begin
+      if (transfer.write)
+        allowed_write_okay = 1'b0;
+    end else if (hresp != transfer.error_expected)
       fail($sformatf("AHB %s of %04h (command %0d): %s expected, %s received", kind, transfer.addr,
                      transfer.command, response_name(transfer.error_expected), response_name(hresp)));
-    else if (!transfer.write && !hresp && transfer.compare && hrdata !== transfer.data)
+    else if (transfer.write && transfer.error_allowed)
+      allowed_write_okay = 1'b1;
+    else if (!transfer.write && !hresp && transfer.compare && hrdata !== expected)
       fail($sformatf("AHB read of %04h (command %0d): expected %08h, received %08h", transfer.addr,
-                     transfer.command, transfer.data, hrdata));
+                     transfer.command, expected, hrdata));
   endtask
 
   // consecutive AHB commands run back to back. Beyond the case format, arg[3] selects arg[2:0] as
-  // hsize and arg[15:8] is the number of cycles that another slave holds hready low first.
+  // hsize and arg[15:8] is the number of cycles that another slave holds hready low first. The
+  // channel holds flags: ERROR expected, no compare, ERROR allowed, read data[63:48] instead if the
+  // last write that was allowed ERROR got it, and read the value plus the candidates that may be
+  // dropped as stale and sent nothing.
   task automatic ahb_sequence(inout int pc);
     ahb_transfer_t list [$];
     ahb_transfer_t transfer;
@@ -802,6 +856,10 @@ module marsica_hx_tb;
       transfer.data = stim_mem[pc][31:0];
       transfer.error_expected = stim_mem[pc][80];
       transfer.compare = !stim_mem[pc][81];
+      transfer.error_allowed = stim_mem[pc][82];
+      transfer.after_write = stim_mem[pc][83];
+      transfer.plus_dropped = stim_mem[pc][84];
+      transfer.alternative = stim_mem[pc][63:48];
       transfer.command = pc + 1;
       if (transfer.hold > 0) begin
         transfer.other = 1'b1;
@@ -926,6 +984,18 @@ module marsica_hx_tb;
     // return when the slave's synchronizer releases, three hclk cycles after the pin, so that the
     // next transfer falls in its first cycle out of reset
     repeat (3) @(posedge hclk);
+    #1;
+  endtask
+
+  // The release falls offset ns after an hclk edge, and the script goes on in the given cycle after
+  // it, so that the next transfer has its address phase in that cycle.
+  task automatic ahb_reset_at(input int cycles, input int offset, input int start);
+    align_hclk();
+    hresetn = 1'b0;
+    repeat (cycles) @(posedge hclk);
+    #(offset);
+    hresetn = 1'b1;
+    repeat (start) @(posedge hclk);
     #1;
   endtask
 
@@ -1055,7 +1125,14 @@ module marsica_hx_tb;
             join_none
           end
         end
-        OP_HRESET: ahb_reset(int'(arg));
+        // channel 1 places the release within the cycle (data[7:0] ns after the edge) and picks the
+        // cycle after it in which the script goes on (data[15:8])
+        OP_HRESET: begin
+          if (channel == 8'd1)
+            ahb_reset_at(int'(arg), int'(data[7:0]), int'(data[15:8]));
+          else
+            ahb_reset(int'(arg));
+        end
         OP_PAUSE: link_paused[link] = 1'b1;
         OP_RESUME: link_paused[link] = 1'b0;
         OP_CHECK: check_epoch($sformatf("CHECK, command %0d", pc + 1));
@@ -1085,6 +1162,12 @@ module marsica_hx_tb;
           if (link_ready[link] !== data[0])
             fail($sformatf("command %0d: link%0d_ready %b, expected %b", pc + 1, link, link_ready[link], data[0]));
         end
+        // the candidates so far must all be taken, so that a script can fill the block exactly
+        OP_CANDCHK: begin
+          if (cand_ready !== data[0] || cand_head != cand_tail)
+            fail($sformatf("command %0d: cand_ready %b, expected %b, with %0d of %0d candidate(s) not yet taken",
+                           pc + 1, cand_ready, data[0], cand_tail - cand_head, cand_tail));
+        end
         OP_MARK: $display("MARK %0d at cycle %0d", arg, cycle);
         OP_EXPIRE: begin
           if (cand_tail == 0)
@@ -1101,13 +1184,44 @@ module marsica_hx_tb;
     end
   endtask
 
-  // power-up, script, final check
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      fail("no +test=NAME");
-      finish_failed();
+  // A run may chain cases, as in +test=stall,timeout_edge. Every case after the first starts from
+  // both resets with the bench's own state cleared, as at power-up.
+  task automatic restart();
+    align_core();
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    for (int s = 0; s < STATIONS; s++) begin
+      link_head[s] = 0;
+      link_tail[s] = 0;
+      link_wait[s] = -1;
+      link_offer[s] = 1'b0;
+      link_paused[s] = 1'b0;
+      expire_word[s] = -1;
+      ready_lfsr[s] = 32'h1;
+      ready_chance[s] = 256;
     end
+    cand_head = 0;
+    cand_tail = 0;
+    cand_wait = -1;
+    cand_offer = 1'b0;
+    epoch = 0;
+    epoch_start = 0;
+    accepted = 0;
+    latency_armed = 1'b0;
+    latency_waiting = 1'b0;
+    latency_limit = -1;
+    rate_active = 1'b0;
+    wait_deadline = -1;
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_live[tag] = 1'b0;
+      for (int s = 0; s < STATIONS; s++)
+        road_deadline[s][tag] = -1;
+    end
+    allowed_write_okay = 1'b1;
+    words_checked = 0;
+  endtask
 
+  task automatic load_case();
     for (int i = 0; i < LINES; i++) begin
       stim_mem[i] = STIM_NONE;
       exp_mem[i] = EXP_NONE;
@@ -1119,8 +1233,10 @@ module marsica_hx_tb;
       finish_failed();
     end
     load_epoch();
+  endtask
 
-    // core reset released while hresetn is still low, as at power-up
+  // core reset released while hresetn is still low, as at power-up
+  task automatic power_up();
     repeat (16) @(posedge core_clk);
     #1;
     core_rst_n = 1'b1;
@@ -1134,9 +1250,9 @@ module marsica_hx_tb;
       #1;
     end
     script_domain = DOMAIN_CORE;
+  endtask
 
-    run_script();
-
+  task automatic final_checks();
     drain(16);
     check_epoch("the end of the script");
     if (!exp_stop(epoch_end))
@@ -1148,8 +1264,36 @@ module marsica_hx_tb;
     for (int s = 0; s < STATIONS; s++)
       if (expire_word[s] >= 0)
         fail($sformatf("link%0d: no word taken after the last time-out point", s));
+    $display("test %s: checked %0d output words, %0d epoch(s), %0d cycles", test_name, words_checked, epoch + 1,
+             cycle);
+  endtask
 
-    $display("checked %0d output words, %0d epoch(s), %0d cycles", words_checked, epoch + 1, cycle);
+  string test_list = "";
+  string case_names [$];
+
+  initial begin
+    int from = 0;
+    if (!$value$plusargs("test=%s", test_list)) begin
+      fail("no +test=NAME");
+      finish_failed();
+    end
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        case_names.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    foreach (case_names[index]) begin
+      test_name = case_names[index];
+      if (index > 0)
+        restart();
+      load_case();
+      power_up();
+      run_script();
+      final_checks();
+    end
+
     if (failures != 0)
       finish_failed();
     $display("BENCH PASS");
