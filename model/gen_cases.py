@@ -1408,6 +1408,69 @@ def fill_round(s, tube):
     s.drain()
 
 
+# Dispatch race. K waits in the candidate FIFO behind J while link 3 runs
+# ahead until K's station-3 window start is 31 crossings behind it, and a
+# marker that discards that crossing reaches link 3 as K reaches the
+# dispatch. The sweep of the marker's offset puts it before, in and after
+# the cycle in which K arrives. K is either dropped as stale, or dispatched
+# with every hit of its window.
+RACE_FILLERS = 10
+RACE_OFFSETS = tuple(range(20, 31))
+RACE_TUBE = 600
+
+
+def case_dispatch_race():
+    # every station reads crossings x - 1 to x + 1, then station 3 reads x and x + 1
+    s = Script('dispatch_race', allow=(r'extended by -13', r'crossings after its window start'))
+    s.setup(ctrl=0, timeout=60000, width=[mm.width_register(4095)] * mm.STATIONS)
+    calibrate_all(s)
+    first = True
+    for pre in (1, 0):
+        s.write(mm.ROAD + 12, mm.road_register(pre, 1))
+        for offset in RACE_OFFSETS:
+            if not first:
+                s.creset(20)
+                s.wait(RESEND_WAIT)
+            first = False
+            race_round(s, pre, offset)
+    return s
+
+
+def race_round(s, pre, offset):
+    for crossing in range(21):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            for slot in range(3):
+                s.hit(station, (crossing + slot) & 1, slot, RACE_TUBE + slot, DRIFTS[(crossing + slot) % 4])
+    s.drain()
+
+    # fillers wait for crossing 23 in links 0 to 2, J and K queue behind them
+    for filler in range(RACE_FILLERS):
+        s.cand(22, 4 * 2000, source=filler)
+    s.cand(19, 4 * 3000)
+    s.cand(7, 4 * RACE_TUBE, optional=True)
+    s.wait(40)
+
+    # link 3 runs on until K's window start in station 3 is 31 crossings behind
+    start = 7 - pre
+    while s.count[3] < start + 31:
+        s.marker(3)
+    s.wait(60)
+
+    # links 0 to 2 close the fillers' windows back to back, and link 3 offers
+    # the marker that discards K's window start offset cycles after them
+    for crossing in range(4):
+        for station in range(3):
+            s.marker(station)
+    s.marker(3, idle=offset)
+    for slot in range(6):
+        s.hit(3, slot & 1, slot & 3, RACE_TUBE + (slot >> 1), DRIFTS[slot & 3])
+    s.drain()
+    s.read(mm.STALE, plus_dropped=True)
+    s.counters(('CANDS', 'LATE', 'LINKERR'))
+    s.check()
+
+
 def case_virus():
     # Links run at full rate, paced by waits of about one crossing's words so
     # that candidates stay within a few crossings of their links. Every
@@ -1458,7 +1521,7 @@ def case_virus():
 
 
 CASES = [case_idle, case_latency, case_latency_full, case_ahb, case_bist, case_reset_core, case_reset_hclk,
-         case_review, case_stall, case_timeout_edge, case_backpressure, case_virus]
+         case_review, case_stall, case_timeout_edge, case_backpressure, case_virus, case_dispatch_race]
 
 
 def build():
