@@ -1471,6 +1471,98 @@ def race_round(s, pre, offset):
     s.check()
 
 
+# Holds that stop every link. In the first part a candidate waits at the
+# port with d = -14 against links whose lanes wait for the next crossing, in
+# the second a road in a station queue has its window start at the discard
+# crossing while the lanes wait for later crossings. Neither may hold a link,
+# so no road times out and no hit is late.
+HOLD_CYCLE_TIMEOUT = 3000
+HOLD_CYCLE_TUBE = 1200
+HOLD_CYCLE_OLD_TUBE = 1600
+
+# Candidates that fill the bench's build (two lanes a station) until
+# cand_ready stays low: the lanes and the two-entry road queue of every
+# station, the road generator's head register and three stages, and the
+# candidate FIFO. The check before the old candidate fails when the count no
+# longer fills the block exactly.
+HOLD_CYCLE_FILLERS = 24
+LANES_PER_STATION = 2
+
+
+def case_hold_cycle():
+    # The model dispatches no candidate while both lanes of a station hold
+    # waiting roads, as the build must in the queue part: the old candidate
+    # can be read only after the lanes, by which time its window start is
+    # discarded.
+    s = Script('hold_cycle', allow=(r'extended by -14', r'extended by 15'), capacities=(2,), capacity=2)
+    road = [mm.road_register(0, 1)] * mm.STATIONS
+    s.setup(ctrl=0, timeout=HOLD_CYCLE_TIMEOUT, road=road, width=[mm.width_register(4095)] * mm.STATIONS)
+    calibrate_all(s)
+    hold_cycle_port(s)
+    s.creset(20)
+    s.wait(RESEND_WAIT)
+    hold_cycle_queue(s)
+    return s
+
+
+def hold_cycle_hits(s, station, crossing, tube, count=3):
+    for slot in range(count):
+        s.hit(station, (crossing + slot) & 1, slot, tube + slot, DRIFTS[(crossing + slot) % 4])
+
+
+def hold_cycle_port(s):
+    for crossing in range(21):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            if crossing in (6, 7):
+                hold_cycle_hits(s, station, crossing, HOLD_CYCLE_OLD_TUBE)
+    s.drain()
+    for filler in range(HOLD_CYCLE_FILLERS):
+        s.cand(22, 4 * HOLD_CYCLE_TUBE, source=filler)
+    s.wait(HOLD_CYCLE_FILLERS + 30)
+    s.candchk(0)
+
+    # First offered at d = -14 and kept offered, while every link brings six
+    # crossings. The wait keeps the first offer clear of the first marker.
+    s.cand(6, 4 * HOLD_CYCLE_OLD_TUBE)
+    s.wait(4)
+    for crossing in range(21, 27):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            hold_cycle_hits(s, station, crossing, HOLD_CYCLE_TUBE)
+    s.drain()
+    s.counters(('CANDS', 'STALE', 'STATUS', 'LATE'))
+    s.check()
+
+
+def hold_cycle_queue(s):
+    for station in range(mm.STATIONS):
+        s.write(mm.ROAD + 4 * station, mm.road_register(3, 3))
+    s.wait(50)
+    newest = 20
+    for crossing in range(newest + 1):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            if newest - 17 <= crossing <= newest - 11:
+                hold_cycle_hits(s, station, crossing, HOLD_CYCLE_OLD_TUBE, 2)
+    s.drain()
+
+    # one road a lane waiting for crossing newest + 19, then the old candidate
+    for lane in range(LANES_PER_STATION):
+        s.cand(newest + 15, 4 * (HOLD_CYCLE_TUBE + 40 * lane), source=lane)
+    s.cand(newest - 14, 4 * HOLD_CYCLE_OLD_TUBE)
+    s.wait(30)
+    for crossing in range(newest + 1, newest + 25):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            if newest + 12 <= crossing <= newest + 18:
+                for lane in range(LANES_PER_STATION):
+                    hold_cycle_hits(s, station, crossing, HOLD_CYCLE_TUBE + 40 * lane, 2)
+    s.drain()
+    s.counters(('CANDS', 'STALE', 'STATUS', 'LATE'))
+    s.check()
+
+
 def case_virus():
     # Links run at full rate, paced by waits of about one crossing's words so
     # that candidates stay within a few crossings of their links. Every
@@ -1521,7 +1613,8 @@ def case_virus():
 
 
 CASES = [case_idle, case_latency, case_latency_full, case_ahb, case_bist, case_reset_core, case_reset_hclk,
-         case_review, case_stall, case_timeout_edge, case_backpressure, case_virus, case_dispatch_race]
+         case_review, case_stall, case_timeout_edge, case_backpressure, case_virus, case_dispatch_race,
+         case_hold_cycle]
 
 
 def build():
