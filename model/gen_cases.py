@@ -1563,6 +1563,30 @@ def hold_cycle_queue(s):
     s.check()
 
 
+# AHB transfers from the first cycle after hresetn rises. Each reset has its
+# own length and releases at its own point within an hclk cycle, and the
+# first transfer has its address phase in the first to fourth cycle after the
+# release. A transfer may wait or end with ERROR, but one that ends OKAY acts
+# as it would later.
+AHB_RESETS = ((8, 1), (9, 5), (10, 12), (11, 10), (12, 3), (13, 15), (15, 7), (16, 19))
+AHB_START_CYCLES = (1, 2, 3, 4)
+AHB_ROAD_VALUE = 0x111
+
+
+def case_ahb_after_reset():
+    s = Script('ahb_after_reset')
+    s.wait(600)
+    for cycles, offset in AHB_RESETS:
+        for start in AHB_START_CYCLES:
+            s.hreset_at(cycles, offset, start)
+            s.write(mm.ROAD, AHB_ROAD_VALUE, error_allowed=True)
+            s.read(mm.ROAD, error_allowed=True, alternative=mm.CONFIG_RESET[mm.ROAD])
+            s.read(mm.TIMEOUT, error_allowed=True)
+            s.wait(20)
+            s.read(mm.ROAD, alternative=mm.CONFIG_RESET[mm.ROAD])
+    return s
+
+
 def case_virus():
     # Links run at full rate, paced by waits of about one crossing's words so
     # that candidates stay within a few crossings of their links. Every
@@ -1614,7 +1638,7 @@ def case_virus():
 
 CASES = [case_idle, case_latency, case_latency_full, case_ahb, case_bist, case_reset_core, case_reset_hclk,
          case_review, case_stall, case_timeout_edge, case_backpressure, case_virus, case_dispatch_race,
-         case_hold_cycle]
+         case_hold_cycle, case_ahb_after_reset]
 
 
 def build():
