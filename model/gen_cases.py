@@ -46,10 +46,11 @@ def canonical(model):
 
 
 class Script:
-    def __init__(self, name, allow=()):
+    def __init__(self, name, allow=(), capacities=CAPACITIES, capacity=8):
         self.name = name
         self.allow = [re.compile(pattern) for pattern in allow]
-        self.model = mm.Model()
+        self.capacities = capacities
+        self.model = mm.Model(dispatch_capacity=capacity)
         self.commands = []
         self.count = [None] * mm.STATIONS
         self.t0 = [0] * mm.STATIONS
@@ -79,9 +80,11 @@ class Script:
         time = (self.t0[station] if t0 is None else t0) + drift
         self.link(station, mm.hit_word(group, layer, tube, time), idle)
 
-    def cand(self, crossing, position, bend=0, quality=0, source=0, idle=0):
+    def cand(self, crossing, position, bend=0, quality=0, source=0, idle=0, optional=False):
+        """An optional candidate may be dropped as stale instead of sending
+        the words that the model gives it."""
         word = mm.candidate_word(crossing, position, bend, quality, source)
-        self.emit(mm.CAND, 0, idle, word)
+        self.emit(mm.CAND, 1 if optional else 0, idle, word)
         return word
 
     # script control
@@ -109,6 +112,10 @@ class Script:
     def linkchk(self, station, level):
         self.emit(mm.LINKCHK, station, 0, level)
 
+    def candchk(self, level):
+        """cand_ready must be at this level, with every queued candidate taken."""
+        self.emit(mm.CANDCHK, 0, 0, level)
+
     # data of a BIST run: bit 0 bist_fail expected, bit 1 bist_start toggled every
     # cycle through the run, bit 2 its first pulse two cycles long
     def bist(self, toggle=False, late=False):
@@ -125,26 +132,49 @@ class Script:
     def hreset(self, cycles=10):
         self.emit(mm.HRESET, 0, cycles)
 
+    def hreset_at(self, cycles, offset, start):
+        """hresetn released offset ns after an hclk edge, and the next AHB
+        transfer in the start-th cycle after the release."""
+        self.emit(mm.HRESET, 1, cycles, offset | start << 8)
+
     # AHB
 
     # arg of an AHB command: bit 3 makes bits 2:0 the hsize, bits 15:8 are
     # cycles for which another slave holds hready low before the address phase
-    def write(self, address, data, size=None, stall=0):
+    # channel of an AHB command: bit 0 ERROR expected, bit 1 read data not
+    # compared, bit 2 ERROR allowed as well, bit 3 a read expects data[63:48]
+    # if the last write with ERROR allowed got ERROR, bit 4 a read expects the
+    # value plus the optional candidates of the epoch that sent nothing
+    def write(self, address, data, size=None, stall=0, error_allowed=False):
         arg = (0 if size is None else 0x8 | size) | stall << 8
         error, _ = self.emit(mm.AHBW, 0, arg, address << 32 | data)
         if error:
             self.commands[-1] |= 1 << 80
+        if error_allowed:
+            if error:
+                raise mm.ModelError('%s: write %04x with ERROR allowed is an ERROR anyway' % (self.name, address))
+            self.commands[-1] |= 4 << 80
         return error
 
-    def read(self, address, dont_care=False, size=None, stall=0):
+    def read(self, address, dont_care=False, size=None, stall=0, error_allowed=False, alternative=None,
+             plus_dropped=False):
         arg = (0 if size is None else 0x8 | size) | stall << 8
         error, value = self.emit(mm.AHBR, 0, arg, address << 32)
         flags = 1 if error else 0
         if value is None or dont_care:
             flags |= 2
             value = 0
+        if error_allowed:
+            flags |= 4
+        if alternative is not None:
+            if alternative >> 16:
+                raise mm.ModelError('%s: alternative read value %x wider than 16 bits' % (self.name, alternative))
+            flags |= 8
+            value |= alternative << 48
+        if plus_dropped:
+            flags |= 16
         self.commands[-1] = mm.command(mm.AHBR, flags, arg, address << 32 | value)
-        return error, value
+        return error, value & 0xFFFFFFFF
 
     def setup(self, ctrl=1, timeout=FOREVER, road=None, width=None, t0=DEFAULT_T0):
         """Writes every configuration register after the power-up resend."""
@@ -184,7 +214,7 @@ class Script:
             raise mm.ModelError('%s: %s' % (self.name, '; '.join(unexpected[:5])))
         stim = [HEADER] + ['%024X' % value for value in self.commands] + ['%024X' % mm.END_OF_SCRIPT]
         expect = [HEADER] + self.model.expectation_lines()
-        for capacity in CAPACITIES:
+        for capacity in self.capacities:
             model, mismatches = mm.run_script(self.commands, dispatch_capacity=capacity)
             if mismatches or canonical(model) != canonical(self.model):
                 raise mm.ModelError('%s: outcome depends on the dispatch capacity (%d)'
@@ -1378,6 +1408,185 @@ def fill_round(s, tube):
     s.drain()
 
 
+# Dispatch race. K waits in the candidate FIFO behind J while link 3 runs
+# ahead until K's station-3 window start is 31 crossings behind it, and a
+# marker that discards that crossing reaches link 3 as K reaches the
+# dispatch. The sweep of the marker's offset puts it before, in and after
+# the cycle in which K arrives. K is either dropped as stale, or dispatched
+# with every hit of its window.
+RACE_FILLERS = 10
+RACE_OFFSETS = tuple(range(20, 31))
+RACE_TUBE = 600
+
+
+def case_dispatch_race():
+    # every station reads crossings x - 1 to x + 1, then station 3 reads x and x + 1
+    s = Script('dispatch_race', allow=(r'extended by -13', r'crossings after its window start'))
+    s.setup(ctrl=0, timeout=60000, width=[mm.width_register(4095)] * mm.STATIONS)
+    calibrate_all(s)
+    first = True
+    for pre in (1, 0):
+        s.write(mm.ROAD + 12, mm.road_register(pre, 1))
+        for offset in RACE_OFFSETS:
+            if not first:
+                s.creset(20)
+                s.wait(RESEND_WAIT)
+            first = False
+            race_round(s, pre, offset)
+    return s
+
+
+def race_round(s, pre, offset):
+    for crossing in range(21):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            for slot in range(3):
+                s.hit(station, (crossing + slot) & 1, slot, RACE_TUBE + slot, DRIFTS[(crossing + slot) % 4])
+    s.drain()
+
+    # fillers wait for crossing 23 in links 0 to 2, J and K queue behind them
+    for filler in range(RACE_FILLERS):
+        s.cand(22, 4 * 2000, source=filler)
+    s.cand(19, 4 * 3000)
+    s.cand(7, 4 * RACE_TUBE, optional=True)
+    s.wait(40)
+
+    # link 3 runs on until K's window start in station 3 is 31 crossings behind
+    start = 7 - pre
+    while s.count[3] < start + 31:
+        s.marker(3)
+    s.wait(60)
+
+    # links 0 to 2 close the fillers' windows back to back, and link 3 offers
+    # the marker that discards K's window start offset cycles after them
+    for crossing in range(4):
+        for station in range(3):
+            s.marker(station)
+    s.marker(3, idle=offset)
+    for slot in range(6):
+        s.hit(3, slot & 1, slot & 3, RACE_TUBE + (slot >> 1), DRIFTS[slot & 3])
+    s.drain()
+    s.read(mm.STALE, plus_dropped=True)
+    s.counters(('CANDS', 'LATE', 'LINKERR'))
+    s.check()
+
+
+# Holds that stop every link. In the first part a candidate waits at the
+# port with d = -14 against links whose lanes wait for the next crossing, in
+# the second a road in a station queue has its window start at the discard
+# crossing while the lanes wait for later crossings. Neither may hold a link,
+# so no road times out and no hit is late.
+HOLD_CYCLE_TIMEOUT = 3000
+HOLD_CYCLE_TUBE = 1200
+HOLD_CYCLE_OLD_TUBE = 1600
+
+# Candidates that fill the bench's build (two lanes a station) until
+# cand_ready stays low: the lanes and the two-entry road queue of every
+# station, the road generator's head register and three stages, and the
+# candidate FIFO. The check before the old candidate fails when the count no
+# longer fills the block exactly.
+HOLD_CYCLE_FILLERS = 24
+LANES_PER_STATION = 2
+
+
+def case_hold_cycle():
+    # The model dispatches no candidate while both lanes of a station hold
+    # waiting roads, as the build must in the queue part: the old candidate
+    # can be read only after the lanes, by which time its window start is
+    # discarded.
+    s = Script('hold_cycle', allow=(r'extended by -14', r'extended by 15'), capacities=(2,), capacity=2)
+    road = [mm.road_register(0, 1)] * mm.STATIONS
+    s.setup(ctrl=0, timeout=HOLD_CYCLE_TIMEOUT, road=road, width=[mm.width_register(4095)] * mm.STATIONS)
+    calibrate_all(s)
+    hold_cycle_port(s)
+    s.creset(20)
+    s.wait(RESEND_WAIT)
+    hold_cycle_queue(s)
+    return s
+
+
+def hold_cycle_hits(s, station, crossing, tube, count=3):
+    for slot in range(count):
+        s.hit(station, (crossing + slot) & 1, slot, tube + slot, DRIFTS[(crossing + slot) % 4])
+
+
+def hold_cycle_port(s):
+    for crossing in range(21):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            if crossing in (6, 7):
+                hold_cycle_hits(s, station, crossing, HOLD_CYCLE_OLD_TUBE)
+    s.drain()
+    for filler in range(HOLD_CYCLE_FILLERS):
+        s.cand(22, 4 * HOLD_CYCLE_TUBE, source=filler)
+    s.wait(HOLD_CYCLE_FILLERS + 30)
+    s.candchk(0)
+
+    # First offered at d = -14 and kept offered, while every link brings six
+    # crossings. The wait keeps the first offer clear of the first marker.
+    s.cand(6, 4 * HOLD_CYCLE_OLD_TUBE)
+    s.wait(4)
+    for crossing in range(21, 27):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            hold_cycle_hits(s, station, crossing, HOLD_CYCLE_TUBE)
+    s.drain()
+    s.counters(('CANDS', 'STALE', 'STATUS', 'LATE'))
+    s.check()
+
+
+def hold_cycle_queue(s):
+    for station in range(mm.STATIONS):
+        s.write(mm.ROAD + 4 * station, mm.road_register(3, 3))
+    s.wait(50)
+    newest = 20
+    for crossing in range(newest + 1):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            if newest - 17 <= crossing <= newest - 11:
+                hold_cycle_hits(s, station, crossing, HOLD_CYCLE_OLD_TUBE, 2)
+    s.drain()
+
+    # one road a lane waiting for crossing newest + 19, then the old candidate
+    for lane in range(LANES_PER_STATION):
+        s.cand(newest + 15, 4 * (HOLD_CYCLE_TUBE + 40 * lane), source=lane)
+    s.cand(newest - 14, 4 * HOLD_CYCLE_OLD_TUBE)
+    s.wait(30)
+    for crossing in range(newest + 1, newest + 25):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            if newest + 12 <= crossing <= newest + 18:
+                for lane in range(LANES_PER_STATION):
+                    hold_cycle_hits(s, station, crossing, HOLD_CYCLE_TUBE + 40 * lane, 2)
+    s.drain()
+    s.counters(('CANDS', 'STALE', 'STATUS', 'LATE'))
+    s.check()
+
+
+# AHB transfers from the first cycle after hresetn rises. Each reset has its
+# own length and releases at its own point within an hclk cycle, and the
+# first transfer has its address phase in the first to fourth cycle after the
+# release. A transfer may wait or end with ERROR, but one that ends OKAY acts
+# as it would later.
+AHB_RESETS = ((8, 1), (9, 5), (10, 12), (11, 10), (12, 3), (13, 15), (15, 7), (16, 19))
+AHB_START_CYCLES = (1, 2, 3, 4)
+AHB_ROAD_VALUE = 0x111
+
+
+def case_ahb_after_reset():
+    s = Script('ahb_after_reset')
+    s.wait(600)
+    for cycles, offset in AHB_RESETS:
+        for start in AHB_START_CYCLES:
+            s.hreset_at(cycles, offset, start)
+            s.write(mm.ROAD, AHB_ROAD_VALUE, error_allowed=True)
+            s.read(mm.ROAD, error_allowed=True, alternative=mm.CONFIG_RESET[mm.ROAD])
+            s.read(mm.TIMEOUT, error_allowed=True)
+            s.wait(20)
+            s.read(mm.ROAD, alternative=mm.CONFIG_RESET[mm.ROAD])
+    return s
+
+
 def case_virus():
     # Links run at full rate, paced by waits of about one crossing's words so
     # that candidates stay within a few crossings of their links. Every
@@ -1428,7 +1637,8 @@ def case_virus():
 
 
 CASES = [case_idle, case_latency, case_latency_full, case_ahb, case_bist, case_reset_core, case_reset_hclk,
-         case_review, case_stall, case_timeout_edge, case_backpressure, case_virus]
+         case_review, case_stall, case_timeout_edge, case_backpressure, case_virus, case_dispatch_race,
+         case_hold_cycle, case_ahb_after_reset]
 
 
 def build():
