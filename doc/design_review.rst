@@ -5,9 +5,10 @@ The plan was checked by working concrete cases through it. The table lists
 every fault shown that way, with the fix now in the specification or the
 interface and the test or run that covers it. Rows 1 to 11 come from the
 design review of the plan, rows R1 to R6 from a second reading of the fixed
-plan, row R7 from a reading of the registered duplicate test, and rows G1
+plan, row R7 from a reading of the registered duplicate test, rows G1
 to G5 from a reading of the specification's clock gating section against
-the RTL that implements it.
+the RTL that implements it, and rows P1 to P3 from simulations of the RTL
+at its ports.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +74,7 @@ the RTL that implements it.
        candidate's own crossing, and the 16-cycle case is defined with a
        closed window, no other traffic and the first word of the walk
        passing.
-     - ``latency``, figure ``first_hit_cycles`` 14 against 16, with an empty
+     - ``latency``, figure ``first_hit_cycles`` 15 against 16, with an empty
        history (see R7)
    * - 6
      - The configuration returns 8 to 11 core cycles after ``core_rst_n``
@@ -149,11 +150,12 @@ the RTL that implements it.
        five-bit crossing extends to the crossing 32 later, and its roads read
        the wrong hits.
      - high
-     - The crossing is extended at acceptance and the absolute count is
-       carried with the candidate. While a waiting candidate's difference
-       against a link is -14, -15 or -16, that link is held not ready, and
-       every link is held in the second cycle after a take that leaves the
-       port not ready.
+     - The crossing is extended against the links' counts of the cycle in
+       which the candidate is first offered, and the absolute count is
+       carried with the candidate, so a waiting candidate stays right however
+       far its links advance. A source must not first offer a candidate more
+       than 16 crossings behind a link. The hold of the links for a waiting
+       candidate that first fixed this made row P2's cycle and is gone.
      - ``backpressure``: 40 candidates with ``seg0_ready`` low for 90 cycles,
        the last waiting until the links are 16 crossings ahead
    * - R2
@@ -257,12 +259,14 @@ the RTL that implements it.
        bench's AHB reset waits out these cycles, and the interface gives the
        delay but not that transfers in it are dropped.
      - medium
-     - The interface now states that no transfer is taken in the three
-       ``hclk`` cycles after ``hresetn`` rises and that the first transfer
-       must start in the fourth (section Resets of one domain). The port
-       does not refuse them, so a master that breaks the rule loses the
-       write.
-     - none; the bench's AHB reset keeps the rule
+     - The register file keeps the address phase of a transfer that
+       arrives while it is still in reset, in registers without reset, holds
+       ``hreadyout`` low and carries the transfer out once released. A
+       transfer in the first, second or third cycle gets three, two or one
+       wait states.
+     - ``ahb_after_reset``: the first transfer in each of the first four
+       cycles after the release, at several release points and reset
+       lengths
    * - G4
      - The ``misorder`` term of the link writer's ``next_enable`` is covered
        by no test. With it removed, all 12 bench runs pass, because each
@@ -280,6 +284,47 @@ the RTL that implements it.
      - low
      - The list names them (section Registers on no gate).
      - none
+   * - P1
+     - A candidate K reaches the dispatch with an empty history in the cycle
+       in which link 3 takes the marker that discards K's station-3 window
+       start. The link's ready was formed a cycle earlier, before K's hold,
+       and the stale test sees the count before the marker, so K is
+       dispatched and reads the next crossing's hits in place of the
+       discarded ones. With pre = 0 port A and port B meet on one address.
+     - high
+     - The dispatch decides only on a road whose hold was in force in the
+       previous cycle, so the stale test counts every marker that got past
+       the hold. The first hit with an empty history leaves in 15 cycles.
+     - ``dispatch_race``: the marker swept over the cycles around K's
+       arrival, with pre = 1 and pre = 0 in station 3; an RTL assertion that
+       no dispatched road is stale
+   * - P2
+     - Lanes and station queues hold roads for crossing 22 that wait for
+       crossing 23, and a candidate for crossing 6 waits at the port (or a
+       road 31 crossings older than the lanes' window ends waits in a
+       queue). Its hold stops every link before crossing 23 opens, so
+       nothing moves until the lane roads time out, and the hits sent after
+       that are dropped as late.
+     - high
+     - No link is held for a waiting candidate (row R1). A road at the
+       dispatch is not dispatched, and holds no link, while as many roads
+       ahead of it in a station as the station has lanes end 31 or more
+       crossings after its window start. It is read once one of them ends,
+       or dropped as stale.
+     - ``hold_cycle``: both forms, no time-out and no late hit, the old
+       candidate read in the first and stale in the second; an RTL assertion
+       that the flag only falls while a road waits
+   * - P3
+     - ``bist_mode`` falls while a link offers a marker. The pin reached the
+       link writers' and candidate port's ready registers and the SRAM
+       enables through logic alone, so the link and the block could disagree
+       on a take, and SRAM pins changed between clock edges.
+     - medium
+     - Every functional use takes the synchronized mode ORed with the BIST
+       sequencer's active flag. ``bist_mode`` is a synchronized crossing in
+       the sign-off configuration, no longer a static one.
+     - sign-off's crossing check on the final netlist (not yet run on this
+       RTL); ``bist`` and the BIST fault test
 
 The reading of the clock gating section found these cases sound. Every
 wake-up term of a root gate is needed: the candidate take, the link word
@@ -290,7 +335,7 @@ the RTL, the root gate assertion fails in ``latency``, ``idle``, ``review``,
 ``bist``, ``ahb`` or ``reset_hclk``. In ``idle`` only the link writers' root
 gates open, in 25.6% of cycles, and the others only in the first cycle after
 reset. In ``virus`` they are open in 62.0 to 68.9% of cycles, and the first
-hit still leaves in 14 and 16 cycles (``latency``, ``latency_full``). The
+hit leaves in 15 and 16 cycles (``latency``, ``latency_full``). The
 link writer's finer gates lie inside its leaf enable, and every gate takes
 ``scan_en`` as its test enable. The enable register is set from its own
 domain's synchronized reset, so the set follows a clock edge and the gate's

@@ -163,27 +163,22 @@ Crossing extension
 ~~~~~~~~~~~~~~~~~~
 
 At acceptance the candidate's five-bit crossing *c5* is extended against
-each station's newest crossing *n*: the difference *d* = (*c5* - *n*) modulo
-32 is read as a signed number from -16 to +15, and the candidate's crossing in
-station *s* is *x* = *n* + *d*. A link that has not yet received its first
-marker has *n* = 0.
+each station's newest crossing *n* in the cycle in which the candidate was
+first offered: the difference *d* = (*c5* - *n*) modulo 32 is read as a
+signed number from -16 to +15, and the candidate's crossing in station *s*
+is *x* = *n* + *d*. A link that has not yet received its first marker has
+*n* = 0.
 
-While a candidate waits at the port (``cand_valid`` high, ``cand_ready``
-low) and its *d* against a link is -14, -15 or -16, that link's
-``linkS_ready`` is held low. The hold is formed from registered copies of
-``cand_valid`` and the crossing number, and ``linkS_ready`` is registered as
-well, so the hold acts from the second cycle after the candidate is first
-offered. Markers taken in the first two cycles move *d* down by up to two. A
-candidate must therefore be first offered no more than 14 crossings behind
-the newest crossing of each link (*d* of -14 or more). A candidate first
-offered at -15 or -16 can be taken into the wrong crossing if markers arrive
-in those cycles. A candidate offered again after valid fell counts as first offered
-in that cycle.
-
-When ``cand_ready`` is low in the cycle after a take, every link is held low
-in the cycle after that. A candidate first offered in the cycle after a take
-may therefore be 15 crossings behind, or 16 when it has the same crossing as
-a candidate that waited at -16 before it.
+A candidate is first offered in a cycle in which ``cand_valid`` is high and
+either was low in the cycle before or the previous candidate was taken in
+the cycle before. A candidate offered again after valid fell counts as first
+offered in that cycle. A candidate must be first offered no more than 16
+crossings behind and 15 ahead of the newest crossing of each link. Its links
+are not held while it waits, so its window start can be discarded before it
+is taken, and it is then dropped as stale at dispatch. The links also run on
+while ``cand_ready`` is low, so candidates that queue at the source age, and
+one that would be first offered more than 16 crossings behind is extended
+into a wrong crossing. The source must drop it instead.
 
 Roads
 ~~~~~
@@ -224,7 +219,8 @@ order:
 
 1. If in any station the window start has been discarded (the station's
    newest crossing minus the window start is 32 or more), the candidate is
-   dropped as stale and counted in ``STALE``.
+   dropped as stale and counted in ``STALE``. A link that takes a marker in
+   the cycle of the decision is counted with that marker.
 2. If ``CTRL.dup_enable`` is set and the candidate duplicates an entry of the
    history (below), it is dropped and counted in ``DUP``.
 3. Otherwise its four roads go to their stations' lanes, and the candidate
@@ -276,12 +272,21 @@ Hold of a link
 ~~~~~~~~~~~~~~
 
 A link writer holds ``linkS_ready`` low while opening the next crossing would
-discard a crossing that a road of its station still needs: a road queued for
-or loaded in a lane needs every crossing of its window that it has not yet
-read in both banks. It is also held low for the waiting candidate above,
-while the core is in reset, while the configuration is being resent after a
-core reset, and in BIST mode. A road waiting for its own window to close
-never blocks its own link.
+discard a crossing that a road of its station still needs: a road at the
+dispatch, queued for a lane or loaded in a lane needs every crossing of its
+window that it has not yet read in both banks. It is also held low while the
+core is in reset, while the configuration is being resent after a core
+reset, and in BIST mode. A road waiting for its own window to close never
+blocks its own link.
+
+A road queued for or loaded in a lane ahead of the road at the dispatch, in
+the same station, whose window end is 31 or more crossings after the
+dispatch road's window start, cannot end while the dispatch road holds the
+link. When there are as many such roads ahead as the station has lanes, the
+road at the dispatch is not dispatched and holds no link until one of them
+has ended. If its window start is discarded in the meantime, it is dropped
+as stale. A link is therefore held only for as long as the roads ahead take
+to read.
 
 Calibration
 -----------
@@ -381,8 +386,8 @@ Latency and rate
 
 With the candidate's window closed in every station, no other traffic, every
 ``segS_ready`` high and the first word of the walk a passing hit, that hit is
-taken on its stream 14 cycles after the candidate is taken (acceptance in
-cycle 0, the hit's transfer in cycle 14) when the duplicate history is empty
+taken on its stream 15 cycles after the candidate is taken (acceptance in
+cycle 0, the hit's transfer in cycle 15) when the duplicate history is empty
 or the duplicate test is off. With any valid history entry the duplicate
 test adds two cycles, so the hit is taken 16 cycles after the candidate, up
 to a full history of eight entries. Each word read ahead of the hit in its
@@ -560,11 +565,11 @@ Core reset alone (``core_rst_n`` low, ``hresetn`` high):
 
 AHB reset alone (``hresetn`` low, ``core_rst_n`` high):
 
-- ``hreadyout`` is high and ``hresp`` OKAY, and no transfer is taken. This
-  holds for three more ``hclk`` cycles after ``hresetn`` rises, while the
-  reset synchronizer releases the register file, so the master must start
-  its first transfer in the fourth cycle or later. A write in those cycles
-  ends OKAY and is lost.
+- ``hreadyout`` is high and ``hresp`` OKAY while ``hresetn`` is low. The
+  register file is released three ``hclk`` cycles after ``hresetn`` rises.
+  A transfer started before then, from the first cycle after the release
+  on, is taken and held with wait states until the register file is
+  released, and then completes as any later transfer does.
 - The hclk copy of the configuration returns to its reset values. The core
   runs on with its own copy, which changes again only register by register
   as software rewrites it, or all at once if the core later asks for a
@@ -601,7 +606,11 @@ Test and BIST
      - Registered on ``core_clk``.
 
 In BIST mode the functional side keeps every SRAM enable low, and the links
-and the candidate port are held not ready. ``bist_start`` rising (with
+and the candidate port are held not ready. The functional side follows
+``bist_mode`` through a two-stage synchronizer on ``core_clk``. The ports
+close within four cycles after ``bist_mode`` rises, before the BIST takes
+the SRAMs, and reopen only after the BIST has released them once
+``bist_mode`` has fallen. ``bist_start`` rising (with
 ``core_rst_n`` high) clears ``bist_done`` and ``bist_fail`` and runs March C-
 on all 16 SRAMs at once, port A and then port B of each bank. When it ends,
 ``bist_done`` is high and ``bist_fail`` is high if any RAM failed. Both hold

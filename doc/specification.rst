@@ -266,19 +266,20 @@ Step                               Empty history  One to eight entries
 =================================  =============  =======================
 candidate input register           1              1
 road generator stages              3              3
-duplicate test                     0              2
+duplicate test or hold in force    1              2
 registered dispatch decision       1              1
 lane load                          1              1
 read pipeline C0 to C7             8              8
-total                              14             16
+total                              15             16
 =================================  =============  =======================
 
-The road is valid at the dispatch in cycle 4. With an empty history the lane
-requests in cycle 6 (C0), and the merge unit's output register offers the
-hit in cycle 14, where it is taken. The skid register stays empty while the
+The road is valid at the dispatch in cycle 4. With an empty history the
+decision waits one cycle for the road's link hold to be in force (section
+Crossings and holds), the lane requests in cycle 7 (C0), and the merge
+unit's output register offers the hit in cycle 15, where it is taken. The skid register stays empty while the
 stream is ready, so it adds no cycle. With at least one valid history entry
 the duplicate test takes cycles 4 and 5, and the hit is taken in cycle 16,
-which meets the requirement with a full history. The ``latency`` run measures 14 cycles with
+which meets the requirement with a full history. The ``latency`` run measures 15 cycles with
 an empty history and the ``latency_full`` run 16 cycles with all eight
 entries valid, against the limit of 16.
 
@@ -311,21 +312,43 @@ counts (Marsica-HX interface, section Crossings). For each station the
 scheduler compares the crossing that the link's next marker would discard
 with every crossing that a road still needs: the window start of the road at
 the dispatch and of each queued road, and the current crossing of each walk.
-A match holds the link. This is the only road-related hold of a link, so a
-road that waits for its own window to close never blocks its link.
+A match holds the link. These are the only holds of a link besides reset,
+resend and BIST (Marsica-HX interface, section Hold of a link), so a road
+that waits for its own window to close never blocks its link.
 
-The link writers hold a link while a candidate waiting at the port has a
-*d* of -14, -15 or -16 against it. The candidate port is sampled into
-registers beside the north pins every cycle, because ``cand_data`` arrives
-4.5 ns into the cycle and the link writers sit up to 3 mm away, at the west
-ends of both channels. The hold therefore acts from the second cycle after a
-candidate is first offered, and markers taken in those two cycles move *d*
-by at most two, still in range. After a take that leaves ``cand_ready`` low,
-every link is held in the second cycle, because the next candidate is not
-yet seen. The next candidate of the same crossing can then wait at -16, and
-the ``backpressure`` run fails without this hold. The remaining
-holds (reset, resend and BIST) are listed in the Marsica-HX interface,
-section Hold of a link.
+``linkS_ready`` is registered, so a hold formed in one cycle stops a marker
+from the next. The road at the dispatch enters the compare in the cycle it
+arrives, and a marker taken in that cycle can still discard its window
+start. The dispatch therefore decides only on a road whose hold was in force
+in the cycle before (``in_force_q``). The stale test then sees every marker
+that the hold did not stop, and a marker in the decision cycle is stopped by
+the hold. A dispatched road stays at the dispatch in the cycle of the
+decision's action, and its queue entry or lane need is valid from the next
+cycle, so the need has no gap on its way to the lane. With an empty history
+this costs one cycle of latency. With a history the duplicate test already
+takes two cycles.
+
+A road at the dispatch holds its links for as long as it waits, and the
+roads ahead of it in a station (the station's queue and lanes) can wait on
+the same link for their windows to close. One with a window end *E* at
+least 31 crossings after the dispatch road's window start *S* needs the
+count *E* + 1, which the hold at *S* + 31 never lets the link reach, so it
+keeps its lane. The scheduler counts those roads for each station and
+registers whether, in some station, they are as many as the lanes
+(``unsafe_q``). While that holds, the dispatch road's hold is masked and the
+road is not dispatched, though it can still be dropped as stale. Nothing
+joins the roads ahead of a waiting road, so the flag can only fall while the
+road waits, and an RTL assertion checks this. A dispatched road therefore
+finds a lane once the roads ahead that do not block it have ended. Every road
+ahead that blocks a later holder also blocks the holder with the earliest
+window start, so the oldest holder always reaches a lane and releases its
+hold after reading its window. The time-out is left for a link that stops
+sending.
+
+The candidate port holds no link. The extension takes *d* against the newest
+counts of the cycle in which the candidate was first offered, kept in
+``offer_base_q`` beside the north pins while the candidate waits, so it
+stays right however long the candidate waits.
 
 A road that times out reads the crossings its link has opened and takes the
 later ones as empty without reading them. From then on the link writer drops
@@ -397,8 +420,14 @@ a reset is delayed as much as its release. No register and no SRAM pin then
 changes between clock edges. An asynchronous assertion would move SRAM
 inputs inside their setup and hold window and could corrupt a calibration
 word, which must survive a core reset. ``test_mode`` bypasses both
-synchronizers. What each reset does alone is given in the Marsica-HX
-interface, section Resets of one domain.
+synchronizers. A transfer that an AHB master starts while the ``hclk``
+synchronizer still holds the register file in reset has its address phase
+kept in registers without reset, gets wait states and is carried out after
+the release. Three age bits without reset drop a kept transfer after three
+cycles, which only a transfer started while ``hresetn`` is low again
+reaches, and they clear from the idle bus within three edges of power-up.
+What each reset does alone is given in the Marsica-HX interface, section
+Resets of one domain.
 
 Only the control state is reset: valid flags, pointers, counts, state
 machines and counters, 1,345 of the 14,893 flip-flops in the synthesized
@@ -434,6 +463,13 @@ Clock-domain crossings
    * - ``bist_start``, ``bist_mode``
      - pin to ``core_clk``
      - ``sync_2ff`` in ``mbist_ctrl``
+
+Every functional use of ``bist_mode`` takes the synchronized mode, ORed with
+the BIST sequencer's active flag (``bist_hold``), both registers in
+``mbist_ctrl``. No register samples the pin and no SRAM pin follows it
+between clock edges. On entry the functional enables are low a cycle before
+the collars take the SRAMs, and on exit the collars release them before the
+functional side starts again.
 
 A configuration copy carries every register written since the last copy in
 one handshake, with a mask of the registers that it carries. One register
@@ -638,8 +674,9 @@ on ``core_clk``, 16 on ``hclk``), and on ``hclk`` the register file's bus
 and transfer registers (about 110, among them ``hrdata_q``, ``addr_q`` and
 ``wdata_q``) with its reset synchronizer. The cutoff registers take the lanes'
 time-out in the cycle it happens, which arrives late from lanes across the
-die, and the ready follows the duplicate and candidate holds from the read
-scheduler, so neither may wait for a gate.
+die, and the ready follows the holds from the read scheduler, so neither may
+wait for a gate. The held address phase of the register file (address, write,
+size and three age bits) has no reset and runs on ``hclk`` as well.
 
 Gate copies
 ^^^^^^^^^^^
