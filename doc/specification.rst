@@ -922,14 +922,21 @@ routes before detailed routing, with the resizer routing each net that it
 changes again. On r21's global routes ten passes took setup from -1.86 to
 -1.48 ns and the total from -389 to -40 ns (trial t24). The same step first
 repairs slew, capacitance and fanout on the global routes (20% below the
-Liberty limits) and last repairs hold with a margin of 0.08 ns, before the
-antenna diodes. In run r22 it inserted 168 buffers for slew, capacitance and
-fanout, took setup from -1.196 to -0.512 ns with 226 buffers and 514
-resized cells, and inserted 109 hold buffers, in about 10 minutes; after the
-incremental legalization global-route setup read -0.661 ns (-16.4 ns in
-all), and sign-off read -0.687 ns (-72.7 ns) against r21's -3.067 ns. Most
-of the pins still over the slew and capacitance limits in r22 (13 and 6) are
-on nets that cross rows B and C from one-drive cells.
+Liberty limits), before the antenna diodes. In run r22 it inserted 168
+buffers for slew, capacitance and fanout and took setup from -1.196 to
+-0.512 ns with 226 buffers and 514 resized cells; after the incremental
+legalization global-route setup read -0.661 ns (-16.4 ns in all), and
+sign-off read -0.687 ns (-72.7 ns) against r21's -3.067 ns. Most of the pins
+still over the slew and capacitance limits in r22 (13 and 6) are on nets
+that cross rows B and C from one-drive cells.
+
+Hold is repaired by the tree stage on placement estimates and by the ECO on
+the extraction, not on the global routes, where the resizer routes every
+net it changes again (r27: 1 h 40 min for 884 endpoints, from -0.224 to
+-0.117 ns). The antenna repair on the global routes inserts diodes only.
+Its jumpers in r27 (722 on 461 nets) routed those nets again and took setup
+from -1.077 to -2.305 ns and hold from -0.117 to -1.034 ns. The rounds after
+detailed routing may still use jumpers.
 
 The flow's extraction uses the kit's nominal OpenRCX rules and scales every
 capacitance by 1.12 for the slow corner and 0.88 for the fast corner, as

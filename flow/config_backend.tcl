@@ -117,10 +117,6 @@ set global_repair_passes 10
 # tree stage's, since these wires are the routed ones.
 set global_repair_slew_margin 20
 set global_repair_cap_margin 20
-# and hold, with this margin in ns: r21's one hold miss (-0.011 ns at the fast
-# corner, an input port to the road generator's input register) had passed
-# the tree stage's repair with its margin of 0.05 ns on estimated wires
-set global_repair_hold_margin 0.08
 
 # antennas
 set antenna_diode sg13g2_antennanp

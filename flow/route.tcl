@@ -92,10 +92,11 @@ if {$overflow != 0} {
 # Repair on the global routes. The routes that pass the middle SRAM rows are
 # longer than the placement estimate (r21: 141 of 387 crossing nets ran more
 # than 200 um out of their way), and the tree stage never saw them. Slew and
-# capacitance first, then setup in the functional mode, then hold with the
-# test ports free. The resizer routes each net it changes again, which makes
-# this slow. It runs before the antenna diodes, which repair_design would count
-# as fanout (see flow/eco.tcl).
+# capacitance first, then setup in the functional mode. The resizer routes
+# each net it changes again, which makes this slow. Hold is left to the ECO,
+# which repairs it on the extraction: here r27's hold repair took 1 h 40 min
+# for 884 endpoints from -0.224 to -0.117 ns. It runs before the antenna
+# diodes, which repair_design would count as fanout (see flow/eco.tcl).
 if {$global_repair_passes > 0} {
   estimate_parasitics -global_routing
   set_dont_use [concat $dont_use $place_dont_use]
@@ -106,8 +107,6 @@ if {$global_repair_passes > 0} {
   source flow/chains.tcl
   remove_buffer_chains "after the global-route repair"
   unset_case_analysis [get_ports $test_ports]
-  repair_timing -hold -hold_margin $global_repair_hold_margin -max_buffer_percent $hold_buffer_percent \
-    -max_utilization $repair_max_utilization
   set_dont_use $dont_use
   global_route -start_incremental
   detailed_placement
@@ -120,8 +119,10 @@ if {$global_repair_passes > 0} {
 # congestion (GRT-0115), and without -allow_congestion the antenna repair
 # then leaves no routes for estimate_parasitics (EST-0005, in a global-route
 # trial on r26's tree database with the diodes only at the address inputs).
+# Diodes only: in r27 the jumpers (722 on 461 nets) routed those nets again
+# and took setup from -1.077 to -2.305 ns and hold from -0.117 to -1.034 ns.
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin \
-  -allow_congestion
+  -allow_congestion -diode_only
 check_antennas -report_file $out/antenna_global.rpt
 global_connect
 
