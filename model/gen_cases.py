@@ -1179,12 +1179,17 @@ def timeout_round(s):
     s.drain()
 
 
-# A lane holds the road of a candidate taken in cycle 0 from cycle 6 (Marsica-HX
-# specification, section First-hit latency), and the road times out TIMEOUT
-# cycles later. A hit taken on its link in that cycle is the first one dropped
-# as late, and the one taken in the cycle before is the last one read.
+# Steps from the take of a candidate in cycle 0 to the take of its first hit,
+# with the duplicate test off (Marsica-HX specification, section First-hit
+# latency). A lane holds the road once the steps ahead of the read pipeline
+# are done, and the road times out TIMEOUT cycles later. A hit taken on its
+# link in that cycle is the first one dropped as late, and the one taken in
+# the cycle before is the last one read.
+FIRST_HIT_STEPS = (('candidate input register', 1), ('road generator stages', 3),
+                   ('duplicate test or hold in force', 1), ('registered dispatch decision', 1),
+                   ('lane load', 1), ('read pipeline C0 to C7', 8))
 EDGE_TIMEOUT = 120
-EDGE_CYCLES = 6
+EDGE_CYCLES = sum(cycles for step, cycles in FIRST_HIT_STEPS[:-1])
 EDGE_STORED = 6
 EDGE_LATE = 6
 
