@@ -1495,11 +1495,11 @@ LANES_PER_STATION = 2
 
 
 def case_hold_cycle():
-    # The model dispatches no candidate while both lanes of a station hold
-    # waiting roads, as the build must in the queue part: the old candidate
-    # can be read only after the lanes, by which time its window start is
-    # discarded.
-    s = Script('hold_cycle', allow=(r'extended by -14', r'extended by 15'), capacities=(2,), capacity=2)
+    # In the queue part both lanes of every station end 35 crossings after
+    # the old candidate's window start, so it is not dispatched and holds no
+    # link. It goes stale on the marker that discards its window start, with
+    # no margin, since no hold can stop that marker.
+    s = Script('hold_cycle', allow=(r'extended by -14', r'extended by 15', r'stale by a margin of 0'))
     road = [mm.road_register(0, 1)] * mm.STATIONS
     s.setup(ctrl=0, timeout=HOLD_CYCLE_TIMEOUT, road=road, width=[mm.width_register(4095)] * mm.STATIONS)
     calibrate_all(s)

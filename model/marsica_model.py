@@ -341,6 +341,15 @@ class Model:
                 if max(ages) < 36:
                     self.note('candidate tag %d stale by a margin of %d' % (tag, max(ages) - 32))
                 continue
+
+            # roads ahead that end 31 or more crossings after this window start
+            # keep their lanes while it would hold, so it waits without a hold
+            late = [sum(1 for road in self.waiting
+                        if road.station == s and road.last - roads[s].first >= 31)
+                    for s in range(STATIONS)]
+            if max(late) >= self.lanes:
+                self.fifo.insert(0, (tag, fields, positions))
+                return
             if max(ages) > 24:
                 self.note('candidate tag %d dispatched %d crossings after its window start'
                           % (tag, max(ages)))
