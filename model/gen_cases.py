@@ -80,11 +80,14 @@ class Script:
         time = (self.t0[station] if t0 is None else t0) + drift
         self.link(station, mm.hit_word(group, layer, tube, time), idle)
 
-    def cand(self, crossing, position, bend=0, quality=0, source=0, idle=0, optional=False):
+    def cand(self, crossing, position, bend=0, quality=0, source=0, idle=0, optional=False, dropped=False):
         """An optional candidate may be dropped as stale instead of sending
-        the words that the model gives it."""
+        the words that the model gives it. A dropped one is first offered
+        more than 16 crossings behind a link, so the source drops it. The
+        crossing count goes in bits 47:40 for the source's test."""
         word = mm.candidate_word(crossing, position, bend, quality, source)
-        self.emit(mm.CAND, 1 if optional else 0, idle, word)
+        channel = (1 if optional else 0) | (2 if dropped else 0)
+        self.emit(mm.CAND, channel, idle, (crossing & 0xFF) << 40 | word)
         return word
 
     # script control
@@ -109,12 +112,14 @@ class Script:
     def segready(self, probability, station=0xFF, seed=1):
         self.emit(mm.SEGREADY, station, probability, seed)
 
-    def linkchk(self, station, level):
-        self.emit(mm.LINKCHK, station, 0, level)
+    def linkchk(self, station, level, taken=False):
+        """With taken set, every word queued on the link must also be taken."""
+        self.emit(mm.LINKCHK, station, 0, level | (2 if taken else 0))
 
-    def candchk(self, level):
-        """cand_ready must be at this level, with every queued candidate taken."""
-        self.emit(mm.CANDCHK, 0, 0, level)
+    def candchk(self, level, waiting=False):
+        """cand_ready must be at this level, with every queued candidate
+        taken, or with waiting set, with the next one still offered."""
+        self.emit(mm.CANDCHK, 0, 0, level | (2 if waiting else 0))
 
     # data of a BIST run: bit 0 bist_fail expected, bit 1 bist_start toggled every
     # cycle through the run, bit 2 its first pulse two cycles long
@@ -1247,7 +1252,7 @@ def edge_round(s, station, group, beyond, tube):
 
 
 def case_backpressure():
-    s = Script('backpressure', allow=(r'crossings after its window start',))
+    s = Script('backpressure', allow=(r'crossings after its window start', r'extended by -16'))
     s.setup()
     calibrate_all(s)
     for station in range(mm.STATIONS):
@@ -1255,12 +1260,13 @@ def case_backpressure():
     Traffic(s, 61, per_crossing=(1, 3), hits=(2, 6), link_idle=(0, 3), cand_idle=(0, 6), wait=24).run(20)
     s.drain()
 
-    # seg0 stopped for 90 cycles with pre = 2 while markers come every 3
-    # cycles. The 40 candidates fill the lanes, the road queue and the FIFO,
-    # and the last waits at the port until the links are 16 crossings ahead,
-    # where the hold stops them. The links end 26 crossings past the
-    # candidate, 28 past its window start, so no candidate can be stale and
-    # every one must be read in its own crossing.
+    # seg0 stopped with pre = 2. The fillers of crossing c fill the block
+    # exactly, and their station 0 roads of 17 words each then stall behind
+    # seg0, so cand_ready stays low while the links run on to c + 16. W is
+    # then first offered at d = -16 and waits at the port while the links
+    # run on to c + 26. It must be read in crossings c - 1 and c, as the
+    # fillers are, and not 32 crossings later. Its window start is 28
+    # behind the links when it reaches the dispatch, so it cannot be stale.
     s.segready(256)
     s.write(mm.CTRL, 0)
     for station in range(mm.STATIONS):
@@ -1275,13 +1281,27 @@ def case_backpressure():
     crossing = s.count[0]
     s.drain()
     s.segready(0, 0)
-    for candidate in range(40):
-        s.cand(crossing, 10000, source=candidate)
-    s.markers(26, idle=2)
-    s.wait(80)
-    s.linkchk(1, 0)
-    s.linkchk(3, 0)
-    s.wait(10)
+    for filler in range(BLOCK_FILLERS):
+        s.cand(crossing, 10000, source=filler)
+    s.wait(BLOCK_FILLERS + 30)
+    s.candchk(0)
+    aged_markers(s, crossing, 16)
+    s.candchk(0)
+    s.cand(crossing, 10000, source=0xAA)
+
+    # The source model drops a candidate that would be first offered more
+    # than 16 crossings behind a link. The ones queued behind W are first
+    # offered once W is taken, with the links at c + 26, so those of
+    # crossings c and c + 9 are dropped, c + 10 is taken at d = -16 and
+    # c + 24 at d = -2.
+    for number in range(AGED_DROPS):
+        s.cand(crossing, 10000, source=0xB0 + number, dropped=True)
+    s.cand(crossing + 9, 4 * AGED_TUBE, source=0xC0, dropped=True)
+    s.cand(crossing + 10, 4 * AGED_TUBE, source=0xC1)
+    s.cand(crossing + 24, 4 * AGED_TUBE, source=0xC2)
+    s.wait(4)
+    aged_markers(s, crossing, 26)
+    s.candchk(0, waiting=True)
     s.segready(256, 0)
     s.drain()
     for station in range(mm.STATIONS):
@@ -1301,6 +1321,31 @@ def case_backpressure():
         fill_round(s, 3400 + 40 * round_number)
     s.counters(('CANDS', 'DUP', 'STALE', 'STATUS'))
     return s
+
+
+# Candidates that fill the bench's build (two lanes a station) until
+# cand_ready stays low: the lanes and the two-entry road queue of every
+# station, the road generator's head register and three stages, and the
+# candidate FIFO. The check after them fails when the count no longer fills
+# the block exactly.
+BLOCK_FILLERS = 24
+AGED_DROPS = 4
+AGED_TUBE = 2800
+
+
+def aged_markers(s, crossing, last):
+    """Markers every three cycles on every link up to crossing + last, with
+    hits for the late candidates' crossings c + 10 and c + 24, while
+    cand_ready is low. No link may be held, so every word must be taken."""
+    while s.count[0] < crossing + last:
+        for station in range(mm.STATIONS):
+            s.marker(station, idle=2)
+            if s.count[station] - crossing in (10, 24):
+                s.hit(station, station & 1, 1, AGED_TUBE, DRIFTS[0])
+                s.hit(station, 1 - (station & 1), 2, AGED_TUBE, DRIFTS[1])
+    s.wait(60)
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 1, taken=True)
 
 
 HOLD_TIMEOUT = 200
@@ -1485,12 +1530,6 @@ HOLD_CYCLE_TIMEOUT = 3000
 HOLD_CYCLE_TUBE = 1200
 HOLD_CYCLE_OLD_TUBE = 1600
 
-# Candidates that fill the bench's build (two lanes a station) until
-# cand_ready stays low: the lanes and the two-entry road queue of every
-# station, the road generator's head register and three stages, and the
-# candidate FIFO. The check before the old candidate fails when the count no
-# longer fills the block exactly.
-HOLD_CYCLE_FILLERS = 24
 LANES_PER_STATION = 2
 
 
@@ -1522,9 +1561,9 @@ def hold_cycle_port(s):
             if crossing in (6, 7):
                 hold_cycle_hits(s, station, crossing, HOLD_CYCLE_OLD_TUBE)
     s.drain()
-    for filler in range(HOLD_CYCLE_FILLERS):
+    for filler in range(BLOCK_FILLERS):
         s.cand(22, 4 * HOLD_CYCLE_TUBE, source=filler)
-    s.wait(HOLD_CYCLE_FILLERS + 30)
+    s.wait(BLOCK_FILLERS + 30)
     s.candchk(0)
 
     # First offered at d = -14 and kept offered, while every link brings six

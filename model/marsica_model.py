@@ -305,18 +305,25 @@ class Model:
 
     # candidates
 
-    def candidate(self, word, optional=False):
+    def candidate(self, word, optional=False, dropped=False, planned=None):
+        # a candidate that the source drops never reaches the port and takes no tag
+        if dropped:
+            return
         fields = decode_candidate(word)
         tag = self.tag
         if optional:
             self.optional[-1].add(tag)
         self.tag = (self.tag + 1) % 256
         self.counter['CANDS'] += 1
+        # the script places the command where the candidate is first offered
         positions = []
         for s in range(STATIONS):
             x, difference = extend(fields['crossing'], self.newest[s])
             if not -12 <= difference <= 12:
                 self.note('candidate tag %d extended by %d in station %d' % (tag, difference, s))
+            if planned is not None and self.started[s] and x % 256 != planned:
+                raise ModelError('candidate tag %d extended to crossing %d in station %d, planned %d'
+                                 % (tag, x % 256, s, planned))
             positions.append(x)
         self.fifo.append((tag, fields, positions))
         self.dispatch()
@@ -478,7 +485,8 @@ class Model:
             else:
                 self.link_word(channel, value)
         else:
-            self.candidate(value, optional=bool(channel & 1))
+            self.candidate(value & ((1 << 40) - 1), optional=bool(channel & 1), dropped=bool(channel & 2),
+                           planned=value >> 40)
 
     # AHB
 
@@ -548,7 +556,7 @@ class Model:
         if opcode == LINK:
             self.port_event('link', channel, data & 0xFFFFFFFF)
         elif opcode == CAND:
-            self.port_event('cand', channel, data & ((1 << 40) - 1))
+            self.port_event('cand', channel, data & ((1 << 48) - 1))
         elif opcode == WAIT:
             self.pass_time(arg, decisive=True)
         elif opcode == DRAIN:

@@ -194,10 +194,17 @@ module marsica_hx_tb;
 
   logic [39:0] cand_word [LINES];
   logic [15:0] cand_idle [LINES];
+  logic [7:0] cand_crossing [LINES];
+  bit cand_dropped [LINES];
   int cand_head = 0;
   int cand_tail = 0;
   int cand_wait = -1;
   bit cand_offer = 1'b0;
+  int source_drops = 0;
+
+  // crossing counts of the links as the block keeps them, for the source's own test
+  bit link_started [STATIONS];
+  logic [7:0] link_count [STATIONS];
 
   // A time-out point is placed by the script's timing alone, so the link word after it must be
   // taken exactly the given number of cycles after the candidate queued before it.
@@ -213,6 +220,7 @@ module marsica_hx_tb;
       link_wait[s] = -1;
       link_offer[s] = 1'b0;
       link_paused[s] = 1'b0;
+      link_started[s] = 1'b0;
       expire_word[s] = -1;
     end
   end
@@ -227,6 +235,7 @@ module marsica_hx_tb;
   task automatic flush_queues();
     for (int s = 0; s < STATIONS; s++) begin
       link_head[s] = link_tail[s];
+      link_started[s] = 1'b0;
       link_wait[s] = -1;
       link_offer[s] = 1'b0;
       expire_word[s] = -1;
@@ -575,6 +584,10 @@ module marsica_hx_tb;
     for (int s = 0; s < STATIONS; s++) begin
       if (link_offer[s] && link_ready[s]) begin
         check_expire(s);
+        if (link_data[s][31]) begin
+          link_count[s] = link_started[s] ? link_count[s] + 8'd1 : {3'd0, link_data[s][4:0]};
+          link_started[s] = 1'b1;
+        end
         link_head[s]++;
         link_offer[s] = 1'b0;
         link_wait[s] = -1;
@@ -640,6 +653,48 @@ module marsica_hx_tb;
     bist_start_last = bist_start;
   endtask
 
+  // The links run on while cand_ready is low, so a queued candidate ages. The source drops one
+  // that would be first offered more than 16 crossings behind a link (Marsica-HX interface, section
+  // Crossing extension), and the script marks each one it drops.
+  task automatic first_offer();
+    logic [7:0] difference;
+    int gap;
+    int behind = 0;
+    int ahead = 0;
+    int behind_link = 0;
+    int ahead_link = 0;
+    for (int s = 0; s < STATIONS; s++) begin
+      if (!link_started[s])
+        continue;
+      difference = link_count[s] - cand_crossing[cand_head];
+      gap = int'($signed(difference));
+      if (gap > behind) begin
+        behind = gap;
+        behind_link = s;
+      end
+      if (-gap > ahead) begin
+        ahead = -gap;
+        ahead_link = s;
+      end
+    end
+
+    if (ahead > 15)
+      fail($sformatf("candidate %0d first offered %0d crossings ahead of link%0d", cand_head + 1, ahead, ahead_link));
+    if (behind > 16) begin
+      if (!cand_dropped[cand_head])
+        fail($sformatf("candidate %0d would be first offered %0d crossings behind link%0d, so the source drops it, but the script has it taken",
+                       cand_head + 1, behind, behind_link));
+      cand_head++;
+      cand_wait = -1;
+      source_drops++;
+    end else begin
+      if (cand_dropped[cand_head])
+        fail($sformatf("candidate %0d first offered %0d crossings behind link%0d, where the script has the source drop it",
+                       cand_head + 1, behind, behind_link));
+      cand_offer = 1'b1;
+    end
+  endtask
+
   task automatic core_drive();
     for (int s = 0; s < STATIONS; s++) begin
       if (link_paused[s])
@@ -661,7 +716,7 @@ module marsica_hx_tb;
       if (cand_wait < 0)
         cand_wait = int'(cand_idle[cand_head]);
       if (cand_wait == 0)
-        cand_offer = 1'b1;
+        first_offer();
       else
         cand_wait--;
     end
@@ -1092,6 +1147,8 @@ module marsica_hx_tb;
         OP_CAND: begin
           cand_word[cand_tail] = data[39:0];
           cand_idle[cand_tail] = arg;
+          cand_crossing[cand_tail] = data[47:40];
+          cand_dropped[cand_tail] = channel[1];
           cand_tail++;
         end
         OP_WAIT: begin
@@ -1158,15 +1215,24 @@ module marsica_hx_tb;
             fail($sformatf("command %0d: RATE over no candidates", pc + 1));
         end
         OP_BISTRUN: bist_run(data[0], data[1], data[2]);
+        // data[1] also asks for every word queued on the link to have been taken
         OP_LINKCHK: begin
           if (link_ready[link] !== data[0])
             fail($sformatf("command %0d: link%0d_ready %b, expected %b", pc + 1, link, link_ready[link], data[0]));
+          if (data[1] && link_head[link] != link_tail[link])
+            fail($sformatf("command %0d: link%0d has taken %0d of %0d word(s)", pc + 1, link, link_head[link],
+                           link_tail[link]));
         end
-        // the candidates so far must all be taken, so that a script can fill the block exactly
+        // The candidates so far must all be taken, so that a script can fill the block exactly. With
+        // data[1] the candidate at the head is still offered instead.
         OP_CANDCHK: begin
-          if (cand_ready !== data[0] || cand_head != cand_tail)
-            fail($sformatf("command %0d: cand_ready %b, expected %b, with %0d of %0d candidate(s) not yet taken",
-                           pc + 1, cand_ready, data[0], cand_tail - cand_head, cand_tail));
+          if (cand_ready !== data[0])
+            fail($sformatf("command %0d: cand_ready %b, expected %b", pc + 1, cand_ready, data[0]));
+          if (data[1] && !cand_offer)
+            fail($sformatf("command %0d: no candidate waits at the port", pc + 1));
+          else if (!data[1] && cand_head != cand_tail)
+            fail($sformatf("command %0d: %0d of %0d candidate(s) not yet taken", pc + 1, cand_tail - cand_head,
+                           cand_tail));
         end
         OP_MARK: $display("MARK %0d at cycle %0d", arg, cycle);
         OP_EXPIRE: begin
@@ -1196,6 +1262,7 @@ module marsica_hx_tb;
       link_wait[s] = -1;
       link_offer[s] = 1'b0;
       link_paused[s] = 1'b0;
+      link_started[s] = 1'b0;
       expire_word[s] = -1;
       ready_lfsr[s] = 32'h1;
       ready_chance[s] = 256;
@@ -1219,6 +1286,7 @@ module marsica_hx_tb;
     end
     allowed_write_okay = 1'b1;
     words_checked = 0;
+    source_drops = 0;
   endtask
 
   task automatic load_case();
@@ -1264,8 +1332,8 @@ module marsica_hx_tb;
     for (int s = 0; s < STATIONS; s++)
       if (expire_word[s] >= 0)
         fail($sformatf("link%0d: no word taken after the last time-out point", s));
-    $display("test %s: checked %0d output words, %0d epoch(s), %0d cycles", test_name, words_checked, epoch + 1,
-             cycle);
+    $display("test %s: checked %0d output words, %0d epoch(s), %0d cycles, %0d candidate(s) dropped by the source",
+             test_name, words_checked, epoch + 1, cycle, source_drops);
   endtask
 
   string test_list = "";
