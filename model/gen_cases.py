@@ -147,37 +147,24 @@ class Script:
     # arg of an AHB command: bit 3 makes bits 2:0 the hsize, bits 15:8 are
     # cycles for which another slave holds hready low before the address phase
     # channel of an AHB command: bit 0 ERROR expected, bit 1 read data not
-    # compared, bit 2 ERROR allowed as well, bit 3 a read expects data[63:48]
-    # if the last write with ERROR allowed got ERROR, bit 4 a read expects the
-    # value plus the optional candidates of the epoch that sent nothing
-    def write(self, address, data, size=None, stall=0, error_allowed=False):
+    # compared, bit 2 a read expects the value plus the optional candidates
+    # of the epoch that sent nothing
+    def write(self, address, data, size=None, stall=0):
         arg = (0 if size is None else 0x8 | size) | stall << 8
         error, _ = self.emit(mm.AHBW, 0, arg, address << 32 | data)
         if error:
             self.commands[-1] |= 1 << 80
-        if error_allowed:
-            if error:
-                raise mm.ModelError('%s: write %04x with ERROR allowed is an ERROR anyway' % (self.name, address))
-            self.commands[-1] |= 4 << 80
         return error
 
-    def read(self, address, dont_care=False, size=None, stall=0, error_allowed=False, alternative=None,
-             plus_dropped=False):
+    def read(self, address, dont_care=False, size=None, stall=0, plus_dropped=False):
         arg = (0 if size is None else 0x8 | size) | stall << 8
         error, value = self.emit(mm.AHBR, 0, arg, address << 32)
         flags = 1 if error else 0
         if value is None or dont_care:
             flags |= 2
             value = 0
-        if error_allowed:
-            flags |= 4
-        if alternative is not None:
-            if alternative >> 16:
-                raise mm.ModelError('%s: alternative read value %x wider than 16 bits' % (self.name, alternative))
-            flags |= 8
-            value |= alternative << 48
         if plus_dropped:
-            flags |= 16
+            flags |= 4
         self.commands[-1] = mm.command(mm.AHBR, flags, arg, address << 32 | value)
         return error, value & 0xFFFFFFFF
 
@@ -1610,8 +1597,8 @@ def hold_cycle_queue(s):
 # AHB transfers from the first cycle after hresetn rises. Each reset has its
 # own length and releases at its own point within an hclk cycle, and the
 # first transfer has its address phase in the first to fourth cycle after the
-# release. A transfer may wait or end with ERROR, but one that ends OKAY acts
-# as it would later.
+# release. One that starts before the register file is released waits, and
+# then completes as any later transfer does.
 AHB_RESETS = ((8, 1), (9, 5), (10, 12), (11, 10), (12, 3), (13, 15), (15, 7), (16, 19))
 AHB_START_CYCLES = (1, 2, 3, 4)
 AHB_ROAD_VALUE = 0x111
@@ -1623,11 +1610,11 @@ def case_ahb_after_reset():
     for cycles, offset in AHB_RESETS:
         for start in AHB_START_CYCLES:
             s.hreset_at(cycles, offset, start)
-            s.write(mm.ROAD, AHB_ROAD_VALUE, error_allowed=True)
-            s.read(mm.ROAD, error_allowed=True, alternative=mm.CONFIG_RESET[mm.ROAD])
-            s.read(mm.TIMEOUT, error_allowed=True)
+            s.write(mm.ROAD, AHB_ROAD_VALUE)
+            s.read(mm.ROAD)
+            s.read(mm.TIMEOUT)
             s.wait(20)
-            s.read(mm.ROAD, alternative=mm.CONFIG_RESET[mm.ROAD])
+            s.read(mm.ROAD)
     return s
 
 

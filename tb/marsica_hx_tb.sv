@@ -815,16 +815,10 @@ module marsica_hx_tb;
     logic [2:0] size;
     logic [31:0] data;
     bit error_expected;
-    bit error_allowed;
     bit compare;
-    bit after_write;
-    logic [15:0] alternative;
     bit plus_dropped;
     int command;
   } ahb_transfer_t;
-
-  // response of the last write that was allowed to end with ERROR
-  bit allowed_write_okay = 1'b1;
 
   localparam bit DOMAIN_CORE = 1'b0;
   localparam bit DOMAIN_HCLK = 1'b1;
@@ -872,19 +866,12 @@ module marsica_hx_tb;
     logic [31:0] expected = transfer.data;
     if (transfer.write)
       kind = "write";
-    if (transfer.after_write && !allowed_write_okay)
-      expected = {16'h0, transfer.alternative};
     if (transfer.plus_dropped)
       expected = expected + 32'(optional_dropped());
 
-    if (transfer.error_allowed && hresp) begin
-      if (transfer.write)
-        allowed_write_okay = 1'b0;
-    end else if (hresp != transfer.error_expected)
+    if (hresp != transfer.error_expected)
       fail($sformatf("AHB %s of %04h (command %0d): %s expected, %s received", kind, transfer.addr,
                      transfer.command, response_name(transfer.error_expected), response_name(hresp)));
-    else if (transfer.write && transfer.error_allowed)
-      allowed_write_okay = 1'b1;
     else if (!transfer.write && !hresp && transfer.compare && hrdata !== expected)
       fail($sformatf("AHB read of %04h (command %0d): expected %08h, received %08h", transfer.addr,
                      transfer.command, expected, hrdata));
@@ -892,9 +879,8 @@ module marsica_hx_tb;
 
   // consecutive AHB commands run back to back. Beyond the case format, arg[3] selects arg[2:0] as
   // hsize and arg[15:8] is the number of cycles that another slave holds hready low first. The
-  // channel holds flags: ERROR expected, no compare, ERROR allowed, read data[63:48] instead if the
-  // last write that was allowed ERROR got it, and read the value plus the candidates that may be
-  // dropped as stale and sent nothing.
+  // channel holds flags: ERROR expected, no compare, and read the value plus the candidates that
+  // may be dropped as stale and sent nothing.
   task automatic ahb_sequence(inout int pc);
     ahb_transfer_t list [$];
     ahb_transfer_t transfer;
@@ -911,10 +897,7 @@ module marsica_hx_tb;
       transfer.data = stim_mem[pc][31:0];
       transfer.error_expected = stim_mem[pc][80];
       transfer.compare = !stim_mem[pc][81];
-      transfer.error_allowed = stim_mem[pc][82];
-      transfer.after_write = stim_mem[pc][83];
-      transfer.plus_dropped = stim_mem[pc][84];
-      transfer.alternative = stim_mem[pc][63:48];
+      transfer.plus_dropped = stim_mem[pc][82];
       transfer.command = pc + 1;
       if (transfer.hold > 0) begin
         transfer.other = 1'b1;
@@ -1284,7 +1267,6 @@ module marsica_hx_tb;
       for (int s = 0; s < STATIONS; s++)
         road_deadline[s][tag] = -1;
     end
-    allowed_write_okay = 1'b1;
     words_checked = 0;
     source_drops = 0;
   endtask
