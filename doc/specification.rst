@@ -1117,20 +1117,36 @@ Verification
 ------------
 
 The reference model is written from the Marsica-HX interface, and the case
-generator writes each run's stimulus and expected output into
+generator writes each case's stimulus and expected output into
 ``tests/cases``. The self-checking testbench compares every output word with
-them, and on every run it also fails when a registered output moves between
-clock edges, when a wait limit set by a run passes without the expected word
+them, and in every case it also fails when a registered output moves between
+clock edges, when a wait limit set by a case passes without the expected word
 or is set while no road is in flight, when a timed candidate is taken while
 words of earlier candidates or link words are still to come, and when a BIST
 run ends sooner than the 10,240 accesses of March C- or later than 11,016
-cycles. The twelve runs take about 10 s together on Verilator.
+cycles.
+
+The testbench's candidate source keeps each link's crossing count from the
+markers that the link has taken. When a candidate would be first offered
+more than 16 crossings behind a link, the source drops it, as the interface
+requires of a source (Marsica-HX interface, section Crossing extension). A
+case marks every candidate that it expects the source to drop, and the
+testbench fails on any other drop, on a marked candidate that is offered,
+and on a candidate first offered more than 15 crossings ahead of a link.
+
+Sign-off allows a bench at most twelve runs, one for each ``+test`` entry of
+the bench. A run can chain cases, as in ``+test=stall,timeout_edge``, and
+every case after the first starts from both resets with the testbench's own
+state cleared, as at power-up. The fifteen cases below take twelve runs,
+with ``reset_core`` and ``reset_hclk``, ``review`` and ``backpressure``, and
+``stall`` and ``timeout_edge`` chained. The runs take about 7 s together on
+Verilator once the bench is built.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 86
 
-   * - Run
+   * - Case
      - Covers
    * - ``virus``
      - Sustained workload and power virus: all links at full rate, every bank
@@ -1202,10 +1218,12 @@ cycles. The twelve runs take about 10 s together on Verilator.
        window ends of both parities and a late hit at each.
    * - ``timeout_edge``
      - A hit taken on a link in exactly the cycle in which its station's
-       road times out, 126 cycles after the candidate at a ``TIMEOUT`` of
-       120, in 16 rounds over every link, both tube groups and window ends
-       at the newest crossing and one beyond. The road sends only the hits
-       before the time-out, the coincident hit and the ones after it are
+       road times out, 127 cycles after the candidate at a ``TIMEOUT`` of
+       120, because the lane holds the road from cycle 7 after the take
+       (section First-hit latency, empty history). 16 rounds over every
+       link, both tube groups and window ends at the newest crossing and one
+       beyond. The road sends only the hits before the time-out, the
+       coincident hit and the ones after it are
        counted in ``LATE``, and the ``STATUS`` time-out bit is set and
        cleared. The bench checks that the first link word after the marked
        point is taken at the stated cycle, so the coincidence cannot drift.
@@ -1214,17 +1232,53 @@ cycles. The twelve runs take about 10 s together on Verilator.
        halfword sizes among them), writes to read-only registers,
        back-to-back transfers and ``hready`` held low by another slave.
    * - ``backpressure``
-     - Random ready on every stream, link and candidate backpressure, and a
-       candidate held at the port until the links are 16 crossings ahead.
-       Eight hold rounds at the discard crossing, two roads each, where every
-       lane and tube group holds with a window start on both sides of 128,
-       counts pass 256, the place where a full lane FIFO wraps moves, and
-       each road's first word must leave within 4 cycles once the streams
-       run. Four rounds of one road of 12 words (11 hits and the end word)
+     - Random ready on every stream, and link and candidate backpressure.
+       A stop of ``seg0`` with pre = 2, in which 24 candidates fill the block
+       exactly and every link then takes 26 crossings with ``cand_ready``
+       low. A candidate first offered at *d* = -16 waits at the port through
+       the last ten of them and must be read in its own crossing. Of the
+       seven queued behind it, the source drops the five that are 26 or 17
+       crossings behind, and the two first offered 16 and 2 crossings behind
+       read their own crossings. Eight hold rounds at the discard crossing,
+       two roads each, where every lane and tube group holds with a window
+       start on both sides of 128, counts pass 256, the place where a full
+       lane FIFO wraps moves, and each road's first word must leave within
+       4 cycles once the streams run. Four rounds of one road of 12 words (11 hits and the end word)
        with every stream stopped, which fill the merge unit's output and
        skid registers and the lane's output FIFO exactly. Each follows a
        road of 9 words with the streams running, so that the full FIFO
        wraps on four successive slots.
+   * - ``dispatch_race``
+     - A candidate *K* that reaches the dispatch as the marker that discards
+       its station 3 window start reaches link 3. Ten fillers wait for a
+       later crossing in links 0 to 2, with *J* and *K* (first offered at
+       *d* = -13) queued behind them, and link 3 runs ahead until *K*'s
+       window start is 31 crossings behind it. Links 0 to 2 then close the
+       fillers' windows, and link 3 offers the discarding marker 20 to 30
+       cycles after their first marker, before, in and after the cycle of
+       *K*'s decision. With pre of 1 and 0 in station 3 this makes 22
+       rounds, separated by core resets. *K* is either dropped as stale,
+       with none of its words and counted in ``STALE``, or dispatched with
+       every hit of its window.
+   * - ``hold_cycle``
+     - Holds that would stop every link. First, 24 candidates fill the
+       block with roads that wait for later crossings, and a candidate
+       first offered at *d* = -14 waits at the port while every link brings
+       six crossings. It must be read in its own crossing. Then two roads a
+       station wait in both lanes for a crossing 19 ahead, and an old
+       candidate behind them, whose window start lies 35 crossings before
+       their window ends, must not be dispatched and goes stale while the
+       links run on 24 crossings. No road may time out and no hit may be
+       late.
+   * - ``ahb_after_reset``
+     - AHB transfers from the first cycle after ``hresetn`` rises. 32
+       resets of eight lengths from 8 to 16 ``hclk`` cycles, each length
+       released at its own point within an ``hclk`` cycle (1 to 19 ns after
+       the edge). Each reset is followed by a ``ROAD`` write and reads of
+       ``ROAD`` and ``TIMEOUT``, with the first address phase in the first,
+       second, third or fourth cycle after the release. Every transfer must
+       end OKAY within the wait limit, the write must be read back, and
+       ``ROAD`` must still hold it 20 cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -1240,24 +1294,29 @@ cycles. The twelve runs take about 10 s together on Verilator.
    * - ``FIGURE first_hit_cycles N``
      - ``latency`` only
      - 16
-     - 14
+     - 15
    * - ``FIGURE first_hit_full_cycles N``
      - ``latency_full`` only
      - 16
      - 16
 
-Sign-off's mutant check (``signoff run --only mutants`` on this bench)
-passes on the present RTL (trial t30): it catches 27 of the 30 mutants
-over all modules and 18 of the 20 in control logic. The five survivors of
-its two draws change nothing at the
-ports that the interface fixes, so the bench cannot catch them:
+Sign-off's coverage and mutant checks
+(``signoff run --only bench,coverage,mutants``) pass on the present RTL.
+The runs reach 98.6% of the RTL's lines (1,031 of 1,046) and 97.9% of its
+branches (508 of 519), against 90%. The mutant check catches 27 of the 30
+mutants over all modules and 18 of the 20 in control logic. Among them, an
+offer base in the road generator that is never loaded (mutant 96) is caught
+by ``review,backpressure``, and an inverted held write in the register file
+(mutant 106) by ``ahb_after_reset``. The five survivors of the two draws
+change nothing at the ports that the interface fixes, so the bench cannot
+catch them:
 
 - a clock gate held open by its test enable (mutant 11) costs only power,
   because the registers behind it either keep their value through their own
   load enables or are not read while the gate would be closed,
 - an inverted BIST clock at a calibration RAM (mutant 17) moves its
   accesses by half a cycle, which changes a compare only on a faulty RAM,
-- a fill-table clear without its marker term (mutant 30) acts only in a
+- a fill-table clear without its marker term (mutant 31) acts only in a
   cycle in which the row's gate is open, and without a marker that gate
   opens only for a hit to the open row, when the open-row pointer selects
   the next row, so the clear never fires, although the check did not prove
@@ -1265,7 +1324,7 @@ ports that the interface fixes, so the bench cannot catch them:
 - a resend flag that is never set (mutant 94) makes the ``hclk`` side send
   one more full copy of the same values after a resend, which delays a
   status read at that moment by one handshake, within its 24-cycle wait,
-- a lost reset on the scheduler's calibration-slot flag (mutant 99) is
+- a lost reset on the scheduler's calibration-slot flag (mutant 100) is
   cleared in the first cycle of the reset, because the clocks run during
   reset and the flag's input is then low. A lost reset on a link writer's
   word flag, which survived an earlier draw, is cleared the same way.
