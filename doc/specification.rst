@@ -1247,7 +1247,11 @@ Verilator once the bench is built.
        with every stream stopped, which fill the merge unit's output and
        skid registers and the lane's output FIFO exactly. Each follows a
        road of 9 words with the streams running, so that the full FIFO
-       wraps on four successive slots.
+       wraps on four successive slots. A last round with every stream
+       stopped, in which two roads stall in both lanes of every station,
+       two wait in the queue slots and one at the dispatch. The road in the
+       second slot has the oldest window start, so every link must stop at
+       its discard crossing until that road has read it.
    * - ``dispatch_race``
      - A candidate *K* that reaches the dispatch as the marker that discards
        its station 3 window start reaches link 3. Ten fillers wait for a

@@ -1306,6 +1306,7 @@ def case_backpressure():
         hold_round(s, round_number % 2, round_number // 4, HOLD_HITS - (round_number // 2) % 2)
     for round_number in range(FILL_ROUNDS):
         fill_round(s, 3400 + 40 * round_number)
+    queue_hold_round(s)
     s.counters(('CANDS', 'DUP', 'STALE', 'STATUS'))
     return s
 
@@ -1402,6 +1403,55 @@ def hold_round(s, earliest, parity, hits):
     s.drain()
     for station in range(mm.STATIONS):
         s.linkchk(station, 1)
+
+
+# two stalled roads, the two queue slots and the dispatch, in that order
+QUEUE_TUBES = (3700, 3740, 3780, 3820, 3860)
+QUEUE_OFFSETS = (-2, -2, -1, -4, -1)
+QUEUE_HITS = 16
+
+
+def queue_hold_round(s):
+    """Every stream is stopped. In every station two roads of crossing
+    n - 2, with 16 passing hits each, stall in both lanes, the roads of
+    crossing n - 1 and n - 4 wait in the first and second queue slot, and
+    one of crossing n - 1 waits at the dispatch. The window start n - 5 of
+    the second slot's road is the oldest crossing that any road needs, so
+    only that road's own need stops every link at n + 26, and it must then
+    read the hits of n - 5."""
+    newest = s.count[0] + 6
+    for crossing in range(newest - 5, newest + 1):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            if crossing == newest - 5:
+                for group in (0, 1):
+                    s.hit(station, group, 0, QUEUE_TUBES[3], DRIFTS[group])
+            elif crossing == newest - 2:
+                for road in (0, 1):
+                    for slot in range(QUEUE_HITS):
+                        s.hit(station, slot & 1, 0, QUEUE_TUBES[road] + ((slot >> 1) & 1), DRIFTS[(slot >> 2) & 3])
+            elif crossing == newest - 1:
+                for road in (2, 4):
+                    s.hit(station, road & 1, 1, QUEUE_TUBES[road], DRIFTS[1])
+    s.markers(1, idle=0)
+    s.drain()
+
+    s.segready(0)
+    before = s.model.counter['DUP']
+    for road, offset in enumerate(QUEUE_OFFSETS):
+        s.cand(newest + offset, 4 * QUEUE_TUBES[road], source=road)
+    if s.model.counter['DUP'] != before:
+        raise mm.ModelError('%s: a queue hold road is a duplicate' % s.name)
+    s.wait(60)
+    s.markers(newest + 27 - s.count[0], idle=2)
+    s.wait(120)
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 0)
+    s.segready(256)
+    s.wait(50)
+    s.drain()
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 1, taken=True)
 
 
 # A lane holds 10 words in its output FIFO and the merge unit two more, in
