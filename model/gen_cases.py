@@ -80,11 +80,14 @@ class Script:
         time = (self.t0[station] if t0 is None else t0) + drift
         self.link(station, mm.hit_word(group, layer, tube, time), idle)
 
-    def cand(self, crossing, position, bend=0, quality=0, source=0, idle=0, optional=False):
+    def cand(self, crossing, position, bend=0, quality=0, source=0, idle=0, optional=False, dropped=False):
         """An optional candidate may be dropped as stale instead of sending
-        the words that the model gives it."""
+        the words that the model gives it. A dropped one is first offered
+        more than 16 crossings behind a link, so the source drops it. The
+        crossing count goes in bits 47:40 for the source's test."""
         word = mm.candidate_word(crossing, position, bend, quality, source)
-        self.emit(mm.CAND, 1 if optional else 0, idle, word)
+        channel = (1 if optional else 0) | (2 if dropped else 0)
+        self.emit(mm.CAND, channel, idle, (crossing & 0xFF) << 40 | word)
         return word
 
     # script control
@@ -109,12 +112,14 @@ class Script:
     def segready(self, probability, station=0xFF, seed=1):
         self.emit(mm.SEGREADY, station, probability, seed)
 
-    def linkchk(self, station, level):
-        self.emit(mm.LINKCHK, station, 0, level)
+    def linkchk(self, station, level, taken=False):
+        """With taken set, every word queued on the link must also be taken."""
+        self.emit(mm.LINKCHK, station, 0, level | (2 if taken else 0))
 
-    def candchk(self, level):
-        """cand_ready must be at this level, with every queued candidate taken."""
-        self.emit(mm.CANDCHK, 0, 0, level)
+    def candchk(self, level, waiting=False):
+        """cand_ready must be at this level, with every queued candidate
+        taken, or with waiting set, with the next one still offered."""
+        self.emit(mm.CANDCHK, 0, 0, level | (2 if waiting else 0))
 
     # data of a BIST run: bit 0 bist_fail expected, bit 1 bist_start toggled every
     # cycle through the run, bit 2 its first pulse two cycles long
@@ -142,37 +147,24 @@ class Script:
     # arg of an AHB command: bit 3 makes bits 2:0 the hsize, bits 15:8 are
     # cycles for which another slave holds hready low before the address phase
     # channel of an AHB command: bit 0 ERROR expected, bit 1 read data not
-    # compared, bit 2 ERROR allowed as well, bit 3 a read expects data[63:48]
-    # if the last write with ERROR allowed got ERROR, bit 4 a read expects the
-    # value plus the optional candidates of the epoch that sent nothing
-    def write(self, address, data, size=None, stall=0, error_allowed=False):
+    # compared, bit 2 a read expects the value plus the optional candidates
+    # of the epoch that sent nothing
+    def write(self, address, data, size=None, stall=0):
         arg = (0 if size is None else 0x8 | size) | stall << 8
         error, _ = self.emit(mm.AHBW, 0, arg, address << 32 | data)
         if error:
             self.commands[-1] |= 1 << 80
-        if error_allowed:
-            if error:
-                raise mm.ModelError('%s: write %04x with ERROR allowed is an ERROR anyway' % (self.name, address))
-            self.commands[-1] |= 4 << 80
         return error
 
-    def read(self, address, dont_care=False, size=None, stall=0, error_allowed=False, alternative=None,
-             plus_dropped=False):
+    def read(self, address, dont_care=False, size=None, stall=0, plus_dropped=False):
         arg = (0 if size is None else 0x8 | size) | stall << 8
         error, value = self.emit(mm.AHBR, 0, arg, address << 32)
         flags = 1 if error else 0
         if value is None or dont_care:
             flags |= 2
             value = 0
-        if error_allowed:
-            flags |= 4
-        if alternative is not None:
-            if alternative >> 16:
-                raise mm.ModelError('%s: alternative read value %x wider than 16 bits' % (self.name, alternative))
-            flags |= 8
-            value |= alternative << 48
         if plus_dropped:
-            flags |= 16
+            flags |= 4
         self.commands[-1] = mm.command(mm.AHBR, flags, arg, address << 32 | value)
         return error, value & 0xFFFFFFFF
 
@@ -1179,12 +1171,17 @@ def timeout_round(s):
     s.drain()
 
 
-# A lane holds the road of a candidate taken in cycle 0 from cycle 6 (Marsica-HX
-# specification, section First-hit latency), and the road times out TIMEOUT
-# cycles later. A hit taken on its link in that cycle is the first one dropped
-# as late, and the one taken in the cycle before is the last one read.
+# Steps from the take of a candidate in cycle 0 to the take of its first hit,
+# with the duplicate test off (Marsica-HX specification, section First-hit
+# latency). A lane holds the road once the steps ahead of the read pipeline
+# are done, and the road times out TIMEOUT cycles later. A hit taken on its
+# link in that cycle is the first one dropped as late, and the one taken in
+# the cycle before is the last one read.
+FIRST_HIT_STEPS = (('candidate input register', 1), ('road generator stages', 3),
+                   ('duplicate test or hold in force', 1), ('registered dispatch decision', 1),
+                   ('lane load', 1), ('read pipeline C0 to C7', 8))
 EDGE_TIMEOUT = 120
-EDGE_CYCLES = 6
+EDGE_CYCLES = sum(cycles for step, cycles in FIRST_HIT_STEPS[:-1])
 EDGE_STORED = 6
 EDGE_LATE = 6
 
@@ -1242,7 +1239,7 @@ def edge_round(s, station, group, beyond, tube):
 
 
 def case_backpressure():
-    s = Script('backpressure', allow=(r'crossings after its window start',))
+    s = Script('backpressure', allow=(r'crossings after its window start', r'extended by -16'))
     s.setup()
     calibrate_all(s)
     for station in range(mm.STATIONS):
@@ -1250,12 +1247,13 @@ def case_backpressure():
     Traffic(s, 61, per_crossing=(1, 3), hits=(2, 6), link_idle=(0, 3), cand_idle=(0, 6), wait=24).run(20)
     s.drain()
 
-    # seg0 stopped for 90 cycles with pre = 2 while markers come every 3
-    # cycles. The 40 candidates fill the lanes, the road queue and the FIFO,
-    # and the last waits at the port until the links are 16 crossings ahead,
-    # where the hold stops them. The links end 26 crossings past the
-    # candidate, 28 past its window start, so no candidate can be stale and
-    # every one must be read in its own crossing.
+    # seg0 stopped with pre = 2. The fillers of crossing c fill the block
+    # exactly, and their station 0 roads of 17 words each then stall behind
+    # seg0, so cand_ready stays low while the links run on to c + 16. W is
+    # then first offered at d = -16 and waits at the port while the links
+    # run on to c + 26. It must be read in crossings c - 1 and c, as the
+    # fillers are, and not 32 crossings later. Its window start is 28
+    # behind the links when it reaches the dispatch, so it cannot be stale.
     s.segready(256)
     s.write(mm.CTRL, 0)
     for station in range(mm.STATIONS):
@@ -1270,13 +1268,27 @@ def case_backpressure():
     crossing = s.count[0]
     s.drain()
     s.segready(0, 0)
-    for candidate in range(40):
-        s.cand(crossing, 10000, source=candidate)
-    s.markers(26, idle=2)
-    s.wait(80)
-    s.linkchk(1, 0)
-    s.linkchk(3, 0)
-    s.wait(10)
+    for filler in range(BLOCK_FILLERS):
+        s.cand(crossing, 10000, source=filler)
+    s.wait(BLOCK_FILLERS + 30)
+    s.candchk(0)
+    aged_markers(s, crossing, 16)
+    s.candchk(0)
+    s.cand(crossing, 10000, source=0xAA)
+
+    # The source model drops a candidate that would be first offered more
+    # than 16 crossings behind a link. The ones queued behind W are first
+    # offered once W is taken, with the links at c + 26, so those of
+    # crossings c and c + 9 are dropped, c + 10 is taken at d = -16 and
+    # c + 24 at d = -2.
+    for number in range(AGED_DROPS):
+        s.cand(crossing, 10000, source=0xB0 + number, dropped=True)
+    s.cand(crossing + 9, 4 * AGED_TUBE, source=0xC0, dropped=True)
+    s.cand(crossing + 10, 4 * AGED_TUBE, source=0xC1)
+    s.cand(crossing + 24, 4 * AGED_TUBE, source=0xC2)
+    s.wait(4)
+    aged_markers(s, crossing, 26)
+    s.candchk(0, waiting=True)
     s.segready(256, 0)
     s.drain()
     for station in range(mm.STATIONS):
@@ -1294,8 +1306,34 @@ def case_backpressure():
         hold_round(s, round_number % 2, round_number // 4, HOLD_HITS - (round_number // 2) % 2)
     for round_number in range(FILL_ROUNDS):
         fill_round(s, 3400 + 40 * round_number)
+    queue_hold_round(s)
     s.counters(('CANDS', 'DUP', 'STALE', 'STATUS'))
     return s
+
+
+# Candidates that fill the bench's build (two lanes a station) until
+# cand_ready stays low: the lanes and the two-entry road queue of every
+# station, the road generator's head register and three stages, and the
+# candidate FIFO. The check after them fails when the count no longer fills
+# the block exactly.
+BLOCK_FILLERS = 24
+AGED_DROPS = 4
+AGED_TUBE = 2800
+
+
+def aged_markers(s, crossing, last):
+    """Markers every three cycles on every link up to crossing + last, with
+    hits for the late candidates' crossings c + 10 and c + 24, while
+    cand_ready is low. No link may be held, so every word must be taken."""
+    while s.count[0] < crossing + last:
+        for station in range(mm.STATIONS):
+            s.marker(station, idle=2)
+            if s.count[station] - crossing in (10, 24):
+                s.hit(station, station & 1, 1, AGED_TUBE, DRIFTS[0])
+                s.hit(station, 1 - (station & 1), 2, AGED_TUBE, DRIFTS[1])
+    s.wait(60)
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 1, taken=True)
 
 
 HOLD_TIMEOUT = 200
@@ -1365,6 +1403,55 @@ def hold_round(s, earliest, parity, hits):
     s.drain()
     for station in range(mm.STATIONS):
         s.linkchk(station, 1)
+
+
+# two stalled roads, the two queue slots and the dispatch, in that order
+QUEUE_TUBES = (3700, 3740, 3780, 3820, 3860)
+QUEUE_OFFSETS = (-2, -2, -1, -4, -1)
+QUEUE_HITS = 16
+
+
+def queue_hold_round(s):
+    """Every stream is stopped. In every station two roads of crossing
+    n - 2, with 16 passing hits each, stall in both lanes, the roads of
+    crossing n - 1 and n - 4 wait in the first and second queue slot, and
+    one of crossing n - 1 waits at the dispatch. The window start n - 5 of
+    the second slot's road is the oldest crossing that any road needs, so
+    only that road's own need stops every link at n + 26, and it must then
+    read the hits of n - 5."""
+    newest = s.count[0] + 6
+    for crossing in range(newest - 5, newest + 1):
+        for station in range(mm.STATIONS):
+            s.marker(station)
+            if crossing == newest - 5:
+                for group in (0, 1):
+                    s.hit(station, group, 0, QUEUE_TUBES[3], DRIFTS[group])
+            elif crossing == newest - 2:
+                for road in (0, 1):
+                    for slot in range(QUEUE_HITS):
+                        s.hit(station, slot & 1, 0, QUEUE_TUBES[road] + ((slot >> 1) & 1), DRIFTS[(slot >> 2) & 3])
+            elif crossing == newest - 1:
+                for road in (2, 4):
+                    s.hit(station, road & 1, 1, QUEUE_TUBES[road], DRIFTS[1])
+    s.markers(1, idle=0)
+    s.drain()
+
+    s.segready(0)
+    before = s.model.counter['DUP']
+    for road, offset in enumerate(QUEUE_OFFSETS):
+        s.cand(newest + offset, 4 * QUEUE_TUBES[road], source=road)
+    if s.model.counter['DUP'] != before:
+        raise mm.ModelError('%s: a queue hold road is a duplicate' % s.name)
+    s.wait(60)
+    s.markers(newest + 27 - s.count[0], idle=2)
+    s.wait(120)
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 0)
+    s.segready(256)
+    s.wait(50)
+    s.drain()
+    for station in range(mm.STATIONS):
+        s.linkchk(station, 1, taken=True)
 
 
 # A lane holds 10 words in its output FIFO and the merge unit two more, in
@@ -1480,21 +1567,15 @@ HOLD_CYCLE_TIMEOUT = 3000
 HOLD_CYCLE_TUBE = 1200
 HOLD_CYCLE_OLD_TUBE = 1600
 
-# Candidates that fill the bench's build (two lanes a station) until
-# cand_ready stays low: the lanes and the two-entry road queue of every
-# station, the road generator's head register and three stages, and the
-# candidate FIFO. The check before the old candidate fails when the count no
-# longer fills the block exactly.
-HOLD_CYCLE_FILLERS = 24
 LANES_PER_STATION = 2
 
 
 def case_hold_cycle():
-    # The model dispatches no candidate while both lanes of a station hold
-    # waiting roads, as the build must in the queue part: the old candidate
-    # can be read only after the lanes, by which time its window start is
-    # discarded.
-    s = Script('hold_cycle', allow=(r'extended by -14', r'extended by 15'), capacities=(2,), capacity=2)
+    # In the queue part both lanes of every station end 35 crossings after
+    # the old candidate's window start, so it is not dispatched and holds no
+    # link. It goes stale on the marker that discards its window start, with
+    # no margin, since no hold can stop that marker.
+    s = Script('hold_cycle', allow=(r'extended by -14', r'extended by 15', r'stale by a margin of 0'))
     road = [mm.road_register(0, 1)] * mm.STATIONS
     s.setup(ctrl=0, timeout=HOLD_CYCLE_TIMEOUT, road=road, width=[mm.width_register(4095)] * mm.STATIONS)
     calibrate_all(s)
@@ -1517,9 +1598,9 @@ def hold_cycle_port(s):
             if crossing in (6, 7):
                 hold_cycle_hits(s, station, crossing, HOLD_CYCLE_OLD_TUBE)
     s.drain()
-    for filler in range(HOLD_CYCLE_FILLERS):
+    for filler in range(BLOCK_FILLERS):
         s.cand(22, 4 * HOLD_CYCLE_TUBE, source=filler)
-    s.wait(HOLD_CYCLE_FILLERS + 30)
+    s.wait(BLOCK_FILLERS + 30)
     s.candchk(0)
 
     # First offered at d = -14 and kept offered, while every link brings six
@@ -1566,8 +1647,8 @@ def hold_cycle_queue(s):
 # AHB transfers from the first cycle after hresetn rises. Each reset has its
 # own length and releases at its own point within an hclk cycle, and the
 # first transfer has its address phase in the first to fourth cycle after the
-# release. A transfer may wait or end with ERROR, but one that ends OKAY acts
-# as it would later.
+# release. One that starts before the register file is released waits, and
+# then completes as any later transfer does.
 AHB_RESETS = ((8, 1), (9, 5), (10, 12), (11, 10), (12, 3), (13, 15), (15, 7), (16, 19))
 AHB_START_CYCLES = (1, 2, 3, 4)
 AHB_ROAD_VALUE = 0x111
@@ -1579,11 +1660,11 @@ def case_ahb_after_reset():
     for cycles, offset in AHB_RESETS:
         for start in AHB_START_CYCLES:
             s.hreset_at(cycles, offset, start)
-            s.write(mm.ROAD, AHB_ROAD_VALUE, error_allowed=True)
-            s.read(mm.ROAD, error_allowed=True, alternative=mm.CONFIG_RESET[mm.ROAD])
-            s.read(mm.TIMEOUT, error_allowed=True)
+            s.write(mm.ROAD, AHB_ROAD_VALUE)
+            s.read(mm.ROAD)
+            s.read(mm.TIMEOUT)
             s.wait(20)
-            s.read(mm.ROAD, alternative=mm.CONFIG_RESET[mm.ROAD])
+            s.read(mm.ROAD)
     return s
 
 
