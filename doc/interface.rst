@@ -164,7 +164,7 @@ Crossing extension
 
 At acceptance the candidate's five-bit crossing *c5* is extended against
 each station's newest crossing *n* in the cycle in which the candidate was
-first offered: the difference *d* = (*c5* - *n*) modulo 32 is read as a
+first offered, which counts every marker taken before that cycle: the difference *d* = (*c5* - *n*) modulo 32 is read as a
 signed number from -16 to +15, and the candidate's crossing in station *s*
 is *x* = *n* + *d*. A link that has not yet received its first marker has
 *n* = 0.
@@ -282,9 +282,9 @@ blocks its own link.
 A road queued for or loaded in a lane ahead of the road at the dispatch, in
 the same station, whose window end is 31 or more crossings after the
 dispatch road's window start, cannot end while the dispatch road holds the
-link. When there are as many such roads ahead as the station has lanes, the
-road at the dispatch is not dispatched and holds no link until one of them
-has ended. If its window start is discarded in the meantime, it is dropped
+link. While there are as many such roads ahead as the station has lanes or
+more (the queue counts too), the road at the dispatch is not dispatched and
+holds no link. If its window start is discarded in the meantime, it is dropped
 as stale. A link is therefore held only for as long as the roads ahead take
 to read.
 
@@ -567,8 +567,8 @@ AHB reset alone (``hresetn`` low, ``core_rst_n`` high):
 
 - ``hreadyout`` is high and ``hresp`` OKAY while ``hresetn`` is low. The
   register file is released three ``hclk`` cycles after ``hresetn`` rises.
-  A transfer started before then, from the first cycle after the release
-  on, is taken and held with wait states until the register file is
+  A transfer started before then, from the first cycle after ``hresetn``
+  rises on, is taken and held with wait states until the register file is
   released, and then completes as any later transfer does.
 - The hclk copy of the configuration returns to its reset values. The core
   runs on with its own copy, which changes again only register by register

@@ -171,3 +171,16 @@ whose worst setup paths ran from the head register through the products,
 Each station merge has a skid register behind its output register, so that
 `segS_ready` reaches no lane FIFO (reason: the same report, whose paths from
 `seg3_ready` ran into the merge and the lanes' FIFO counts).
+Four faults at the ports were mended (reason: simulations of the RTL at
+commit e9182ef, now the testbench runs `dispatch_race`, `hold_cycle` and
+`ahb_after_reset`, which failed on it). The dispatch decides only on a road
+whose link hold was in force in the cycle before, so a marker taken in the
+cycle of the road's arrival can no longer discard its window unseen, and
+the first hit with an empty history leaves in 15 cycles. No link is held for
+a candidate waiting at the port, whose crossing is extended against the
+counts of the cycle in which it was first offered, and a road at the
+dispatch that the roads ahead of it could never let into a lane neither
+holds a link nor is dispatched, so the block's own holds no longer stop
+every link until the roads time out. Every functional use of `bist_mode`
+takes the synchronized mode. A transfer that starts in the three `hclk`
+cycles after `hresetn` rises gets wait states and completes.
