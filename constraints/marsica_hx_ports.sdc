@@ -89,10 +89,10 @@ set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hclk_async_bound
 # as for core_rst_n, in the hclk domain
 set_false_path -hold -from [get_ports hresetn]
 
-# bist_start is sampled through a two-flop synchronizer in mbist_ctrl, so only its delay is bounded
-set_max_delay -ignore_clock_latency -from [get_ports bist_start] $core_async_bound
+# bist_start and bist_mode are sampled through a two-flop synchronizer in mbist_ctrl, so only their delay is bounded
+set_max_delay -ignore_clock_latency -from [get_ports {bist_start bist_mode}] $core_async_bound
 # no hold relation for a synchronized input
-set_false_path -hold -from [get_ports bist_start]
+set_false_path -hold -from [get_ports {bist_start bist_mode}]
 
 # The cdc_bridge passes each request and acknowledge through a two-flop synchronizer and holds the data
 # steady until the far side has taken it. Bound every crossing to one core_clk period so that held data
