@@ -13,12 +13,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 # memory test runs at speed with scan off, so reset synchronizers and clock gates work as in functional mode
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# memory test mode
-set_case_analysis 1 [get_ports bist_mode]
-
-# The pin reaches only the synchronizer in mbist_ctrl, so no functional enable is constant here. No case
-# analysis is put on the synchronized mode, because the functional side runs at speed until that mode
-# arrives and again once the collars release the SRAMs, on the same paths and period as in functional mode.
+# The memory test mode differs from the functional one only in what the synchronized bist_mode
+# selects inside the block, so bist_mode is left free here too. The functional side runs at speed
+# until that mode arrives and again once the collars release the SRAMs, on the same paths and period
+# as in functional mode, and the collars' paths are timed in every mode.
 
 # edge budgets
 set link_delay 3.3

@@ -10,8 +10,11 @@ create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 0.25 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
-# functional mode: scan, shift and memory test held off, so reset synchronizers and clock gates are live
-set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
+# functional mode: scan and shift held off, so reset synchronizers and clock gates are live
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# bist_mode reaches only the synchronizer in mbist_ctrl, so it is left free, an asynchronous input
+# bounded in the port constraints, for the crossing check to find that synchronizer
 
 # edge budgets
 set link_delay 3.3

@@ -387,13 +387,13 @@ closed at the slow and fast corners.
      - Case analysis
      - Clock periods
    * - ``func``
-     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+     - ``test_mode`` 0, ``scan_en`` 0 (``bist_mode`` free, asynchronous)
      - ``core_clk`` 8.316 ns, ``hclk`` 20 ns
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` 1, ``bist_mode`` 0
      - both 40 ns (25 MHz)
    * - ``bist``
-     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 1
+     - ``test_mode`` 0, ``scan_en`` 0 (``bist_mode`` free, asynchronous)
      - ``core_clk`` 8.316 ns (BIST at speed), ``hclk`` 20 ns
 
 .. list-table::
