@@ -287,3 +287,14 @@ compares with, within 2%. The sign-off writes it itself, with
 ``signoff run signoff/marsica_hx.toml --only bench,size,placement,routing,power,slack,exceptions,constrained --record --out DIR``.
 The present file is r26's (its sign-off at a46ec5f). A run whose figures
 move needs a new one, as a ``make signoff`` of the second ECO pass will.
+
+Port mends to routing (r28)
+---------------------------
+
+Run r28 took the RTL with the four port mends and the route stage without
+hold repair on the global routes, with diodes only in its antenna repair,
+through detailed routing. After the antenna step global-route setup read
+-1.375 ns and hold -0.192 ns, against r27's -2.305 ns and -1.034 ns. The ECO
+stopped in its detailed routing at DRT-1231, and the routed database signed
+off without it at -1.864 ns setup and -0.130 ns hold, with the idle ratio at
+10.15% (``r28_port_mends_routed_signoff.rst``).

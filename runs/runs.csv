@@ -87,3 +87,8 @@ r27,2026-12-23,ac861ae,route/global,-2.305,-222.501,-1.034,0,,,"make signoff at 
 t31,2026-12-23,ac861ae,route/global,-3.023,-692.249,-0.420,0,,,"global route of r27's tree without repair (3 threads): hold paths from the link ports clocked late through the spread net's southern feed routed round row C (0.344 pF, 0.536 ns at the fast corner); 302 clock nets more than 300 um over their half-perimeter"
 t32,2026-12-23,872839f,route/global,-2.108,-504.362,-0.226,0,,,"r27's placement, tree with every part buffer in the spine gap (12 threads), global route without repair plus the antenna step (502 nets, 646 jumpers, 208 diodes in the first round): setup -3.023 to -2.108 ns and hold -0.420 to -0.226 ns against t31; 302 clock nets still over 300 um beyond HPWL; see r27_port_registers_global_route.rst"
 t33,2026-12-23,8e8216f,cts,-0.529,-5.574,0.041,,,,"t32's tree with every root enable register at the mean clock arrival (8 threads): 142 registers, 224 delay cells, 1,005 hold buffers; worst slack and hold from cts.tcl's own report on placement estimates, as t32's; not routed"
+r28,2026-12-24,5510ea8,place/func,-0.984,-8.624,-0.483,,,,"make place at 5 threads in a fresh checkout, RTL with the four port mends: 96,174 logic cells in synthesis; worst the duplicate test's second stage"
+r28,2026-12-24,5510ea8,cts/func,-0.937,,0.040,,,,"make signoff at 10 threads from the placement: 28 port registers with 109 delay cells, 1,121 tree hold buffers"
+r28,2026-12-24,5510ea8,route/global,-1.375,-57.695,-0.192,0,,,"global route 13.03 m after 74 + 40 extra iterations (the spread net's root lost its NDR); repair -1.740 to -0.614 ns (11 endpoints), no hold repair; antenna repair with diodes only (1,191 diodes for 510 violations); see r28_port_mends_routed_signoff.rst"
+r28,2026-12-24,5510ea8,route/detailed,-1.912,-288.9,-0.114,,0,,"detailed route 0 violations in 45 min, 10.09 m; three antenna rounds (121, 9, 2 nets); extraction of the ECO stage"
+r28,2026-12-24,5510ea8,eco,-0.431,-0.4,0.030,,,,"ECO estimates after legalization; its detailed routing stopped at DRT-1231 (no access point on g_bank[7] SRAM A_DIN[5]), which detailed_route on the unchanged routed database repeats"

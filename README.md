@@ -10,76 +10,55 @@ finder. The block is one flat level, `marsica_hx`, in IHP SG13G2 with 16
 SRAMs, clocked at 120.24 MHz, with AHB-Lite registers on a 50 MHz fabric
 clock, full scan and memory BIST.
 
-![Finished layout, run r26 (make image-final on its finished DEF)](runs/marsica_hx_final.png)
+![Finished layout, run r28 (flow/image.py on its finished DEF, no ECO)](runs/marsica_hx_final.png)
 
 ## Status
 
-**The design is not signed off.** The latest `make signoff`, run r26,
-ended
+**The design is not signed off.** The latest layout, run r28
+(`runs/r28_port_mends_routed_signoff.rst`), carries the present RTL through
+detailed routing (0 violations). Its ECO stage stopped in detailed routing
+at DRT-1231 (no access point on an SRAM data pin, which `detailed_route`
+on the unchanged routed database repeats), so the routed database was
+finished and signed off without the ECO:
 
-    SIGNOFF OPEN marsica_hx (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL marsica_hx (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Its sign-off passed hold in every mode and corner, port skew, slew,
-capacitance and fanout, DRC, LVS, antennas, the grid, static IR drop, power,
-gate simulation with memory BIST, equivalence, clock-domain crossings, the
-testbench, coverage, mutants, size and the rate and latency goals. Of the
-project's own checks, the scan shift simulation and the four-state reset
-simulation passed.
+That sign-off ran before the hold and electrical rows were added to
+`signoff/pending`; with them the same results read OPEN. Of the project's
+own checks, the scan shift simulation, the four-state reset simulation and
+the idle ratio (10.15% against 15%) passed.
 
-These misses stand in `signoff/pending`, or are open without a listed row:
-
-| Item | Figure in r26 | Limit |
+| Item | Figure in r28 (no ECO) | Limit |
 |---|---|---|
-| Setup at the slow corner, func and bist | -0.437 ns, 14 endpoints in func, 11 in bist | 0 |
-| Idle standard-cell power (own check) | 24.02% of full load | 15% |
-| Utilization, routed | 53.2% routed (r26) | 52% routed |
-
-**The figures above and in the table below are r26's, whose RTL and tree
-are no longer the committed ones.** Since r26 every gated group has a root
-clock gate with a registered enable, the link writers and the bridge have
-finer gates, the road generator's first stage and the merge units changed
-for timing, tie cells are shared and the tree balances the gated groups
-(RTL freeze, below). Run r27 (`runs/r27_port_registers_global_route.rst`)
-took this design to global routing and was stopped there: after the tree,
-setup -0.468 ns in func and bist and hold +0.009 ns, with every register on
-a port path within 0.23 ns of the mean clock arrival; after global routing,
-its repair and the antenna step, setup -2.305 ns and hold -1.034 ns. The
-cause found is routes that go round the SRAM rows, among them the feed of a
-clock buffer that the tree had put across row C, which the tree stage now
-keeps in the spine gap. Trial t32 with that fix read -2.108 ns setup and
--0.226 ns hold at global routing before any repair (-3.023 and -0.420 ns
-without it). Neither the idle ratio nor the routed utilization of this
-design has been measured.
-
-The Marsica-HX run history in `runs/` gives the course of the runs, and
-each run that decided something has its own record there.
+| Setup at the slow corner, func and bist | -1.864 ns, 1,135 endpoints (the ECO estimated -0.431 ns before its routing stopped) | 0 |
+| Hold, every mode | -0.130 ns at the fast corner, 54 endpoints (the ECO estimated +0.030 ns) | 0 |
+| Slew and capacitance | 56 pins over the slew limit, 19 over 300 fF at the slow corner | Liberty limits |
+| Utilization, routed | 52.94% (31.63% cells, 21.32% SRAMs), counted from the final database | 52% routed |
 
 ## Targets and results
 
-Figures are run r26's unless a row says otherwise: the routed database of
-r25 (a clean clone of commit 60db40b), the ECO at commit a1cf3dd and the
-sign-off at commit a46ec5f. They are read from its sign-off report and its
-own checks (`runs/runs.csv`, `runs/signoff.csv`).
+Figures are run r28's (`runs/r28_port_mends_routed_signoff.rst`): layout
+stages at commit 5510ea8, the routed database finished without the ECO, and
+`signoff run` at commit ca30604, whose constraints differ only in
+`bist_mode`.
 
 | Target (from the requirements) | Limit | Result | Source |
 |---|---|---|---|
-| Sustained rate, virus workload | one candidate per 48 cycles | 45 cycles | bench `test=virus` in r26's sign-off |
-| First accepted hit, no contention | 16 cycles | 14 with an empty duplicate history, 16 with a full one | bench `test=latency` and `test=latency_full` in r26's sign-off; Marsica-HX interface, section Latency and rate |
-| Size | about 100,000 cells, the plan corrected after trial synthesis (the requirements' estimate: about 32,000 instances); sign-off ceiling 150,000 logic cells | 94,558 logic cells and 16 SRAMs; 137,813 placed cells in the routed layout with the tree, repair buffers and antenna diodes | r26 sign-off; Marsica-HX specification, section Sizes |
-| Setup, slow corner, func and bist | met | -0.437 ns in func and bist; 14 of 35,540 endpoints and -1.443 ns in func, 11 and -1.266 ns in bist (open, listed; r25: -0.529 ns, 30 endpoints) | r26 sign-off |
-| Setup, typical corner and shift mode | met | met (+1.380 ns at typical in func and bist; shift +11.757 ns at the slow corner) | r26 sign-off |
-| Hold, every mode and corner | met | met: +0.021 ns at the fast corner, +0.096 ns at typical, +0.213 ns at slow, in every mode (r25: -0.018 ns at the fast corner) | r26 sign-off |
-| Clock-pin slew, typical corner | 150 ps | 92.6 ps | r26 sign-off |
-| Port skew | 0.5 ns | 0.466 ns at the slow corner (r25: 0.472 ns) | r26 sign-off |
-| Slew and capacitance | Liberty limits | met at every corner (electrical 28 of 28) | r26 sign-off |
-| Utilization | 52% routed | 53.2% routed on the derived outline (core 2,024.64 x 3,632.58 um); 50.7% placed, above the window for a routed 52% (open) | r26 sign-off; CI's check of the placed design |
-| Static IR drop per rail | 1.6% at virus power | 0.457% (4.93 mV of 1.08 V) worst rail | r26 sign-off |
-| Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | no hot spot: the drop peaks near 5 mV in the middle of each channel (`runs/marsica_hx_ir_vdd.png`, `runs/marsica_hx_ir_vss.png`, drawn from r22's voltage tables, whose worst drop r26 repeats); no strap added; timing not closed | r22 and r26 sign-off |
-| Idle standard-cell power | 15% of full load | 24.02% (20.49 mW idle against 85.31 mW virus), open: the tree above the 515 gate copies runs in idle (r22: 12.84 mW of clock power in idle) | `tests/idle_ratio/run.py` in r26's `make signoff` |
-| Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the synthesized and final netlists | r26 sign-off, gate simulation (22 of 22) |
-| Testbench, mutants | sign-off bars | bench 15 of 15; mutants 93.3% over all modules and 85.0% in control logic (bars 85% and 70%), and the specification gives why its five survivors are invisible at the ports; coverage 98.6% of lines and 97.1% of branches | r26 sign-off |
-| DRC and LVS | clean | both clean (the kit's extra DRC rules left out and density not checked, see Marsica-HX integration, section What sign-off did not check) | r26 sign-off |
-| Antennas | none | none, after the flow's rounds after detailed routing (routing: 103, then 15, then 3, then 0 nets; the ECO: two rounds, 25 and 2 diodes) | r26 sign-off |
+| Sustained rate, virus workload | one candidate per 48 cycles | 45 cycles | bench `test=virus` in r28's sign-off |
+| First accepted hit, no contention | 16 cycles | 15 with an empty duplicate history, 16 with a full one | bench `test=latency` and `test=latency_full` in r28's sign-off; Marsica-HX interface, section Latency and rate |
+| Size | about 100,000 cells, the plan corrected after trial synthesis (the requirements' estimate: about 32,000 instances); sign-off ceiling 150,000 logic cells | 96,174 logic cells and 16 SRAMs in the flow's synthesis | r28 synthesis and sign-off size check; Marsica-HX specification, section Sizes |
+| Setup, slow corner, func and bist | met | -1.864 ns, 1,135 of 36,551 endpoints (open, listed) | r28 sign-off |
+| Hold, every mode and corner | met | -0.130 ns at the fast corner, -0.111 ns at typical, -0.059 ns at slow (open, listed; the ECO repairs hold and did not finish) | r28 sign-off |
+| Slew and capacitance | Liberty limits | 56 pins over slew, 19 over capacitance at the slow corner (open, listed) | r28 sign-off |
+| Utilization | 52% routed | 52.94% routed (open) | r28 final database |
+| Static IR drop per rail | 1.6% at virus power | passed (ir 2 of 2) | r28 sign-off |
+| Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | not drawn again for r28; timing not closed | r22 maps in `runs/` |
+| Idle standard-cell power | 15% of full load | 10.15% (8.41 mW idle against 82.82 mW virus) | `tests/idle_ratio/run.py` on r28's sign-off |
+| Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the synthesized and final netlists | r28 sign-off, gate simulation (24 of 24) |
+| Testbench, mutants, coverage | sign-off bars | bench 16 of 16, mutants and coverage passed | r28 sign-off |
+| Clock-domain crossings | every crossing with its scheme | 12 of 12, `bist_mode` through its synchronizer | r28 sign-off |
+| DRC and LVS | clean | both clean (the kit's extra DRC rules left out and density not checked, see Marsica-HX integration, section What sign-off did not check) | r28 sign-off |
+| Antennas | none | none | r28 sign-off |
 
 ## Building and testing
 
