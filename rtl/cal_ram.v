@@ -9,7 +9,7 @@ module cal_ram #(
     input  [8:0]  addr,
     input  [15:0] din,
     output [15:0] dout,
-    input         bist_active,
+    input         bist_hold,
     input         bist_clear,
     input         bist_en_a,
     input         bist_en_b,
@@ -42,7 +42,6 @@ module cal_ram #(
     ) u_collar (
         .clk         (collar_clock),
         .rst_n       (rst_n),
-        .bist_active (bist_active),
         .bist_clear  (bist_clear),
         .bist_en_a   (bist_en_a),
         .bist_en_b   (bist_en_b),
@@ -60,9 +59,22 @@ module cal_ram #(
         .fail        (bist_ram_fail)
     );
 
+    // The functional enable is held off at the RAM by a copy of bist_hold
+    // registered beside it, as in hit_bank.
+    reg hold_q;
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_q <= 1'b0;
+        end else begin
+            hold_q <= bist_hold;
+        end
+    end
+
     RM_IHPSG13_1P_512x16_c2_bm_bist u_sram (
         .A_CLK       (clk),
-        .A_MEN       (men & ~bist_active),
+        .A_MEN       (men & ~hold_q),
         .A_WEN       (wen),
         .A_REN       (~wen),
         .A_ADDR      (addr),

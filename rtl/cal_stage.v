@@ -3,7 +3,6 @@ module cal_stage #(
 ) (
     input                          clk,
     input                          rst_n,
-    input                          bist_hold,
     input                          rd_valid,
     input  [LANES_PER_STATION-1:0] rd_mask,
     input  [8:0]                   rd_addr,
@@ -79,7 +78,9 @@ module cal_stage #(
     wire        in_time = ~drift[16] & (drift[15:9] == 7'd0);
 
     // the bridge holds the calibration write until cal_done, so it is not staged
-    assign cal_men  = ((c2_valid_q & in_time) | c2_bubble_q) & ~bist_hold;
+    // Every valid word reads the calibration RAM, in time or not, so that the
+    // drift compare stays off the RAM enable. Out-of-time reads are dropped at c3.
+    assign cal_men  = c2_valid_q | c2_bubble_q;
     assign cal_wen  = c2_bubble_q;
     assign cal_addr = c2_bubble_q ? cal_wr_addr : drift[8:0];
     assign cal_din  = cal_wr_data;

@@ -10,7 +10,7 @@ module hit_bank #(
     input         b_men,
     input  [8:0]  b_addr,
     output [31:0] b_dout,
-    input         bist_active,
+    input         bist_hold,
     input         bist_clear,
     input         bist_en_a,
     input         bist_en_b,
@@ -44,7 +44,6 @@ module hit_bank #(
     ) u_collar (
         .clk         (collar_clock),
         .rst_n       (rst_n),
-        .bist_active (bist_active),
         .bist_clear  (bist_clear),
         .bist_en_a   (bist_en_a),
         .bist_en_b   (bist_en_b),
@@ -62,10 +61,26 @@ module hit_bank #(
         .fail        (bist_ram_fail)
     );
 
+    // The functional enables are held off at the RAM by a copy of bist_hold
+    // registered beside it, so that the hold does not cross the die in the
+    // cycle of an enable. The copy lags by a cycle and still rises a cycle
+    // before the collar takes the RAM. Keep stops synthesis from merging the
+    // copies of the banks into one register.
+    reg hold_q;
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_q <= 1'b0;
+        end else begin
+            hold_q <= bist_hold;
+        end
+    end
+
     // every clock pin on the one net, so read data is timed in every mode
     RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
         .A_CLK       (clk),
-        .A_MEN       (a_men & ~bist_active),
+        .A_MEN       (a_men & ~hold_q),
         .A_WEN       (1'b1),
         .A_REN       (1'b0),
         .A_ADDR      (a_addr),
@@ -82,7 +97,7 @@ module hit_bank #(
         .A_BIST_DIN  (pattern),
         .A_BIST_BM   (mask),
         .B_CLK       (clk),
-        .B_MEN       (b_men & ~bist_active),
+        .B_MEN       (b_men & ~hold_q),
         .B_WEN       (1'b0),
         .B_REN       (1'b1),
         .B_ADDR      (b_addr),

@@ -124,8 +124,8 @@ module link_writer (
     wire write    = hit & word_started_q & ~late_held_q & ~late_new & ~slot_count[4];
     wire misorder = marker & word_started_q & (word_q[4:0] != row);
 
-    assign a0_men = write & ~group & ~bist_hold;
-    assign a1_men = write & group & ~bist_hold;
+    assign a0_men = write & ~group;
+    assign a1_men = write & group;
     assign a_addr = {row, slot_count[3:0]};
     assign a_din  = word_q;
 

@@ -4,7 +4,6 @@ module mbist_collar #(
 ) (
     input              clk,
     input              rst_n,
-    input              bist_active,
     input              bist_clear,
     input              bist_en_a,
     input              bist_en_b,

@@ -4,7 +4,6 @@ module read_sched #(
     input                              clk,
     input  [7:0]                       bank_clk,
     input                              rst_n,
-    input                              bist_hold,
     input                              cfg_dup_enable,
     input  [15:0]                      cfg_timeout,
     input                              road_valid,
@@ -122,7 +121,7 @@ module read_sched #(
                 end
             end
 
-            assign b_men[bank]         = grant & ~bist_hold;
+            assign b_men[bank]         = grant;
             assign b_addr[bank*9 +: 9] = granted;
             assign rd_valid[bank]      = grant;
             assign rd_bubble[bank]     = bubble;

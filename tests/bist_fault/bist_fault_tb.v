@@ -7,6 +7,7 @@ module bist_fault_tb;
     reg         bist_start = 1'b0;
     wire        rst_n;
     wire        bist_active;
+    wire        bist_hold;
     wire        bist_clear;
     wire        bist_en_a;
     wire        bist_en_b;
@@ -53,7 +54,8 @@ module bist_fault_tb;
         .bist_exp    (bist_exp),
         .ram_fail    (ram_fail),
         .bist_done   (bist_done),
-        .bist_fail   (bist_fail)
+        .bist_fail   (bist_fail),
+        .bist_hold   (bist_hold)
     );
 
     genvar g;
@@ -68,7 +70,7 @@ module bist_fault_tb;
                 .b_men         (1'b0),
                 .b_addr        (9'd0),
                 .b_dout        (b_dout[g]),
-                .bist_active   (bist_active),
+                .bist_hold     (bist_hold),
                 .bist_clear    (bist_clear),
                 .bist_en_a     (bist_en_a),
                 .bist_en_b     (bist_en_b),
@@ -90,7 +92,7 @@ module bist_fault_tb;
                 .addr          (9'd0),
                 .din           (16'd0),
                 .dout          (cal_dout[g]),
-                .bist_active   (bist_active),
+                .bist_hold     (bist_hold),
                 .bist_clear    (bist_clear),
                 .bist_en_a     (bist_en_a),
                 .bist_en_b     (bist_en_b),
