@@ -321,8 +321,11 @@ at its ports.
        on a take, and SRAM pins changed between clock edges.
      - medium
      - Every functional use takes the synchronized mode ORed with the BIST
-       sequencer's active flag. ``bist_mode`` is a synchronized crossing in
-       the sign-off configuration, no longer a static one.
+       sequencer's active flag. The SRAM enables take a copy of that hold
+       registered beside each RAM, since the flag itself reached all 16 RAMs
+       in the cycle of an enable and was the worst path left by r28's ECO.
+       ``bist_mode`` is a synchronized crossing in the sign-off
+       configuration, no longer a static one.
      - sign-off's crossing check on the final netlist (not yet run on this
        RTL); ``bist`` and the BIST fault test
 

@@ -174,8 +174,10 @@ next cycle. From then on each word read goes through the pipeline below.
      - Bank read (6.62 ns clock to data at the slow corner), ``B_DOUT``
        registered beside the SRAM without an enable.
    * - C2
-     - Drift = time - t0. A drift from 0 to 511 addresses the calibration
-       RAM, and any other hit is dropped as out of time.
+     - Drift = time - t0. Its low nine bits address the calibration RAM,
+       which is read for every valid word, and a hit whose drift is not from
+       0 to 511 is dropped as out of time at C3. The range test stays off the
+       RAM enable, which would otherwise follow the 16-bit subtraction.
    * - C3
      - Calibration read (6.31 ns at the slow corner), radius registered beside
        the SRAM.
@@ -466,9 +468,12 @@ Clock-domain crossings
 
 Every functional use of ``bist_mode`` takes the synchronized mode, ORed with
 the BIST sequencer's active flag (``bist_hold``), both registers in
-``mbist_ctrl``. No register samples the pin and no SRAM pin follows it
-between clock edges. On entry the functional enables are low a cycle before
-the collars take the SRAMs, and on exit the collars release them before the
+``mbist_ctrl``. The link and candidate ready registers take ``bist_hold``
+directly. The SRAM enables take a copy of it registered beside each RAM on
+``core_clk`` (16 registers), so the hold does not cross the die in the cycle
+of an enable. No register samples the pin and no SRAM pin follows it between
+clock edges. On entry the functional enables are low a cycle before the
+collars take the SRAMs, and on exit the collars release them before the
 functional side starts again.
 
 A configuration copy carries every register written since the last copy in
@@ -669,7 +674,7 @@ registers on ``core_clk`` and one on ``hclk``, the link writers' late-hit
 cutoff registers (the cutoff, its valid flag, the held late test and the
 time-out flag, 11 a link), their ready and word-valid registers, the
 synchronizers (core reset 3, bridge request 2, BIST pins 4), the BIST pin
-registers, the bridge's handshake flags and state machines (20 registers
+registers, the 16 copies of ``bist_hold`` beside the SRAMs, the bridge's handshake flags and state machines (20 registers
 on ``core_clk``, 16 on ``hclk``), and on ``hclk`` the register file's bus
 and transfer registers (about 110, among them ``hrdata_q``, ``addr_q`` and
 ``wdata_q``) with its reset synchronizer. The cutoff registers take the lanes'
