@@ -459,6 +459,22 @@ puts "nets routed again in full after the ECO: $unrouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 check_antennas -report_file $out/antenna_global.rpt
 
+# Detailed routing on a routed database stopped at DRT-1231 on a pin of the
+# south row's RAMs (r28: g_bank[7] SRAM A_DIN[5]), whose outer edge lies on a
+# gcell line (302.4 um, 42 gcells of 7.2 um). A worker whose box starts on
+# that line takes the pin but none of its access points. The gcell grid moves
+# up by half a gcell while the ECO routes in detail (the same r28 database
+# then routed past the pin) and is put back before the database is written.
+set gcell_grid [$block getGCellGrid]
+set grid_x [$gcell_grid getGridX]
+set grid_y [$gcell_grid getGridY]
+proc set_gcell_grid {grid xs ys shift} {
+  $grid resetGrid
+  $grid addGridPatternX [lindex $xs 0] [llength $xs] [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  $grid addGridPatternY [expr {[lindex $ys 0] + $shift}] [llength $ys] [expr {[lindex $ys 1] - [lindex $ys 0]}]
+}
+set_gcell_grid $gcell_grid $grid_x $grid_y [expr {([lindex $grid_y 1] - [lindex $grid_y 0]) / 2}]
+
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
 
 # Diodes placed before global routing leave some nets over the antenna ratio
@@ -472,6 +488,7 @@ while {[check_antennas] && $round < $eco_antenna_rounds} {
   detailed_route -output_drc $out/drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
 }
 check_antennas -report_file $out/antenna.rpt
+set_gcell_grid $gcell_grid $grid_x $grid_y 0
 set markers 0
 if {[file exists $out/drc.rpt]} {
   set channel [open $out/drc.rpt]
