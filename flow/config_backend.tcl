@@ -141,8 +141,9 @@ set stream_map $platform_dir/sg13g2.map
 
 # ECO on the routed database
 # Setup margin: nets that the repairs change are timed on placement estimates
-# until the ECO's own routing and extraction.
-set eco_setup_margin 0.1
+# until the ECO's own routing and extraction, which cost r26's ECO 0.265 ns
+# (-0.172 ns legalized, -0.437 ns extracted after its routing).
+set eco_setup_margin 0.3
 # margin kept at the routed stage for the differences between estimate and
 # extraction (0.03 ns, from the sign-off tool's closing notes for this kit)
 set eco_hold_margin 0.03
