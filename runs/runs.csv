@@ -92,3 +92,4 @@ r28,2026-12-24,5510ea8,cts/func,-0.937,,0.040,,,,"make signoff at 10 threads fro
 r28,2026-12-24,5510ea8,route/global,-1.375,-57.695,-0.192,0,,,"global route 13.03 m after 74 + 40 extra iterations (the spread net's root lost its NDR); repair -1.740 to -0.614 ns (11 endpoints), no hold repair; antenna repair with diodes only (1,191 diodes for 510 violations); see r28_port_mends_routed_signoff.rst"
 r28,2026-12-24,5510ea8,route/detailed,-1.912,-288.9,-0.114,,0,,"detailed route 0 violations in 45 min, 10.09 m; three antenna rounds (121, 9, 2 nets); extraction of the ECO stage"
 r28,2026-12-24,5510ea8,eco,-0.431,-0.4,0.030,,,,"ECO estimates after legalization; its detailed routing stopped at DRT-1231 (no access point on g_bank[7] SRAM A_DIN[5]), which detailed_route on the unchanged routed database repeats"
+t33,2026-12-24,5510ea8,route/detailed,,,,,0,,"r28's routed database routed again in detail in a new session: DRT-1231 on row D's RAM pins (outer edge on the 42nd gcell line); with the gcell grid half a gcell up, 143 violations for three iterations, 0 after the fourth; see t33_routed_database_grid.rst"
