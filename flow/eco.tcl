@@ -6,6 +6,7 @@
 # touched; detailed routing keeps every net that is still whole.
 source flow/config.tcl
 source flow/config_backend.tcl
+source flow/guides.tcl
 set_thread_count $threads
 set out $::env(OUT)
 file mkdir $out
@@ -475,6 +476,7 @@ proc set_gcell_grid {grid xs ys shift} {
   $grid addGridPatternY [expr {[lindex $ys 0] + $shift}] [llength $ys] [expr {[lindex $ys 1] - [lindex $ys 0]}]
 }
 set_gcell_grid $gcell_grid $grid_x $grid_y [expr {([lindex $grid_y 1] - [lindex $grid_y 0]) / 2}]
+unmark_congested_guides
 
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
 
@@ -486,6 +488,7 @@ while {[check_antennas] && $round < $eco_antenna_rounds} {
   incr round
   puts "antenna repair round $round after detailed routing"
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  unmark_congested_guides
   detailed_route -output_drc $out/drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
 }
 check_antennas -report_file $out/antenna.rpt
