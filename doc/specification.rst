@@ -980,9 +980,10 @@ this order:
   0.124 pF, 1.41 ns) for far lighter; on r25's routed database this step
   picked 62 stages and took setup from -0.687 to -0.506 ns before any repair
   (trial t28),
-- setup repair in the functional mode, with a margin of 0.1 ns for the nets
+- setup repair in the functional mode, with a margin of 0.3 ns for the nets
   that the repairs change, which carry placement estimates until the ECO's
-  own routing; no buffer is removed, since the global router, active for the
+  own routing (r26's ECO at 0.1 ns lost 0.265 ns between its legalized
+  estimate and the extraction after its routing); no buffer is removed, since the global router, active for the
   incremental routing, then joins two routes and stopped where one had no
   segment at the buffer's pin (GRT-0703),
 - hold repair with the test ports free and a margin of 0.03 ns, last,
@@ -1003,7 +1004,13 @@ sizing-only repair (``-sequence sizeup,swap``, no new cell) follows and the
 resized cells are legalized again. Each net that a repair
 split, joined or moved a pin of loses its wire and is routed again by
 incremental global routing and detailed routing, and rounds of antenna
-diodes follow. Reading the extraction sets the parasitics source to detailed
+diodes follow. During that detailed routing the gcell grid is moved up by
+half a gcell (3.6 um): the outer pin edge of every RAM of row D lies on a
+gcell line (302.4 um), and detailed routing of an already routed database
+stopped there at DRT-1231 (trial t33). Guides that the incremental global
+routing marks congested are unmarked first, here and in the route stage's
+antenna rounds, since detailed routing refuses them (DRT-0352, r29's first
+route stage) and is left to judge that congestion. Reading the extraction sets the parasitics source to detailed
 routing, which the resizer's rebuffering treats as global routes and stopped
 on (RSZ-0074); the session therefore sets it to placement after reading.
 That let one round run through (trial t26 and run r23), but a second round on
