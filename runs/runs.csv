@@ -93,6 +93,6 @@ r28,2026-12-24,5510ea8,route/global,-1.375,-57.695,-0.192,0,,,"global route 13.0
 r28,2026-12-24,5510ea8,route/detailed,-1.912,-288.9,-0.114,,0,,"detailed route 0 violations in 45 min, 10.09 m; three antenna rounds (121, 9, 2 nets); extraction of the ECO stage"
 r28,2026-12-24,5510ea8,eco,-0.431,-0.4,0.030,,,,"ECO estimates after legalization; its detailed routing stopped at DRT-1231 (no access point on g_bank[7] SRAM A_DIN[5]), which detailed_route on the unchanged routed database repeats"
 t33,2026-12-24,5510ea8,route/detailed,,,,,0,,"r28's routed database routed again in detail in a new session: DRT-1231 on row D's RAM pins (outer edge on the 42nd gcell line); with the gcell grid half a gcell up, 143 violations for three iterations, 0 after the fourth; see t33_routed_database_grid.rst"
-r29,2026-12-24,d72720d,place/func,-1.087,,,,,3723000,"make route at 10 threads from the RTL with the SRAM enables' local bist_hold copies and the calibration RAM read for every valid word (RTL at 9d0a884)"
-r29,2026-12-24,d72720d,cts/func,-0.335,-4.757,0.039,,,3887402,"1,193 tree hold buffers, 53 clock balance delay cells"
-r29,2026-12-24,d72720d,route/global,-3.767,-22.791,-0.226,0,,,"global route 13.12 m after 53 extra iterations; repair -2.052 to -1.593 ns (3 endpoints, all the duplicate test); 432 address-input diodes, antenna repair 1,398 diodes in four rounds; worst u_read_sched.size_q[37] to dup_found_q[3] through a nand2b_1 driving 0.631 pF"
+r29,2026-12-24,9d0a884,place/func,-1.087,,,,,3723000,"make route at 10 threads from the RTL with the SRAM enables' local bist_hold copies and the calibration RAM read for every valid word"
+r29,2026-12-24,9d0a884,cts/func,-0.335,-4.757,0.039,,,3887402,"1,193 tree hold buffers, 53 clock balance delay cells"
+r29,2026-12-24,9d0a884,route/global,-3.767,-22.791,-0.226,0,,,"global route 13.12 m after 53 extra iterations; repair -2.052 to -1.593 ns (3 endpoints, all the duplicate test); 432 address-input diodes, antenna repair 1,398 diodes in four rounds; worst u_read_sched.size_q[37] to dup_found_q[3] through a nand2b_1 driving 0.631 pF"
