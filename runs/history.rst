@@ -298,3 +298,15 @@ through detailed routing. After the antenna step global-route setup read
 stopped in its detailed routing at DRT-1231, and the routed database signed
 off without it at -1.864 ns setup and -0.130 ns hold, with the idle ratio at
 10.15% (``r28_port_mends_routed_signoff.rst``).
+
+RAM enable copies and the ECO routed again (r29)
+------------------------------------------------
+
+Run r29 gave each SRAM its own registered copy of ``bist_hold`` and took
+the drift range test off the calibration RAM's enable, r28's worst paths
+after its ECO. The ECO's detailed routing, with the gcell grid moved by half
+a gcell (trial t33), ended with 0 violations, and sign-off met hold, slew,
+DRC, LVS and antennas. It failed on setup (-1.704 ns, mostly behind one of
+the ECO's hold delay cells on ``link3_valid``), on the port skew of
+``core_clk`` (0.716 ns) and on two capacitance pins
+(``r29_ram_enable_copies_eco_signoff.rst``).

@@ -96,3 +96,6 @@ t33,2026-12-24,5510ea8,route/detailed,,,,,0,,"r28's routed database routed again
 r29,2026-12-24,9d0a884,place/func,-1.087,,,,,3723000,"make route at 10 threads from the RTL with the SRAM enables' local bist_hold copies and the calibration RAM read for every valid word"
 r29,2026-12-24,9d0a884,cts/func,-0.335,-4.757,0.039,,,3887402,"1,193 tree hold buffers, 53 clock balance delay cells"
 r29,2026-12-24,9d0a884,route/global,-3.767,-22.791,-0.226,0,,,"global route 13.12 m after 53 extra iterations; repair -2.052 to -1.593 ns (3 endpoints, all the duplicate test); 432 address-input diodes, antenna repair 1,398 diodes in four rounds; worst u_read_sched.size_q[37] to dup_found_q[3] through a nand2b_1 driving 0.631 pF"
+r29,2026-12-24,54786a9,route/detailed,,,,,0,,"route stage again from its global database (ROUTE_FROM=global, 14 threads) after the first stopped at DRT-0352 in its first antenna round; 0 violations, 10.18 m; antenna rounds 136, 12, 2 and 2 nets"
+r29,2026-12-24,26fb36c,eco,-1.538,-46.8,0.023,,0,,"extraction after the ECO (before: -4.632 ns, 95 slew and 29 capacitance pins); repairs -0.074 ns estimated, then 114 hold buffers legalized up to 72 um away: -1.143 ns; 1,434 nets routed again with the gcell grid moved, 0 violations"
+r29,2026-12-24,26fb36c,signoff,-1.704,-54.17,0.005,,0,,"SIGNOFF FAIL: slack (setup 196 endpoints; stale hold row), clocks (port skew 0.716 ns), electrical (2 capacitance pins; stale slew row); utilization 53.27%, 121.32 mW virus"
