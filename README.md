@@ -88,6 +88,9 @@ It builds every stage from the RTL to the GDS and the hand-off views, runs
 simulation, four-state reset simulation, idle ratio). The stages can be run
 one at a time with `make synth`, `floorplan`, `gplace`, `place`, `cts`,
 `route`, `eco` (one pass, or two with `ECO=2` for trials) and `finish`.
+The route stage saves its global and detailed databases, and its script
+restarts at detailed routing from the global one with `ROUTE_FROM=global`
+in its environment.
 `make image-final` draws the finished layout, `make detours` lists the
 global routes that go round the SRAM rows, and `make idle-power` splits the
 idle run's power by register group. Every result goes under `build/`, and a stage reruns when
