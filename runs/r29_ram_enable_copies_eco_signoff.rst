@@ -119,8 +119,15 @@ crossings (12 of 12), the bench (16 of 16), gate simulation (24 of 24),
 equivalence, coverage and mutants. Utilization is 53.27% (cells 31.96%,
 SRAMs 21.32%) with 127,139 placed cells; synthesis gave 96,287 logic cells.
 
-With the new pending rows, ``signoff run --only slack,electrical,clocks``
-on the same build is recorded below.
+The project's own checks after it passed: the scan shift simulation on the
+final netlist (eight chains), the four-state reset simulation, and the idle
+ratio at 10.92% (9.22 mW idle against 84.45 mW of standard cells at the
+virus workload, limit 15%; r28 10.15%).
+
+With the new pending rows, ``signoff run signoff/marsica_hx.toml --only
+slack,electrical,clocks -j 6`` on the same build read slack and electrical
+OPEN (58 of 60 and 25 of 28 items passed, nothing failing outside the
+rows).
 
 Cause and next step
 -------------------

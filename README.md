@@ -23,8 +23,9 @@ through detailed routing and the ECO (0 router violations, no antenna net):
 That sign-off ran with the pending list of before the run, whose hold and
 slew rows then matched nothing and so failed; they were removed, and the
 items below are listed in `signoff/pending`. Hold, slew, DRC, LVS, routing,
-antennas, IR drop, crossings, the bench and gate simulation passed. The
-project's own checks are in the run record.
+antennas, IR drop, crossings, the bench and gate simulation passed. Of the
+project's own checks, the scan shift simulation, the four-state reset
+simulation and the idle ratio (10.92% against 15%) passed.
 
 | Item | Figure in r29 | Limit |
 |---|---|---|
@@ -50,7 +51,7 @@ routing), the ECO, finish and `signoff run` at 26fb36c.
 | Utilization | 52% routed | 53.27% routed (open) | r29 final database, sign-off placement figures |
 | Static IR drop per rail | 1.6% at virus power | passed (ir 2 of 2) | r29 sign-off |
 | Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | not drawn again for r28 or r29; timing not closed | r22 maps in `runs/` |
-| Idle standard-cell power | 15% of full load | 10.15% (8.41 mW idle against 82.82 mW virus) | `tests/idle_ratio/run.py` on r28's sign-off |
+| Idle standard-cell power | 15% of full load | 10.92% (9.22 mW idle against 84.45 mW virus) | `tests/idle_ratio/run.py` on r29's sign-off |
 | Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the synthesized and final netlists | r29 sign-off, gate simulation (24 of 24) |
 | Testbench, mutants, coverage | sign-off bars | bench 16 of 16, mutants and coverage passed | r29 sign-off |
 | Clock-domain crossings | every crossing with its scheme | 12 of 12, `bist_mode` through its synchronizer | r29 sign-off |
