@@ -125,9 +125,11 @@ ratio at 10.92% (9.22 mW idle against 84.45 mW of standard cells at the
 virus workload, limit 15%; r28 10.15%).
 
 With the new pending rows, ``signoff run signoff/marsica_hx.toml --only
-slack,electrical,clocks -j 6`` on the same build read slack and electrical
-OPEN (58 of 60 and 25 of 28 items passed, nothing failing outside the
-rows).
+slack,electrical,clocks -j 6`` on the same build read all three OPEN
+(slack 58 of 60, electrical 25 of 28 and clocks 20 of 24 items passed,
+nothing failing outside the rows)::
+
+    SIGNOFF PARTIAL marsica_hx (not signed off): 0 passed; open: slack, clocks, electrical; ...
 
 Cause and next step
 -------------------
