@@ -388,9 +388,8 @@ With the candidate's window closed in every station, no other traffic, every
 ``segS_ready`` high and the first word of the walk a passing hit, that hit is
 taken on its stream 15 cycles after the candidate is taken (acceptance in
 cycle 0, the hit's transfer in cycle 15) when the duplicate history is empty
-or the duplicate test is off. With any valid history entry the duplicate
-test adds two cycles, so the hit is taken 16 cycles after the candidate, up
-to a full history of eight entries. Each word read ahead of the hit in its
+or the duplicate test is off. With any valid history entry the hit is taken
+16 cycles after the candidate, up to a full history of eight entries. Each word read ahead of the hit in its
 walk adds one cycle.
 
 With 40 hits per bank in every road window, a quarter of them passing and
