@@ -153,6 +153,17 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 # the buffer put after the driver of each net over a limit at the start
 set eco_electrical_buffer sg13g2_buf_8
+# ... and of each net within this percent of its slew or capacitance limit
+# (r29: _096109_/X at 0.292 pF of wire before the ECO, 0.309 pF after the
+# ECO routed the net again, 317 fF with its load against 300 fF)
+set eco_electrical_margin 8
+# pins read from the extraction's slew and capacitance reports, worst first
+set eco_electrical_pins 5000
+# rebuffer cells that the ECO's setup repair strings one behind another,
+# each driving only the next within this distance (um), are removed (r29: 45
+# sg13g2_buf_2 within 20 um on u_road_gen's s1 to s2 centre path, -1.122 ns
+# at sign-off where that path read -0.185 ns before the ECO)
+set eco_chain_hop 50
 # slow stages on failing setup paths: the worst path of each of up to this
 # many failing endpoints, stages of at least this delay (ns) and load (pF)
 # (r26's first pass at 0.06 pF left a one-drive stage of 0.056 pF and
@@ -165,10 +176,12 @@ set eco_slow_stage_cap 0.04
 set eco_second_slow_stage_cap 0.04
 set eco_second_setup_sequence sizeup,swap,split
 # port registers: sign-off's limit from the mean clock arrival (ns), with
-# macros, and the margin kept from it; their clock buffers' full drive
+# macros, and the margin kept from it; a late family's clock gate moves up
+# the tree until its latest port register is predicted this far (ns) from
+# the mean or less, for the wire to the gate that the move leaves to routing
 set port_skew_limit 0.5
 set port_skew_margin 0.1
-set port_clock_buffer sg13g2_buf_16
+set port_gate_aim 0.25
 # steps in which a still-late register's leaf buffer skips one repeater
 set port_skip_steps 3
 # hold margin (ns) added to the SDC's hold uncertainty, in the ECO's hold

@@ -99,27 +99,25 @@ foreach inst [$block getInsts] {
 }
 
 # Port registers clocked late. Sign-off holds each register on a port path
-# to within 0.5 ns of the mean clock arrival of all registers (with macros);
-# in r22, two road-generator input registers at the far leaf of a
-# candidate-port gate copy, three repeaters below the gate, were 0.526 ns
-# after it at the slow corner. Each buffer on a late register's clock path
-# below its clock gate goes to full drive; then, for registers still late,
-# their leaf buffer skips one repeater at a time (flow/port_clock.tcl).
+# to within 0.5 ns of the mean clock arrival of all registers (with macros).
+# The clock gate above a late family takes its clock from higher up the tree
+# (flow/eco_port_clock.tcl); then, for registers still late, their leaf
+# buffer skips one repeater at a time (flow/port_clock.tcl). Full drive on
+# the buffers below the gate, which this step did up to r29, moved r29's
+# latest port register from 0.702 to 0.701 ns and cost 102 buffers of
+# sg13g2_buf_16.
+# The port paths are those of the functional mode, as sign-off counts them:
+# with the test ports free, scan_en reaches every scan register, and r29's
+# port steps sized the clock buffers of gate copies (the crossing bridge's,
+# the candidate port's) under which sign-off counts no port register.
 source flow/port_clock.tcl
+source flow/eco_port_clock.tcl
 set arrivals_before [clock_arrivals]
+set_case_analysis 0 [get_ports $test_ports]
 set late [late_port_registers [expr {$port_skew_limit - $port_skew_margin}]]
-set sized [dict create]
-foreach pin $late {
-  foreach inst [clock_path_buffers $pin] {
-    if {[[$inst getMaster] getName] eq $port_clock_buffer} continue
-    dict set sized [$inst getName] $inst
-  }
-}
-dict for {name inst} $sized {
-  puts "port register clock buffer $name: [[$inst getMaster] getName] to $port_clock_buffer"
-  $inst swapMaster [[ord::get_db] findMaster $port_clock_buffer]
-}
-puts "port registers late: [llength $late], clock buffers sized up: [dict size $sized]"
+set gates_moved [eco_move_late_port_gates [expr {$port_skew_limit - $port_skew_margin}] \
+  $port_gate_aim $gate_leaf_fanout]
+puts "port registers late: [llength $late], clock gates moved up the tree: $gates_moved"
 # Full drive left r23's and r24's far leaf at the same arrival: the repeaters
 # above it are slow for their intrinsic delay, not their load. A still-late
 # register's leaf skips one repeater per step. The registers so clocked
@@ -145,6 +143,7 @@ for {set step 1} {$step <= $port_skip_steps} {incr step} {
 }
 puts "port register leaf buffers moved up their chain of repeaters: $moved"
 late_port_registers [expr {$port_skew_limit - $port_skew_margin}]
+unset_case_analysis [get_ports $test_ports]
 # Registers whose clock arrival these steps changed: their clock nets are
 # timed on placement estimates from here on, which in r25 read one such
 # register's clock (u_road_gen.head_word_q[22], on the net that three moved
@@ -159,36 +158,47 @@ puts "registers whose clock arrival the port steps changed: [llength $clock_chan
 # SRAM rows, which the repair on the global routes had seen shorter. Each
 # such net gets a strong buffer right after its driver, which then drives
 # only the buffer's input; the buffer takes the routed wire. This is judged
-# on the extracted wires, before any repair changes a net.
-proc electrical_violator_nets {report} {
+# on the extracted wires, before any repair changes a net, and taken to the
+# nets within eco_electrical_margin percent of a limit, since the ECO's own
+# routing can lengthen a net that it reroutes.
+proc electrical_violator_nets {report margin pins} {
   sta::redirect_file_begin $report
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -max_count $pins
   sta::redirect_file_end
   set block [ord::get_db_block]
   set nets [dict create]
   set channel [open $report]
+  set read 0
+  set near 0
   foreach line [split [read $channel] "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    if {![regexp {^(\S+)/(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((VIOLATED|MET)\)} $line \
+            -> inst_name pin_name limit value slack verdict]} continue
+    incr read
+    if {$verdict eq "MET" && $slack >= $limit * $margin / 100.0} continue
+    if {$verdict eq "MET"} {
+      incr near
+    }
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       # the database keeps bus brackets in names escaped
       set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     }
     if {$inst eq "NULL"} {
-      utl::error FLW 91 "electrical violator $inst_name/$pin_name: no such instance"
+      utl::error FLW 91 "electrical pin $inst_name/$pin_name: no such instance"
     }
     set net [[$inst findITerm $pin_name] getNet]
     dict set nets [$net getName] $net
   }
   close $channel
-  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$count > 0 && [dict size $nets] == 0} {
-    utl::error FLW 92 "$count slew and capacitance violations, none read from $report"
+  if {$read == 0} {
+    utl::error FLW 92 "no slew or capacitance check read from $report"
   }
+  puts "electrical pins read: $read, within $margin% of a limit: $near"
   return [dict values $nets]
 }
 set buffered 0
-foreach net [electrical_violator_nets $out/electrical_before.rpt] {
+foreach net [electrical_violator_nets $out/electrical_before.rpt $eco_electrical_margin \
+                 $eco_electrical_pins] {
   set drivers [lmap iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set iterm
@@ -315,6 +325,63 @@ if {[sta::worst_slack_cmd max] < 0} {
 }
 unset_case_analysis [get_ports $test_ports]
 report_state repaired
+
+# Rebuffer cells that this repair strung one behind another, each driving
+# only the next nearby (r29: 45 sg13g2_buf_2 within 20 um on one net of
+# u_road_gen's s1 to s2 centre path, which sign-off read at -1.122 ns where
+# it was -0.185 ns before the ECO), are removed: the next one in the chain
+# takes the removed one's input net. Only cells that this ECO made are
+# touched, so every net concerned is new or is routed again in full below.
+proc remove_new_rebuffer_chains {before max_hop} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && [string match rebuffer* $name]} {
+      lappend names $name
+    }
+  }
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set input [$inst findITerm A]
+      set output [$inst findITerm X]
+      if {$input eq "NULL" || $output eq "NULL"} continue
+      set in_net [$input getNet]
+      set out_net [$output getNet]
+      if {$in_net eq "NULL" || $out_net eq "NULL" || [$out_net getBTerms] ne {}} continue
+      set sinks {}
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+      if {[llength $sinks] != 1} continue
+      set sink [lindex $sinks 0]
+      set next [$sink getInst]
+      if {[dict exists $before [$next getName]] || ![string match rebuffer* [$next getName]]} continue
+      lassign [$inst getLocation] x0 y0
+      lassign [$next getLocation] x1 y1
+      if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $max_hop} continue
+      $sink disconnect
+      $sink connect $in_net
+      $input disconnect
+      $output disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr removed
+      set changed 1
+    }
+  }
+  return $removed
+}
+puts "rebuffer chain cells of this repair removed: [remove_new_rebuffer_chains $before $eco_chain_hop]"
+report_state "rebuffer chains removed"
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repair"} {
   # trials only: judge the repairs before legalization and routing
   exit 0
@@ -399,13 +466,85 @@ if {[llength $clock_changed] > 0} {
     [llength $clock_changed] [expr {$sdc_hold_uncertainty + $eco_clock_changed_hold_margin}]]
   report_state "clock-changed registers' hold margin set"
 }
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
-  -max_utilization $repair_max_utilization
+# The hold repair keeps the setup margin of the setup repair, and puts no
+# delay cell on the net of an input port or of its input buffer: in r29 one
+# (hold36805, sg13g2_dlygate4sd3_1) went ahead of link3_valid's whole fanout,
+# drove 312.8 fF with a 1.96 ns slew once legalized 30 um away, and set 41
+# setup endpoints down to -1.704 ns at sign-off. Those nets are marked
+# do-not-touch for the repair, which then buffers nearer each endpoint; a
+# net with one load stays free (in trial t34, marked too, the scan input of
+# one chain kept a hold miss of 0.007 ns at its first register).
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+# The nets of an input are its port's net and those of the buffers that
+# repeat it (the input buffer, repair_design's wire and fanout buffers; r29's
+# delay cell sat behind the input buffer and a wire repeater).
+set input_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"
+      || [$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set queue [list $net]
+  while {$queue ne {}} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend input_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+  }
+}
+set input_nets [lmap net $input_nets {
+  if {[$net isDoNotTouch] || [input_loads $net] < 2} continue
+  $net setDoNotTouch 1
+  set net
+}]
+puts "input port nets kept from the hold repair: [llength $input_nets]"
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+  -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization
+foreach net $input_nets {
+  $net setDoNotTouch 0
+}
 if {[llength $clock_changed] > 0} {
   unset_clock_uncertainty -hold $clock_changed
 }
+set on_inputs 0
+foreach net $input_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $before [[$iterm getInst] getName]]} {
+      incr on_inputs
+    }
+  }
+}
+puts "cells of this ECO on input port nets after the hold repair: $on_inputs"
 legalize_changed $before "legalized after hold repair"
 report_state "legalized after hold repair"
+# Sizing again where the hold cells' legalized places cost setup (r29: the
+# estimate went from -0.074 to -1.143 ns with the hold cells legalized).
+set_case_analysis 0 [get_ports $test_ports]
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
+    -max_passes $eco_repair_passes -sequence sizeup,swap -skip_buffer_removal
+  unset_case_analysis [get_ports $test_ports]
+  legalize_changed $before "legalized after the sizing after hold repair"
+  report_state "legalized after the sizing after hold repair"
+} else {
+  unset_case_analysis [get_ports $test_ports]
+}
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "legalized"} {
   # trials only: judge the legalized repairs before routing
   exit 0

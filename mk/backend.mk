@@ -42,7 +42,7 @@ $(ROUTE_DB): build/route/inputs.sha
 
 # ECO on the routed database
 build/eco/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(PORTS_SDC) flow/eco.tcl flow/guides.tcl flow/port_clock.tcl flow/extract.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,timing global detailed ECO extraction))
+	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(PORTS_SDC) flow/eco.tcl flow/guides.tcl flow/port_clock.tcl flow/eco_port_clock.tcl flow/extract.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,timing global detailed ECO extraction))
 
 $(ECO_DB): build/eco/inputs.sha
 	ECO_PHASE=extract DB=$(ROUTE_DB) OUT=build/eco SDC=$(FUNC_SDC) $(OPENROAD) -log build/eco/extract.log flow/eco.tcl
@@ -52,7 +52,7 @@ $(ECO_DB): build/eco/inputs.sha
 # extraction after its routing: the nets that the first pass changed were
 # timed on placement estimates there.
 build/eco2/inputs.sha: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) build/eco/$(DESIGN)_after_slow.spef build/eco/$(DESIGN)_after_fast.spef $(FUNC_SDC) $(PORTS_SDC) flow/eco.tcl flow/guides.tcl flow/port_clock.tcl flow/extract.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,timing global detailed ECO extraction))
+	$(call stamp,$(ECO_DB) build/eco/$(DESIGN)_after_slow.spef build/eco/$(DESIGN)_after_fast.spef $(FUNC_SDC) $(PORTS_SDC) flow/eco.tcl flow/guides.tcl flow/port_clock.tcl flow/eco_port_clock.tcl flow/extract.tcl,$(FUNC_SDC) $(call settings,synthesis placement) $(call backend_settings,timing global detailed ECO extraction))
 
 $(ECO2_DB): build/eco2/inputs.sha
 	ECO_PASS=2 DB=$(ECO_DB) OUT=build/eco2 SDC=$(FUNC_SDC) ECO_SPEF=build/eco/$(DESIGN)_after $(OPENROAD) -log build/eco2/eco.log flow/eco.tcl
