@@ -961,18 +961,23 @@ stopped on wires that it read as non-orthogonal, DRT-1010). The repairs, in
 this order:
 
 - port registers clocked more than 0.4 ns after the mean clock arrival of
-  all registers at the slow corner (sign-off's limit is 0.5 ns with macros)
-  get every buffer on their clock path below their clock gate at full drive
-  (``sg13g2_buf_16``); the mean is the one that the port budgets count from;
-  a register still late then has its leaf buffer moved up its chain of
-  repeaters, one repeater per step and at most three steps, onto the net
-  that feeds the repeater above it (never past a fanout of 8), and a
-  repeater left without a load is removed (``flow/port_clock.tcl``),
-- each net over the Liberty slew or capacitance limit gets an
+  all registers at the slow corner (sign-off's limit is 0.5 ns with macros),
+  counted on the port paths of the functional mode as sign-off counts them,
+  move earlier: the clock gate above each late family takes its clock from
+  the input net of a buffer above it, the nearest one whose arrival before
+  the move brings the family's latest port register to 0.25 ns after the
+  mean or less, without taking its earliest more than 0.25 ns before the
+  mean and without passing a fanout of 8; a repeater left without a load is
+  removed (``flow/eco_port_clock.tcl``). The mean is the one that the port
+  budgets count from. A register still late then has its leaf buffer moved
+  up its chain of repeaters, one repeater per step and at most three steps,
+  onto the net that feeds the repeater above it (``flow/port_clock.tcl``),
+- each net over the Liberty slew or capacitance limit, or within 8% of it
+  (the ECO's own routing can lengthen a net that it routes again), gets an
   ``sg13g2_buf_8`` right after its driver, and ``repair_design`` (10% below
   the limits) follows, with the nets that carry antenna diodes left out,
   since it counts the diodes as fanout and sign-off does not,
-- each driver of a slow stage (at least 0.6 ns and 0.06 pF, a cell of at
+- each driver of a slow stage (at least 0.6 ns and 0.04 pF, a cell of at
   most double drive) on the worst paths of up to 200 failing endpoints of
   the extraction gets the same ``sg13g2_buf_8`` after it, or, if it is a
   buffer, is sized to it: the repairs below time on placement estimates once
@@ -983,20 +988,24 @@ this order:
 - setup repair in the functional mode, with a margin of 0.3 ns for the nets
   that the repairs change, which carry placement estimates until the ECO's
   own routing (r26's ECO at 0.1 ns lost 0.265 ns between its legalized
-  estimate and the extraction after its routing); no buffer is removed, since the global router, active for the
-  incremental routing, then joins two routes and stopped where one had no
-  segment at the buffer's pin (GRT-0703),
-- hold repair with the test ports free and a margin of 0.03 ns, last,
-  after the sizing-only pass below (in r25 it came before that pass, and
-  sign-off read -0.018 ns on one input port path). Registers whose clock
-  arrival the port steps changed (by more than 1 ps at the slow corner)
-  carry, in this repair only, a hold uncertainty 0.08 ns above the SDC's:
-  their clock nets are timed on placement estimates, which in r25 read the
-  clock of the failing register (``u_road_gen.head_word_q[22]``, on the net
-  that three moved leaves had joined) 0.05 ns early at the fast corner
-  against the extraction after the ECO. In r26 that covered 25 registers,
-  the repair added 6 hold buffers, and sign-off met hold (+0.021 ns at the
-  fast corner).
+  estimate and the extraction after its routing); no buffer is removed,
+  since the global router, active for the incremental routing, then joins
+  two routes and stopped where one had no segment at the buffer's pin
+  (GRT-0703). The exception is the rebuffer cells that this repair strings
+  one behind another, each driving only the next within 50 um: they are
+  removed before any of them is routed (r29 kept 45 ``sg13g2_buf_2`` in a
+  row within 20 um on one net of the road generator's centre sum, which
+  sign-off read at -1.122 ns),
+- hold repair with the test ports free, a margin of 0.03 ns and the setup
+  margin of 0.3 ns, last, after the sizing-only pass below. Registers whose
+  clock arrival the port steps changed (by more than 1 ps at the slow
+  corner) carry, in this repair only, a hold uncertainty 0.08 ns above the
+  SDC's, since their clock nets are timed on placement estimates. The nets
+  of each input port and of the buffers that repeat it are kept from this
+  repair where they have two loads or more, so that no delay cell sits
+  ahead of an input's fanout (r29's did, on ``link3_valid``: 312.8 fF and a
+  1.96 ns slew once legalized, -1.704 ns at sign-off). A sizing-only pass
+  follows the hold cells' legalization.
 
 Only new and resized cells move in legalization, and the stage reports how
 far each one moved; when setup misses on the legalized cells' estimates, a

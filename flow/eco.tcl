@@ -152,6 +152,114 @@ unset_case_analysis [get_ports $test_ports]
 set clock_changed [changed_clock_pins $arrivals_before [clock_arrivals] 0.001]
 puts "registers whose clock arrival the port steps changed: [llength $clock_changed]"
 
+# Constant nets over the fanout limit. The clock balance gates' enable tie
+# (core_clk_balance_tie) reached 22 gate copies across the core on one net;
+# r30's ECO buffered it for slew, its antenna rounds then put 80 diodes on
+# it, and sign-off read 110 pins over the slew limit there (4.18 ns against
+# 2.51 ns). Each load cell of such a net gets a tie cell of its own beside
+# it; the diodes, buffers and tie cell left without a load are removed.
+proc split_constant_nets {max_loads diode} {
+  set block [ord::get_db_block]
+  set split 0
+  # candidates first: the nets of a split chain are destroyed on the way
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getBTerms] ne {}} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $max_loads} {
+      lappend names [$net getName]
+    }
+  }
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} continue
+    # the tie cell at the root, through buffers
+    set root [$driver getInst]
+    set chain {}
+    while {[string match sg13g2_buf_* [[$root getMaster] getName]]} {
+      lappend chain $root
+      set above [[$root findITerm A] getNet]
+      set root {}
+      if {$above eq "NULL"} break
+      foreach iterm [$above getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set root [$iterm getInst]
+        }
+      }
+      if {$root eq {}} break
+    }
+    if {$root eq {} || ![string match sg13g2_tie* [[$root getMaster] getName]]} continue
+    set loads {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] getName] eq $diode} {
+        lappend diodes [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $max_loads} continue
+    set tie_iterm [lindex [lmap iterm [$root getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getIoType] ne "OUTPUT"} continue
+      set iterm
+    }] 0]
+    set master [$root getMaster]
+    set output [[$tie_iterm getMTerm] getName]
+    set name [$net getName]
+    set cells [dict create]
+    foreach iterm $loads {
+      dict lappend cells [[$iterm getInst] getName] $iterm
+    }
+    set index 0
+    dict for {cell_name iterms} $cells {
+      incr index
+      set inst [[lindex $iterms 0] getInst]
+      set tie [odb::dbInst_create $block $master ${name}_tie_$index]
+      lassign [$inst getLocation] x y
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block ${name}_tie_net_$index]
+      [$tie findITerm $output] connect $tie_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $tie_net
+      }
+    }
+    foreach cell $diodes {
+      odb::dbInst_destroy $cell
+    }
+    # the net, its buffers and the root tie, from the load side up
+    set net_now $net
+    foreach cell [concat $chain [list $root]] {
+      set input [$cell findITerm A]
+      set above [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net_now
+      set net_now $above
+      if {$net_now eq "NULL"} break
+      if {[llength [$net_now getITerms]] > 1} break
+    }
+    puts [format "constant net %s: %d cells given a tie cell each, %d diodes and %d buffers removed" \
+      $name [dict size $cells] [llength $diodes] [llength $chain]]
+    incr split
+  }
+  return $split
+}
+puts "constant nets split: [split_constant_nets $gate_leaf_fanout $antenna_diode]"
+
 # Slew and capacitance on the extracted wires. r22's sign-off misses (13
 # pins over the slew limit, 6 over the capacitance limit at the slow corner)
 # lay on 8 nets, most of them driven by one-drive cells across the middle
