@@ -99,3 +99,6 @@ r29,2026-12-24,9d0a884,route/global,-3.767,-22.791,-0.226,0,,,"global route 13.1
 r29,2026-12-24,54786a9,route/detailed,,,,,0,,"route stage again from its global database (ROUTE_FROM=global, 14 threads) after the first stopped at DRT-0352 in its first antenna round; 0 violations, 10.18 m; antenna rounds 136, 12, 2 and 2 nets"
 r29,2026-12-24,26fb36c,eco,-1.538,-46.8,0.023,,0,,"extraction after the ECO (before: -4.632 ns, 95 slew and 29 capacitance pins); repairs -0.074 ns estimated, then 114 hold buffers legalized up to 72 um away: -1.143 ns; 1,434 nets routed again with the gcell grid moved, 0 violations"
 r29,2026-12-24,26fb36c,signoff,-1.704,-54.17,0.005,,0,,"SIGNOFF FAIL: slack (setup 196 endpoints; stale hold row), clocks (port skew 0.716 ns), electrical (2 capacitance pins; stale slew row); utilization 53.27%, 121.32 mW virus"
+t34,2026-12-24,d9ee58e,eco/legalized,0.132,0.0,-0.007,,,,"flow/eco.tcl by hand on r29's routed database (8 threads, ECO_STOP=legalized): five port gates moved up the spread tree, latest port register 0.677 to 0.392 ns estimated; 38 rebuffer chain cells removed; 120 hold buffers, none on input port nets; estimates after the last sizing; see r30_port_gates_eco_signoff.rst"
+r30,2026-12-24,d9ee58e,eco,-0.821,-8.1,0.009,,0,,"r29's routed database through the new ECO: 5 gates moved, 50 electrical and 76 slow-stage buffers, 38 chain cells removed, 122 hold buffers; 1,210 nets routed again, 0 violations, antenna rounds 22 to 1 to 0 nets; 110 slew pins on core_clk_balance_enable"
+r30,2026-12-24,d9ee58e,signoff,-0.821,-8.29,-0.020,,0,,"SIGNOFF FAIL: slack (setup 40 endpoints, s2_centre_q; hold -0.020 ns on a shift path), electrical (110 slew pins on the balance gates' shared tie net), clocks (stale port-skew row); port skew 0.493 ns, no capacitance pin, utilization 53.20%, 120.86 mW virus"
