@@ -1028,45 +1028,20 @@ rebuffering while the incremental global routing is active is not safe: a
 further round needs setup repair without rebuffering, or the repairs ahead of
 the incremental routing.
 
-On r22's routed database (trial t26, the same steps at 8 threads) the ECO took setup
-from -0.687 to -0.242 ns estimated, and the extraction after its routing
-read -0.458 ns (-3.2 ns in all), hold +0.019 ns, and no pin over the slew or
-capacitance limit. The worst path then ran through a three-input NAND that
-drives 0.127 pF after the ECO's routing (1.41 ns), a net whose placement
-estimate the setup repair had judged short: a second round on the new
-extraction is what the stage lacks. The full-drive clock buffers moved the
-latest port register only from 0.538 to 0.520 ns after the mean once routed
-(0.474 ns estimated): on the candidate-port gate's far leaf, three repeaters
-below the gate copy, each repeater's delay is nearly all intrinsic, so full
-drive takes little off it. On r25's tree database (placement estimates, a
-trial of the steps above at a threshold of 0.3 ns) the repeaters of that
-gate copy's trunk sat at 4, 30 and 80 um from its driver, and moving the
-late leaves up the chain took the latest port register from 0.497 to
-0.293 ns after the mean, with one repeater removed. The same tree database
-with sizing-only setup repair (two passes) went from -0.590 to -0.155 ns
-estimated, which is why the legalized cells get such a pass.
-
 A second pass (``make eco2``, ``ECO_PASS=2``) runs the same script on the
 first pass's database and reads the first pass's extraction after its
 routing, so that the nets the first pass changed, timed there on placement
-estimates, are judged on their routed wires. In that pass the slow-stage
-step takes stages from 0.04 pF (the first pass leaves r26's worst stage, a
-one-drive OR-AND-invert driving 55.6 fF for 0.75 ns, under its 0.06 pF), and
-the setup repair only sizes, swaps pins and splits loads
-(``-sequence sizeup,swap,split``), without rebuffering, for the reason
-above. The port steps run again as well: once routed, r26's latest port
-register was 0.466 ns after the mean, above the 0.4 ns at which they act.
-The finish takes the second pass's database (``ECO=1`` takes the first
-pass's, ``ECO=0`` the routed one).
+estimates, are judged on their routed wires. In that pass the setup repair
+only sizes, swaps pins and splits loads (``-sequence sizeup,swap,split``),
+without rebuffering, for the reason above; the port steps, the slow-stage
+step and the hold repair run again on the routed wires. The finish takes
+the second pass's database (``ECO=2``, the default; ``ECO=1`` takes the
+first pass's, ``ECO=0`` the routed one).
 
-On r26's ECO database (trial t29, the second pass's settings in a copy of
-the scripts, 6 threads) the port steps sized two leaf buffers and moved
-five leaves past one more repeater (0.466 to 0.311 ns estimated), the
-slow-stage step buffered three stages (-0.437 to -0.178 ns), the setup
-repair resized 23 cells (-0.132 ns estimated), the hold repair added one
-buffer, 92 nets were routed again with 0 violations and no antenna round,
-and the extraction after it read -0.139 ns (-0.5 ns in all) and hold
-+0.039 ns: estimate and extraction now agree within 0.01 ns.
+In run r31 the first pass took setup from -4.632 to -0.443 ns (the flow's
+extraction after its routing) and the second to -0.254 ns, with hold at
++0.031 ns and no pin over the slew or capacitance limit; the figures of
+each step are in that run's record.
 
 Power grid
 ----------

@@ -2,10 +2,10 @@ CTS_DB := build/cts/$(DESIGN).odb
 ROUTE_DB := build/route/$(DESIGN).odb
 ECO_DB := build/eco/$(DESIGN).odb
 ECO2_DB := build/eco2/$(DESIGN).odb
-# The finish takes the ECO pass's database; ECO=0 takes the routed one, and
-# ECO=2 a second pass on the first one's (r23 to r26's way, kept for trials
-# while routed setup before the ECO was worse than -0.1 ns).
-ECO ?= 1
+# The finish takes the second ECO pass's database (ECO=2), which judges the
+# nets that the first pass changed on their routed wires; ECO=1 takes the
+# first pass's and ECO=0 the routed one.
+ECO ?= 2
 ROUTED_DB := $(if $(filter 2,$(ECO)),$(ECO2_DB),$(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB)))
 FINAL_DB := build/final/$(DESIGN).odb
 GDS := build/final/$(DESIGN).gds

@@ -88,7 +88,7 @@ It builds every stage from the RTL to the GDS and the hand-off views, runs
 `signoff run signoff/marsica_hx.toml` and then the own checks (scan shift
 simulation, four-state reset simulation, idle ratio). The stages can be run
 one at a time with `make synth`, `floorplan`, `gplace`, `place`, `cts`,
-`route`, `eco` (one pass, or two with `ECO=2` for trials) and `finish`.
+`route`, `eco` and `eco2` (two ECO passes; `ECO=1` stops at the first, `ECO=0` skips both) and `finish`.
 The route stage saves its global and detailed databases, and its script
 restarts at detailed routing from the global one with `ROUTE_FROM=global`
 in its environment.
