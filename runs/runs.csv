@@ -102,3 +102,6 @@ r29,2026-12-24,26fb36c,signoff,-1.704,-54.17,0.005,,0,,"SIGNOFF FAIL: slack (set
 t34,2026-12-24,d9ee58e,eco/legalized,0.132,0.0,-0.007,,,,"flow/eco.tcl by hand on r29's routed database (8 threads, ECO_STOP=legalized): five port gates moved up the spread tree, latest port register 0.677 to 0.392 ns estimated; 38 rebuffer chain cells removed; 120 hold buffers, none on input port nets; estimates after the last sizing; see r30_port_gates_eco_signoff.rst"
 r30,2026-12-24,d9ee58e,eco,-0.821,-8.1,0.009,,0,,"r29's routed database through the new ECO: 5 gates moved, 50 electrical and 76 slow-stage buffers, 38 chain cells removed, 122 hold buffers; 1,210 nets routed again, 0 violations, antenna rounds 22 to 1 to 0 nets; 110 slew pins on core_clk_balance_enable"
 r30,2026-12-24,d9ee58e,signoff,-0.821,-8.29,-0.020,,0,,"SIGNOFF FAIL: slack (setup 40 endpoints, s2_centre_q; hold -0.020 ns on a shift path), electrical (110 slew pins on the balance gates' shared tie net), clocks (stale port-skew row); port skew 0.493 ns, no capacitance pin, utilization 53.20%, 120.86 mW virus"
+r31,2026-12-25,3861c22,eco,-0.443,-12.4,0.010,,0,,"first ECO pass on r29's routed database with local ties for constant nets (core_clk_balance_enable: 23 cells, 116 diodes removed): 5 gates moved, 38 chain cells removed, 122 hold buffers; 1,209 nets routed again, 0 violations, antenna rounds 28, 3, 0 nets"
+r31,2026-12-25,3861c22,eco2,-0.254,-2.0,0.031,,0,,"second ECO pass on the first's extraction: 2 more gates moved (latest port register 0.463 to 0.397 ns estimated), 18 slow stages, 6 hold buffers; 408 nets routed again, 0 violations, one antenna round"
+r31,2026-12-25,9055a42,signoff,-0.254,-2.00,0.014,,0,,"SIGNOFF OPEN: slack (setup 13 endpoints: 12 u_road_gen.s2_centre_q and dup_found_q[6]); hold, slew, capacitance, port skew (0.402 ns) passed; utilization 53.21%, 120.86 mW virus, idle ratio 10.71%"

@@ -10,53 +10,52 @@ finder. The block is one flat level, `marsica_hx`, in IHP SG13G2 with 16
 SRAMs, clocked at 120.24 MHz, with AHB-Lite registers on a 50 MHz fabric
 clock, full scan and memory BIST.
 
-![Finished layout, run r29 (flow/image.py on its finished DEF, with the ECO)](runs/marsica_hx_final.png)
+![Finished layout, run r31 (flow/image.py on its finished DEF, after both ECO passes)](runs/marsica_hx_final.png)
 
 ## Status
 
-**The design is not signed off.** The latest layout, run r29
-(`runs/r29_ram_enable_copies_eco_signoff.rst`), carries the present RTL
-through detailed routing and the ECO (0 router violations, no antenna net):
+**The design is not signed off.** The latest layout, run r31
+(`runs/r31_two_eco_passes_signoff.rst`), carries the present RTL through
+detailed routing and two ECO passes (0 router violations, no antenna net):
 
-    SIGNOFF FAIL marsica_hx (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN marsica_hx (not signed off): 27 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-That sign-off ran with the pending list of before the run, whose hold and
-slew rows then matched nothing and so failed; they were removed, and the
-items below are listed in `signoff/pending`. Hold, slew, DRC, LVS, routing,
-antennas, IR drop, crossings, the bench and gate simulation passed. Of the
-project's own checks, the scan shift simulation, the four-state reset
-simulation and the idle ratio (10.92% against 15%) passed.
+(`lock` reads not applicable in that run's separate checkout, which has no
+copy of the limits beside it; it passes in this one.) Only setup at the slow
+corner fails, and it is listed in `signoff/pending`. Hold, slew,
+capacitance, port skew, DRC, LVS, routing, antennas, IR drop, crossings, the
+bench and gate simulation passed. Of the project's own checks, the scan
+shift simulation, the four-state reset simulation and the idle ratio
+(10.71% against 15%) passed.
 
-| Item | Figure in r29 | Limit |
+| Item | Figure in r31 | Limit |
 |---|---|---|
-| Setup at the slow corner, func and bist | -1.704 ns, 196 endpoints; 41 of them behind an ECO hold delay cell on `link3_valid` | 0 |
-| Port skew of `core_clk` | 0.716 ns at the slow corner, 0.520 ns at typical | 0.5 ns |
-| Capacitance | 2 pins over 300 fF at the slow corner | Liberty limit |
-| Utilization, routed | 53.27% (31.96% cells, 21.32% SRAMs), from the final database | 52% routed |
+| Setup at the slow corner, func and bist | -0.254 ns, 13 endpoints (-2.00 ns in all): 12 `u_road_gen.s2_centre_q` bits, whose registers lie about 770 um from the logic that feeds them, and `u_read_sched.dup_found_q[6]` | 0 |
+| Utilization, routed | 53.21% (31.90% cells, 21.32% SRAMs), from the final database; 0.01 points above r26's 53.2% | 52% routed |
 
 ## Targets and results
 
-Figures are run r29's (`runs/r29_ram_enable_copies_eco_signoff.rst`):
-layout stages at commits 9d0a884 (to global routing) and 54786a9 (detailed
-routing), the ECO, finish and `signoff run` at 26fb36c.
+Figures are run r31's (`runs/r31_two_eco_passes_signoff.rst`): layout
+stages up to routing from run r29 (commits 9d0a884 and 54786a9), both ECO
+passes at 3861c22, finish and `signoff run` at 9055a42.
 
 | Target (from the requirements) | Limit | Result | Source |
 |---|---|---|---|
-| Sustained rate, virus workload | one candidate per 48 cycles | 45 cycles | bench `test=virus` in r29's sign-off |
-| First accepted hit, no contention | 16 cycles | 15 with an empty duplicate history, 16 with a full one | bench `test=latency` and `test=latency_full` in r29's sign-off; Marsica-HX interface, section Latency and rate |
-| Size | about 100,000 cells, the plan corrected after trial synthesis (the requirements' estimate: about 32,000 instances); sign-off ceiling 150,000 logic cells | 96,287 logic cells and 16 SRAMs in the flow's synthesis | r29 sign-off size check; Marsica-HX specification, section Sizes |
-| Setup, slow corner, func and bist | met | -1.704 ns, 196 of 36,617 endpoints (open, listed) | r29 sign-off |
-| Hold, every mode and corner | met | +0.005 ns at the fast corner, +0.049 ns at typical, +0.090 ns at slow | r29 sign-off |
-| Slew and capacitance | Liberty limits | slew met; 2 pins over capacitance at the slow corner (open, listed) | r29 sign-off |
-| Utilization | 52% routed | 53.27% routed (open) | r29 final database, sign-off placement figures |
-| Static IR drop per rail | 1.6% at virus power | passed (ir 2 of 2) | r29 sign-off |
-| Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | not drawn again for r28 or r29; timing not closed | r22 maps in `runs/` |
-| Idle standard-cell power | 15% of full load | 10.92% (9.22 mW idle against 84.45 mW virus) | `tests/idle_ratio/run.py` on r29's sign-off |
-| Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the synthesized and final netlists | r29 sign-off, gate simulation (24 of 24) |
-| Testbench, mutants, coverage | sign-off bars | bench 16 of 16, mutants and coverage passed | r29 sign-off |
-| Clock-domain crossings | every crossing with its scheme | 12 of 12, `bist_mode` through its synchronizer | r29 sign-off |
-| DRC and LVS | clean | both clean (the kit's extra DRC rules left out and density not checked, see Marsica-HX integration, section What sign-off did not check) | r29 sign-off |
-| Antennas | none | none | r29 sign-off |
+| Sustained rate, virus workload | one candidate per 48 cycles | 45 cycles | bench `test=virus` in r31's sign-off |
+| First accepted hit, no contention | 16 cycles | 15 with an empty duplicate history, 16 with a full one | bench `test=latency` and `test=latency_full` in r31's sign-off; Marsica-HX interface, section Latency and rate |
+| Size | about 100,000 cells, the plan corrected after trial synthesis (the requirements' estimate: about 32,000 instances); sign-off ceiling 150,000 logic cells | 96,287 logic cells and 16 SRAMs in the flow's synthesis | r31 sign-off size check; Marsica-HX specification, section Sizes |
+| Setup, slow corner, func and bist | met | -0.254 ns, 13 of 36,617 endpoints (open, listed) | r31 sign-off |
+| Hold, every mode and corner | met | +0.014 ns at the fast corner, +0.058 ns at typical, +0.107 ns at slow | r31 sign-off |
+| Slew and capacitance | Liberty limits | met | r31 sign-off |
+| Utilization | 52% routed | 53.21% routed (open) | r31 final database, sign-off placement figures |
+| Static IR drop per rail | 1.6% at virus power | passed (ir 2 of 2) | r31 sign-off |
+| Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | not drawn again since r22; timing not closed | r22 maps in `runs/` |
+| Idle standard-cell power | 15% of full load | 10.71% (9.00 mW idle against 83.99 mW virus) | `tests/idle_ratio/run.py` on r31's sign-off |
+| Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the synthesized and final netlists | r31 sign-off, gate simulation (24 of 24) |
+| Testbench, mutants, coverage | sign-off bars | bench 16 of 16, mutants and coverage passed | r31 sign-off |
+| Clock-domain crossings | every crossing with its scheme | 12 of 12, `bist_mode` through its synchronizer | r31 sign-off |
+| DRC and LVS | clean | both clean (the kit's extra DRC rules left out and density not checked, see Marsica-HX integration, section What sign-off did not check) | r31 sign-off |
+| Antennas | none | none | r31 sign-off |
 
 ## Building and testing
 
