@@ -9,8 +9,8 @@ Marsica-HX interface, and the implementation in the Marsica-HX
 specification.
 
 The layout is not signed off. Every figure below names the run it comes
-from. Run r26 is the latest ``make signoff`` and gave ``SIGNOFF OPEN`` with
-setup at the slow corner open (-0.437 ns on 14 endpoints). The chip should
+from. Run r31 is the latest ``make signoff`` and gave ``SIGNOFF OPEN`` with
+setup at the slow corner open (-0.254 ns on 13 endpoints). The chip should
 expect the timing views to change once a run closes setup. The outline and
 the taps are fixed.
 
@@ -203,7 +203,7 @@ within which the chip's clock jitter must fit. The external delays count from
 the block's mean clock arrival, so the chip's skew between its own registers
 and that arrival is part of them.
 
-The clock latencies below are from r26's sign-off report (its clocks check
+The clock latencies below are from r31's sign-off report (its clocks check
 and the figures ``clock_arrival_*``), the same in every mode. The mean
 arrival is the mean over every register of that clock, midway between early
 and late, from the clock port. The port skew is the largest distance of a
@@ -219,30 +219,32 @@ port register's clock arrival from that mean, on either side. Its limit is
      - ``hclk`` mean arrival
      - ``hclk`` port skew
    * - ``slow_1p08V_125C``
-     - 4.053 ns
-     - 0.466 ns
-     - 1.390 ns
-     - 0.264 ns
+     - 4.417 ns
+     - 0.402 ns
+     - 2.131 ns
+     - 0.134 ns
    * - ``typ_1p20V_25C``
-     - 2.592 ns
-     - 0.289 ns
-     - 0.875 ns
-     - 0.165 ns
+     - 2.803 ns
+     - 0.308 ns
+     - 1.342 ns
+     - 0.082 ns
    * - ``fast_1p32V_m40C``
-     - 1.781 ns
-     - 0.189 ns
-     - 0.588 ns
-     - 0.107 ns
+     - 1.893 ns
+     - 0.248 ns
+     - 0.897 ns
+     - 0.053 ns
 
 At every corner the ``core_clk`` port register farthest from the mean is
-``u_road_gen.head_word_q[13]``, late (4.519 ns at the slow corner), and the
-``hclk`` one is ``u_ahb_regs.hresp_q``, early (1.126 ns). These arrivals
+``g_link[2].u_link_writer.newest_q[0]``, late (4.820 ns at the slow
+corner). The ``hclk`` one is ``u_ahb_regs.wdata_q[0]`` at the slow corner,
+early (1.997 ns), and ``u_ahb_regs.u_config_root_gate.enable_q``, early, at
+the other two. These arrivals
 are taken with the clock ports driven by ``sg13g2_buf_4``, as the signed-off
 constraints set them, so they include that driver (70 ps on ``core_clk`` and
-86 ps on ``hclk`` at the slow corner, rising). The Liberty models give the
+86 ps on ``hclk`` at the slow corner, rising, measured on r26). The Liberty models give the
 insertion delay of each clock from the port itself, without a driver, as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. In the views that
-``make views`` wrote from r26's final database:
+``make views`` wrote from r31's final database:
 
 .. list-table::
    :header-rows: 1
@@ -251,14 +253,14 @@ insertion delay of each clock from the port itself, without a driver, as
      - ``core_clk`` min / max, rising
      - ``hclk`` min / max, rising
    * - ``slow_1p08V_125C``
-     - 2.561 / 4.449 ns
-     - 1.040 / 1.399 ns
+     - 2.745 / 5.009 ns
+     - 1.893 / 2.126 ns
    * - ``typ_1p20V_25C``
-     - 1.637 / 2.842 ns
-     - 0.661 / 0.889 ns
+     - 1.724 / 3.234 ns
+     - 1.202 / 1.343 ns
    * - ``fast_1p32V_m40C``
-     - 1.112 / 1.948 ns
-     - 0.455 / 0.604 ns
+     - 1.165 / 2.229 ns
+     - 0.813 / 0.902 ns
 
 Resets
 ------
@@ -330,23 +332,23 @@ The block's measured drop leaves margin within its share:
    :header-rows: 1
 
    * - Rail
-     - r26, virus power
+     - r31, virus power
      - at 1.25 times the virus power (scaled)
      - Limit at 1.25 times
    * - ``VDD``
-     - 4.93 mV (0.457%)
-     - 6.16 mV (0.571%)
+     - 4.90 mV (0.454%)
+     - 6.12 mV (0.567%)
      - 21.6 mV (2%)
    * - ``VSS``
-     - 4.86 mV (0.450%)
-     - 6.08 mV (0.562%)
+     - 4.96 mV (0.459%)
+     - 6.20 mV (0.574%)
      - 21.6 mV (2%)
 
 The budget should be held against the limit rather than the measured figure,
-since later ECOs may add straps or cells. At 122.17 mW (r26, virus) each rail
-carries about 113 mA, and 141 mA at 1.25 times. How that current divides
+since later ECOs may add straps or cells. At 120.86 mW (r31, virus) each rail
+carries about 112 mA, and 140 mA at 1.25 times. How that current divides
 between the six taps was not read from the analysis. An even split gives
-about 24 mA a tap at 1.25 times (estimate). A chip grid that feeds the taps
+about 23 mA a tap at 1.25 times (estimate). A chip grid that feeds the taps
 at unequal voltages changes the split, which only a chip-level analysis
 with the block's grid shows.
 
@@ -368,23 +370,22 @@ parasitics from the final layout. Glitch power is left out.
      - Clock
      - Leakage
    * - virus (all links at full rate, every bank read each cycle)
-     - r26 sign-off
-     - 122.17 mW
-     - 85.31 mW
-     - 36.86 mW
-     - 30.38 mW
-     - 0.16 mW
+     - r31 sign-off
+     - 120.86 mW
+     - 83.99 mW
+     - 36.87 mW
+     - 32.72 mW
+     - 0.17 mW
    * - idle (clocks running, no hits or candidates)
-     - r26, ``tests/idle_ratio``
-     - 21.75 mW
-     - 20.49 mW
+     - r31, ``tests/idle_ratio``
+     - 10.26 mW
+     - 9.00 mW
      - 1.26 mW
-     - 12.84 mW
-     - 0.15 mW
+     - 6.26 mW
+     - 0.16 mW
 
-In r26 idle standard-cell power is 24.02% of the virus run's against a
-ceiling of 15%, which stays open, because the clock tree above the gate
-copies runs in idle. No hot-spot fix was made (the virus run's drop shows
+In r31 idle standard-cell power is 10.71% of the virus run's against a
+ceiling of 15%. No hot-spot fix was made (the virus run's drop shows
 none), so there is one set of figures, before and after alike. The idle
 run's drop, and the power in the ``shift`` and ``bist`` modes, were not
 analyzed.
@@ -408,7 +409,7 @@ Scan and BIST
    * - BIST result
      - ``bist_fail`` at the pin, and a fail flag for each RAM in ``BISTFAIL``
 
-The chains of r26 hold 16,727 flip-flops:
+The chains of r31 hold 17,117 flip-flops:
 
 .. list-table::
    :header-rows: 1
@@ -416,18 +417,18 @@ The chains of r26 hold 16,727 flip-flops:
    * - Chain
      - Clock
      - Flip-flops
-   * - 0, 2, 3, 4, 6
+   * - 0, 2, 4, 6
      - ``core_clk``
-     - 2,302 each
-   * - 1, 5
+     - 2,355 each
+   * - 1, 3, 5
      - ``core_clk``
-     - 2,303 each
+     - 2,354 each
    * - 7
      - ``hclk``
-     - 611
+     - 635
 
 The order of each chain is written to ``scan_chains.txt`` beside the placed
-database, and the scan shift simulation of r26 passed through all eight
+database, and the scan shift simulation of r31 passed through all eight
 chains of the final netlist. The chains are stitched by placement, so their
 lengths and order change with each layout.
 
@@ -436,13 +437,13 @@ the candidate port not ready. A run takes 10,254 ``core_clk`` cycles from
 the ``bist_start`` edge to ``bist_done`` (Marsica-HX specification, section
 Test), and the testbench fails a run outside 10,240 to 11,016 cycles. It
 overwrites every SRAM, so software must rewrite the calibration RAMs before
-functional traffic resumes. The BIST passed in r26's gate-level simulation of the final
+functional traffic resumes. The BIST passed in r31's gate-level simulation of the final
 netlist.
 
 What sign-off did not check
 ---------------------------
 
-These were left out of r26's sign-off or lie outside it. The chip's DRC on
+These were left out of r31's sign-off or lie outside it. The chip's DRC on
 its own GDS can cover the first two.
 
 - The kit's extra DRC rules. The configuration sets
