@@ -94,8 +94,10 @@ lie about 770 um south of the logic that feeds them. This needs placement
 or RTL work (the registers near their logic, or the sum split across the
 stage), which no ECO pass here attempts.
 
-Utilization is 53.21% (cells 31.90%, SRAMs 21.32%), 0.01 points above
-r26's 53.2% and above the 52% target (r29: 53.27%). Against r29 the ECO no
+Utilization is 53.21% (53.214%: cells 31.90%, SRAMs 21.32%), above the
+52% target. r26, whose figure the pending list gave as 53.2% before the port
+mends, read 53.216% (cell area 2,346,160 um2 against r31's 2,346,028 um2 on
+the same outline and SRAMs); r29 read 53.27%. Against r29 the ECO no
 longer sizes clock buffers to full drive or leaves rebuffer chains, but its
 slow-stage, electrical and hold buffers stay, and the second pass adds its
 own. No step of this run recovers area.

@@ -31,7 +31,7 @@ shift simulation, the four-state reset simulation and the idle ratio
 | Item | Figure in r31 | Limit |
 |---|---|---|
 | Setup at the slow corner, func and bist | -0.254 ns, 13 endpoints (-2.00 ns in all): 12 `u_road_gen.s2_centre_q` bits, whose registers lie about 770 um from the logic that feeds them, and `u_read_sched.dup_found_q[6]` | 0 |
-| Utilization, routed | 53.21% (31.90% cells, 21.32% SRAMs), from the final database; 0.01 points above r26's 53.2% | 52% routed |
+| Utilization, routed | 53.21% (31.90% cells, 21.32% SRAMs; 53.214%), from the final database; r26, listed before the port mends as 53.2%, read 53.216% | 52% routed |
 
 ## Targets and results
 
