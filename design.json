@@ -35,7 +35,8 @@
     "seconds": 10,
     "plusargs": ["+test=virus", "+test=idle", "+test=latency", "+test=latency_full", "+test=bist",
                  "+test=reset_core,reset_hclk", "+test=review,backpressure", "+test=stall,timeout_edge",
-                 "+test=ahb", "+test=dispatch_race", "+test=hold_cycle", "+test=ahb_after_reset"]
+                 "+test=ahb", "+test=dispatch_race", "+test=hold_cycle",
+                 "+test=ahb_after_reset,history_expiry"]
   },
   "spec": "doc/interface.rst",
   "model": "model/marsica_model.py",

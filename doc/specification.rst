@@ -1177,9 +1177,10 @@ and on a candidate first offered more than 15 crossings ahead of a link.
 Sign-off allows a bench at most twelve runs, one for each ``+test`` entry of
 the bench. A run can chain cases, as in ``+test=stall,timeout_edge``, and
 every case after the first starts from both resets with the testbench's own
-state cleared, as at power-up. The fifteen cases below take twelve runs,
-with ``reset_core`` and ``reset_hclk``, ``review`` and ``backpressure``, and
-``stall`` and ``timeout_edge`` chained. The runs take about 7 s together on
+state cleared, as at power-up. The sixteen cases below take twelve runs,
+with ``reset_core`` and ``reset_hclk``, ``review`` and ``backpressure``,
+``stall`` and ``timeout_edge``, and ``ahb_after_reset`` and
+``history_expiry`` chained. The runs take about 7 s together on
 Verilator once the bench is built.
 
 .. list-table::
@@ -1323,6 +1324,25 @@ Verilator once the bench is built.
        second, third or fourth cycle after the release. Every transfer must
        end OKAY within the wait limit, the write must be read back, and
        ``ROAD`` must still hold it 20 cycles later.
+   * - ``history_expiry``
+     - A history entry that leaves in the cycle of a dispatch, which the
+       shift must not carry to the next place. Candidate *A* is first
+       offered before link 0's first marker, so station 0 extends it against
+       *n* = 0 and its station-0 window lies 32 crossings before its windows
+       in stations 1 to 3; link 0 then starts on crossing 18, and *A* leaves
+       when link 0 counts crossing 51. Four fillers wait in both lanes and
+       both queue slots of station 1, so *B* waits at the dispatch with *C*
+       behind it until link 1 closes the fillers' windows. *C*, one crossing
+       after *A* on its tubes, lies mostly inside *A* in stations 1 to 3 and
+       is not stale. In the first round marker 51 is counted in *B*'s
+       dispatch cycle and *C* is kept; in the second a cycle later, and *C*
+       is dropped as a duplicate. The bench fails unless both markers are
+       taken at the stated cycles after *C*'s take. On the present RTL a
+       release one cycle earlier fails the first round and one cycle later
+       the second. The case runs the model at the block's four roads a
+       station, since the model must hold *B* as the block does. It catches
+       the shift that keeps a leaving entry (the history's expired flags
+       without their driver), which every other run passes.
 
 .. list-table::
    :header-rows: 1
@@ -1345,9 +1365,10 @@ Verilator once the bench is built.
      - 16
 
 Sign-off's coverage and mutant checks
-(``signoff run --only bench,coverage,mutants``) pass on the present RTL.
-The runs reach 98.6% of the RTL's lines (1,031 of 1,046) and 97.9% of its
-branches (508 of 519), against 90%. The mutant check catches 27 of the 30
+(``signoff run --only lock,design,bench,coverage,mutants``) pass on the
+present RTL and bench (run record ``runs/history_expiry_function_checks.rst``).
+The runs reach 98.6% of the RTL's lines (1,041 of 1,056) and 97.9% of its
+branches (512 of 523), against 90%. The mutant check catches 27 of the 30
 mutants over all modules and 18 of the 20 in control logic. Among them, an
 offer base in the road generator that is never loaded (mutant 96) is caught
 by ``review,backpressure``, and an inverted held write in the register file

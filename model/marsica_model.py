@@ -29,6 +29,7 @@ LINKCHK = 0x10
 MARK = 0x11
 EXPIRE = 0x12
 CANDCHK = 0x13
+TAKEAT = 0x14
 
 END_OF_SCRIPT = (1 << 96) - 1
 END_OF_EXPECT = (1 << 64) - 1
@@ -618,7 +619,8 @@ class Model:
             if len(roads) != 1:
                 raise ModelError('EXPIRE with %d roads waiting in station %d' % (len(roads), channel))
             self.expire(roads)
-        elif opcode in (SEGREADY, CHECK, LATENCY, RATE, LINKCHK, MARK, CANDCHK):
+        # TAKEAT only times a link word against a candidate at the bench
+        elif opcode in (SEGREADY, CHECK, LATENCY, RATE, LINKCHK, MARK, CANDCHK, TAKEAT):
             pass
         else:
             raise ModelError('unknown opcode %02x' % opcode)

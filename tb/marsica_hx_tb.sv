@@ -40,6 +40,7 @@ module marsica_hx_tb;
   localparam logic [7:0] OP_MARK = 8'h11;
   localparam logic [7:0] OP_EXPIRE = 8'h12;
   localparam logic [7:0] OP_CANDCHK = 8'h13;
+  localparam logic [7:0] OP_TAKEAT = 8'h14;
 
   // clocks
   real period_ns = 8.316;
@@ -207,7 +208,8 @@ module marsica_hx_tb;
   logic [7:0] link_count [STATIONS];
 
   // A time-out point is placed by the script's timing alone, so the link word after it must be
-  // taken exactly the given number of cycles after the candidate queued before it.
+  // taken exactly the given number of cycles after the candidate queued before it. A timed point
+  // (OP_TAKEAT) is the same check without a time-out: it pins a link word's take to a candidate's.
   longint cand_cycle [LINES];
   int expire_word [STATIONS];
   int expire_cand [STATIONS];
@@ -250,9 +252,9 @@ module marsica_hx_tb;
       return;
     expire_word[s] = -1;
     if (expire_cand[s] >= cand_head)
-      fail($sformatf("link%0d: word after the time-out point taken before its candidate", s));
+      fail($sformatf("link%0d: word after the timed point taken before its candidate", s));
     else if (cycle - cand_cycle[expire_cand[s]] != longint'(expire_cycles[s]))
-      fail($sformatf("link%0d: word after the time-out point taken %0d cycles after its candidate, the script needs %0d",
+      fail($sformatf("link%0d: word after the timed point taken %0d cycles after its candidate, the script needs %0d",
                      s, cycle - cand_cycle[expire_cand[s]], expire_cycles[s]));
   endtask
 
@@ -1115,7 +1117,7 @@ module marsica_hx_tb;
         break;
       end
       if ((opcode == OP_LINK || opcode == OP_PAUSE || opcode == OP_RESUME || opcode == OP_LINKCHK
-           || opcode == OP_EXPIRE) && link >= STATIONS) begin
+           || opcode == OP_EXPIRE || opcode == OP_TAKEAT) && link >= STATIONS) begin
         fail($sformatf("command %0d: no link %0d", pc + 1, link));
         pc++;
         continue;
@@ -1218,9 +1220,9 @@ module marsica_hx_tb;
                            cand_tail));
         end
         OP_MARK: $display("MARK %0d at cycle %0d", arg, cycle);
-        OP_EXPIRE: begin
+        OP_EXPIRE, OP_TAKEAT: begin
           if (cand_tail == 0)
-            fail($sformatf("command %0d: time-out point with no candidate before it", pc + 1));
+            fail($sformatf("command %0d: timed point with no candidate before it", pc + 1));
           else begin
             expire_word[link] = link_tail[link];
             expire_cand[link] = cand_tail - 1;
@@ -1313,7 +1315,7 @@ module marsica_hx_tb;
       fail($sformatf("RATE: candidates %0d and %0d did not both finish", rate_first, rate_last));
     for (int s = 0; s < STATIONS; s++)
       if (expire_word[s] >= 0)
-        fail($sformatf("link%0d: no word taken after the last time-out point", s));
+        fail($sformatf("link%0d: no word taken after the last timed point", s));
     $display("test %s: checked %0d output words, %0d epoch(s), %0d cycles, %0d candidate(s) dropped by the source",
              test_name, words_checked, epoch + 1, cycle, source_drops);
   endtask

@@ -24,7 +24,10 @@ detailed routing and two ECO passes (0 router violations, no antenna net):
 copy of the limits beside it; it passes in this one.) Only setup at the slow
 corner fails, and it is listed in `signoff/pending`. Hold, slew,
 capacitance, port skew, DRC, LVS, routing, antennas, IR drop, crossings, the
-bench and gate simulation passed. Of the project's own checks, the scan
+bench and gate simulation passed. The bench has gained the `history_expiry`
+case since r31; it passes on the RTL and the synthesized netlist
+(`runs/history_expiry_function_checks.rst`) and has not been simulated on a
+final netlist. Of the project's own checks, the scan
 shift simulation, the four-state reset simulation and the idle ratio
 (10.71% against 15%) passed.
 
@@ -52,7 +55,7 @@ passes at 3861c22, finish and `signoff run` at 9055a42.
 | Virus-run hot spots | cleared by straps, vias and spread clock buffers, timing still closed | not drawn again since r22; timing not closed | r22 maps in `runs/` |
 | Idle standard-cell power | 15% of full load | 10.71% (9.00 mW idle against 83.99 mW virus) | `tests/idle_ratio/run.py` on r31's sign-off |
 | Memory BIST on all 16 SRAMs | passes in final-netlist simulation | passes on the synthesized and final netlists | r31 sign-off, gate simulation (24 of 24) |
-| Testbench, mutants, coverage | sign-off bars | bench 16 of 16, mutants and coverage passed | r31 sign-off |
+| Testbench, mutants, coverage | sign-off bars | bench 16 of 16, mutants and coverage passed in r31; with the `history_expiry` case added since, bench 16 of 16, coverage 98.6% of lines and 97.9% of branches, mutants 27 of 30 and 18 of 20, gate simulation of the synthesized netlist passed, final netlist not simulated with it | r31 sign-off; `runs/history_expiry_function_checks.rst` |
 | Clock-domain crossings | every crossing with its scheme | 12 of 12, `bist_mode` through its synchronizer | r31 sign-off |
 | DRC and LVS | clean | both clean (the kit's extra DRC rules left out and density not checked, see Marsica-HX integration, section What sign-off did not check) | r31 sign-off |
 | Antennas | none | none | r31 sign-off |
