@@ -69,3 +69,11 @@ the dropped one.
 The timed-point command was seen to fail on a wrong figure: with 0 cycles
 asked, the bench printed ``link0: word after the timed point taken 31
 cycles after its candidate, the script needs 0`` and failed.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 755093e (the commit that added this case),
+with an empty environment apart from the tool paths: 6 passed, 0 failed;
+the function checks took 568 s at ``-j 4``, the flow to global placement
+547 s.
